@@ -1,0 +1,561 @@
+MRU interface specification
+===========================
+
+The MRU takes cells of two 256-bit beats from the west link layer, stamps each data cell with a
+per-flow sequence number and sprays it over four fabric planes. Cells that come back from the
+planes are held per flow and per plane in four reorder memories and released in order on the west
+egress bus, each with a 32-link mask from the group table. Configuration requests arrive as cells on
+the ingress bus and are answered by response cells on the egress bus. A 576-bit link-layer path
+crosses the block on its own clock and has no logical connection to the rest.
+
+This document is what the testbench is written from. Every number that verification needs is
+given here once. Where two requests can meet on one resource, the outcome is stated, or the order
+is stated to be free.
+
+Ports
+-----
+
+The level is ``mru``, with the parameter ``FLOWS`` (default 32). Port widths do not depend on
+``FLOWS``. Every output is driven from a flop. In the table, ``P`` is the plane number, 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 8 14 44
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 0.941 ns
+   * - ``lnk_clk``
+     - in
+     - 1
+     -
+     - link clock, 0.800 ns, asynchronous to ``core_clk``
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan shift clock, 10 ns
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core_clk
+     - synchronous reset of the core, active low
+   * - ``lnk_rst_n``
+     - in
+     - 1
+     - lnk_clk
+     - synchronous reset of the pass-through, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - selects ``scan_clk`` at both clock roots
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 20
+     - scan_clk
+     - chain inputs, bits 15:0 core chains, bits 19:16 link chains
+   * - ``scan_out``
+     - out
+     - 20
+     - scan_clk
+     - chain outputs, low in the RTL, stitched by the flow
+   * - ``ing_valid``, ``ing_last``
+     - in
+     - 1
+     - core_clk
+     - ingress beat valid, last beat of a cell
+   * - ``ing_data``
+     - in
+     - 256
+     - core_clk
+     - ingress beat
+   * - ``ing_ready``
+     - out
+     - 1
+     - core_clk
+     - ingress ready
+   * - ``egr_valid``, ``egr_last``, ``egr_resp``
+     - out
+     - 1
+     - core_clk
+     - egress beat valid, last beat, response cell
+   * - ``egr_mask``
+     - out
+     - 32
+     - core_clk
+     - egress link mask of the cell
+   * - ``egr_data``
+     - out
+     - 256
+     - core_clk
+     - egress beat
+   * - ``egr_ready``
+     - in
+     - 1
+     - core_clk
+     - egress ready
+   * - ``plP_tx_valid``, ``plP_tx_last``
+     - out
+     - 1
+     - core_clk
+     - plane transmit beat valid, last beat
+   * - ``plP_tx_data``
+     - out
+     - 256
+     - core_clk
+     - plane transmit beat
+   * - ``plP_tx_credit``
+     - in
+     - 1
+     - core_clk
+     - one transmit credit returned per cycle high
+   * - ``plP_rx_early``
+     - in
+     - 1
+     - core_clk
+     - a beat 0 is at the receive pins in the next cycle
+   * - ``plP_rx_valid``, ``plP_rx_last``
+     - in
+     - 1
+     - core_clk
+     - plane receive beat valid, last beat
+   * - ``plP_rx_data``
+     - in
+     - 256
+     - core_clk
+     - plane receive beat
+   * - ``plP_win_out_valid``
+     - out
+     - 1
+     - core_clk
+     - one window slot of ``plP_win_out_flow`` returned to the remote sprayer
+   * - ``plP_win_out_flow``
+     - out
+     - 5
+     - core_clk
+     - flow of the returned window slot
+   * - ``plP_win_in_valid``
+     - in
+     - 1
+     - core_clk
+     - one window slot of ``plP_win_in_flow`` returned by the remote receiver
+   * - ``plP_win_in_flow``
+     - in
+     - 5
+     - core_clk
+     - flow of the returned window slot
+   * - ``pt_in``
+     - in
+     - 576
+     - lnk_clk
+     - pass-through input, west edge
+   * - ``pt_out``
+     - out
+     - 576
+     - lnk_clk
+     - pass-through output, east edge
+
+Cells
+-----
+
+A cell is two beats: beat 0 with ``last`` low, then beat 1 with ``last`` high. Beat 0 carries the
+header in its low bits. Beat 1 is payload and passes through the block unchanged.
+
+.. list-table:: Data cell, beat 0
+   :header-rows: 1
+
+   * - bits
+     - field
+     - notes
+   * - 1:0
+     - kind
+     - 0 data, 1 configuration request, 2 configuration response, 3 reserved
+   * - 6:2
+     - flow
+     - source element in 6:4, group class in 3:2
+   * - 16:7
+     - sequence
+     - stamped by the sprayer, zero on ingress
+   * - 18:17
+     - plane sequence
+     - stamped by the sprayer, zero on ingress
+   * - 29:19
+     - group
+     - index into the group table
+   * - 255:30
+     - payload
+     - unchanged
+
+The sprayer overwrites bits 18:7 and never reads them. On egress, bits 16:7 hold the cell's
+sequence and bits 18:17 are zero, because the receiver keeps its gap count there while the cell is
+queued.
+
+.. list-table:: Configuration request, beat 0 (beat 1 is ignored)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - kind = 1
+   * - 2
+     - 1 write, 0 read
+   * - 3
+     - 1 group table, 0 register
+   * - 15:8
+     - tag
+   * - 26:16
+     - address (register address or group number)
+   * - 63:32
+     - write data
+
+.. list-table:: Configuration response, beat 0 (all other bits and beat 1 are zero)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - kind = 2
+   * - 2
+     - write, as in the request
+   * - 3
+     - table, as in the request
+   * - 15:8
+     - tag, as in the request
+   * - 17:16
+     - status: 0 done, 1 corrected, 2 uncorrectable, 3 bad address
+   * - 63:32
+     - read data (zero for a write, a bad address or an uncorrectable word)
+
+Ingress
+-------
+
+A beat moves when ``ing_valid`` and ``ing_ready`` are both high at a rising edge of ``core_clk``.
+The MRU may lower ``ing_ready`` in any cycle, including between the two beats of a cell. It accepts
+one cell every two cycles while the planes have room.
+
+The port expects beat 0 after reset. A beat with ``ing_last`` high where beat 0 is expected is an
+orphan and is discarded. A beat 0 where beat 1 is expected discards the held beat 0 and starts a new
+cell. Both are counted in ``cnt_orphan``, as is a whole cell of kind 2 or 3, which is then dropped. A data cell whose flow is at
+or above ``FLOWS`` is dropped and counted in ``cnt_flow_drop``.
+
+A data cell is sent to a plane ``P`` only when the transmit port ``P`` has room for a cell, plane
+``P`` has a credit, and the window count of (flow, ``P``) is below 4. The plane is chosen round
+robin among the eligible ones, starting after the plane used last by any cell. The cell gets the
+flow's next sequence number and the next plane sequence of (flow, ``P``); both then increment
+modulo their width, the window count increments and the credit decrements. When no plane is
+eligible, the cell waits and ``ing_ready`` falls. A data cell that has waited at the head of the
+ingress queue for ``ingress_limit`` + 1 cycles without a plane taking it is dropped at the end of that
+cycle and counted in ``cnt_ingress_drop``, so that a flow whose windows stay closed cannot block the
+configuration cells behind it. A plane choice in that last cycle wins. Lowering the register drops a
+cell that has already waited longer at once. Configuration requests have no limit.
+
+The ingress port holds up to two cells. With no contention, a beat 0 transferred at edge ``n`` is on
+``plP_tx_data`` after edge ``n`` + 4. The round-robin pointer starts at plane 3 after reset, so the
+first cell goes to plane 0.
+
+Configuration requests take the same path and are handled one at a time: the next request waits
+on the ingress bus until the response to the previous one has been taken by the egress port.
+
+Transmit
+--------
+
+Each transmit port holds two cells in flops and sends a cell's beats in two consecutive cycles,
+with ``plP_tx_valid`` high in both and ``plP_tx_last`` high in the second. There is no ready
+signal. Credits are per plane: 4 after reset, one more for each cycle in which ``plP_tx_credit`` is
+high, one less for each cell sent to the plane. Window counts are per (flow, plane), from 0 to 4.
+Each cycle with ``plP_win_in_valid`` high lowers the count of (``plP_win_in_flow``, ``P``) by one. A
+return that finds the count at zero is ignored, also when a send to the same (flow, plane) happens
+in that cycle (the count becomes 1). Returns for a flow at or above ``FLOWS`` are ignored. Credit and
+window pulses are captured at the pins and applied one edge later. A return and a send for one
+(flow, plane) in the same cycle both take effect, and the send is judged on the count before the
+return. The same holds
+for a credit pulse and a send on one plane.
+
+Receive and reorder
+-------------------
+
+Plane ``P`` receives cells with ``plP_rx_valid`` and ``plP_rx_last``, and raises ``plP_rx_early``
+one cycle before every beat 0, also between back-to-back cells. Beat 1 must follow beat 0 in the next
+cycle. There is no ready signal. A beat received during core reset is ignored. Framing is as on
+ingress: orphans, cut cells (beat 0 not followed at once by beat 1) and cells of any kind other than
+data are discarded and counted once each in ``cnt_orphan``. A cut cell's window slot comes back as a
+gap return with the next cell of its (flow, plane). The regional clock of a receive port runs only
+when an early-valid or a cell in progress opens it, so a stray beat that arrives with neither may
+pass unseen and uncounted. A data cell of a flow at or above ``FLOWS`` still takes a write slot, is
+counted in ``cnt_flow_drop`` and sends no window return.
+
+Each receive port holds up to two captured cells. Memory ``P`` and queue table ``P`` are
+single-port and are used in two-cycle slots, either by a receive write of one cell or by a release
+read of one cell. The release stage may start a slot on plane ``P`` only if no slot is in its
+second cycle and at most one captured cell is waiting. The receive port starts a write slot
+whenever it holds a captured cell and the plane is not taken by a slot in its second cycle or by a
+release slot starting in the same cycle. With two cells waiting, the receive port goes first.
+
+In the first cycle of a write slot the cell is judged against its flow's expected sequence ``E`` and
+its (flow, plane) queue:
+
+* A cell is live when (sequence - ``E``) modulo 1024 is below 256. Any other cell is stale. It is
+  dropped and counted in ``cnt_stale``.
+* A live cell for a (flow, plane) queue that already holds 4 cells is dropped and counted in
+  ``cnt_full_drop``. A cell that is both stale and full counts as stale.
+* Otherwise it is written at the queue's tail and queued.
+
+The live range of 256 sequences covers a flow that has been restarted up to 15 times in a row after
+losing all 16 of its outstanding cells. In the other direction, a cell must not stay in a plane while
+its flow advances by 768 sequences or more (1,536 cycles at the full rate of one flow), or it would
+come back looking live.
+
+Every cell also updates the expected plane sequence of its (flow, plane). A difference ``d`` from the
+expected value (modulo 4) means that ``d`` cells were lost on that plane. They are counted in
+``cnt_gap`` and stored with the cell in bits 18:17 of beat 0. The window returns for these ``d``
+cells are sent together with the cell's own return: when it is released, or at once when it is
+dropped as stale or full. In this way every sequence that has not been released keeps its window
+slot on the sprayer side. If all four cells of a window are lost, no gap can be seen and the
+(flow, plane) window stays closed until the flow is restarted.
+
+Release
+-------
+
+Each flow has an expected sequence ``E``, zero after reset. A flow is ready when one of its plane
+queues has a head whose sequence equals ``E`` and that plane may start a release slot in this cycle.
+The arbiter picks a ready flow round robin and issues the read of beat 0 in the same cycle, and of
+beat 1 in the next. ``E`` then advances, the queue pops, and one window return plus the stored
+number of missing cells go out on ``plP_win_out`` of the plane that held the cell, one per cycle.
+The arbiter picks at most once every two cycles and only when the egress buffer has room for the
+cell. A flow cannot be picked in the cycle after its ``E`` changed. Window returns are kept as a count
+per (plane, flow), and each plane sends the lowest flow with a return pending first.
+
+A flow's timer runs while the flow has queued cells, none of its heads equals ``E``, and none of its
+cells is waiting in a receive port. A head that equals ``E`` but waits for a busy memory does not
+run the timer, so an arrived cell is never skipped. Timers share one prescaler that ticks every
+``timeout_prescale`` + 1 cycles. Each flow counts ticks while its timer runs. The count is
+cleared when ``E`` moves or the flow has nothing queued, and it is held, not cleared, while a cell of
+the flow waits in a receive port. When the count reaches ``timeout_limit`` (0 acts as 1), ``E``
+advances by one, the skipped sequence is counted in ``cnt_lost``, and the count restarts from zero.
+The first tick can fall anywhere in the prescale period, so a skip comes between ``timeout_limit``
+and ``timeout_limit`` + 1 prescale periods after the timer starts. At most one flow skips in a cycle,
+the lowest first.
+
+Latency: with no contention, an in-order cell whose beat 0 is at the plane pins in cycle 0 has its
+beat 0 on ``egr_data`` with ``egr_valid`` high in cycle 6. The limit is 8.
+
+Egress
+------
+
+A beat moves when ``egr_valid`` and ``egr_ready`` are both high. The beats of a cell go out as two
+consecutive transfers, which may be separated by cycles with ``egr_ready`` low, and nothing else is
+sent between them. ``egr_mask`` and ``egr_resp`` stay the same on both beats. A released cell has
+``egr_resp`` low and the mask of its group. A response has ``egr_resp`` high and a zero mask.
+
+The group table word is 39 bits: the mask in bits 31:0 and a SECDED code in bits 38:32. The code is
+a Hamming code over positions 1 to 38, with the check bits at positions 1, 2, 4, 8, 16 and 32 and
+data bits 0 to 31 at the other positions in rising order (bit 0 at position 3, bit 1 at 5, bit 2 at
+6, bit 3 at 7, bit 4 at 9 and so on). Check bit ``i`` (0 to 5) is the XOR of the data bits whose
+position has bit ``i`` set. Check bit 6 is the XOR of all 32 data bits and check bits 0 to 5. On a
+read, the syndrome ``s`` is the recomputed check bits 0 to 5 XOR the stored ones, and ``p`` is the XOR
+of all 39 stored bits:
+
+* ``p`` = 0 and ``s`` = 0: no error.
+* ``p`` = 1: one error. ``s`` = 0 or a power of two names a check bit and the data is good. ``s``
+  naming a data position flips that data bit. The word counts as corrected. An ``s`` above 38 is
+  uncorrectable.
+* ``p`` = 0 and ``s`` not 0: two errors, uncorrectable.
+
+A released cell whose word is corrected goes out with the corrected mask and counts in
+``cnt_corrected``. A cell whose word is uncorrectable is not sent, counts in ``cnt_uncorrected``, and
+its window returns still go out. It does not count in ``cnt_released``, which counts a data cell
+when its beat 1 is transferred.
+
+A response waiting at egress makes the arbiter leave out its next pick. The response then leaves
+after the cells already picked and before any cell picked later, within 8 cycles of being ready
+while ``egr_ready`` stays high.
+
+Configuration
+-------------
+
+Registers are 32 bits wide on the bus. Unused bits read as zero and are ignored on a write. A request
+for an unlisted register address is answered with status 3 and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x000
+     - ``timeout_prescale``
+     - rw, 15:0
+     - 0x000F
+     - flow timer tick every value + 1 cycles
+   * - 0x001
+     - ``timeout_limit``
+     - rw, 3:0
+     - 0xF
+     - ticks before a skip
+   * - 0x002
+     - ``ingress_limit``
+     - rw, 9:0
+     - 0x3FF
+     - cycles a data cell may wait at ingress
+   * - 0x003
+     - ``flow_restart``
+     - w, 4:0
+     -
+     - restarts the flow written, reads as zero
+   * - 0x004
+     - ``table_flip_data``
+     - rw, 31:0
+     - 0
+     - XORed into the mask of every group table write
+   * - 0x005
+     - ``table_flip_check``
+     - rw, 6:0
+     - 0
+     - XORed into the check bits of every group table write
+   * - 0x010
+     - ``cnt_sprayed``
+     - r, 15:0
+     - 0
+     - data cells sent to a plane
+   * - 0x011
+     - ``cnt_released``
+     - r, 15:0
+     - 0
+     - cells sent on egress
+   * - 0x012
+     - ``cnt_lost``
+     - r, 15:0
+     - 0
+     - sequences skipped on timeout
+   * - 0x013
+     - ``cnt_stale``
+     - r, 15:0
+     - 0
+     - stale cells dropped
+   * - 0x014
+     - ``cnt_gap``
+     - r, 15:0
+     - 0
+     - missing cells found from plane sequence gaps
+   * - 0x015
+     - ``cnt_corrected``
+     - r, 15:0
+     - 0
+     - group table words corrected, cells and configuration reads
+   * - 0x016
+     - ``cnt_uncorrected``
+     - r, 15:0
+     - 0
+     - uncorrectable group table words, cells and configuration reads
+   * - 0x017
+     - ``cnt_orphan``
+     - r, 15:0
+     - 0
+     - orphan beats, cut cells, kind 3 cells, non-data cells from planes
+   * - 0x018
+     - ``cnt_ingress_drop``
+     - r, 15:0
+     - 0
+     - data cells dropped after ``ingress_limit``
+   * - 0x019
+     - ``cnt_full_drop``
+     - r, 15:0
+     - 0
+     - arrivals for a full (flow, plane) queue
+   * - 0x01A
+     - ``cnt_flow_drop``
+     - r, 15:0
+     - 0
+     - cells of a flow at or above ``FLOWS``, ingress and receive
+
+Counters wrap at 16 bits and are cleared only by a core reset. A counter shows an event two cycles
+after it happens. A write to a counter is ignored and answered with status 0, and a write is always
+answered with zero data. A register request is answered one cycle after it is taken from the
+ingress queue. A group table write is answered one cycle after its table access, and a read two
+cycles after it.
+
+A group table request uses the group number as its address. A write stores the mask XOR
+``table_flip_data`` and the SECDED code of the written data XOR ``table_flip_check``, so errors can
+be planted. A read returns the corrected mask with status 0 or 1, or zero with status 2. A table
+access waits for a cycle that the release stage does not use. A cell lookup issued before the write
+is done reads the old word. For cells released between the request and its response the order is
+free. Every cell picked after the response has left the egress port uses the new word.
+
+Writing ``flow_restart`` sets to zero the window counts of the flow that stand at 4 (the closed
+planes) and keeps every sequence and plane sequence, so the next cell on a reopened plane carries a
+plane sequence four on, which the receiver reads as no gap. Software must restart a flow only after
+it has been idle for longer than a cell, credit or window return can stay in the planes. A restart
+changes nothing on the receive side.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a configuration write and a cell lookup of one group
+     - lookups before the write read the old word, order free until the response, new word after it
+   * - a receive write and a release read on one plane
+     - slots never overlap; release first with at most one cell waiting, receive first with two
+   * - a timer skip and the arrival of that sequence
+     - the timer holds while the cell waits in the receive port, so the cell is queued and released
+   * - a flow restart during traffic
+     - not allowed; counts at 4 are cleared, counts never go below zero
+   * - a response and a cell at egress
+     - the response goes after cells already picked, before cells picked later
+   * - a window return and a send on one (flow, plane)
+     - both take effect, the send judged on the count before the return
+   * - a credit pulse and a send on one plane
+     - both take effect
+
+Resets
+------
+
+Both resets are synchronous and active low. Each is captured by a flop at the west edge and passed
+through one more register stage. If edge ``n`` is the first rising edge of the domain's clock that
+samples the reset low, the reset acts at edge ``n`` + 2. If edge ``m`` is the first that samples it
+high again, edge ``m`` + 2 is the first at which the domain runs. A beat captured at edge ``m`` + 2 is
+accepted (a plane beat 0 needs its early-valid at edge ``m`` + 1). ``ing_ready`` can rise only after
+edge ``m`` + 2, because it comes from a flop.
+
+A core reset clears all core state except the contents of the SRAMs: queues, summaries, expected
+sequences, sequences, window counts, credits (back to 4), counters and registers. While it is
+active, ``ing_ready``, ``egr_valid``, every ``plP_tx_valid`` and ``plP_win_out_valid`` are low, every
+plane input is ignored, and every regional clock gate is held open. The pass-through keeps running.
+
+A link reset clears the three pass-through stages to zero and leaves the core running.
+
+Every flow restarts at sequence 0 after a core reset, so the remote ends of the planes must be
+reset with the MRU. The resets of both ends must overlap, and both must be held for longer than any
+cell, credit or window return can stay in the planes, so that everything in flight is lost during
+the reset and nothing sent before it arrives after it.
+
+Pass-through
+------------
+
+``pt_out`` is ``pt_in`` delayed by exactly three ``lnk_clk`` cycles. There is no other function.
+
+Scan
+----
+
+With ``test_mode`` high, both clock roots take ``scan_clk``. With ``scan_en`` high, the flops shift
+from ``scan_in`` to ``scan_out`` through 16 core chains and 4 link chains. ASAP7's scan flop has an
+inverting output, so a chain may invert the shifted data. The chains are stitched by the flow and
+their order and inversion are listed by it.

@@ -1,0 +1,301 @@
+MRU implementation plan
+=======================
+
+The MRU is the multicast sprayer and resequencer of the fabric element. It stamps each data cell
+from the west link layer with a per-flow sequence number, sprays it over four fabric planes, holds
+the cells that come back in four reorder memories, and releases them in order on the west egress
+bus with a 32-link mask from the group table. A 576-bit link-layer path crosses the block on its
+own clock. The block is one level, ``mru``, implemented flat in ASAP7 at the slow corner (SS,
+0.63 V, 100 C). What is seen at the ports and registers is specified in the interface
+specification. This document covers how the block is built: units, clocks, floorplan, power and
+the budgets behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+     - clock region
+   * - ``mru``
+     - top, wiring only
+     -
+   * - ``mru_ingress``
+     - ingress port, framing, two-cell queue, kind split, ingress limit
+     - ungated capture, sprayer and transmit
+   * - ``mru_sprayer``
+     - sequences, plane sequences, window counts, credits, plane choice
+     - counts ungated, datapath sprayer and transmit
+   * - ``mru_tx_port`` (4)
+     - two-cell buffer and transmit port
+     - sprayer and transmit
+   * - ``mru_config``
+     - registers, counters, requests and responses
+     - ungated
+   * - ``mru_rx_port`` (4)
+     - receive port, two-cell capture buffer, framing, gap detection
+     - early-valid ungated, rest north or south
+   * - ``mru_reorder`` (4)
+     - reorder memory and queue table slots, summaries
+     - north (planes 0 and 1) or south (planes 2 and 3)
+   * - ``mru_release``
+     - expected sequences, arbiter, timers, window returns
+     - expected sequences and timers ungated, arbiter release and egress
+   * - ``mru_egress``
+     - 4:1 read mux, group lookup, SECDED, skid, responses, egress port
+     - release and egress
+   * - ``mru_passthrough``
+     - three ``lnk_clk`` stages
+     - ``lnk_clk``
+   * - ``mru_clocks``
+     - test muxes, four regional gates, ungated branch
+     -
+   * - ``mru_resets``
+     - reset capture and registered fan-out
+     - ungated
+   * - wrappers
+     - ``mru_ram_256x256``, ``mru_ram_32x46``, ``mru_ram_2048x39``, ``mru_clock_gate``,
+       ``mru_clock_mux``
+     -
+
+The flow count is the parameter ``FLOWS``. It scales the flow state, the summaries, the timers and
+the arbiter. Memories, tables and ports stay at full size.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - reorder memory, row {flow, slot, beat}
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - 4
+     - 11,172
+   * - queue table, row per flow
+     - fakeram_32x46
+     - 6.08 x 11.2
+     - 4
+     - 272
+   * - group table, mask and SECDED
+     - fakeram7_2048x39
+     - 20.33 x 166.6
+     - 1
+     - 3,387
+
+The macros have typical timing views only, so every figure that rests on them is an estimate, and
+their cell delays are derated by 10% instead of 5%. All their pins sit on M4 along one vertical edge.
+They stay upright (R0, MX, MY or R180).
+
+Receive and release pipeline
+----------------------------
+
+A reorder memory and its queue table are single-port and are shared in two-cycle slots. A receive
+slot writes beat 0 and reads the table row in its first cycle, and writes beat 1 and the table row
+in its second. A release slot reads beat 0 and the table row in its first cycle (the row gives the
+next head's sequence) and beat 1 in its second. Each receive port holds two captured cells, so a
+write can wait while the release stage reads, and the release stage goes first while at most one
+cell waits. This replaces a rule that gave the receive port the two cycles after every beat 0, which
+cut a single flow to one cell every four cycles when its planes had different delays.
+
+.. list-table:: Latency of an in-order cell with no contention
+   :header-rows: 1
+
+   * - cycle
+     - receive side
+     - release side
+   * - 0
+     - beat 0 at the pins, captured
+     -
+   * - 1
+     - beat 0 written, table row read, live and full checks
+     -
+   * - 2
+     - beat 1 written, table row and summary written
+     -
+   * - 3
+     -
+     - head equals the expected sequence, plane free, flow picked, beat 0 read
+   * - 4
+     -
+     - beat 1 read, beat 0 through the 4:1 mux, group to the group table
+   * - 5
+     -
+     - mask corrected, egress register loads beat 0 and the mask
+   * - 6
+     -
+     - beat 0 on the egress pins
+
+The limit is 8 cycles, so two cycles are left for retiming registers on long wires if placement
+needs them. A retiming stage between the pick and the egress register grows the skid from two cells
+to three, because the skid must cover half the cycles from a pick to beat 1 in the egress register,
+rounded up.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - drives
+   * - ``core_clk``
+     - 0.941 ns (1.0625 GHz)
+     - port, mid-west
+     - everything but the pass-through
+   * - ``lnk_clk``
+     - 0.800 ns (1.25 GHz)
+     - port, west
+     - the pass-through only
+   * - ``scan_clk``
+     - 10 ns (100 MHz)
+     - port, west
+     - every flop in the ``shift`` mode
+
+The modes are ``func`` and ``shift``. A test mux at each root selects ``scan_clk`` when
+``test_mode`` is high. ASAP7 has no clock mux cell, so the mux is built from kit cells behind the
+``mru_clock_mux`` wrapper. Its select is static in each mode. No signal crosses between
+``core_clk`` and ``lnk_clk``, so the block has no synchronizers.
+
+``core_clk`` runs from its pin through the test mux as a trunk to a tap point near the die centre.
+The four regional gates and the root of the ungated branch sit together at the tap, so that their
+clock pins lie within 20 ps of each other. The five branches are balanced at the leaves, because
+port registers sit under all five and must be clocked within 5% of the period (47 ps) of the mean
+arrival, and the whole domain within 80 ps.
+
+.. list-table:: Regional gates
+   :header-rows: 1
+
+   * - region
+     - enable, from flops next to the gate
+   * - sprayer and transmit
+     - a captured ingress beat, a cell at the ingress queue head, a cell in a transmit buffer, a
+       transmit valid high
+   * - north receive and reorder
+     - registered early-valid of plane 0 or 1, a captured cell or a slot in progress on them,
+       cells queued on them
+   * - south receive and reorder
+     - the same for planes 2 and 3
+   * - release and egress
+     - any cell queued, a pick in flight, skid not empty, ``egr_valid`` high, window returns
+       pending, a response or a table access pending
+   * - ungated branch
+     - configuration, counters, timers, expected sequences, window counts and credits, early-valid,
+       credit and window-return captures, reset flops
+
+A gate stays open until every operation started under it has finished, and while any valid output
+register in its region is high, through the edge that clears it. Without that last rule, a cell
+whose beat 1 waits for ``egr_ready`` after the queues have emptied would be sent again in every
+cycle with the gate shut. Each gate's clock pin runs ahead of its leaves by the regional tree
+depth, so an enable has one cycle less that advance. No port drives a gate: the early-valid and the
+ingress beat are captured on the ungated branch first. Each gate's test enable is ``scan_en``, and
+every gate is held open during reset and for the first edge after it.
+
+``lnk_clk`` runs from its west pin along the pass-through. Stage 1 stands at the west pins, stage 2
+at about half the width and stage 3 at about three quarters, so the tree spans about 200 um.
+
+Floorplan
+---------
+
+The die is 1.6:1 with its long side west to east. The core is sized so that cells and macros fill
+52% of it after the first synthesis, and it is at least 169.2 um high: two reorder memories stacked
+(168 um) with a 1 um gap that no cell uses, the group table (166.6 um), and the rows rounded to the
+0.27 um row height. If 52% gives less, the core takes that height and the shortfall against 52% is
+listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the west edge
+     - contents
+   * - first 14 um
+     - port strip: ingress and egress registers, reset flops, clock muxes, pass-through stage 1
+   * - 14 to 125 um
+     - reorder cluster: memories 0 (MY) and 1 (R0) flush with the north core edge, 2 (R180) and 3
+       (MX) flush with the south edge, read pins toward a 40 um channel on the centre line that
+       holds the receive capture registers, the queue tables, the summaries, the release stage and
+       the 4:1 mux
+   * - 125 to 245 um
+     - sprayer on the centre line, transmit buffers 0 and 1 along the north edge, 2 and 3 along the
+       south edge, pass-through stages 2 and 3
+   * - last 26 um
+     - group table, R0, pins facing west, with its 5 um pin-side halo
+
+Macro halos are 5 um on the pin side, for hold buffers, and 2 um elsewhere.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - west
+     - ingress (259), egress (292), ``pt_in`` (576), clocks, resets, test and scan (47)
+     - 1,174
+   * - north
+     - planes 0 and 1, 530 each (transmit 259, receive 259, window returns 12)
+     - 1,060
+   * - south
+     - planes 2 and 3
+     - 1,060
+   * - east
+     - ``pt_out``
+     - 576
+
+West pins run, north to south: pass-through bits 575 to 288, ingress, clocks, resets and test,
+egress, pass-through bits 287 to 0. The 518 receive pins of an edge need more than the channel,
+since 40 um of M5 holds only about 416 pins at two-track spacing, so they spread over the whole
+cluster width on M5 and M7, with the capture registers in the channel's top and bottom rows.
+Transmit pins lie over their buffers. The pass-through runs as two half bands on M6 over the north
+and south memory rows, clear of the read mux on the centre line, and the plane buses cross it on M5
+and M7.
+
+Signals use M1 to M7. M8 and M9 carry the top's grid. The block's grid is M1 rails, M5 straps over
+the macros to their M4 supply stripes, M6, and M7 straps, which are the block's supply pins.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget (ps)
+     - derivation
+   * - register to register, ``core_clk``
+     - about 865
+     - 941 less 30 uncertainty, less 5% derate on the path
+   * - SRAM read to register
+     - about 570
+     - 865 less a read of 218 ps typical, 240 ps with the 10% derate, and the setup
+   * - ingress or egress pin to register
+     - 536
+     - 941 less 375 outside, less 30 uncertainty
+   * - plane pin to register
+     - 441
+     - 941 less 470, less 30, so the capture register sits under its pin
+   * - pass-through pin to stage, stage to pin
+     - 415
+     - 800 less 360, less 25
+   * - pass-through stage to stage
+     - 775
+     - 800 less 25
+
+Every port budget counts from the mean clock arrival at the registers, so port registers are
+balanced with the rest of the tree, not clocked early.
+
+Scan
+----
+
+Sixteen core chains and four link chains, none crossing a domain, are stitched by location within
+each region after the first global placement, so no lockup latches are needed. Flops are swapped for
+the scan flop ``SDFH`` after the floorplan. Chains are about 700 flops long and shift at 100 MHz.
