@@ -1,0 +1,374 @@
+// Expected sequences, release arbiter, flow timers and window returns
+//
+// A flow is ready when one of its plane heads equals its expected sequence E and that plane may
+// start a slot this cycle. The round-robin arbiter grants one ready flow and the chosen reorder
+// unit starts the beat-0 read in the same cycle. A flow whose queued heads all differ from E runs
+// its timer, and on expiry E skips one sequence. Window returns (the cell's own and the gap
+// returns stored in its beat 0) are counted per flow and plane and sent one per cycle per plane.
+module mru_release
+  import mru_pkg::*;
+#(
+  parameter int FLOWS = 32
+) (
+  input  logic                        clk_free,
+  input  logic                        clk_release,
+  input  logic                        reset,
+
+  // configuration
+  input  logic [15:0]                 timeout_prescale,
+  input  logic [3:0]                  timeout_limit,
+
+  // reorder units
+  input  logic [PLANES*FLOWS-1:0]     plane_match,
+  input  logic [PLANES*FLOWS-1:0]     plane_queued,
+  input  logic [PLANES-1:0]           plane_busy,
+  input  logic [PLANES-1:0]           plane_any_queued,
+  input  logic [PLANES*2-1:0]         plane_read_gap,
+  output logic [PLANES-1:0]           read_start,
+  output logic [FLOWS-1:0]            read_grant,
+  output logic [FLOW_BITS-1:0]        read_flow,
+  output logic [FLOWS*SEQ_BITS-1:0]   expected,
+
+  // receive ports
+  input  logic [PLANES-1:0]           plane_pending_low,
+  input  logic [PLANES*FLOWS-1:0]     plane_hold,
+  input  logic [PLANES-1:0]           drop_return_valid,
+  input  logic [PLANES*FLOW_BITS-1:0] drop_return_flow,
+  input  logic [PLANES*3-1:0]         drop_return_count,
+  input  logic [PLANES-1:0]           rx_count_stale,
+  input  logic [PLANES-1:0]           rx_count_full,
+  input  logic [PLANES-1:0]           rx_count_orphan,
+  input  logic [PLANES-1:0]           rx_count_flow_drop,
+  input  logic [PLANES*2-1:0]         rx_count_gap,
+
+  // egress
+  output logic                        fetch_valid,
+  output logic [PLANES-1:0]           fetch_plane,
+  input  logic                        skid_pop,
+  input  logic                        response_wait,
+
+  // window return pins
+  output logic [PLANES-1:0]           win_out_valid,
+  output logic [PLANES*FLOW_BITS-1:0] win_out_flow,
+
+  // counter increments
+  output logic                        inc_lost,
+  output logic [2:0]                  inc_stale,
+  output logic [3:0]                  inc_gap,
+  output logic [2:0]                  inc_rx_orphan,
+  output logic [2:0]                  inc_full_drop,
+  output logic [2:0]                  inc_rx_flow_drop,
+
+  // regional gate enables
+  input  logic [PLANES-1:0]           rx_gate_share,
+  input  logic [PLANES-1:0]           reorder_gate_share,
+  input  logic                        egress_gate_share,
+  input  logic                        cfg_resp_valid,
+  input  logic                        cfg_table_req,
+  output logic                        gate_en_north,
+  output logic                        gate_en_south,
+  output logic                        gate_en_release
+);
+
+  localparam int SKID_CELLS = 2;
+  localparam int RETURN_BITS = 3;
+
+  logic [FLOWS-1:0]     match [PLANES];
+  logic [FLOWS-1:0]     any_match;
+  logic [FLOWS-1:0]     any_queued_flow;
+  logic [FLOWS-1:0]     any_hold;
+  logic [PLANES-1:0]    plane_free;
+
+  logic [1:0]           credits;
+  logic                 pick_enable;
+  logic [FLOWS-1:0]     request;
+  logic [FLOWS-1:0]     request_high;
+  logic [FLOWS-1:0]     grant;
+  logic [FLOWS-1:0]     priority_mask;
+  logic                 picked;
+
+  logic [SEQ_BITS-1:0]  expected_seq [FLOWS];
+  logic [FLOWS-1:0]     expected_changed;
+
+  logic [15:0]          prescale_count;
+  logic                 prescale_end;
+  logic                 tick;
+  logic [3:0]           limit;
+  logic [3:0]           ticks [FLOWS];
+  logic [FLOWS-1:0]     waiting;
+  logic [FLOWS-1:0]     running;
+  logic [FLOWS-1:0]     expired;
+  logic [FLOWS-1:0]     skip;
+
+  logic [FLOW_BITS-1:0] fetch_flow;
+  logic [RETURN_BITS-1:0] returns [PLANES][FLOWS];
+  logic [RETURN_BITS-1:0] returns_next [PLANES][FLOWS];
+  logic [FLOWS-1:0]     returns_nonzero [PLANES];
+  logic [FLOWS-1:0]     emit [PLANES];
+  logic                 returns_pending;
+  logic [PLANES-1:0]    return_add;
+  logic [FLOW_BITS-1:0] return_flow [PLANES];
+  logic [RETURN_BITS-1:0] return_amount [PLANES];
+
+  // bits above the lowest set bit, through a log-depth prefix OR
+  function automatic logic [FLOWS-1:0] above_first(input logic [FLOWS-1:0] value);
+    logic [FLOWS-1:0] prefix;
+    prefix = value;
+    for (int step = 1; step < FLOWS; step = step * 2) begin
+      prefix = prefix | (prefix << step);
+    end
+    return prefix << 1;
+  endfunction
+
+  function automatic logic [FLOWS-1:0] first_set(input logic [FLOWS-1:0] value);
+    return value & ~above_first(value);
+  endfunction
+
+  function automatic logic [FLOW_BITS-1:0] encode(input logic [FLOWS-1:0] one_hot);
+    logic [FLOW_BITS-1:0] index;
+    index = '0;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (one_hot[f]) begin
+        index = index | FLOW_BITS'(f);
+      end
+    end
+    return index;
+  endfunction
+
+  // per-flow views of the plane state
+  always_comb begin
+    any_match = '0;
+    any_queued_flow = '0;
+    any_hold = '0;
+    for (int p = 0; p < PLANES; p++) begin
+      match[p] = plane_match[p*FLOWS +: FLOWS];
+      any_match = any_match | match[p];
+      any_queued_flow = any_queued_flow | plane_queued[p*FLOWS +: FLOWS];
+      any_hold = any_hold | plane_hold[p*FLOWS +: FLOWS];
+    end
+  end
+
+  assign plane_free = ~plane_busy & plane_pending_low;
+
+  // arbiter
+  // A flow whose E changed at the last edge is left out for one cycle, because the reorder
+  // units computed its match flags against the old E.
+  assign pick_enable = (credits != 2'd0) & ~response_wait;
+
+  always_comb begin
+    request = '0;
+    for (int p = 0; p < PLANES; p++) begin
+      request = request | (match[p] & {FLOWS{plane_free[p]}});
+    end
+    request = request & ~expected_changed & {FLOWS{pick_enable}};
+  end
+
+  assign request_high = request & priority_mask;
+  assign grant = (request_high != '0) ? first_set(request_high) : first_set(request);
+  assign picked = request != '0;
+
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      read_start[p] = ((grant & match[p]) != '0) & plane_free[p];
+    end
+  end
+
+  assign read_grant = grant;
+  assign read_flow = encode(grant);
+
+  always_ff @(posedge clk_release) begin
+    if (reset) begin
+      priority_mask <= '0;
+    end else if (picked) begin
+      priority_mask <= above_first(grant);
+    end
+  end
+
+  // skid credits
+  always_ff @(posedge clk_release) begin
+    if (reset) begin
+      credits <= 2'(SKID_CELLS);
+    end else begin
+      credits <= credits - 2'(picked) + 2'(skid_pop);
+    end
+  end
+
+  // expected sequences
+  always_ff @(posedge clk_free) begin
+    if (reset) begin
+      for (int f = 0; f < FLOWS; f++) begin
+        expected_seq[f] <= '0;
+      end
+      expected_changed <= '0;
+    end else begin
+      for (int f = 0; f < FLOWS; f++) begin
+        if (grant[f] | skip[f]) begin
+          expected_seq[f] <= expected_seq[f] + SEQ_BITS'(1);
+        end
+      end
+      expected_changed <= grant | skip;
+    end
+  end
+
+  always_comb begin
+    for (int f = 0; f < FLOWS; f++) begin
+      expected[f*SEQ_BITS +: SEQ_BITS] = expected_seq[f];
+    end
+  end
+
+  // timeout prescaler
+  assign prescale_end = prescale_count >= timeout_prescale;
+
+  always_ff @(posedge clk_free) begin
+    if (reset) begin
+      prescale_count <= '0;
+      tick <= 1'b0;
+    end else begin
+      prescale_count <= prescale_end ? 16'd0 : prescale_count + 16'd1;
+      tick <= prescale_end;
+    end
+  end
+
+  assign limit = (timeout_limit == 4'd0) ? 4'd1 : timeout_limit;
+
+  // flow timers
+  // A timer runs while its flow has queued cells and no head equal to E. It starts again from
+  // zero whenever E moves, and it stands still while a cell of the flow is on its way into a
+  // queue. One expired flow skips per cycle, so the lost count takes one increment.
+  assign waiting = any_queued_flow & ~any_match & ~expected_changed;
+  assign running = waiting & ~any_hold;
+  assign skip = first_set(expired & running);
+
+  always_ff @(posedge clk_free) begin
+    if (reset) begin
+      for (int f = 0; f < FLOWS; f++) begin
+        ticks[f] <= 4'd0;
+      end
+      expired <= '0;
+    end else begin
+      for (int f = 0; f < FLOWS; f++) begin
+        if (~waiting[f] | skip[f]) begin
+          ticks[f] <= 4'd0;
+          expired[f] <= 1'b0;
+        end else if (tick & running[f] & ~expired[f]) begin
+          ticks[f] <= ticks[f] + 4'd1;
+          expired[f] <= (ticks[f] + 4'd1) >= limit;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (reset) begin
+      inc_lost <= 1'b0;
+    end else begin
+      inc_lost <= skip != '0;
+    end
+  end
+
+  // fetch in flight
+  always_ff @(posedge clk_release) begin
+    if (reset) begin
+      fetch_valid <= 1'b0;
+      fetch_plane <= '0;
+    end else begin
+      fetch_valid <= picked;
+      fetch_plane <= read_start;
+    end
+  end
+
+  always_ff @(posedge clk_release) begin
+    if (picked) begin
+      fetch_flow <= read_flow;
+    end
+  end
+
+  // window returns
+  // The released cell returns its own window slot and the slots of the cells that its beat 0
+  // reports as lost before it on the same plane. A plane gives at most one amount per cycle,
+  // because the drop of an arrival and the fetch of a release on one plane come from slots that
+  // cannot overlap.
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      return_add[p] = fetch_valid & fetch_plane[p];
+      return_flow[p] = fetch_flow;
+      return_amount[p] = RETURN_BITS'(1) + RETURN_BITS'(plane_read_gap[p*2 +: 2]);
+      if (~return_add[p]) begin
+        return_add[p] = drop_return_valid[p];
+        return_flow[p] = drop_return_flow[p*FLOW_BITS +: FLOW_BITS];
+        return_amount[p] = drop_return_count[p*3 +: 3];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      for (int f = 0; f < FLOWS; f++) begin
+        returns_nonzero[p][f] = returns[p][f] != '0;
+      end
+      emit[p] = first_set(returns_nonzero[p]);
+      for (int f = 0; f < FLOWS; f++) begin
+        returns_next[p][f] = returns[p][f] - RETURN_BITS'(emit[p][f]);
+        if (return_add[p] & (return_flow[p] == FLOW_BITS'(f))) begin
+          returns_next[p][f] = returns_next[p][f] + return_amount[p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_release) begin
+    if (reset) begin
+      for (int p = 0; p < PLANES; p++) begin
+        for (int f = 0; f < FLOWS; f++) begin
+          returns[p][f] <= '0;
+        end
+      end
+      returns_pending <= 1'b0;
+      win_out_valid <= '0;
+    end else begin
+      returns_pending <= 1'b0;
+      for (int p = 0; p < PLANES; p++) begin
+        for (int f = 0; f < FLOWS; f++) begin
+          returns[p][f] <= returns_next[p][f];
+          if (returns_next[p][f] != '0) begin
+            returns_pending <= 1'b1;
+          end
+        end
+        win_out_valid[p] <= emit[p] != '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_release) begin
+    for (int p = 0; p < PLANES; p++) begin
+      if (emit[p] != '0) begin
+        win_out_flow[p*FLOW_BITS +: FLOW_BITS] <= encode(emit[p]);
+      end
+    end
+  end
+
+  // event sums
+  always_ff @(posedge clk_free) begin
+    if (reset) begin
+      inc_stale <= '0;
+      inc_gap <= '0;
+      inc_rx_orphan <= '0;
+      inc_full_drop <= '0;
+      inc_rx_flow_drop <= '0;
+    end else begin
+      inc_stale <= 3'(rx_count_stale[0]) + 3'(rx_count_stale[1]) + 3'(rx_count_stale[2]) + 3'(rx_count_stale[3]);
+      inc_gap <= 4'(rx_count_gap[1:0]) + 4'(rx_count_gap[3:2]) + 4'(rx_count_gap[5:4]) + 4'(rx_count_gap[7:6]);
+      inc_rx_orphan <= 3'(rx_count_orphan[0]) + 3'(rx_count_orphan[1]) + 3'(rx_count_orphan[2]) + 3'(rx_count_orphan[3]);
+      inc_full_drop <= 3'(rx_count_full[0]) + 3'(rx_count_full[1]) + 3'(rx_count_full[2]) + 3'(rx_count_full[3]);
+      inc_rx_flow_drop <= 3'(rx_count_flow_drop[0]) + 3'(rx_count_flow_drop[1]) + 3'(rx_count_flow_drop[2])
+                        + 3'(rx_count_flow_drop[3]);
+    end
+  end
+
+  // regional gate enables
+  assign gate_en_north = rx_gate_share[0] | rx_gate_share[1] | reorder_gate_share[0] | reorder_gate_share[1];
+  assign gate_en_south = rx_gate_share[2] | rx_gate_share[3] | reorder_gate_share[2] | reorder_gate_share[3];
+  assign gate_en_release = (|plane_any_queued) | fetch_valid | returns_pending | (|win_out_valid)
+                         | (|drop_return_valid) | egress_gate_share | cfg_resp_valid | cfg_table_req;
+
+endmodule

@@ -1,0 +1,267 @@
+// Reorder memory, queue table and per-flow summaries of one plane
+//
+// Memory and table are single-port and are used in two-cycle slots, either by a receive write
+// or by a release read. A release read starts whenever the release unit asks, and a waiting
+// receive write takes the next slot that is not already in its second cycle. The summary flops
+// per flow (count, head pointer, head sequence) let both sides work without a table read, and
+// a registered match flag tells the release unit which heads equal their expected sequence.
+module mru_reorder
+  import mru_pkg::*;
+#(
+  parameter int FLOWS = 32
+) (
+  input  logic                      clk,
+  input  logic                      reset,
+
+  input  logic [FLOWS*SEQ_BITS-1:0] expected,
+
+  // release read
+  input  logic                      read_start,
+  input  logic [FLOWS-1:0]          read_grant,
+  input  logic [FLOW_BITS-1:0]      read_flow,
+  output logic [BEAT_BITS-1:0]      read_data,
+  output logic [1:0]                read_gap,
+
+  // receive write
+  input  logic                      write_request,
+  input  logic [FLOW_BITS-1:0]      write_flow,
+  input  logic [SEQ_BITS-1:0]       write_seq,
+  input  logic                      write_commit,
+  input  logic [BEAT_BITS-1:0]      write_data,
+  output logic                      write_start,
+  output logic                      write_full,
+
+  // summary state for the release unit
+  output logic [FLOWS-1:0]          head_match,
+  output logic [FLOWS-1:0]          queued,
+  output logic                      busy,
+  output logic                      any_queued,
+
+  output logic                      gate_share
+);
+
+  localparam int ROW_BITS = 46;
+  localparam int SLOT_BITS = WINDOW * SEQ_BITS;
+
+  logic [2:0]           count [FLOWS];
+  logic [1:0]           head_pointer [FLOWS];
+  logic [SEQ_BITS-1:0]  head_seq [FLOWS];
+  logic [2:0]           count_next [FLOWS];
+  logic [1:0]           head_pointer_next [FLOWS];
+  logic [SEQ_BITS-1:0]  head_seq_next [FLOWS];
+
+  logic                 second_read;
+  logic [FLOW_BITS-1:0] slot_flow;
+  logic [1:0]           slot_pointer;
+  logic [SEQ_BITS-1:0]  slot_seq;
+
+  logic                 write_flow_ok;
+  logic [1:0]           write_tail;
+  logic [1:0]           read_pointer;
+  logic                 write_memory;
+
+  logic                 memory_enable;
+  logic                 memory_write;
+  logic [7:0]           memory_address;
+  logic                 table_enable;
+  logic                 table_write;
+  logic [FLOW_BITS-1:0] table_address;
+  logic [ROW_BITS-1:0]  table_read_data;
+  logic [ROW_BITS-1:0]  table_write_data;
+
+  logic                 pop;
+  logic                 push;
+  logic [2:0]           slot_count;
+  logic [SEQ_BITS-1:0]  slot_expected;
+  logic [SEQ_BITS-1:0]  update_head_seq;
+  logic                 update_nonempty;
+  logic                 update_match;
+  logic [1:0]           next_head_slot;
+  logic [SEQ_BITS-1:0]  next_head_seq;
+
+  // write side lookups
+  // A queue holds at most four cells, so bit 2 of the count marks a full queue.
+  assign write_flow_ok = 32'(write_flow) < FLOWS;
+
+  always_comb begin
+    write_full = 1'b0;
+    write_tail = 2'd0;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (write_flow == FLOW_BITS'(f)) begin
+        write_full = count[f][2];
+        write_tail = head_pointer[f] + count[f][1:0];
+      end
+    end
+  end
+
+  // release side lookup
+  always_comb begin
+    read_pointer = 2'd0;
+    for (int f = 0; f < FLOWS; f++) begin
+      read_pointer = read_pointer | (head_pointer[f] & {2{read_grant[f]}});
+    end
+  end
+
+  // slot ownership
+  assign write_start = write_request & ~busy & ~read_start;
+  assign write_memory = write_flow_ok & ~write_full;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= ~busy & (read_start | write_request);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~busy) begin
+      second_read <= read_start;
+      slot_flow <= read_start ? read_flow : write_flow;
+      slot_pointer <= read_start ? read_pointer : write_tail;
+      slot_seq <= write_seq;
+    end
+  end
+
+  // reorder memory, row {flow, slot, beat}
+  assign memory_enable = busy ? (second_read | write_commit) : (read_start | write_request);
+  assign memory_write = busy ? (~second_read & write_commit) : (write_start & write_memory);
+
+  always_comb begin
+    if (busy) begin
+      memory_address = {slot_flow, slot_pointer, 1'b1};
+    end else if (read_start) begin
+      memory_address = {read_flow, read_pointer, 1'b0};
+    end else begin
+      memory_address = {write_flow, write_tail, 1'b0};
+    end
+  end
+
+  mru_ram_256x256 u_mem (
+    .clk          (clk),
+    .chip_enable  (memory_enable),
+    .write_enable (memory_write),
+    .address      (memory_address),
+    .write_data   (write_data),
+    .read_data    (read_data)
+  );
+
+  assign read_gap = read_data[PLANE_SEQ_LSB +: 2];
+
+  // queue table, row = flow
+  assign table_enable = busy ? (~second_read & write_commit) : (read_start | write_request);
+  assign table_write = busy & ~second_read & write_commit;
+  assign table_address = busy ? slot_flow : (read_start ? read_flow : write_flow);
+
+  always_comb begin
+    table_write_data = '0;
+    table_write_data[SLOT_BITS-1:0] = table_read_data[SLOT_BITS-1:0];
+    table_write_data[slot_pointer * SEQ_BITS +: SEQ_BITS] = slot_seq;
+  end
+
+  mru_ram_32x46 u_table (
+    .clk          (clk),
+    .chip_enable  (table_enable),
+    .write_enable (table_write),
+    .address      (table_address),
+    .write_data   (table_write_data),
+    .read_data    (table_read_data)
+  );
+
+  // summary update in the second cycle of a slot
+  assign pop = busy & second_read;
+  assign push = busy & ~second_read & write_commit;
+
+  assign next_head_slot = slot_pointer + 2'd1;
+  assign next_head_seq = table_read_data[next_head_slot * SEQ_BITS +: SEQ_BITS];
+
+  always_comb begin
+    for (int f = 0; f < FLOWS; f++) begin
+      count_next[f] = count[f];
+      head_pointer_next[f] = head_pointer[f];
+      head_seq_next[f] = head_seq[f];
+      if (slot_flow == FLOW_BITS'(f)) begin
+        if (pop) begin
+          count_next[f] = count[f] - 3'd1;
+          head_pointer_next[f] = head_pointer[f] + 2'd1;
+          if (count[f] != 3'd1) begin
+            head_seq_next[f] = next_head_seq;
+          end
+        end else if (push) begin
+          count_next[f] = count[f] + 3'd1;
+          if (count[f] == 3'd0) begin
+            head_seq_next[f] = slot_seq;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int f = 0; f < FLOWS; f++) begin
+        count[f] <= 3'd0;
+        head_pointer[f] <= 2'd0;
+      end
+    end else begin
+      for (int f = 0; f < FLOWS; f++) begin
+        count[f] <= count_next[f];
+        head_pointer[f] <= head_pointer_next[f];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < FLOWS; f++) begin
+      head_seq[f] <= head_seq_next[f];
+    end
+  end
+
+  // Match flags are computed from the summary as it will be after this edge and from E as it is
+  // now. When E changes at the same edge the release unit ignores the flag for one cycle. The
+  // flow that is updated gets its own comparator, so the late table data meets one comparator.
+  always_comb begin
+    slot_expected = '0;
+    slot_count = 3'd0;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (slot_flow == FLOW_BITS'(f)) begin
+        slot_expected = expected[f*SEQ_BITS +: SEQ_BITS];
+        slot_count = count[f];
+      end
+    end
+  end
+
+  assign update_head_seq = pop ? next_head_seq : slot_seq;
+  assign update_nonempty = pop ? (slot_count != 3'd1) : 1'b1;
+  assign update_match = update_nonempty & (update_head_seq == slot_expected);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_match <= '0;
+      any_queued <= 1'b0;
+    end else begin
+      for (int f = 0; f < FLOWS; f++) begin
+        if ((pop | push) & (slot_flow == FLOW_BITS'(f))) begin
+          head_match[f] <= update_match;
+        end else begin
+          head_match[f] <= (count[f] != 3'd0) & (head_seq[f] == expected[f*SEQ_BITS +: SEQ_BITS]);
+        end
+      end
+      any_queued <= 1'b0;
+      for (int f = 0; f < FLOWS; f++) begin
+        if (count_next[f] != 3'd0) begin
+          any_queued <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int f = 0; f < FLOWS; f++) begin
+      queued[f] = count[f] != 3'd0;
+    end
+  end
+
+  assign gate_share = busy | any_queued;
+
+endmodule

@@ -1,0 +1,321 @@
+// Plane receive port
+//
+// Beats are captured under the pins into a ring of four beat registers, which holds up to two
+// cells while the reorder memory is busy with a release read. Framing runs at capture time, so
+// orphan beats, cut cells and non-data cells never reach a queue. The cell at the ring head gets
+// a two-cycle write slot from the reorder unit, which checks it in the first cycle (flow, live
+// range, plane-sequence gap) and commits it in the second.
+module mru_rx_port
+  import mru_pkg::*;
+#(
+  parameter int FLOWS = 32
+) (
+  input  logic                     clk_free,
+  input  logic                     clk_region,
+  input  logic                     reset,
+
+  // plane pins
+  input  logic                     rx_early,
+  input  logic                     rx_valid,
+  input  logic                     rx_last,
+  input  logic [BEAT_BITS-1:0]     rx_data,
+
+  // expected sequences from the release unit
+  input  logic [FLOWS*SEQ_BITS-1:0] expected,
+
+  // write slot with the reorder unit
+  output logic                     write_request,
+  output logic [FLOW_BITS-1:0]     write_flow,
+  output logic [SEQ_BITS-1:0]      write_seq,
+  output logic                     write_commit,
+  output logic [BEAT_BITS-1:0]     write_data,
+  input  logic                     write_start,
+  input  logic                     write_full,
+
+  // state seen by the release unit
+  output logic                     pending_low,
+  output logic [FLOWS-1:0]         hold,
+
+  // window returns for cells dropped on arrival
+  output logic                     drop_return_valid,
+  output logic [FLOW_BITS-1:0]     drop_return_flow,
+  output logic [2:0]               drop_return_count,
+
+  // event pulses
+  output logic                     count_stale,
+  output logic                     count_full,
+  output logic                     count_orphan,
+  output logic                     count_flow_drop,
+  output logic [1:0]               count_gap,
+
+  output logic                     gate_share
+);
+
+  localparam int ENTRIES = 4;
+
+  typedef enum logic [1:0] {
+    FRAME_IDLE,
+    FRAME_KEEP,
+    FRAME_SKIP
+  } frame_state_t;
+
+  logic                 early;
+  frame_state_t         frame_state;
+
+  logic [BEAT_BITS-1:0] entry_data [ENTRIES];
+  logic [ENTRIES-1:0]   entry_head;
+  logic [ENTRIES-1:0]   entry_cut;
+  logic [ENTRIES-1:0]   entry_beat1;
+  logic [1:0]           write_pointer;
+  logic [1:0]           read_pointer;
+
+  logic                 beat0;
+  logic                 beat1;
+  logic                 keep_beat0;
+  logic                 keep_beat1;
+  logic                 cut_event;
+  logic                 orphan_event;
+  logic [1:0]           open_index;
+  logic [ENTRIES-1:0]   head_after;
+
+  logic [BEAT_BITS-1:0] head_data;
+  logic [1:0]           head_plane_seq;
+  logic                 head_present;
+  logic                 discard;
+  logic                 complete;
+  logic                 write_second;
+
+  logic                 flow_ok;
+  logic [SEQ_BITS-1:0]  flow_expected;
+  logic [SEQ_BITS-1:0]  distance;
+  logic [1:0]           plane_seq_expected [FLOWS];
+  logic [1:0]           flow_plane_seq_expected;
+  logic [1:0]           gap;
+
+  logic [FLOW_BITS-1:0] slot_flow;
+  logic                 slot_flow_ok;
+  logic                 slot_stale;
+  logic                 slot_full;
+  logic [1:0]           slot_gap;
+  logic [1:0]           slot_plane_seq;
+
+  // early-valid capture
+  // This flop opens the regional gate for the edge that captures beat 0, so it runs on the
+  // ungated clock.
+  always_ff @(posedge clk_free) begin
+    if (reset) begin
+      early <= 1'b0;
+    end else begin
+      early <= rx_early;
+    end
+  end
+
+  // framing at the pins
+  assign beat0 = rx_valid & ~rx_last;
+  assign beat1 = rx_valid & rx_last;
+  assign keep_beat0 = beat0 & (rx_data[KIND_LSB +: 2] == KIND_DATA);
+  assign keep_beat1 = beat1 & (frame_state == FRAME_KEEP);
+  assign cut_event = (frame_state == FRAME_KEEP) & ~beat1;
+  assign open_index = write_pointer - 2'd1;
+
+  // There is at most one event per cycle (a cut cell, an orphan beat or a non-data cell). A
+  // non-data cell is counted in the cycle after its beat 0.
+  assign orphan_event = cut_event | (frame_state == FRAME_SKIP) | ((frame_state == FRAME_IDLE) & beat1);
+
+  always_ff @(posedge clk_region) begin
+    if (reset) begin
+      frame_state <= FRAME_IDLE;
+    end else if (beat0) begin
+      frame_state <= keep_beat0 ? FRAME_KEEP : FRAME_SKIP;
+    end else begin
+      frame_state <= FRAME_IDLE;
+    end
+  end
+
+  // capture ring
+  // Every beat is written at the write pointer, which only moves for kept beats. The slot
+  // ownership rule keeps at most four beats in the ring, so the entry there is free or is
+  // being written to memory in this cycle.
+  always_ff @(posedge clk_region) begin
+    if (~reset & rx_valid) begin
+      entry_data[write_pointer] <= rx_data;
+    end
+  end
+
+  always_ff @(posedge clk_region) begin
+    if (reset) begin
+      write_pointer <= 2'd0;
+    end else if (keep_beat0 | keep_beat1) begin
+      write_pointer <= write_pointer + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk_region) begin
+    if (reset) begin
+      entry_head <= '0;
+      entry_cut <= '0;
+      entry_beat1 <= '0;
+    end else begin
+      if (discard | write_start) begin
+        entry_head[read_pointer] <= 1'b0;
+      end
+      if (complete) begin
+        entry_beat1[read_pointer] <= 1'b0;
+      end
+      if (cut_event) begin
+        entry_cut[open_index] <= 1'b1;
+      end
+      if (keep_beat0) begin
+        entry_head[write_pointer] <= 1'b1;
+        entry_cut[write_pointer] <= 1'b0;
+        entry_beat1[write_pointer] <= 1'b0;
+      end
+      if (keep_beat1) begin
+        entry_head[write_pointer] <= 1'b0;
+        entry_cut[write_pointer] <= 1'b0;
+        entry_beat1[write_pointer] <= 1'b1;
+      end
+    end
+  end
+
+  // ring head
+  assign head_data = entry_data[read_pointer];
+  assign head_present = entry_head[read_pointer] & ~write_second;
+  assign discard = head_present & entry_cut[read_pointer];
+  assign write_request = head_present & ~entry_cut[read_pointer];
+  assign complete = write_second & entry_beat1[read_pointer];
+
+  always_ff @(posedge clk_region) begin
+    if (reset) begin
+      read_pointer <= 2'd0;
+      write_second <= 1'b0;
+    end else begin
+      if (discard | write_start | complete) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      write_second <= write_start;
+    end
+  end
+
+  // Heads left after this edge, not counting a slot start. A slot that starts here is in its
+  // second cycle next, and the plane is then not free whatever the count.
+  always_comb begin
+    head_after = entry_head;
+    if (discard) begin
+      head_after[read_pointer] = 1'b0;
+    end
+    if (keep_beat0) begin
+      head_after[write_pointer] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_region) begin
+    if (reset) begin
+      pending_low <= 1'b1;
+    end else begin
+      pending_low <= ~((head_after[0] & head_after[1]) | (head_after[0] & head_after[2]) | (head_after[0] & head_after[3])
+                     | (head_after[1] & head_after[2]) | (head_after[1] & head_after[3]) | (head_after[2] & head_after[3]));
+    end
+  end
+
+  // header checks in the first cycle of the slot
+  assign write_flow = head_data[FLOW_LSB +: FLOW_BITS];
+  assign write_seq = head_data[SEQ_LSB +: SEQ_BITS];
+  assign head_plane_seq = head_data[PLANE_SEQ_LSB +: 2];
+  assign flow_ok = 32'(write_flow) < FLOWS;
+
+  always_comb begin
+    flow_expected = '0;
+    flow_plane_seq_expected = 2'd0;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (write_flow == FLOW_BITS'(f)) begin
+        flow_expected = expected[f*SEQ_BITS +: SEQ_BITS];
+        flow_plane_seq_expected = plane_seq_expected[f];
+      end
+    end
+  end
+
+  assign distance = write_seq - flow_expected;
+  assign gap = head_plane_seq - flow_plane_seq_expected;
+
+  // Beat 0 is stored with the gap count in its plane-sequence field.
+  always_comb begin
+    write_data = head_data;
+    if (entry_head[read_pointer]) begin
+      write_data[PLANE_SEQ_LSB +: 2] = gap;
+    end
+  end
+
+  always_ff @(posedge clk_region) begin
+    if (write_start) begin
+      slot_flow <= write_flow;
+      slot_flow_ok <= flow_ok;
+      slot_stale <= (distance >= SEQ_BITS'(LIVE_RANGE));
+      slot_full <= write_full;
+      slot_gap <= gap;
+      slot_plane_seq <= head_plane_seq;
+    end
+  end
+
+  // commit in the second cycle
+  assign write_commit = complete & slot_flow_ok & ~slot_stale & ~slot_full;
+
+  always_ff @(posedge clk_region) begin
+    if (reset) begin
+      for (int f = 0; f < FLOWS; f++) begin
+        plane_seq_expected[f] <= 2'd0;
+      end
+    end else begin
+      for (int f = 0; f < FLOWS; f++) begin
+        if (complete & (slot_flow == FLOW_BITS'(f))) begin
+          plane_seq_expected[f] <= slot_plane_seq + 2'd1;
+        end
+      end
+    end
+  end
+
+  // events and window returns of dropped cells
+  always_ff @(posedge clk_region) begin
+    if (reset) begin
+      count_stale <= 1'b0;
+      count_full <= 1'b0;
+      count_orphan <= 1'b0;
+      count_flow_drop <= 1'b0;
+      count_gap <= 2'd0;
+      drop_return_valid <= 1'b0;
+    end else begin
+      count_stale <= complete & slot_flow_ok & slot_stale;
+      count_full <= complete & slot_flow_ok & ~slot_stale & slot_full;
+      count_orphan <= orphan_event;
+      count_flow_drop <= complete & ~slot_flow_ok;
+      count_gap <= (complete & slot_flow_ok) ? slot_gap : 2'd0;
+      drop_return_valid <= complete & slot_flow_ok & (slot_stale | slot_full);
+    end
+  end
+
+  always_ff @(posedge clk_region) begin
+    if (complete) begin
+      drop_return_flow <= slot_flow;
+      drop_return_count <= 3'd1 + 3'(slot_gap);
+    end
+  end
+
+  // flows with a cell that is captured but not yet in the summary
+  always_comb begin
+    hold = '0;
+    for (int f = 0; f < FLOWS; f++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (entry_head[i] & (entry_data[i][FLOW_LSB +: FLOW_BITS] == FLOW_BITS'(f))) begin
+          hold[f] = 1'b1;
+        end
+      end
+      if (write_second & (slot_flow == FLOW_BITS'(f))) begin
+        hold[f] = 1'b1;
+      end
+    end
+  end
+
+  assign gate_share = early | (frame_state != FRAME_IDLE) | (|entry_head) | (|entry_beat1) | write_second
+                    | count_stale | count_full | count_orphan | count_flow_drop | (|count_gap) | drop_return_valid;
+
+endmodule
