@@ -1,0 +1,45 @@
+# OpenROAD-flow-scripts settings for mru, by stage
+
+MRU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(MRU_ROOT)/tools/mru.mk
+
+export DESIGN_NAME = mru
+export PLATFORM = asap7
+export WORK_HOME = $(MRU_ROOT)/build/flow
+export NUM_CORES = 8
+
+# Synthesis runs before the flow (flow/flow.mk)
+export SYNTH_NETLIST_FILES = $(MRU_ROOT)/build/synth/mru.v
+export MRU_CONSTRAINTS = $(MRU_ROOT)/constraints
+export SDC_FILE = $(MRU_CONSTRAINTS)/mru_flow.sdc
+
+# Cells, SRAMs and corners. Every SRAM has a typical view only, which serves
+# both corners.
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+MRU_MACROS = fakeram7_256x256 fakeram_32x46 fakeram7_2048x39
+export ADDITIONAL_LEFS = $(foreach macro,$(MRU_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MRU_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(MRU_ROOT)/flow/outline.tcl
+export POST_FLOORPLAN_TCL = $(MRU_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(MRU_ROOT)/flow/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(MRU_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(MRU_ROOT)/flow/pins.tcl
+
+# Routing layers: signals on M2 to M7 (M1 holds the cell pins and rails),
+# nothing above M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(MRU_ROOT)/flow/clock_gates.tcl
+export POST_GLOBAL_PLACE_TCL = $(MRU_ROOT)/flow/scan_stitch.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,97 @@
+# Clock tree set-up for mru, before the tree is built
+#
+# core_clk runs as a trunk from the test mux to a tap point at the four
+# regional gates near the die centre. The ungated branch gets its own root
+# buffer beside the gates, so all five branches start at the tap. The tree is
+# then built in one step across the gates, which balances the five branches
+# at their leaves.
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Clock wires are estimated on M5. The platform's default for clock nets
+# (51 ohm/um) is nearly three times M5's own resistance.
+set_wire_rc -clock -layer M5
+
+# Tap point: the regional gates, which placement has put at the die centre
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match *u_gate_*/u_icg [string map {. /} [$inst getName]]] && [[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+        lappend gates $inst
+    }
+}
+if {[llength $gates] != 4} {
+    error "clock tree: expected 4 regional gates, found [llength $gates]"
+}
+set tap_x0 [tcl::mathfunc::min {*}[lmap gate $gates { [$gate getBBox] xMin }]]
+set tap_x1 [tcl::mathfunc::max {*}[lmap gate $gates { [$gate getBBox] xMax }]]
+set tap_y0 [tcl::mathfunc::min {*}[lmap gate $gates { [$gate getBBox] yMin }]]
+set tap_y1 [tcl::mathfunc::max {*}[lmap gate $gates { [$gate getBBox] yMax }]]
+set die [$block getDieArea]
+puts [format "Clock tap at %.2f %.2f um, die centre %.2f %.2f um" \
+    [expr {($tap_x0 + $tap_x1) / 2.0 / $dbu}] [expr {($tap_y0 + $tap_y1) / 2.0 / $dbu}] \
+    [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]]
+
+# The gates must share one driver at the tap, so they have one root net
+set core_root [[[lindex $gates 0] findITerm CLK] getNet]
+foreach gate $gates {
+    if {[[$gate findITerm CLK] getNet] ne $core_root} {
+        error "clock tree: [$gate getName] is not on the core_clk root net [$core_root getName]"
+    }
+}
+
+# SRAM clock pins come off the tree while it is built, or the tree builder
+# puts them on a macro tree of their own that is clocked apart from their
+# registers. cts_post.tcl hangs each on a leaf of its own branch.
+set ::mru_sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set gate ""
+    foreach driver [[$pin getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+            set gate [[$driver getInst] getName]
+        }
+    }
+    lappend ::mru_sram_clocks [$inst getName] $gate
+    $pin disconnect
+}
+puts "Clock tree: [expr {[llength $::mru_sram_clocks] / 2}] SRAM clock pins held off the tree"
+
+# Ungated branch root beside the gates, driving every register that the
+# core_clk root net reaches directly
+set ungated {}
+foreach iterm [$core_root getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $gates [$iterm getInst]] < 0} {
+        lappend ungated "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+set free_root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $ungated \
+    -location [list [expr {double($tap_x1) / $dbu + 0.5}] [expr {double($tap_y0) / $dbu}]] \
+    -buffer_name clock_free_root -net_name clock_free]
+puts "Clock tree: [llength $ungated] ungated sinks behind [get_full_name $free_root]"
+
+# One tap buffer drives the four gates and the ungated root and nothing else.
+# Left to itself, the tree builder pads some gates' clock pins to balance the
+# branches, which spreads them by 20 ps; with the tap net fixed, the padding
+# goes below the gates.
+set tap_loads [lmap gate $gates { expr {"[$gate getName]/CLK"} }]
+lappend tap_loads "[get_full_name $free_root]/A"
+set tap [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $tap_loads \
+    -location [list [expr {double($tap_x0) / $dbu - 2.0}] [expr {double($tap_y0) / $dbu}]] \
+    -buffer_name clock_tap -net_name clock_tap]
+set_dont_touch $tap
+set ::mru_clock_tap [get_full_name $tap]
+set_dont_touch $free_root
+set_dont_touch [get_nets -of_objects [get_pins [get_full_name $tap]/Y]]
+
+# LVT buffers only, up to BUFx24: with BUFx16 the largest, a mid-level
+# buffer of a large branch drove 50 fF and set the insertion 9 ps higher.
+set_cts_config \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_L
+
+# scan_clk reaches only the two test muxes. Given a tree of its own, it made
+# the core_clk tree behind the muxes 30 ps later.
+set_cts_config -skip_nets [[[$block findBTerm scan_clk] getNet] getName]

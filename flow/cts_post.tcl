@@ -1,0 +1,107 @@
+# After the clock tree: SRAM clock pins onto the tree, constraints again and
+# timing repair
+
+set block [ord::get_db_block]
+
+# Leaf buffers of a branch, those that drive flops
+proc leaf_buffers {net} {
+    set leaves {}
+    set driver ""
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend leaves {*}[leaf_buffers [[$inst findITerm Y] getNet]]
+        } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+            incr flops
+        }
+    }
+    if {$flops && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend leaves $driver
+    }
+    return $leaves
+}
+proc input_net {inst} {
+    [$inst findITerm A] getNet
+}
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+# Each SRAM clock pin is driven like the flops nearest to it: a copy of
+# their leaf buffer beside the pin, fed by a copy of the buffer above it
+# beside that one, from the same net. The SRAM then sees as many stages as
+# its registers, loads no leaf, and its wire hangs on no shared net.
+foreach {name gate} $::mru_sram_clocks {
+    set pin [[$block findInst $name] findITerm clk]
+    set branch [[[$block findInst $gate] findITerm GCLK] getNet]
+    lassign [$pin getAvgXY] - pin_x pin_y
+    set leaf ""
+    foreach buffer [leaf_buffers $branch] {
+        lassign [[$buffer findITerm Y] getAvgXY] - x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$leaf eq "" || $distance < $best} {
+            set leaf $buffer
+            set best $distance
+        }
+    }
+    set parent ""
+    foreach iterm [[input_net $leaf] getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set parent [$iterm getInst]
+        }
+    }
+    if {$parent eq ""} {
+        error "clock tree: leaf buffer [$leaf getName] of [$gate] has no buffer above it"
+    }
+    lassign [[$parent findITerm Y] getAvgXY] - parent_x parent_y
+    $pin connect [input_net $parent]
+    insert_buffer -buffer_cell [[$parent getMaster] getName] -load_pins [list $name/clk] \
+        -location [list [microns $parent_x] [microns $parent_y]] \
+        -buffer_name clock_sram -net_name clock_sram
+    insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [list $name/clk] \
+        -location [list [microns $pin_x] [microns $pin_y]] \
+        -buffer_name clock_sram -net_name clock_sram
+    puts [format "Clock tree: %s/clk fed like %s, %.1f um away" $name [$leaf getName] [microns $best]]
+}
+# The trunk from the test mux to the tap, at twice the width and spacing
+set trunk {}
+set net [input_net [$block findInst $::mru_clock_tap]]
+while {$net ne "NULL"} {
+    lappend trunk $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [input_net $driver]
+}
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "Clock tree: [llength $trunk] trunk nets at double width and spacing"
+
+estimate_parasitics -placement
+
+# Constraints again, now that port budgets can count from the tree's mean
+# arrival. The port delays go first: the scan ports' are added to the
+# functional ones (-add_delay), so a second reading would keep the old
+# delays against the ideal clock beside the new ones.
+foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+}
+set ::clock_tree_built 1
+read_sdc [file join $::env(MRU_CONSTRAINTS) mru_flow.sdc]
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,53 @@
+# Synthesis, floorplan and placement of mru, with databases and DEF in build/
+
+ifndef MRU_ROOT
+MRU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
+include $(MRU_ROOT)/tools/mru.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+MRU_FILE_LIST ?= $(MRU_ROOT)/rtl/files.f
+MRU_SYNTH = $(MRU_ROOT)/build/synth
+MRU_FLOW = $(MRU_ROOT)/build/flow
+MRU_RESULTS = $(MRU_FLOW)/results/asap7/mru/base
+MRU_ORFS = $(MAKE) --no-print-directory -C $(MRU_ROOT) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(MRU_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME)
+MRU_SDC = $(wildcard $(MRU_ROOT)/constraints/*.sdc)
+MRU_HOOKS = $(MRU_ROOT)/flow/config.mk $(wildcard $(MRU_ROOT)/flow/*.tcl)
+
+.PHONY: synth floorplan place
+
+# Synthesis at the slow corner
+synth: $(MRU_SYNTH)/mru.v
+
+$(MRU_SYNTH)/mru.v: $(MRU_FILE_LIST) $(wildcard $(dir $(MRU_FILE_LIST))*.sv) $(MRU_SDC) $(SYNTH_SCRIPT_TCL)
+	mkdir -p $(MRU_SYNTH)
+	FLOW_HOME=$(FLOW_HOME) $(SYNTHESIS) $(SYNTH_SCRIPT_TCL) $(MRU_ROOT) $(MRU_FILE_LIST) \
+		$(MRU_ROOT)/constraints/mru_func.sdc $(MRU_SYNTH) $(SYNTH_THREADS) > $(MRU_SYNTH)/synth.log 2>&1 \
+		|| (tail -20 $(MRU_SYNTH)/synth.log; false)
+	grep -h "FLOW-040" $(MRU_SYNTH)/synth.log
+
+# Floorplan
+floorplan: $(MRU_FLOW)/2_floorplan.def
+
+$(MRU_FLOW)/2_floorplan.def: $(MRU_SYNTH)/mru.v $(MRU_SDC) $(MRU_HOOKS)
+	$(MRU_ORFS) do-yosys do-1_synth do-floorplan
+	$(MRU_ORFS) 2_floorplan.odb.def
+	cp $(MRU_RESULTS)/2_floorplan.odb $(MRU_FLOW)/2_floorplan.odb
+	cp $(MRU_RESULTS)/2_floorplan.odb.def $@
+
+# Placement: global, then detailed
+place: $(MRU_FLOW)/3_place.def
+
+$(MRU_FLOW)/3_place.def: $(MRU_FLOW)/2_floorplan.def
+	$(MRU_ORFS) do-place
+	$(MRU_ORFS) 3_3_place_gp.odb.def 3_place.odb.def
+	cp $(MRU_RESULTS)/3_3_place_gp.odb $(MRU_FLOW)/3_3_place_gp.odb
+	cp $(MRU_RESULTS)/3_3_place_gp.odb.def $(MRU_FLOW)/3_3_place_gp.def
+	cp $(MRU_RESULTS)/3_place.odb $(MRU_FLOW)/3_place.odb
+	cp $(MRU_RESULTS)/3_place.odb.def $@
+
+# Floorplan and scan targets
+.PHONY: check-floorplan
+check-floorplan: $(MRU_FLOW)/3_place.def
+	MRU_DEF=$< MRU_CONFIG=$(MRU_ROOT)/flow/config.mk MRU_NETLIST=$(MRU_SYNTH)/mru.v FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit $(MRU_ROOT)/scripts/check_floorplan.tcl

@@ -1,0 +1,184 @@
+# Scan chains of mru, stitched by place after global placement
+
+set block [ord::get_db_block]
+
+# Sixteen core_clk chains (scan_in and scan_out 15:0) and four lnk_clk chains
+# (19:16). A chain keeps to one clock domain and, on core_clk, to one regional
+# gate or the ungated branch, so shift needs no lockup latch. SDFH has only
+# QN, so each flop passes the scan data on inverted.
+set chain_count(core_clk) 16
+set chain_count(lnk_clk) 4
+set first_chain(core_clk) 0
+set first_chain(lnk_clk) 16
+
+# Clock port and regional gate behind a clock net, traced back through
+# buffers, gates and the test mux
+proc clock_root {net {depth 0}} {
+    if {[info exists ::clock_root($net)]} {
+        return $::clock_root($net)
+    }
+    set domain ""
+    set gate ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set domain [$bterm getName]
+        }
+    }
+    if {$depth < 32} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                set domain [lindex [clock_root [[$inst findITerm CLK] getNet] [expr {$depth + 1}]] 0]
+                set gate [$inst getName]
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                lassign [clock_root [$input getNet] [expr {$depth + 1}]] found found_gate
+                if {$found in {core_clk lnk_clk}} {
+                    set domain $found
+                    set gate $found_gate
+                }
+            }
+        }
+    }
+    set ::clock_root($net) [list $domain $gate]
+    return $::clock_root($net)
+}
+
+# Chains shared out over regions, one each and then one at a time to the
+# region whose chains are longest, so that the longest chain is as short as it
+# can be
+proc share_chains {counts total} {
+    set shares [dict map {region count} $counts { expr {1} }]
+    for {set given [dict size $shares]} {$given < $total} {incr given} {
+        set longest ""
+        dict for {region count} $counts {
+            set length [expr {double($count) / [dict get $shares $region]}]
+            if {$longest eq "" || $length > $most} {
+                set longest $region
+                set most $length
+            }
+        }
+        dict incr shares $longest
+    }
+    return $shares
+}
+
+# Orders flops into chains: bands from north to south of equal count, each
+# run east along its upper half and back west along its lower half, so that
+# both ends of a chain lie at its west end, nearest the scan pins
+proc order_chains {flops chains} {
+    set placed {}
+    foreach flop $flops {
+        set box [$flop getBBox]
+        lappend placed [list $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set placed [lsort -integer -decreasing -index 2 $placed]
+    set count [llength $placed]
+    set ordered {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set band [lrange $placed [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+        set half [expr {[llength $band] / 2}]
+        set east [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+        set west [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+        lappend ordered [lmap entry [concat $east $west] { lindex $entry 0 }]
+    }
+    return $ordered
+}
+
+# Net that a flop's QN drives, made if the flop's output is unread
+proc output_net {flop} {
+    set iterm [$flop findITerm QN]
+    if {[$iterm getNet] eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan"]
+        $iterm connect $net
+    }
+    return [$iterm getNet]
+}
+
+# The scan flops by domain and region
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [clock_root [[$inst findITerm CLK] getNet]] domain gate
+    if {$domain ni {core_clk lnk_clk}} {
+        error "scan stitch: [$inst getName] is clocked from neither core_clk nor lnk_clk"
+    }
+    set region [expr {[regexp {u_gate_([a-z]+)} $gate -> name] ? $name : "ungated"}]
+    lappend flops_of($domain,$region) $inst
+}
+
+set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+foreach domain {core_clk lnk_clk} {
+    set counts {}
+    foreach key [lsort [array names flops_of $domain,*]] {
+        dict set counts [lindex [split $key ,] 1] [llength $flops_of($key)]
+    }
+    set shares [share_chains $counts $chain_count($domain)]
+
+    # Chains of the domain, numbered north to south by their first flop
+    set chains {}
+    dict for {region count} $counts {
+        foreach chain [order_chains $flops_of($domain,$region) [dict get $shares $region]] {
+            set head [[lindex $chain 0] getBBox]
+            lappend chains [list [$head yMin] $region $chain]
+        }
+    }
+    set index [expr {$first_chain($domain) + $chain_count($domain) - 1}]
+    foreach entry [lsort -integer -decreasing -index 0 $chains] {
+        lassign $entry - region chain
+
+        # Head: scan_in, or the port buffer behind it
+        set port [$block findBTerm "scan_in\[$index\]"]
+        set net [$port getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_in\[$index\]"]
+            $port connect $net
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set net [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+
+        # Each flop's scan input from the one before
+        foreach flop $chain {
+            [$flop findITerm SI] connect $net
+            set net [output_net $flop]
+        }
+
+        # Tail: scan_out, through its port buffer if it has one, in place of the tie cell
+        set port [$block findBTerm "scan_out\[$index\]"]
+        set old [$port getNet]
+        set end $port
+        if {$old ne "NULL"} {
+            foreach iterm [$old getITerms] {
+                if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    set end [[$iterm getInst] findITerm A]
+                    set old [$end getNet]
+                }
+            }
+        }
+        if {$old ne "NULL"} {
+            $end disconnect
+            if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+                set tie [[lindex [$old getITerms] 0] getInst]
+                if {[string match TIE* [[$tie getMaster] getName]]} {
+                    odb::dbInst_destroy $tie
+                }
+                odb::dbNet_destroy $old
+            }
+        }
+        $end connect $net
+
+        puts [format "Scan chain %2d: %-8s %-8s %5d flops" $index $domain $region [llength $chain]]
+        set position 0
+        foreach flop $chain {
+            puts $record "$index\t$domain\t$region\t$position\t[$flop getName]"
+            incr position
+        }
+        incr index -1
+    }
+}
+close $record
