@@ -22,5 +22,11 @@ set_clock_groups -logically_exclusive -group {scan_clk} -group {core_clk lnk_clk
 set shift_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$shift_outside -max 3000 -add_delay [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$shift_outside -min 0 -add_delay [get_ports {scan_in[*] scan_en}]
+
+# test_mode only selects the clock roots and is static in each mode. It gets
+# the shift budget so that the flow sees every input constrained; it starts
+# no data path.
+set_input_delay {*}$shift_outside -max 3000 [get_ports test_mode]
+set_input_delay {*}$shift_outside -min 0 [get_ports test_mode]
 set_output_delay {*}$shift_outside -max 3000 -add_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$shift_outside -min 0 -add_delay [get_ports {scan_out[*]}]

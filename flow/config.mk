@@ -41,5 +41,5 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(MRU_ROOT)/flow/clock_gates.tcl
-export POST_GLOBAL_PLACE_TCL = $(MRU_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(MRU_ROOT)/flow/post_global_place.tcl
 export SKIP_REPORT_METRICS = 1

@@ -40,6 +40,7 @@ place: $(MRU_FLOW)/3_place.def
 
 $(MRU_FLOW)/3_place.def: $(MRU_FLOW)/2_floorplan.def
 	$(MRU_ORFS) do-place
+	! grep -h "not found\|does nothing" $(MRU_FLOW)/logs/asap7/mru/base/2_1_floorplan.log $(MRU_FLOW)/logs/asap7/mru/base/3_*.log
 	$(MRU_ORFS) 3_3_place_gp.odb.def 3_place.odb.def
 	cp $(MRU_RESULTS)/3_3_place_gp.odb $(MRU_FLOW)/3_3_place_gp.odb
 	cp $(MRU_RESULTS)/3_3_place_gp.odb.def $(MRU_FLOW)/3_3_place_gp.def

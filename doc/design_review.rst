@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time on the requirements and the plan alone,
+by working concrete cases through it. Each finding below was shown with a failing case, and the plan
+or the interface specification was changed. None eases a requirement. The last column names the
+testbench run (``+test=NAME``) or the flow step that covers the finding. Findings R1 to R13 come from
+the first review, S1 to S5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - high
+     - A lone cell on plane 0 is picked and popped in cycle 3, so in cycle 4 nothing keeps the north
+       gate open and the beat-1 read is lost. The release gate closes before beat 0 reaches the
+       egress register, and the window return repeats.
+     - A gate stays open until every operation started under it has finished.
+     - ``latency``, one lone cell per plane with gating, beat 1 and window returns checked
+   * - R2
+     - high
+     - Credit counters in the gated transmit region miss credit pulses while it sleeps. After 16
+       lone cells no plane has credit and ingress stops for good.
+     - Credit and window-return captures and counters run on the ungated branch.
+     - ``windows``, twenty lone cells with idle gaps, credits back to 4
+   * - R3
+     - medium
+     - With one retiming register after the pick, a two-cell skid frees its entry a cycle late and
+       picks fall 2.5 cycles apart.
+     - The skid holds half the cycles from pick to egress register, rounded up.
+     - ``backpressure`` and ``workload``, egress rate with ``egr_ready`` toggling
+   * - R4
+     - medium
+     - At full load the arbiter always has a ready flow, so a response waits without bound.
+     - A waiting response makes the arbiter leave out its next pick.
+     - ``config``, register reads under full load, response delay bounded
+   * - R5
+     - medium
+     - Giving the receive port the two cycles after each beat moved the pick to cycle 4 and cut the
+       latency margin to one cycle.
+     - Slots of two cycles per cell, superseded by the slot rule of S2.
+     - ``latency``, release latency of 6 cycles
+   * - R6
+     - high
+     - Plane 1 is busy every other cycle pair, so the in-order head of a flow waits there, its timer
+       runs out and the arrived cell is skipped.
+     - The timer runs only while no head of the flow equals its expected sequence.
+     - ``fullrate``, in-order cell waiting on a busy plane is released with no loss
+   * - R7
+     - high
+     - A flow with all windows closed holds its next ingress cell, ``ing_ready`` stays low, and the
+       restart that would reopen it waits behind it.
+     - A data cell waiting longer than the ingress limit is dropped and counted.
+     - ``windows``, closed windows, then a restart and another flow's cell get through
+   * - R8
+     - high
+     - A restart with cells in flight zeroed sequences and counts, so a late return drove a count
+       below zero and an old cell was released in the new run.
+     - A restart clears only counts that stand at 4 and keeps every sequence. Counts never go below
+       zero.
+     - ``windows``, restart after four losses on one plane
+   * - R9
+     - high
+     - After a core reset right after an ingress beat 0, the held beat 1 is taken as a header.
+     - A beat with last high where beat 0 is expected is discarded and counted.
+     - ``core_reset``, reset right after a beat 0 on ingress and on each plane
+   * - R10
+     - medium
+     - A cell held in a plane while its flow runs on comes back looking ahead of the expected
+       sequence and collides with a new cell.
+     - A cell is live only within a fixed range ahead of the expected sequence, now 256 (see S5).
+     - ``stale``, one cell held for 1,100 cycles during a full-rate flow is dropped as stale
+   * - R11
+     - high
+     - Port registers sit under all five clock branches, and a gate fed from ``ing_valid`` makes a
+       port endpoint clocked about 200 ps early.
+     - The branches are balanced at the leaves, and every port is captured on the ungated branch
+       before it reaches a gate.
+     - clock tree run and sign-off port skew (not run yet)
+   * - R12
+     - medium
+     - 518 receive pins per edge do not fit on M5 over a 40 um channel.
+     - Receive pins spread over the reorder cluster width on M5 and M7.
+     - floorplan step and the floorplan check of pin sides
+   * - R13
+     - low
+     - Two stacked memories with 2 um halos need 172 um against a 168.75 um core.
+     - A 1 um gap that no cell uses, a core of at least 169.2 um, wider columns.
+     - floorplan step and the floorplan check of keep-outs
+   * - S1
+     - high
+     - A lost cell 0 is found from cell 4, whose gap return frees a window while the expected
+       sequence is still 0. Cells sprayed 16 or more ahead are dropped as stale until the sequence
+       wraps, about 1,000 good cells.
+     - The gap count is stored with the cell that reveals it, and those window returns go out when
+       that cell is released or dropped.
+     - ``loss``, one lost cell in a flow of 40, only that cell is lost
+   * - S2
+     - high
+     - One flow over planes with delays of 0, 2, 4 and 6 cycles: receive writes own the memories in
+       a pattern that no release offset avoids, so the flow runs at one cell per four cycles.
+     - Each receive port holds two cells, and the release reads first while at most one waits.
+     - ``fullrate``, egress at one cell per two cycles
+   * - S3
+     - medium
+     - The release gate closes while beat 1 of the last cell waits for ``egr_ready``, and the beat is
+       sent again in every cycle.
+     - A gate stays open while any valid output register in its region is high.
+     - ``backpressure``, the last beat held by ``egr_ready`` moves exactly once
+   * - S4
+     - medium
+     - Cells in the planes during a core reset arrive after it and are queued as new traffic.
+     - The interface specification requires the resets of both plane ends to overlap for longer
+       than anything can stay in the planes.
+     - ``core_reset``, planes reset with the block, no cell from before the reset delivered
+   * - S5
+     - high
+     - A flow loses all 16 outstanding cells and is restarted. The next cell is 16 ahead and is
+       dropped as stale, and so are the next 1,008.
+     - The live range is 256 sequences, and the summary keeps the head's full sequence so the
+       timer can skip the lost ones.
+     - ``loss``, restart after losing all 16 outstanding cells, the next cells released
+
+The plan's live range of 16 sequences was first widened to 512 for S5. Working R10 through that
+rule showed that a cell held while its flow continues on the other three planes comes back about
+474 ahead, so the range was set to 256, which keeps both cases.
+
+Open risk, not a finding: ``core_clk`` insertion is estimated at 320 to 360 ps against a limit of
+350 ps. The first clock tree run measures it.

@@ -1,0 +1,50 @@
+Runs
+====
+
+One row per run that reached a stage. Timing is at the slow corner in ``func``, from the placement
+tool's own report with ideal clocks before the clock tree, so it is an estimate until sign-off.
+Commits are those of the RTL and scripts that the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - core_clk WNS / TNS (ps)
+     - lnk_clk WNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - trial synthesis, FLOWS = 32
+     - before 3b5b730
+     - synthesis
+     - estimate only
+     -
+     -
+     -
+     -
+     - 25,396 with macros
+     - `trial synthesis <01_trial_synthesis.rst>`_
+   * - trial synthesis, FLOWS = 16
+     - 3b5b730
+     - synthesis
+     - -172 (estimate)
+     -
+     -
+     -
+     -
+     - 23,668 with macros
+     - `trial synthesis <01_trial_synthesis.rst>`_
+   * - first placement
+     - 5ceb090
+     - detailed placement
+     - -170 / -38,700
+     - +19
+     - +37
+     - not run
+     - not run
+     - 9,060 cells, 14,831 macros
+     - `first placement <02_first_placement.rst>`_

@@ -1,0 +1,29 @@
+# Bad input for the placement stop checks: the flow constraints before test_mode got
+# its input delay. The checks stop global placement with one input port missing
+# set_input_delay (test_mode).
+# mru layout flow: both modes in one session, in ps and fF
+
+source [file join $::env(MRU_CONSTRAINTS) mru_func.sdc]
+
+# The test inputs are left free, so that repair sees the shift paths (hold
+# above all) and buffers scan_en. Sign-off times each mode from its own file.
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+# scan_clk
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks scan_clk]
+}
+
+# scan_clk meets core_clk and lnk_clk only at the two clock muxes, whose
+# select (test_mode) is static, so no path runs between it and them.
+set_clock_groups -logically_exclusive -group {scan_clk} -group {core_clk lnk_clk}
+
+# Shift budgets
+set shift_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$shift_outside -max 3000 -add_delay [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$shift_outside -min 0 -add_delay [get_ports {scan_in[*] scan_en}]
+set_output_delay {*}$shift_outside -max 3000 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$shift_outside -min 0 -add_delay [get_ports {scan_out[*]}]
