@@ -18,10 +18,36 @@ THREADS ?= 8
 -include tb/bench.mk
 -include model/model.mk
 -include flow/flow.mk
+-include tests/checks.mk
 
-.PHONY: all ci signoff handoff clean
+.PHONY: all ci signoff handoff clean ci-signoff ci-place ci-eqcheck ci-early ci-floorplan
 
 all: bench handoff
 
 clean:
 	rm -rf $(BUILD)/*
+
+# CI: every step runs, and the last line counts them
+CI_STEPS = ci-signoff ci-place ci-eqcheck ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff:
+	signoff run signoff/mru.toml --only lock,design,bench --out $(BUILD)/signoff-ci
+
+ci-place: place
+
+ci-eqcheck: eqcheck
+
+ci-early: $(BUILD)/flow/3_3_place_gp.def
+	signoff run signoff/mru.toml --early $(BUILD)/flow/3_3_place_gp.def
+
+ci-floorplan: check-floorplan

@@ -18,6 +18,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # select (test_mode) is static, so no path runs between it and them.
 set_clock_groups -logically_exclusive -group {scan_clk} -group {core_clk lnk_clk}
 
+# The test muxes are AND-OR cells, so the timer infers a gating check of
+# test_mode against the clocks at them. test_mode is static in each mode and
+# never switches with a clock running, so that check does not apply.
+set_disable_clock_gating_check [get_cells {u_clocks.u_core_mux.u_select u_clocks.u_lnk_mux.u_select}]
+
 # Shift budgets
 set shift_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$shift_outside -max 3000 -add_delay [get_ports {scan_in[*] scan_en}]

@@ -15,7 +15,9 @@ export SDC_FILE = $(MRU_CONSTRAINTS)/mru_flow.sdc
 
 # Cells, SRAMs and corners. Every SRAM has a typical view only, which serves
 # both corners.
-export ASAP7_USE_VT = RVT LVT
+# SLVT is loaded for the clock tree: with LVT buffers core_clk insertion was
+# 366 ps at the slow corner against 350, with SLVT 315.
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 MRU_MACROS = fakeram7_256x256 fakeram_32x46 fakeram7_2048x39
@@ -43,3 +45,11 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(MRU_ROOT)/flow/clock_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(MRU_ROOT)/flow/post_global_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree: own structure before the tree, repair after it
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(MRU_ROOT)/flow/cts.tcl
+export POST_CTS_TCL = $(MRU_ROOT)/flow/cts_post.tcl
+
+# Routing: clock nets from M5 up, where the tree was estimated
+export MIN_CLK_ROUTING_LAYER = M5

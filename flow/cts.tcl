@@ -1,10 +1,4 @@
-# Clock tree set-up for mru, before the tree is built
-#
-# core_clk runs as a trunk from the test mux to a tap point at the four
-# regional gates near the die centre. The ungated branch gets its own root
-# buffer beside the gates, so all five branches start at the tap. The tree is
-# then built in one step across the gates, which balances the five branches
-# at their leaves.
+# Clock tree set-up for mru, sourced before the tree is built
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -13,7 +7,11 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # (51 ohm/um) is nearly three times M5's own resistance.
 set_wire_rc -clock -layer M5
 
-# Tap point: the regional gates, which placement has put at the die centre
+# core_clk runs as a trunk from the test mux to a tap point at the four
+# regional gates near the die centre, where the ungated branch starts too.
+# The tree is then built in one step across the gates, which balances the
+# five branches at their leaves. Placement has already put the gates at the
+# centre.
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match *u_gate_*/u_icg [string map {. /} [$inst getName]]] && [[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
@@ -50,14 +48,23 @@ foreach inst [$block getInsts] {
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
     set gate ""
     foreach driver [[$pin getNet] getITerms] {
-        if {[$driver isOutputSignal]} {
+        if {[$driver isOutputSignal] && [lsearch -exact $gates [$driver getInst]] >= 0} {
             set gate [[$driver getInst] getName]
         }
+    }
+    if {$gate eq ""} {
+        error "clock tree: [$inst getName] is clocked from no regional gate"
     }
     lappend ::mru_sram_clocks [$inst getName] $gate
     $pin disconnect
 }
 puts "Clock tree: [expr {[llength $::mru_sram_clocks] / 2}] SRAM clock pins held off the tree"
+
+# Clock cells are SLVT where the flow loads that flavour, LVT otherwise. On
+# the same placement an LVT tree ended 366 ps from the clock pin at the slow
+# corner and an SLVT one 314 ps, against 350 ps allowed.
+set clock_vt [expr {[[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] ne "NULL" ? "SL" : "L"}]
+puts "Clock tree: buffers of flavour $clock_vt"
 
 # Ungated branch root beside the gates, driving every register that the
 # core_clk root net reaches directly
@@ -67,7 +74,7 @@ foreach iterm [$core_root getITerms] {
         lappend ungated "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
 }
-set free_root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $ungated \
+set free_root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$clock_vt -load_pins $ungated \
     -location [list [expr {double($tap_x1) / $dbu + 0.5}] [expr {double($tap_y0) / $dbu}]] \
     -buffer_name clock_free_root -net_name clock_free]
 puts "Clock tree: [llength $ungated] ungated sinks behind [get_full_name $free_root]"
@@ -76,9 +83,9 @@ puts "Clock tree: [llength $ungated] ungated sinks behind [get_full_name $free_r
 # Left to itself, the tree builder pads some gates' clock pins to balance the
 # branches, which spreads them by 20 ps; with the tap net fixed, the padding
 # goes below the gates.
-set tap_loads [lmap gate $gates { expr {"[$gate getName]/CLK"} }]
+set tap_loads [lmap gate $gates { string cat [$gate getName] /CLK }]
 lappend tap_loads "[get_full_name $free_root]/A"
-set tap [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $tap_loads \
+set tap [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$clock_vt -load_pins $tap_loads \
     -location [list [expr {double($tap_x0) / $dbu - 2.0}] [expr {double($tap_y0) / $dbu}]] \
     -buffer_name clock_tap -net_name clock_tap]
 set_dont_touch $tap
@@ -86,12 +93,13 @@ set ::mru_clock_tap [get_full_name $tap]
 set_dont_touch $free_root
 set_dont_touch [get_nets -of_objects [get_pins [get_full_name $tap]/Y]]
 
-# LVT buffers only, up to BUFx24: with BUFx16 the largest, a mid-level
-# buffer of a large branch drove 50 fF and set the insertion 9 ps higher.
+# Buffers up to BUFx24. With BUFx16 the largest, a buffer halfway down a
+# large branch drove 50 fF, and the last register came 6 ps later.
 set_cts_config \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L
+    -buf_list [lmap size {4 6f 8 12f 16f 24} { string cat BUFx $size _ASAP7_75t_ $clock_vt }] \
+    -root_buf BUFx16f_ASAP7_75t_$clock_vt
 
 # scan_clk reaches only the two test muxes. Given a tree of its own, it made
-# the core_clk tree behind the muxes 30 ps later.
+# the core_clk tree behind them later, by 16 ps at the gates and by 40 ps at
+# the last register.
 set_cts_config -skip_nets [[[$block findBTerm scan_clk] getNet] getName]

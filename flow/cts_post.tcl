@@ -1,5 +1,4 @@
-# After the clock tree: SRAM clock pins onto the tree, constraints again and
-# timing repair
+# After the clock tree: SRAM clocks, the trunk's rule, constraints again, repair
 
 set block [ord::get_db_block]
 
@@ -69,6 +68,7 @@ foreach {name gate} $::mru_sram_clocks {
         -buffer_name clock_sram -net_name clock_sram
     puts [format "Clock tree: %s/clk fed like %s, %.1f um away" $name [$leaf getName] [microns $best]]
 }
+
 # The trunk from the test mux to the tap, at twice the width and spacing
 set trunk {}
 set net [input_net [$block findInst $::mru_clock_tap]]

@@ -1,20 +1,19 @@
-# Clock tree figures of a mru layout after the tree is built, at the slow and
-# fast corners, held to the clock targets; exits 1 on any FAIL.
+# Clock tree figures of a mru layout after the tree, held to the clock targets
 #
 #   MRU_DB=build/flow/4_cts.odb openroad -exit scripts/clock_report.tcl
-#
-# MRU_DB is a database or a DEF. MRU_SPEF names extracted parasitics, with
-# CORNER standing for slow or fast, in place of placement estimates. The
-# limits can be overridden with MRU_INSERTION_PS, MRU_SKEW_PS,
-# MRU_GATE_SPREAD_PS and MRU_GATED_SHARE.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 proc setting {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
+
+# A database or DEF, and extracted parasitics if there are any (CORNER in
+# the name stands for slow or fast); without them, placement estimates
 set db_file [setting MRU_DB $root/build/flow/4_cts.odb]
 set spef_file [setting MRU_SPEF ""]
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
+
+# Limits
 set insertion_limit [setting MRU_INSERTION_PS 350]
 set skew_limit [setting MRU_SKEW_PS 80]
 set gate_spread_limit [setting MRU_GATE_SPREAD_PS 20]
@@ -131,7 +130,7 @@ proc arrivals {pin clock} {
     set found {}
     foreach corner $::corners {
         set text ""
-        with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
         set at [string first $head $text]
         if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
             return {}
@@ -215,29 +214,30 @@ proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values
 
 # Branch table of each domain
 puts ""
-puts [format "%-8s %-9s %-5s %6s   %-22s %-22s" clock branch kind sinks "slow min/mean/max ps" "fast min/mean/max ps"]
+puts [format "%-8s %-9s %-5s %6s   %-22s   %s" clock branch kind sinks "slow min/mean/max ps" "fast min/mean/max ps"]
 foreach clock {core_clk lnk_clk} {
     foreach key [lsort [array names arrival $clock,slow,*,*]] {
         lassign [split $key ,] - - kind region
         set line [format "%-8s %-9s %-5s %6d  " $clock $region $kind [llength $arrival($key)]]
         foreach corner $corners {
             set values $arrival($clock,$corner,$kind,$region)
-            append line [format " %6.1f %6.1f %6.1f       " [low $values] [mean $values] [high $values]]
+            append line [format "  %6.1f %6.1f %6.1f   " [low $values] [mean $values] [high $values]]
         }
-        puts $line
+        puts [string trimright $line]
     }
 }
 set line [format "%-8s %-9s %-5s %6d  " core_clk gates ICG 4]
 foreach corner $corners {
     set values $arrival(gates,$corner)
-    append line [format " %6.1f %6.1f %6.1f       " [low $values] [mean $values] [high $values]]
+    append line [format "  %6.1f %6.1f %6.1f   " [low $values] [mean $values] [high $values]]
 }
-puts $line
+puts [string trimright $line]
 puts ""
 
 # Targets
 foreach clock {core_clk lnk_clk} {
-    report [expr {$buffers($clock) > 0}] "$clock tree" "$buffers($clock) buffer levels at most from the root to a sink"
+    report [expr {$buffers($clock) > 0}] "$clock tree" [expr {$buffers($clock) > 0 ? \
+        "up to $buffers($clock) buffers from the root to a sink" : "no buffer between the root and any sink"}]
     foreach corner $corners {
         set values $arrival($clock,$corner,flop)
         set insertion [high $values]
