@@ -19,9 +19,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_groups -logically_exclusive -group {scan_clk} -group {core_clk lnk_clk}
 
 # The test muxes are AND-OR cells, so the timer infers a gating check of
-# test_mode against the clocks at them. test_mode is static in each mode and
-# never switches with a clock running, so that check does not apply.
-set_disable_clock_gating_check [get_cells {u_clocks.u_core_mux.u_select u_clocks.u_lnk_mux.u_select}]
+# test_mode against the clocks at them, and repair reports its hold as one it
+# cannot fix (RSZ-9497). test_mode is static in each mode and the sign-off
+# modes hold it by case analysis, so the check is left alone here.
 
 # Shift budgets
 set shift_outside [at_mean_arrival scan_clk]

@@ -334,8 +334,8 @@ queues has a head whose sequence equals ``E`` and that plane may start a release
 The arbiter picks a ready flow round robin and issues the read of beat 0 in the same cycle, and of
 beat 1 in the next. ``E`` then advances, the queue pops, and one window return plus the stored
 number of missing cells go out on ``plP_win_out`` of the plane that held the cell, one per cycle.
-The arbiter picks at most once every two cycles and only when the egress buffer has room for the
-cell. A flow cannot be picked in the cycle after its ``E`` changed. Window returns are kept as a count
+The arbiter picks only when the egress buffer has room for the cell. It may pick in consecutive
+cycles on different planes; the egress buffer then holds the second cell while the first leaves. A flow cannot be picked in the cycle after its ``E`` changed. Window returns are kept as a count
 per (plane, flow), and each plane sends the lowest flow with a return pending first.
 
 A flow's timer runs while the flow has queued cells, none of its heads equals ``E``, and none of its

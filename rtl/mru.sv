@@ -177,14 +177,14 @@ module mru
   logic [PLANES-1:0]           write_full;
   logic [PLANES*FLOWS-1:0]     plane_match;
   logic [PLANES*FLOWS-1:0]     plane_queued;
-  logic [PLANES-1:0]           plane_busy;
   logic [PLANES-1:0]           plane_any_queued;
   logic [PLANES*2-1:0]         plane_read_gap;
   logic [PLANES*BEAT_BITS-1:0] plane_read_data;
   logic [PLANES-1:0]           read_start;
   logic [FLOWS-1:0]            read_grant;
-  logic [FLOW_BITS-1:0]        read_flow;
-  logic [PLANES-1:0]           plane_pending_low;
+  logic [PLANES-1:0]           read_enable;
+  logic [FLOWS-1:0]            expected_step;
+  logic [PLANES-1:0]           plane_release_free;
   logic [PLANES*FLOWS-1:0]     plane_hold;
   logic [PLANES-1:0]           drop_return_valid;
   logic [PLANES*FLOW_BITS-1:0] drop_return_flow;
@@ -409,7 +409,8 @@ module mru
     .write_data        (write_data[0]),
     .write_start       (write_start[0]),
     .write_full        (write_full[0]),
-    .pending_low       (plane_pending_low[0]),
+    .read_start        (read_start[0]),
+    .release_free      (plane_release_free[0]),
     .hold              (plane_hold[0*FLOWS +: FLOWS]),
     .drop_return_valid (drop_return_valid[0]),
     .drop_return_flow  (drop_return_flow[0*FLOW_BITS +: FLOW_BITS]),
@@ -440,7 +441,8 @@ module mru
     .write_data        (write_data[1]),
     .write_start       (write_start[1]),
     .write_full        (write_full[1]),
-    .pending_low       (plane_pending_low[1]),
+    .read_start        (read_start[1]),
+    .release_free      (plane_release_free[1]),
     .hold              (plane_hold[1*FLOWS +: FLOWS]),
     .drop_return_valid (drop_return_valid[1]),
     .drop_return_flow  (drop_return_flow[1*FLOW_BITS +: FLOW_BITS]),
@@ -471,7 +473,8 @@ module mru
     .write_data        (write_data[2]),
     .write_start       (write_start[2]),
     .write_full        (write_full[2]),
-    .pending_low       (plane_pending_low[2]),
+    .read_start        (read_start[2]),
+    .release_free      (plane_release_free[2]),
     .hold              (plane_hold[2*FLOWS +: FLOWS]),
     .drop_return_valid (drop_return_valid[2]),
     .drop_return_flow  (drop_return_flow[2*FLOW_BITS +: FLOW_BITS]),
@@ -502,7 +505,8 @@ module mru
     .write_data        (write_data[3]),
     .write_start       (write_start[3]),
     .write_full        (write_full[3]),
-    .pending_low       (plane_pending_low[3]),
+    .read_start        (read_start[3]),
+    .release_free      (plane_release_free[3]),
     .hold              (plane_hold[3*FLOWS +: FLOWS]),
     .drop_return_valid (drop_return_valid[3]),
     .drop_return_flow  (drop_return_flow[3*FLOW_BITS +: FLOW_BITS]),
@@ -521,9 +525,10 @@ module mru
     .clk           (clk_north),
     .reset         (reset_reorder[0]),
     .expected      (expected),
-    .read_start    (read_start[0]),
+    .expected_step (expected_step),
     .read_grant    (read_grant),
-    .read_flow     (read_flow),
+    .read_enable   (read_enable[0]),
+    .read_start    (read_start[0]),
     .read_data     (plane_read_data[0*BEAT_BITS +: BEAT_BITS]),
     .read_gap      (plane_read_gap[0*2 +: 2]),
     .write_request (write_request[0]),
@@ -535,7 +540,6 @@ module mru
     .write_full    (write_full[0]),
     .head_match    (plane_match[0*FLOWS +: FLOWS]),
     .queued        (plane_queued[0*FLOWS +: FLOWS]),
-    .busy          (plane_busy[0]),
     .any_queued    (plane_any_queued[0]),
     .gate_share    (reorder_gate_share[0])
   );
@@ -546,9 +550,10 @@ module mru
     .clk           (clk_north),
     .reset         (reset_reorder[1]),
     .expected      (expected),
-    .read_start    (read_start[1]),
+    .expected_step (expected_step),
     .read_grant    (read_grant),
-    .read_flow     (read_flow),
+    .read_enable   (read_enable[1]),
+    .read_start    (read_start[1]),
     .read_data     (plane_read_data[1*BEAT_BITS +: BEAT_BITS]),
     .read_gap      (plane_read_gap[1*2 +: 2]),
     .write_request (write_request[1]),
@@ -560,7 +565,6 @@ module mru
     .write_full    (write_full[1]),
     .head_match    (plane_match[1*FLOWS +: FLOWS]),
     .queued        (plane_queued[1*FLOWS +: FLOWS]),
-    .busy          (plane_busy[1]),
     .any_queued    (plane_any_queued[1]),
     .gate_share    (reorder_gate_share[1])
   );
@@ -571,9 +575,10 @@ module mru
     .clk           (clk_south),
     .reset         (reset_reorder[2]),
     .expected      (expected),
-    .read_start    (read_start[2]),
+    .expected_step (expected_step),
     .read_grant    (read_grant),
-    .read_flow     (read_flow),
+    .read_enable   (read_enable[2]),
+    .read_start    (read_start[2]),
     .read_data     (plane_read_data[2*BEAT_BITS +: BEAT_BITS]),
     .read_gap      (plane_read_gap[2*2 +: 2]),
     .write_request (write_request[2]),
@@ -585,7 +590,6 @@ module mru
     .write_full    (write_full[2]),
     .head_match    (plane_match[2*FLOWS +: FLOWS]),
     .queued        (plane_queued[2*FLOWS +: FLOWS]),
-    .busy          (plane_busy[2]),
     .any_queued    (plane_any_queued[2]),
     .gate_share    (reorder_gate_share[2])
   );
@@ -596,9 +600,10 @@ module mru
     .clk           (clk_south),
     .reset         (reset_reorder[3]),
     .expected      (expected),
-    .read_start    (read_start[3]),
+    .expected_step (expected_step),
     .read_grant    (read_grant),
-    .read_flow     (read_flow),
+    .read_enable   (read_enable[3]),
+    .read_start    (read_start[3]),
     .read_data     (plane_read_data[3*BEAT_BITS +: BEAT_BITS]),
     .read_gap      (plane_read_gap[3*2 +: 2]),
     .write_request (write_request[3]),
@@ -610,7 +615,6 @@ module mru
     .write_full    (write_full[3]),
     .head_match    (plane_match[3*FLOWS +: FLOWS]),
     .queued        (plane_queued[3*FLOWS +: FLOWS]),
-    .busy          (plane_busy[3]),
     .any_queued    (plane_any_queued[3]),
     .gate_share    (reorder_gate_share[3])
   );
@@ -625,14 +629,14 @@ module mru
     .timeout_limit      (timeout_limit),
     .plane_match        (plane_match),
     .plane_queued       (plane_queued),
-    .plane_busy         (plane_busy),
     .plane_any_queued   (plane_any_queued),
     .plane_read_gap     (plane_read_gap),
     .read_start         (read_start),
     .read_grant         (read_grant),
-    .read_flow          (read_flow),
+    .read_enable        (read_enable),
     .expected           (expected),
-    .plane_pending_low  (plane_pending_low),
+    .expected_step      (expected_step),
+    .plane_release_free (plane_release_free),
     .plane_hold         (plane_hold),
     .drop_return_valid  (drop_return_valid),
     .drop_return_flow   (drop_return_flow),

@@ -100,7 +100,10 @@ module mru_egress
   logic                  head_drop_now;
   logic [MASK_BITS-1:0]  head_mask_now;
   logic                  out_free;
-  logic                  send_beat0;
+  logic                  beat0_ready;
+  logic                  beat1_ready;
+  logic                  start_ready;
+  logic                  finish_ready;
   logic                  send_beat1;
   logic                  drop_pop;
   logic [BEAT_BITS-1:0]  next_data;
@@ -108,6 +111,7 @@ module mru_egress
   response_state_t       response_state;
   logic                  response_start;
   logic                  response_finish;
+  logic [MASK_BITS-1:0]  mask_next;
 
   // read mux
   always_comb begin
@@ -251,29 +255,35 @@ module mru_egress
   assign head_mask_ready = entry_mask_valid[read_pointer] | (decode_lookup & (write_pointer == read_pointer));
   assign head_drop_now = entry_mask_valid[read_pointer] ? entry_drop[read_pointer] : uncorrectable;
   assign head_mask_now = entry_mask_valid[read_pointer] ? entry_mask[read_pointer] : corrected_mask;
+
+  // The next contents of the egress register are formed without egr_ready, which only decides
+  // whether the register takes them, so the pin meets the last gate of every egress flop.
   assign out_free = ~egr_valid | egr_ready;
 
-  assign send_beat0 = head_valid & ~head_beat & head_mask_ready & ~head_dropped & out_free
-                    & (response_state != RESPONSE_BEAT1);
-  assign send_beat1 = head_valid & head_beat & entry_beat1[read_pointer] & out_free
-                    & (response_state != RESPONSE_BEAT1);
+  assign beat0_ready = head_valid & ~head_beat & head_mask_ready & ~head_dropped & (response_state != RESPONSE_BEAT1);
+  assign beat1_ready = head_valid & head_beat & entry_beat1[read_pointer] & (response_state != RESPONSE_BEAT1);
+  assign send_beat1 = beat1_ready & out_free;
   assign drop_pop = head_valid & ~head_beat & head_dropped & entry_beat1[read_pointer];
   assign skid_pop = send_beat1 | drop_pop;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       head_beat <= 1'b0;
-    end else if (send_beat1) begin
-      head_beat <= 1'b0;
-    end else if (send_beat0 & ~head_drop_now) begin
-      head_beat <= 1'b1;
+    end else if (out_free) begin
+      if (beat1_ready) begin
+        head_beat <= 1'b0;
+      end else if (beat0_ready & ~head_drop_now) begin
+        head_beat <= 1'b1;
+      end
     end
   end
 
   // responses
   // A waiting response stops new picks and goes out once the cells picked before it have left.
-  assign response_start = (response_state == RESPONSE_WAIT) & (entry_valid == '0) & ~fetch_valid & out_free;
-  assign response_finish = (response_state == RESPONSE_BEAT1) & out_free;
+  assign start_ready = (response_state == RESPONSE_WAIT) & (entry_valid == '0) & ~fetch_valid;
+  assign finish_ready = response_state == RESPONSE_BEAT1;
+  assign response_start = start_ready & out_free;
+  assign response_finish = finish_ready & out_free;
   assign response_wait = response_state == RESPONSE_WAIT;
 
   always_ff @(posedge clk) begin
@@ -317,26 +327,32 @@ module mru_egress
     end
   end
 
+  always_comb begin
+    if (start_ready | finish_ready) begin
+      mask_next = '0;
+    end else if (~head_beat) begin
+      mask_next = head_mask_now;
+    end else begin
+      mask_next = egr_mask;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       egr_valid <= 1'b0;
       egr_last <= 1'b0;
       egr_resp <= 1'b0;
     end else if (out_free) begin
-      egr_valid <= (send_beat0 & ~head_drop_now) | send_beat1 | response_start | response_finish;
-      egr_last <= send_beat1 | response_finish;
-      egr_resp <= response_start | response_finish;
+      egr_valid <= (beat0_ready & ~head_drop_now) | beat1_ready | start_ready | finish_ready;
+      egr_last <= beat1_ready | finish_ready;
+      egr_resp <= start_ready | finish_ready;
     end
   end
 
   always_ff @(posedge clk) begin
     if (out_free) begin
       egr_data <= next_data;
-    end
-    if (response_start | response_finish) begin
-      egr_mask <= '0;
-    end else if (out_free & ~head_beat) begin
-      egr_mask <= head_mask_now;
+      egr_mask <= mask_next;
     end
   end
 

@@ -21,16 +21,16 @@ module mru_release
   // reorder units
   input  logic [PLANES*FLOWS-1:0]     plane_match,
   input  logic [PLANES*FLOWS-1:0]     plane_queued,
-  input  logic [PLANES-1:0]           plane_busy,
   input  logic [PLANES-1:0]           plane_any_queued,
   input  logic [PLANES*2-1:0]         plane_read_gap,
-  output logic [PLANES-1:0]           read_start,
+  input  logic [PLANES-1:0]           read_start,
   output logic [FLOWS-1:0]            read_grant,
-  output logic [FLOW_BITS-1:0]        read_flow,
+  output logic [PLANES-1:0]           read_enable,
   output logic [FLOWS*SEQ_BITS-1:0]   expected,
+  output logic [FLOWS-1:0]            expected_step,
 
   // receive ports
-  input  logic [PLANES-1:0]           plane_pending_low,
+  input  logic [PLANES-1:0]           plane_release_free,
   input  logic [PLANES*FLOWS-1:0]     plane_hold,
   input  logic [PLANES-1:0]           drop_return_valid,
   input  logic [PLANES*FLOW_BITS-1:0] drop_return_flow,
@@ -77,12 +77,16 @@ module mru_release
   logic [FLOWS-1:0]     any_match;
   logic [FLOWS-1:0]     any_queued_flow;
   logic [FLOWS-1:0]     any_hold;
-  logic [PLANES-1:0]    plane_free;
-
   logic [1:0]           credits;
+  logic [1:0]           credits_next;
+  logic                 credit_ok;
   logic                 pick_enable;
   logic [FLOWS-1:0]     request;
   logic [FLOWS-1:0]     request_high;
+  logic [FLOWS-1:0]     below;
+  logic [FLOWS-1:0]     below_high;
+  logic                 any_high;
+  logic [FLOWS-1:0]     choice;
   logic [FLOWS-1:0]     grant;
   logic [FLOWS-1:0]     priority_mask;
   logic                 picked;
@@ -100,6 +104,7 @@ module mru_release
   logic [FLOWS-1:0]     expired;
   logic [FLOWS-1:0]     skip;
 
+  logic [FLOW_BITS-1:0] read_flow;
   logic [FLOW_BITS-1:0] fetch_flow;
   logic [RETURN_BITS-1:0] returns [PLANES][FLOWS];
   logic [RETURN_BITS-1:0] returns_next [PLANES][FLOWS];
@@ -148,33 +153,33 @@ module mru_release
     end
   end
 
-  assign plane_free = ~plane_busy & plane_pending_low;
-
   // arbiter
-  // A flow whose E changed at the last edge is left out for one cycle, because the reorder
-  // units computed its match flags against the old E.
-  assign pick_enable = (credits != 2'd0) & ~response_wait;
+  // The requests come from flops through one AND-OR: the match flags, which the reorder units
+  // clear for a cycle after E steps, and one release enable per plane from the receive port. The
+  // skid credit and the response wait are global, so they only gate the result. Each reorder
+  // unit turns the grant into its read_start and head address.
+  assign pick_enable = credit_ok & ~response_wait;
+  assign read_enable = plane_release_free & {PLANES{pick_enable}};
 
   always_comb begin
     request = '0;
     for (int p = 0; p < PLANES; p++) begin
-      request = request | (match[p] & {FLOWS{plane_free[p]}});
+      request = request | (match[p] & {FLOWS{plane_release_free[p]}});
     end
-    request = request & ~expected_changed & {FLOWS{pick_enable}};
   end
 
+  // The priority mask holds the flows above the last grant. A flow wins when no request above
+  // the last grant sits below it, and a flow at or below the last grant also needs no request
+  // above the last grant at all and none below itself.
   assign request_high = request & priority_mask;
-  assign grant = (request_high != '0) ? first_set(request_high) : first_set(request);
-  assign picked = request != '0;
-
-  always_comb begin
-    for (int p = 0; p < PLANES; p++) begin
-      read_start[p] = ((grant & match[p]) != '0) & plane_free[p];
-    end
-  end
-
-  assign read_grant = grant;
-  assign read_flow = encode(grant);
+  assign below = above_first(request);
+  assign below_high = above_first(request_high);
+  assign any_high = request_high != '0;
+  assign choice = request & ~below_high & ~(~priority_mask & ({FLOWS{any_high}} | below));
+  assign grant = choice & {FLOWS{pick_enable}};
+  assign picked = (request != '0) & pick_enable;
+  assign read_grant = choice;
+  assign read_flow = encode(choice);
 
   always_ff @(posedge clk_release) begin
     if (reset) begin
@@ -185,11 +190,15 @@ module mru_release
   end
 
   // skid credits
+  assign credits_next = credits - 2'(picked) + 2'(skid_pop);
+
   always_ff @(posedge clk_release) begin
     if (reset) begin
       credits <= 2'(SKID_CELLS);
+      credit_ok <= 1'b1;
     end else begin
-      credits <= credits - 2'(picked) + 2'(skid_pop);
+      credits <= credits_next;
+      credit_ok <= credits_next != 2'd0;
     end
   end
 
@@ -202,13 +211,15 @@ module mru_release
       expected_changed <= '0;
     end else begin
       for (int f = 0; f < FLOWS; f++) begin
-        if (grant[f] | skip[f]) begin
+        if (expected_step[f]) begin
           expected_seq[f] <= expected_seq[f] + SEQ_BITS'(1);
         end
       end
-      expected_changed <= grant | skip;
+      expected_changed <= expected_step;
     end
   end
+
+  assign expected_step = grant | skip;
 
   always_comb begin
     for (int f = 0; f < FLOWS; f++) begin

@@ -1,8 +1,9 @@
 // Reorder memory, queue table and per-flow summaries of one plane
 //
 // Memory and table are single-port and are used in two-cycle slots, either by a receive write
-// or by a release read. A release read starts whenever the release unit asks, and a waiting
-// receive write takes the next slot that is not already in its second cycle. The summary flops
+// or by a release read. A release read starts when the arbiter grants a flow whose head here
+// matches while the release enable is high, and a waiting receive write takes the next slot that
+// is not already in its second cycle. The summary flops
 // per flow (count, head pointer, head sequence) let both sides work without a table read, and
 // a registered match flag tells the release unit which heads equal their expected sequence.
 module mru_reorder
@@ -14,11 +15,12 @@ module mru_reorder
   input  logic                      reset,
 
   input  logic [FLOWS*SEQ_BITS-1:0] expected,
+  input  logic [FLOWS-1:0]          expected_step,
 
   // release read
-  input  logic                      read_start,
   input  logic [FLOWS-1:0]          read_grant,
-  input  logic [FLOW_BITS-1:0]      read_flow,
+  input  logic                      read_enable,
+  output logic                      read_start,
   output logic [BEAT_BITS-1:0]      read_data,
   output logic [1:0]                read_gap,
 
@@ -34,7 +36,6 @@ module mru_reorder
   // summary state for the release unit
   output logic [FLOWS-1:0]          head_match,
   output logic [FLOWS-1:0]          queued,
-  output logic                      busy,
   output logic                      any_queued,
 
   output logic                      gate_share
@@ -50,13 +51,17 @@ module mru_reorder
   logic [1:0]           head_pointer_next [FLOWS];
   logic [SEQ_BITS-1:0]  head_seq_next [FLOWS];
 
-  logic                 second_read;
+  logic                 busy;
+  logic                 reading;
+  logic                 writing;
   logic [FLOW_BITS-1:0] slot_flow;
   logic [1:0]           slot_pointer;
   logic [SEQ_BITS-1:0]  slot_seq;
 
   logic                 write_flow_ok;
   logic [1:0]           write_tail;
+  logic [FLOWS-1:0]     read_select;
+  logic [FLOW_BITS-1:0] read_flow;
   logic [1:0]           read_pointer;
   logic                 write_memory;
 
@@ -73,9 +78,9 @@ module mru_reorder
   logic                 push;
   logic [2:0]           slot_count;
   logic [SEQ_BITS-1:0]  slot_expected;
-  logic [SEQ_BITS-1:0]  update_head_seq;
-  logic                 update_nonempty;
-  logic                 update_match;
+  logic [WINDOW-1:0]    row_match;
+  logic                 pop_match;
+  logic                 push_match;
   logic [1:0]           next_head_slot;
   logic [SEQ_BITS-1:0]  next_head_seq;
 
@@ -94,11 +99,19 @@ module mru_reorder
     end
   end
 
-  // release side lookup
+  // release read
+  // The arbiter's grant meets this plane's match flags and its release enable, which holds only
+  // while the plane is not busy. The head row address then comes out of one AND-OR, and
+  // read_start is the last select everywhere below.
+  assign read_select = read_grant & head_match & {FLOWS{read_enable}};
+  assign read_start = read_select != '0;
+
   always_comb begin
+    read_flow = '0;
     read_pointer = 2'd0;
     for (int f = 0; f < FLOWS; f++) begin
-      read_pointer = read_pointer | (head_pointer[f] & {2{read_grant[f]}});
+      read_flow = read_flow | (FLOW_BITS'(f) & {FLOW_BITS{read_select[f]}});
+      read_pointer = read_pointer | (head_pointer[f] & {2{read_select[f]}});
     end
   end
 
@@ -109,14 +122,17 @@ module mru_reorder
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= 1'b0;
+      reading <= 1'b0;
+      writing <= 1'b0;
     end else begin
       busy <= ~busy & (read_start | write_request);
+      reading <= read_start;
+      writing <= write_start;
     end
   end
 
   always_ff @(posedge clk) begin
     if (~busy) begin
-      second_read <= read_start;
       slot_flow <= read_start ? read_flow : write_flow;
       slot_pointer <= read_start ? read_pointer : write_tail;
       slot_seq <= write_seq;
@@ -124,17 +140,16 @@ module mru_reorder
   end
 
   // reorder memory, row {flow, slot, beat}
-  assign memory_enable = busy ? (second_read | write_commit) : (read_start | write_request);
-  assign memory_write = busy ? (~second_read & write_commit) : (write_start & write_memory);
+  assign memory_enable = read_start | reading | (writing & write_commit) | (~busy & write_request);
+  assign memory_write = (writing & write_commit) | (write_start & write_memory);
 
   always_comb begin
     if (busy) begin
       memory_address = {slot_flow, slot_pointer, 1'b1};
-    end else if (read_start) begin
-      memory_address = {read_flow, read_pointer, 1'b0};
     end else begin
       memory_address = {write_flow, write_tail, 1'b0};
     end
+    memory_address = {read_flow, read_pointer, 1'b0} | (memory_address & {8{~read_start}});
   end
 
   mru_ram_256x256 u_mem (
@@ -149,9 +164,9 @@ module mru_reorder
   assign read_gap = read_data[PLANE_SEQ_LSB +: 2];
 
   // queue table, row = flow
-  assign table_enable = busy ? (~second_read & write_commit) : (read_start | write_request);
-  assign table_write = busy & ~second_read & write_commit;
-  assign table_address = busy ? slot_flow : (read_start ? read_flow : write_flow);
+  assign table_enable = read_start | (writing & write_commit) | (~busy & write_request);
+  assign table_write = writing & write_commit;
+  assign table_address = read_flow | ((busy ? slot_flow : write_flow) & {FLOW_BITS{~read_start}});
 
   always_comb begin
     table_write_data = '0;
@@ -169,8 +184,8 @@ module mru_reorder
   );
 
   // summary update in the second cycle of a slot
-  assign pop = busy & second_read;
-  assign push = busy & ~second_read & write_commit;
+  assign pop = reading;
+  assign push = writing & write_commit;
 
   assign next_head_slot = slot_pointer + 2'd1;
   assign next_head_seq = table_read_data[next_head_slot * SEQ_BITS +: SEQ_BITS];
@@ -218,8 +233,10 @@ module mru_reorder
   end
 
   // Match flags are computed from the summary as it will be after this edge and from E as it is
-  // now. When E changes at the same edge the release unit ignores the flag for one cycle. The
-  // flow that is updated gets its own comparator, so the late table data meets one comparator.
+  // now. A flow whose E steps at the same edge gets no flag for one cycle, since its flag was
+  // computed against the old E. The flow that is updated gets its own comparators, one for a pop
+  // (late table data) and one for a push into an empty queue, and the slot kind only picks
+  // between finished results. A push behind a head leaves the head and its flag as they are.
   always_comb begin
     slot_expected = '0;
     slot_count = 3'd0;
@@ -231,9 +248,16 @@ module mru_reorder
     end
   end
 
-  assign update_head_seq = pop ? next_head_seq : slot_seq;
-  assign update_nonempty = pop ? (slot_count != 3'd1) : 1'b1;
-  assign update_match = update_nonempty & (update_head_seq == slot_expected);
+  // Every sequence of the table row is compared at once, so the late table data does not wait
+  // for the next-head select.
+  always_comb begin
+    for (int i = 0; i < WINDOW; i++) begin
+      row_match[i] = table_read_data[i*SEQ_BITS +: SEQ_BITS] == slot_expected;
+    end
+  end
+
+  assign pop_match = (slot_count != 3'd1) & row_match[next_head_slot];
+  assign push_match = slot_seq == slot_expected;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -241,8 +265,12 @@ module mru_reorder
       any_queued <= 1'b0;
     end else begin
       for (int f = 0; f < FLOWS; f++) begin
-        if ((pop | push) & (slot_flow == FLOW_BITS'(f))) begin
-          head_match[f] <= update_match;
+        if (expected_step[f]) begin
+          head_match[f] <= 1'b0;
+        end else if (pop & (slot_flow == FLOW_BITS'(f))) begin
+          head_match[f] <= pop_match;
+        end else if (push & (slot_flow == FLOW_BITS'(f)) & (slot_count == 3'd0)) begin
+          head_match[f] <= push_match;
         end else begin
           head_match[f] <= (count[f] != 3'd0) & (head_seq[f] == expected[f*SEQ_BITS +: SEQ_BITS]);
         end

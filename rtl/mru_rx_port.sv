@@ -1,10 +1,12 @@
 // Plane receive port
 //
 // Beats are captured under the pins into a ring of four beat registers, which holds up to two
-// cells while the reorder memory is busy with a release read. Framing runs at capture time, so
-// orphan beats, cut cells and non-data cells never reach a queue. The cell at the ring head gets
-// a two-cycle write slot from the reorder unit, which checks it in the first cycle (flow, live
-// range, plane-sequence gap) and commits it in the second.
+// cells while the reorder memory is busy with a release read. The ring loads the pins whenever a
+// beat is due (a registered early-valid for beat 0, a registered beat 0 for beat 1), so the wide
+// load enables come from flops and rx_valid only decides whether the entry is kept. Framing runs
+// at capture time, so orphan beats, cut cells and non-data cells never reach a queue. The cell at
+// the ring head gets a two-cycle write slot from the reorder unit, which checks it in the first
+// cycle (flow, live range, plane-sequence gap) and commits it in the second.
 module mru_rx_port
   import mru_pkg::*;
 #(
@@ -31,9 +33,10 @@ module mru_rx_port
   output logic [BEAT_BITS-1:0]     write_data,
   input  logic                     write_start,
   input  logic                     write_full,
+  input  logic                     read_start,
 
   // state seen by the release unit
-  output logic                     pending_low,
+  output logic                     release_free,
   output logic [FLOWS-1:0]         hold,
 
   // window returns for cells dropped on arrival
@@ -61,6 +64,7 @@ module mru_rx_port
 
   logic                 early;
   frame_state_t         frame_state;
+  logic                 beat_due;
 
   logic [BEAT_BITS-1:0] entry_data [ENTRIES];
   logic [ENTRIES-1:0]   entry_head;
@@ -76,7 +80,17 @@ module mru_rx_port
   logic                 cut_event;
   logic                 orphan_event;
   logic [1:0]           open_index;
-  logic [ENTRIES-1:0]   head_after;
+  logic [ENTRIES-1:0]   at_read;
+  logic [ENTRIES-1:0]   at_write;
+  logic [ENTRIES-1:0]   at_open;
+  logic [ENTRIES-1:0]   head_left;
+  logic [ENTRIES-1:0]   beat1_left;
+  logic [ENTRIES-1:0]   head_next;
+  logic [ENTRIES-1:0]   beat1_next;
+  logic [ENTRIES-1:0]   cut_next;
+  logic [ENTRIES-1:0]   heads_kept;
+  logic                 none_waiting;
+  logic                 one_waiting;
 
   logic [BEAT_BITS-1:0] head_data;
   logic [1:0]           head_plane_seq;
@@ -84,6 +98,8 @@ module mru_rx_port
   logic                 discard;
   logic                 complete;
   logic                 write_second;
+  logic                 read_second;
+  logic                 slot_next;
 
   logic                 flow_ok;
   logic [SEQ_BITS-1:0]  flow_expected;
@@ -101,19 +117,19 @@ module mru_rx_port
 
   // early-valid capture
   // This flop opens the regional gate for the edge that captures beat 0, so it runs on the
-  // ungated clock.
+  // ungated clock. It has no reset, so an early-valid seen in the last cycle of a reset lets
+  // the first beat 0 after it in.
   always_ff @(posedge clk_free) begin
-    if (reset) begin
-      early <= 1'b0;
-    end else begin
-      early <= rx_early;
-    end
+    early <= rx_early;
   end
 
   // framing at the pins
+  // A beat 0 that comes with neither an early-valid nor a cell in progress is not loaded, so it
+  // is ignored like a stray beat under a closed gate.
+  assign beat_due = early | (frame_state != FRAME_IDLE);
   assign beat0 = rx_valid & ~rx_last;
   assign beat1 = rx_valid & rx_last;
-  assign keep_beat0 = beat0 & (rx_data[KIND_LSB +: 2] == KIND_DATA);
+  assign keep_beat0 = beat0 & beat_due & (rx_data[KIND_LSB +: 2] == KIND_DATA);
   assign keep_beat1 = beat1 & (frame_state == FRAME_KEEP);
   assign cut_event = (frame_state == FRAME_KEEP) & ~beat1;
   assign open_index = write_pointer - 2'd1;
@@ -125,7 +141,7 @@ module mru_rx_port
   always_ff @(posedge clk_region) begin
     if (reset) begin
       frame_state <= FRAME_IDLE;
-    end else if (beat0) begin
+    end else if (beat0 & beat_due) begin
       frame_state <= keep_beat0 ? FRAME_KEEP : FRAME_SKIP;
     end else begin
       frame_state <= FRAME_IDLE;
@@ -133,11 +149,11 @@ module mru_rx_port
   end
 
   // capture ring
-  // Every beat is written at the write pointer, which only moves for kept beats. The slot
+  // Every due beat is written at the write pointer, which only moves for kept beats. The slot
   // ownership rule keeps at most four beats in the ring, so the entry there is free or is
   // being written to memory in this cycle.
   always_ff @(posedge clk_region) begin
-    if (~reset & rx_valid) begin
+    if (beat_due) begin
       entry_data[write_pointer] <= rx_data;
     end
   end
@@ -150,31 +166,31 @@ module mru_rx_port
     end
   end
 
+  // entry flags
+  // The flags first take the read side, which comes from flops, and then the beat at the pins,
+  // so a pin meets two gates before its flop.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      at_read[i] = read_pointer == 2'(i);
+      at_write[i] = write_pointer == 2'(i);
+      at_open[i] = open_index == 2'(i);
+      head_left[i] = entry_head[i] & ~(at_read[i] & (discard | write_start));
+      beat1_left[i] = entry_beat1[i] & ~(at_read[i] & complete);
+      head_next[i] = (at_write[i] & keep_beat0) | (head_left[i] & ~(at_write[i] & keep_beat1));
+      beat1_next[i] = (at_write[i] & keep_beat1) | (beat1_left[i] & ~(at_write[i] & keep_beat0));
+      cut_next[i] = (entry_cut[i] | (at_open[i] & cut_event)) & ~(at_write[i] & (keep_beat0 | keep_beat1));
+    end
+  end
+
   always_ff @(posedge clk_region) begin
     if (reset) begin
       entry_head <= '0;
       entry_cut <= '0;
       entry_beat1 <= '0;
     end else begin
-      if (discard | write_start) begin
-        entry_head[read_pointer] <= 1'b0;
-      end
-      if (complete) begin
-        entry_beat1[read_pointer] <= 1'b0;
-      end
-      if (cut_event) begin
-        entry_cut[open_index] <= 1'b1;
-      end
-      if (keep_beat0) begin
-        entry_head[write_pointer] <= 1'b1;
-        entry_cut[write_pointer] <= 1'b0;
-        entry_beat1[write_pointer] <= 1'b0;
-      end
-      if (keep_beat1) begin
-        entry_head[write_pointer] <= 1'b0;
-        entry_cut[write_pointer] <= 1'b0;
-        entry_beat1[write_pointer] <= 1'b1;
-      end
+      entry_head <= head_next;
+      entry_cut <= cut_next;
+      entry_beat1 <= beat1_next;
     end
   end
 
@@ -189,32 +205,39 @@ module mru_rx_port
     if (reset) begin
       read_pointer <= 2'd0;
       write_second <= 1'b0;
+      read_second <= 1'b0;
     end else begin
       if (discard | write_start | complete) begin
         read_pointer <= read_pointer + 2'd1;
       end
       write_second <= write_start;
+      read_second <= read_start;
     end
   end
 
-  // Heads left after this edge, not counting a slot start. A slot that starts here is in its
-  // second cycle next, and the plane is then not free whatever the count.
+  // release slot rule for the next cycle
+  // The release unit may start a slot here only if no slot is in its second cycle and at most
+  // one captured cell waits. Both parts are folded into one flop, so the arbiter sees a single
+  // plane enable. A slot starts at this edge whenever the memory is free and either side asks.
+  // The cells still waiting after this edge are the heads left by a discard (a slot start does
+  // not count) plus a beat 0 kept now, which enters last so the pins meet one gate.
+  assign slot_next = ~(write_second | read_second) & (read_start | write_request);
+
   always_comb begin
-    head_after = entry_head;
+    heads_kept = entry_head;
     if (discard) begin
-      head_after[read_pointer] = 1'b0;
-    end
-    if (keep_beat0) begin
-      head_after[write_pointer] = 1'b1;
+      heads_kept[read_pointer] = 1'b0;
     end
   end
+
+  assign none_waiting = heads_kept == 4'b0000;
+  assign one_waiting = (heads_kept == 4'b0001) | (heads_kept == 4'b0010) | (heads_kept == 4'b0100) | (heads_kept == 4'b1000);
 
   always_ff @(posedge clk_region) begin
     if (reset) begin
-      pending_low <= 1'b1;
+      release_free <= 1'b1;
     end else begin
-      pending_low <= ~((head_after[0] & head_after[1]) | (head_after[0] & head_after[2]) | (head_after[0] & head_after[3])
-                     | (head_after[1] & head_after[2]) | (head_after[1] & head_after[3]) | (head_after[2] & head_after[3]));
+      release_free <= ~slot_next & (none_waiting | (one_waiting & ~keep_beat0));
     end
   end
 
