@@ -20,7 +20,7 @@ THREADS ?= 8
 -include flow/flow.mk
 -include tests/checks.mk
 
-.PHONY: all ci signoff handoff clean ci-signoff ci-place ci-eqcheck ci-early ci-floorplan
+.PHONY: all ci signoff handoff clean ci-signoff ci-place ci-equivalence ci-early ci-floorplan
 
 all: bench handoff
 
@@ -28,7 +28,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 # CI: every step runs, and the last line counts them
-CI_STEPS = ci-signoff ci-place ci-eqcheck ci-early ci-floorplan
+CI_STEPS = ci-signoff ci-place ci-equivalence ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -45,7 +45,7 @@ ci-signoff:
 
 ci-place: place
 
-ci-eqcheck: eqcheck
+ci-equivalence: equivalence
 
 ci-early: $(BUILD)/flow/3_3_place_gp.def
 	signoff run signoff/mru.toml --early $(BUILD)/flow/3_3_place_gp.def

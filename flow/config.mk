@@ -53,3 +53,9 @@ export POST_CTS_TCL = $(MRU_ROOT)/flow/cts_post.tcl
 
 # Routing: clock nets from M5 up, where the tree was estimated
 export MIN_CLK_ROUTING_LAYER = M5
+
+# Repair margins in ps: sign-off times each corner alone with extracted
+# parasitics, so the flow keeps a little ahead of it
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100

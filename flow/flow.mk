@@ -52,3 +52,33 @@ $(MRU_FLOW)/3_place.def: $(MRU_FLOW)/2_floorplan.def
 check-floorplan: $(MRU_FLOW)/3_place.def
 	MRU_DEF=$< MRU_CONFIG=$(MRU_ROOT)/flow/config.mk MRU_NETLIST=$(MRU_SYNTH)/mru.v FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit $(MRU_ROOT)/scripts/check_floorplan.tcl
+
+# Clock tree, routing and the final database
+.PHONY: cts grt route final
+cts: $(MRU_FLOW)/4_cts.def
+grt: $(MRU_FLOW)/5_1_grt.odb
+route: $(MRU_FLOW)/5_route.def
+final: $(MRU_FLOW)/6_final.def
+
+$(MRU_FLOW)/4_cts.def: $(MRU_FLOW)/3_place.def
+	$(MRU_ORFS) do-cts
+	$(MRU_ORFS) 4_cts.odb.def
+	cp $(MRU_RESULTS)/4_cts.odb $(MRU_FLOW)/4_cts.odb
+	cp $(MRU_RESULTS)/4_cts.odb.def $@
+
+$(MRU_FLOW)/5_1_grt.odb: $(MRU_FLOW)/4_cts.def
+	$(MRU_ORFS) do-grt
+	cp $(MRU_RESULTS)/5_1_grt.odb $@
+
+$(MRU_FLOW)/5_route.def: $(MRU_FLOW)/5_1_grt.odb
+	$(MRU_ORFS) do-route
+	$(MRU_ORFS) 5_route.odb.def
+	cp $(MRU_RESULTS)/5_route.odb $(MRU_FLOW)/5_route.odb
+	cp $(MRU_RESULTS)/5_route.odb.def $@
+
+$(MRU_FLOW)/6_final.def: $(MRU_FLOW)/5_route.def
+	$(MRU_ORFS) do-finish
+	$(MRU_ORFS) 6_final.odb.def
+	cp $(MRU_RESULTS)/6_final.odb $(MRU_FLOW)/6_final.odb
+	cp $(MRU_RESULTS)/6_final.odb.def $@
+	cp $(MRU_RESULTS)/6_final.gds $(MRU_FLOW)/6_final.gds
