@@ -2,9 +2,13 @@
 
 source [file join $::env(MRU_CONSTRAINTS) mru_func.sdc]
 
-# The test inputs are left free, so that repair sees the shift paths (hold
-# above all) and buffers scan_en. Sign-off times each mode from its own file.
-unset_case_analysis [get_ports {test_mode scan_en}]
+# scan_en is left free, so that repair sees the shift paths (hold above all)
+# and buffers scan_en. test_mode stays at 0: scan_clk reaches the flops through
+# the same trees as core_clk and lnk_clk, so the shift paths are timed on those
+# clocks, and a free test_mode makes the timer infer a gating check at the
+# AND-OR test muxes whose hold (-4.8 ns) repair cannot fix and buys 1,900
+# buffers against. Sign-off times each mode from its own file.
+unset_case_analysis [get_ports scan_en]
 
 # scan_clk
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
@@ -17,11 +21,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # scan_clk meets core_clk and lnk_clk only at the two clock muxes, whose
 # select (test_mode) is static, so no path runs between it and them.
 set_clock_groups -logically_exclusive -group {scan_clk} -group {core_clk lnk_clk}
-
-# The test muxes are AND-OR cells, so the timer infers a gating check of
-# test_mode against the clocks at them, and repair reports its hold as one it
-# cannot fix (RSZ-9497). test_mode is static in each mode and the sign-off
-# modes hold it by case analysis, so the check is left alone here.
 
 # Shift budgets
 set shift_outside [at_mean_arrival scan_clk]
