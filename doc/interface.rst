@@ -339,11 +339,12 @@ cycles on different planes; the egress buffer then holds the second cell while t
 per (plane, flow), and each plane sends the lowest flow with a return pending first.
 
 A flow's timer runs while the flow has queued cells, none of its heads equals ``E``, and none of its
-cells is waiting in a receive port. A head that equals ``E`` but waits for a busy memory does not
+cells is waiting in a receive port or in the second cycle of its write slot. It also does not
+expire in the cycle after its flow was picked, while the summary still shows the popped head. A head that equals ``E`` but waits for a busy memory does not
 run the timer, so an arrived cell is never skipped. Timers share one prescaler that ticks every
 ``timeout_prescale`` + 1 cycles. Each flow counts ticks while its timer runs. The count is
 cleared when ``E`` moves or the flow has nothing queued, and it is held, not cleared, while a cell of
-the flow waits in a receive port. When the count reaches ``timeout_limit`` (0 acts as 1), ``E``
+the flow waits in a receive port or is being written. When the count reaches ``timeout_limit`` (0 acts as 1), ``E``
 advances by one, the skipped sequence is counted in ``cnt_lost``, and the count restarts from zero.
 The first tick can fall anywhere in the prescale period, so a skip comes between ``timeout_limit``
 and ``timeout_limit`` + 1 prescale periods after the timer starts. At most one flow skips in a cycle,
