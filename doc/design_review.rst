@@ -86,7 +86,7 @@ the first review, S1 to S5 from the second.
    * - R12
      - medium
      - 518 receive pins per edge do not fit on M5 over a 40 um channel.
-     - Receive pins spread over the reorder cluster width on M5 and M7.
+     - Receive pins on M5 and M7 over a channel widened to 100 um (see the floorplan run).
      - floorplan step and the floorplan check of pin sides
    * - R13
      - low

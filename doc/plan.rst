@@ -200,6 +200,13 @@ depth, so an enable has one cycle less that advance. No port drives a gate: the 
 ingress beat are captured on the ungated branch first. Each gate's test enable is ``scan_en``, and
 every gate is held open during reset and for the first edge after it.
 
+The tree uses SLVT buffers. With LVT buffers the first tree ended 366 ps from the clock pin at the
+slow corner on a placed design, against the limit of 350 ps, and with SLVT 315 ps. A dedicated tap
+buffer drives the four gates and the root of the ungated branch and nothing else, because the tree
+builder otherwise padded some gate clock pins and spread them by about 20 ps. The SRAM clock pins
+are taken off the tree while it is built and hung on branches of the same depth afterwards. Clock
+nets route on M5 to M7.
+
 ``lnk_clk`` runs from its west pin along the pass-through. Stage 1 stands at the west pins, stage 2
 at about half the width and stage 3 at about three quarters, so the tree spans about 200 um.
 
@@ -210,25 +217,39 @@ The die is 1.6:1 with its long side west to east. The core is sized so that cell
 52% of it after the first synthesis, and it is at least 169.2 um high: two reorder memories stacked
 (168 um) with a 1 um gap that no cell uses, the group table (166.6 um), and the rows rounded to the
 0.27 um row height. If 52% gives less, the core takes that height and the shortfall against 52% is
-listed.
+listed. The first synthesis (62,699 cells, 9,060 um2 of cells and 14,831 um2 of macros) gave
+exactly the least height: a die of 274.32 x 171.45 um and a core of 272.16 x 169.29 um (627 rows),
+which the netlist fills to 51.9%. The 0.1% shortfall is row rounding.
 
 .. list-table::
    :header-rows: 1
 
-   * - from the west edge
+   * - from the west core edge
      - contents
-   * - first 14 um
-     - port strip: ingress and egress registers, reset flops, clock muxes, pass-through stage 1
-   * - 14 to 125 um
-     - reorder cluster: memories 0 (MY) and 1 (R0) flush with the north core edge, 2 (R180) and 3
-       (MX) flush with the south edge, read pins toward a 40 um channel on the centre line that
-       holds the receive capture registers, the queue tables, the summaries, the release stage and
-       the 4:1 mux
-   * - 125 to 245 um
-     - sprayer on the centre line, transmit buffers 0 and 1 along the north edge, 2 and 3 along the
-       south edge, pass-through stages 2 and 3
-   * - last 26 um
+   * - 0 to 14 um
+     - port strip: ingress capture registers, reset flops, clock muxes, pass-through stage 1
+   * - 14 to 47 um
+     - reorder memories 0 (MY) flush with the north core edge and 2 (R180) flush with the south edge,
+       pins facing east
+   * - 47 to 147 um
+     - channel: receive buffers and write path, queue tables beside their memories, summaries,
+       release stage, 4:1 read mux and egress skid, the clock tap at the die centre
+   * - 147 to 181 um
+     - reorder memories 1 (R0) and 3 (MX), pins facing west
+   * - 183 to 248 um
+     - sprayer, ingress queue, transmit buffers 0 and 1 along the north edge, 2 and 3 along the
+       south edge
+   * - last 24 um
      - group table, R0, pins facing west, with its 5 um pin-side halo
+
+The two memory columns are walls for horizontal wires: the memories block M1 to M4 and fill 168 of
+the 169.29 um core height, so every wire that crosses a column does so on M6. The plan first gave
+the channel 40 um, with the release side in it and the port registers in the strip. The placer
+could not fit the release side there (about 6,000 um2 of cells, half of the design), spread it east
+of the second column, and global route overflowed by 22,467 tracks, 21,362 of them on M6 over the
+second column. The channel is now 100 um wide, taken from the sprayer region, the receive pins sit
+over the channel only, and the port registers are held at their pins during global placement.
+Overflow fell to 13 (run record: floorplan and congestion).
 
 Macro halos are 5 um on the pin side, for hold buffers, and 2 um elsewhere.
 
@@ -252,14 +273,15 @@ Macro halos are 5 um on the pin side, for hold buffers, and 2 um elsewhere.
      - 576
 
 West pins run, north to south: pass-through bits 575 to 288, ingress, clocks, resets and test,
-egress, pass-through bits 287 to 0. The 518 receive pins of an edge need more than the channel,
-since 40 um of M5 holds only about 416 pins at two-track spacing, so they spread over the whole
-cluster width on M5 and M7, with the capture registers in the channel's top and bottom rows.
-Transmit pins lie over their buffers. The pass-through runs as two half bands on M6 over the north
-and south memory rows, clear of the read mux on the centre line, and the plane buses cross it on M5
-and M7.
+egress, pass-through bits 287 to 0. The 518 receive pins of an edge sit over the 100 um channel on
+M5 and M7, planes 0 and 2 over its west half and 1 and 3 over its east half, so that they reach the
+receive buffers without crossing a memory column. Transmit pins lie over their buffers in the
+sprayer region. The pass-through crosses the memory columns on M6, and its stages 2 and 3 stand as
+north and south bands in the channel and in the sprayer region.
 
-Signals use M1 to M7. M8 and M9 carry the top's grid. The block's grid is M1 rails, M5 straps over
+Signals route on M2 to M7, since M1 holds the cell pins and rails. M8 and M9 carry the top's
+grid. West pins are on M4 and M6, north and south pins on M5 and M7, and the east pins on M6 only,
+because M4 there would run into the group table's obstruction within the 1.08 um die margin. The block's grid is M1 rails, M5 straps over
 the macros to their M4 supply stripes, M6, and M7 straps, which are the block's supply pins.
 
 Timing budgets

@@ -42,7 +42,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
-export PRE_GLOBAL_PLACE_TCL = $(MRU_ROOT)/flow/clock_gates.tcl
+export PRE_GLOBAL_PLACE_TCL = $(MRU_ROOT)/flow/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(MRU_ROOT)/flow/post_global_place.tcl
 export SKIP_REPORT_METRICS = 1
 

@@ -98,10 +98,16 @@ if {[llength $reorder_memories] != 4 || [llength $queue_tables] != 4 || [llength
 }
 
 # Reorder cluster, 14 um from the west core edge: two columns of memories
-# facing a 40 um channel. Memories 0 and 1 are flush with the north core
-# edge, 2 and 3 with the south edge, all with their pins towards the channel.
+# facing a channel. Memories 0 and 1 are flush with the north core edge, 2
+# and 3 with the south edge, all with their pins towards the channel.
+#
+# The channel holds the receive ports, the reorder units, the release stage
+# and the egress skid, about half of the cell area, so it is 100 um wide and
+# the die centre, where the clock gates stand, falls inside it. A narrower
+# channel pushed that logic east of the cluster, and every write, read and
+# port bus then crossed a memory column, where only M6 runs west to east.
 set cluster_x [expr {$core_x0 + [microns 14.0]}]
-set channel [microns 40.0]
+set channel [microns 100.0]
 set memory [[lindex $reorder_memories 0] getMaster]
 set memory_width [$memory getWidth]
 set memory_height [$memory getHeight]

@@ -6,11 +6,22 @@ set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Reorder cluster and sprayer region along the north and south edges
-set cluster_x0 [expr {[$core xMin] + round(14.0 * $dbu)}]
-set cluster_x1 [expr {[$core xMin] + round(125.0 * $dbu)}]
-set cluster_middle [expr {($cluster_x0 + $cluster_x1) / 2}]
-set sprayer_x1 [expr {[$core xMax] - round(26.0 * $dbu)}]
+# Channel between the memory columns and sprayer region east of the
+# cluster, from the placed SRAMs
+set memories {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeram7_256x256 { lappend memories [$inst getBBox] }
+        fakeram7_2048x39 { set group_table [$inst getBBox] }
+    }
+}
+set column_edges [lsort -integer -unique [concat [lmap box $memories { $box xMin }] [lmap box $memories { $box xMax }]]]
+if {[llength $column_edges] != 4} {
+    error "pins: the reorder memories do not stand in two columns"
+}
+lassign [lrange $column_edges 1 end] channel_x0 channel_x1 cluster_x1
+set channel_middle [expr {($channel_x0 + $channel_x1) / 2}]
+set sprayer_x1 [expr {[$group_table xMin] - round(5.0 * $dbu)}]
 set sprayer_middle [expr {($cluster_x1 + $sprayer_x1) / 2}]
 
 # Bits of a bus, high to low
@@ -133,16 +144,17 @@ place_edge west $west {M4 M6} [$core yMin] [$core yMax]
 # East: pass-through out, on M6 alone, as M4 there would run into the group table
 place_edge east [bits pt_out 575 0] {M6} [$core yMin] [$core yMax]
 
-# North: planes 0 and 1, receive pins over the reorder cluster, transmit
-# pins over the sprayer region
-place_edge north [receive_pins 0] {M5 M7} $cluster_x0 $cluster_middle
-place_edge north [receive_pins 1] {M5 M7} $cluster_middle $cluster_x1
+# North: planes 0 and 1, receive pins over the channel, transmit pins over
+# the sprayer region. Receive pins over a memory column would need M6 jogs
+# across it to reach their capture registers.
+place_edge north [receive_pins 0] {M5 M7} $channel_x0 $channel_middle
+place_edge north [receive_pins 1] {M5 M7} $channel_middle $channel_x1
 place_edge north [transmit_pins 0] {M5 M7} $cluster_x1 $sprayer_middle
 place_edge north [transmit_pins 1] {M5 M7} $sprayer_middle $sprayer_x1
 
 # South: planes 2 and 3
-place_edge south [receive_pins 2] {M5 M7} $cluster_x0 $cluster_middle
-place_edge south [receive_pins 3] {M5 M7} $cluster_middle $cluster_x1
+place_edge south [receive_pins 2] {M5 M7} $channel_x0 $channel_middle
+place_edge south [receive_pins 3] {M5 M7} $channel_middle $channel_x1
 place_edge south [transmit_pins 2] {M5 M7} $cluster_x1 $sprayer_middle
 place_edge south [transmit_pins 3] {M5 M7} $sprayer_middle $sprayer_x1
 

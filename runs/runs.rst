@@ -48,3 +48,23 @@ Commits are those of the RTL and scripts that the run used.
      - not run
      - 9,060 cells, 14,831 macros
      - `first placement <02_first_placement.rst>`_
+   * - global route, 40 um channel
+     - 3d79742
+     - global route
+     - +45.8 / 0
+     -
+     - +15.0
+     - 22,467
+     - not run
+     - 12,382 movable
+     - `floorplan and congestion <03_floorplan_congestion.rst>`_
+   * - global route, 100 um channel
+     - this commit
+     - global route
+     - +56.8 / 0
+     - +55.9
+     - +14.1
+     - 13
+     - not run
+     - 12,317 movable
+     - `floorplan and congestion <03_floorplan_congestion.rst>`_

@@ -1,0 +1,4 @@
+# Before global placement: clock gates at the tap, port registers at their pins
+set flow_dir [file dirname [info script]]
+source $flow_dir/clock_gates.tcl
+source $flow_dir/port_registers.tcl
