@@ -22,13 +22,13 @@ the first review, S1 to S5 from the second.
        gate open and the beat-1 read is lost. The release gate closes before beat 0 reaches the
        egress register, and the window return repeats.
      - A gate stays open until every operation started under it has finished.
-     - ``latency``, one lone cell per plane with gating, beat 1 and window returns checked
+     - ``latency``, twenty lone cells with gating, beat 1, window returns and latency checked
    * - R2
      - high
      - Credit counters in the gated transmit region miss credit pulses while it sleeps. After 16
        lone cells no plane has credit and ingress stops for good.
      - Credit and window-return captures and counters run on the ungated branch.
-     - ``windows``, twenty lone cells with idle gaps, credits back to 4
+     - ``latency`` and ``windows``, sixteen cells leave after the lone cells with credits held
    * - R3
      - medium
      - With one retiming register after the pick, a two-cell skid frees its entry a cycle late and
@@ -106,7 +106,8 @@ the first review, S1 to S5 from the second.
      - One flow over planes with delays of 0, 2, 4 and 6 cycles: receive writes own the memories in
        a pattern that no release offset avoids, so the flow runs at one cell per four cycles.
      - Each receive port holds two cells, and the release reads first while at most one waits.
-     - ``fullrate``, egress at one cell per two cycles
+     - ``fullrate``, one flow over planes with delays of 2, 4, 6 and 8 cycles at one cell per two
+       cycles
    * - S3
      - medium
      - The release gate closes while beat 1 of the last cell waits for ``egr_ready``, and the beat is
@@ -125,7 +126,8 @@ the first review, S1 to S5 from the second.
        dropped as stale, and so are the next 1,008.
      - The live range is 256 sequences, and the summary keeps the head's full sequence so the
        timer can skip the lost ones.
-     - ``loss``, restart after losing all 16 outstanding cells, the next cells released
+     - ``windows`` and ``loss``, restart after losing all 16 outstanding cells, cells 255 ahead
+       live and 256 ahead stale
 
 The plan's live range of 16 sequences was first widened to 512 for S5. Working R10 through that
 rule showed that a cell held while its flow continues on the other three planes comes back about

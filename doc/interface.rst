@@ -15,7 +15,7 @@ is stated to be free.
 Ports
 -----
 
-The level is ``mru``, with the parameter ``FLOWS`` (default 32). Port widths do not depend on
+The level is ``mru``, with the parameter ``FLOWS`` (default 16). Port widths do not depend on
 ``FLOWS``. Every output is driven from a flop. In the table, ``P`` is the plane number, 0 to 3.
 
 .. list-table::
@@ -533,8 +533,9 @@ Both resets are synchronous and active low. Each is captured by a flop at the we
 through one more register stage. If edge ``n`` is the first rising edge of the domain's clock that
 samples the reset low, the reset acts at edge ``n`` + 2. If edge ``m`` is the first that samples it
 high again, edge ``m`` + 2 is the first at which the domain runs. A beat captured at edge ``m`` + 2 is
-accepted (a plane beat 0 needs its early-valid at edge ``m`` + 1). ``ing_ready`` can rise only after
-edge ``m`` + 2, because it comes from a flop.
+accepted (a plane beat 0 needs its early-valid at edge ``m`` + 1). ``ing_ready`` is low after edge
+``n`` and rises after edge ``m`` + 1 at the earliest, so no ingress beat is transferred at an edge
+that acts in reset and the first transfer after it can be at edge ``m`` + 2.
 
 A core reset clears all core state except the contents of the SRAMs: queues, summaries, expected
 sequences, sequences, window counts, credits (back to 4), counters and registers. While it is

@@ -78,6 +78,7 @@ $(MRU_FLOW)/5_route.def: $(MRU_FLOW)/5_1_grt.odb
 
 $(MRU_FLOW)/6_final.def: $(MRU_FLOW)/5_route.def
 	$(MRU_ORFS) do-finish
+	$(MRU_ORFS) do-gds
 	$(MRU_ORFS) 6_final.odb.def
 	cp $(MRU_RESULTS)/6_final.odb $(MRU_FLOW)/6_final.odb
 	cp $(MRU_RESULTS)/6_final.odb.def $@

@@ -59,7 +59,7 @@ Commits are those of the RTL and scripts that the run used.
      - 12,382 movable
      - `floorplan and congestion <03_floorplan_congestion.rst>`_
    * - global route, 100 um channel
-     - this commit
+     - 9b9d2c6
      - global route
      - +56.8 / 0
      - +55.9
