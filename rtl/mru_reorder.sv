@@ -42,7 +42,6 @@ module mru_reorder
 );
 
   localparam int ROW_BITS = 46;
-  localparam int SLOT_BITS = WINDOW * SEQ_BITS;
 
   logic [2:0]           count [FLOWS];
   logic [1:0]           head_pointer [FLOWS];
@@ -168,10 +167,14 @@ module mru_reorder
   assign table_write = writing & write_commit;
   assign table_address = read_flow | ((busy ? slot_flow : write_flow) & {FLOW_BITS{~read_start}});
 
+  // Each slot takes a constant part-select. A variable one becomes a shift by a negative amount
+  // in the synthesized netlist, which Verilator evaluates wrongly.
   always_comb begin
     table_write_data = '0;
-    table_write_data[SLOT_BITS-1:0] = table_read_data[SLOT_BITS-1:0];
-    table_write_data[slot_pointer * SEQ_BITS +: SEQ_BITS] = slot_seq;
+    for (int slot = 0; slot < WINDOW; slot++) begin
+      table_write_data[slot*SEQ_BITS +: SEQ_BITS] = (slot_pointer == 2'(slot)) ? slot_seq
+                                                  : table_read_data[slot*SEQ_BITS +: SEQ_BITS];
+    end
   end
 
   mru_ram_32x46 u_table (
