@@ -71,7 +71,7 @@ The level is ``mru``, with the parameter ``FLOWS`` (default 16). Port widths do 
      - out
      - 20
      - scan_clk
-     - chain outputs, low in the RTL, stitched by the flow
+     - chain outputs, stitched by the flow; low in the RTL and unspecified in functional mode
    * - ``ing_valid``, ``ing_last``
      - in
      - 1
