@@ -56,6 +56,6 @@ export MIN_CLK_ROUTING_LAYER = M5
 
 # Repair margins in ps: sign-off times each corner alone with extracted
 # parasitics, so the flow keeps a little ahead of it
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100

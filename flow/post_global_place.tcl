@@ -8,3 +8,13 @@ foreach name $::mru_port_registers {
 
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/place_checks.tcl
+
+# scan_clk reaches only the two test muxes, and the flow buffers no clock
+# port, so it gets its own input buffer beside its pin. This comes after
+# global placement, whose first step removes every buffer.
+set scan_clock_pin [[ord::get_db_block] findBTerm scan_clk]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pin_box [$scan_clock_pin getBBox]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_clk \
+    -location [list [expr {[$pin_box xMax] / double($dbu) + 3.0}] [expr {[$pin_box yMin] / double($dbu)}]] \
+    -buffer_name scan_clk_input -net_name scan_clk_buffered

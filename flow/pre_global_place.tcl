@@ -2,3 +2,4 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/clock_gates.tcl
 source $flow_dir/port_registers.tcl
+

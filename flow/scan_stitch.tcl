@@ -168,6 +168,10 @@ foreach domain {core_clk lnk_clk} {
                     odb::dbInst_destroy $tie
                 }
                 odb::dbNet_destroy $old
+            } elseif {[$block findBTerm [$old getName]] ne "NULL"} {
+                # The tie net keeps other loads. Named after the port, it would
+                # be that port again in a written netlist, with two drivers.
+                $old rename "scan_tie_$index"
             }
         }
         $end connect $net

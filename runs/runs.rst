@@ -68,3 +68,13 @@ Commits are those of the RTL and scripts that the run used.
      - not run
      - 12,317 movable
      - `floorplan and congestion <03_floorplan_congestion.rst>`_
+   * - first routed design and sign-off
+     - 2f82a38
+     - GDS, sign-off
+     - +64.6 / 0 (sign-off, SS)
+     - met
+     - -0.5 (FF)
+     - 13 at global route
+     - 0 (router), drc pass
+     - 12,317 movable
+     - `first sign-off <04_first_signoff.rst>`_
