@@ -41,7 +41,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff:
-	signoff run signoff/mru.toml --only lock,design,bench --out $(BUILD)/signoff-ci
+	signoff run signoff/mru.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 ci-place: place
 
