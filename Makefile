@@ -19,6 +19,7 @@ THREADS ?= 8
 -include model/model.mk
 -include flow/flow.mk
 -include tests/checks.mk
+-include flow/handoff.mk
 
 .PHONY: all ci signoff handoff clean ci-signoff ci-place ci-equivalence ci-early ci-floorplan
 

@@ -321,3 +321,11 @@ Scan
 Sixteen core chains and four link chains, none crossing a domain, are stitched by location within
 each region after the first global placement, so no lockup latches are needed. Flops are swapped for
 the scan flop ``SDFH`` after the floorplan. Chains are about 700 flops long and shift at 100 MHz.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 61946f5, after the first full pass to GDS and sign-off. The 52% start
+utilization of that RTL gave a die of 274.32 x 171.45 um and a core of 272.16 x 169.29 um, which is
+the outline to keep. From here on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.

@@ -1,0 +1,61 @@
+# One hand-off view of the final mru layout per session (make handoff): the
+# parasitics, the LEF abstract, or the Liberty model of one corner
+
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        puts "Error: $name is not set"
+        exit 1
+    }
+    return $default
+}
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
+set view [setting MRU_VIEW]
+set output [setting MRU_OUT]
+
+read_db [setting MRU_DB $root/build/flow/6_final.odb]
+
+# Parasitics with the platform's extraction rules. One set of rules serves
+# the slow and the fast corner.
+if {$view eq "spef"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $output
+    exit 0
+}
+
+# Abstract: every layer that the block uses is blocked over the die, so the
+# top routes over it on M8 and M9 only
+if {$view eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $output
+    exit 0
+}
+
+if {$view ne "lib"} {
+    puts "Error: MRU_VIEW is spef, lef or lib, not $view"
+    exit 1
+}
+
+# Liberty of one corner, alone in the session: with both corners loaded the
+# fast model takes the slow clock-to-output delays
+set corner [setting MRU_CORNER]
+set tag [dict get {slow SS fast FF} $corner]
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list % ${vt}_${tag}_nldm] $group]
+    }
+}
+foreach macro {fakeram7_256x256 fakeram_32x46 fakeram7_2048x39} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_spef [setting MRU_SPEF]
+
+# The SDC comes without set_driving_cell, whose cell delay the model would
+# otherwise add to every arc from an input
+set ::clock_tree_built 1
+read_sdc [setting MRU_SDC]
+write_timing_model -library_name mru_$corner -cell_name mru $output
