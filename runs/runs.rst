@@ -78,3 +78,13 @@ Commits are those of the RTL and scripts that the run used.
      - 0 (router), drc pass
      - 12,317 movable
      - `first sign-off <04_first_signoff.rst>`_
+   * - second sign-off
+     - f989633
+     - GDS, sign-off
+     - +79.5 / 0 (sign-off, SS)
+     - met
+     - +18.3 (FF)
+     - 13 at global route
+     - 0 (router), drc pass
+     - 13,169 placed
+     - `second sign-off <05_second_signoff.rst>`_
