@@ -82,7 +82,8 @@ the first review, S1 to S5 from the second.
        port endpoint clocked about 200 ps early.
      - The branches are balanced at the leaves, and every port is captured on the ungated branch
        before it reaches a gate.
-     - clock tree run and sign-off port skew (not run yet)
+     - the project's clock report (five branches within 26.6 ps, gate pins within 0.1 ps) and
+       sign-off ``clocks`` for port registers at both corners, second sign-off run
    * - R12
      - medium
      - 518 receive pins per edge do not fit on M5 over a 40 um channel.

@@ -14,12 +14,45 @@ Routed layout, cells coloured by unit: receive and reorder red, release and egre
 sprayer, ingress and configuration light blue, transmit dark blue, pass-through green; SRAMs
 hatched. From the final DEF of the run in `runs/04_first_signoff.rst` (commit f989633).
 
-**Status: not signed off.** The last full run of the sign-off command is SIGNOFF_STATUS. What is
+**Status: not signed off.** The last full run of the sign-off command is SIGNOFF FAIL on two checks, the static drop and the mutant bar, both listed as open. What is
 open stands in `signoff/pending` and in the table below.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures from the full sign-off run of commit f989633 (`runs/05_second_signoff.rst`) unless the
+last column says otherwise. The SRAM views are typical only, so every figure that involves an SRAM
+is an estimate.
+
+| target | limit | result | source |
+|---|---|---|---|
+| setup slack, func, SS / FF | >= 0 | +79.5 ps / +248.8 ps | sign-off `slack` |
+| hold slack, func, FF | >= 0 | +18.3 ps | sign-off `slack` |
+| shift mode setup, SS | >= 0 | +6.53 ns | sign-off `slack` |
+| uncertainty, port budgets, derates | as specified | met | sign-off `sdc` |
+| core_clk insertion, slow / fast | <= 350 ps | 295 / 187 ps | `make clock-report`, placement wire estimates |
+| core_clk skew | <= 80 ps | 26.6 ps | `make clock-report` |
+| lnk_clk insertion / skew | <= 350 / 80 ps | 257.5 / 5.9 ps | `make clock-report` |
+| regional gate clock pins | within 20 ps | 0.1 ps | `make clock-report` |
+| core flops behind a regional gate | >= 75% | 91.5% | `make clock-report` |
+| SLVT share of cells | <= 28% | 3.5% | `make vt-mix` |
+| outline | 1.6:1 from 52% | die 274.32 x 171.45 um, netlist 51.8% of the core | `make check-floorplan` |
+| pin edges and layers | as specified | met | `make check-floorplan` |
+| signal layers | M1-M7 | M2-M7, nothing above M7 | sign-off `routing` |
+| static IR drop per rail | <= 2% | **3.23% VDD, 3.47% VSS** (open) | sign-off `ir` |
+| ingress / egress cycles per cell | <= 2.0 | 2.00 / 2.00 | bench `workload` |
+| release latency | <= 8 cycles | 6 | bench `latency` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | **23 of 30** (open) / 19 of 20 | mutant check of commit f28b3e6 |
+| coverage, lines and branches | >= 90% | met | sign-off `coverage` |
+| cells | planned 48,000, bar 96,000 | 62,283 after synthesis (FLOWS = 16) | sign-off `size` |
+| DRC, LVS | clean | pass | sign-off `drc`, `lvs` |
+
+The design is about 30% over its planned size even at the smallest accepted flow count: every scan
+flop brings an inverter and every enabled register a multiplexer (`runs/01_trial_synthesis.rst`).
+Flat timing across a hierarchy does not apply, because the block is one flat level.
+
+The RTL is frozen at commit 61946f5. The 52% start utilization gave a die of 274.32 x 171.45 um
+(core 272.16 x 169.29 um), which is the outline to keep.
+
 
 ## Using it
 
