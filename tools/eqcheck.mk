@@ -29,7 +29,7 @@ eqcheck-synth:
 # The placed netlist with one gate changed: this target must fail
 eqcheck-bad:
 	$(EQCHECK_ENV) $(EQCHECK_SCRIPT) --work $(EQCHECK_WORK)/bad --odb $(EQCHECK_PLACED) \
-		--edit $(EQCHECK_ROOT)/tests/cases/eqcheck_bad_gate.tcl
+		--edit $(EQCHECK_ROOT)/tests/cases/equivalence_bad_gate.tcl
 endif
 
 # Names the rest of the build uses
