@@ -12,38 +12,40 @@ three `lnk_clk` stages. The block is one flat level, `mru`, in ASAP7 at the slow
 
 Routed layout, cells coloured by unit: receive and reorder red, release and egress orange,
 sprayer, ingress and configuration light blue, transmit dark blue, pass-through green; SRAMs
-hatched. From the final DEF of the run in `runs/04_first_signoff.rst` (commit f989633).
+hatched. From the final DEF of the run in `runs/06_third_signoff.rst` (commit f28b3e6).
 
-**Status: not signed off.** The last full run of the sign-off command is SIGNOFF FAIL on two checks, the static drop and the mutant bar, both listed as open. What is
+**Status: not signed off.** The last full run of the sign-off command fails only the mutant bar (23 of 30 caught, 26
+needed), which stands in `signoff/pending`. What is
 open stands in `signoff/pending` and in the table below.
 
 ## Targets and results
 
-Figures from the full sign-off run of commit f989633 (`runs/05_second_signoff.rst`) unless the
-last column says otherwise. The SRAM views are typical only, so every figure that involves an SRAM
+Figures from the full sign-off run of commit f28b3e6 (`runs/06_third_signoff.rst`) and the
+project's own checks on the same layout, unless the last column says otherwise. The SRAM views are typical only, so every figure that involves an SRAM
 is an estimate.
 
 | target | limit | result | source |
 |---|---|---|---|
-| setup slack, func, SS / FF | >= 0 | +79.5 ps / +248.8 ps | sign-off `slack` |
-| hold slack, func, FF | >= 0 | +18.3 ps | sign-off `slack` |
-| shift mode setup, SS | >= 0 | +6.53 ns | sign-off `slack` |
+| setup slack, func, SS / FF | >= 0 | +78.1 ps / +250.6 ps | sign-off `slack` |
+| hold slack, func / shift, FF | >= 0 | +20.4 ps / +17.1 ps | sign-off `slack` |
+| shift mode setup, SS | >= 0 | +6.50 ns | sign-off `slack` |
 | uncertainty, port budgets, derates | as specified | met | sign-off `sdc` |
-| core_clk insertion, slow / fast | <= 350 ps | 295 / 187 ps | `make clock-report`, placement wire estimates |
-| core_clk skew | <= 80 ps | 26.6 ps | `make clock-report` |
-| lnk_clk insertion / skew | <= 350 / 80 ps | 257.5 / 5.9 ps | `make clock-report` |
-| regional gate clock pins | within 20 ps | 0.1 ps | `make clock-report` |
+| core_clk insertion, slow / fast | <= 350 ps | 305.7 / 210.1 ps | `make clock-report` with the run's extracted parasitics |
+| core_clk skew, slow / fast | <= 80 ps | 18.5 / 21.6 ps | `make clock-report` |
+| lnk_clk insertion / skew, slow | <= 350 / 80 ps | 254.9 / 21.9 ps | `make clock-report` |
+| regional gate clock pins | within 20 ps | 0.3 ps slow, 0.4 ps fast | `make clock-report` |
 | core flops behind a regional gate | >= 75% | 91.5% | `make clock-report` |
-| SLVT share of cells | <= 28% | 3.5% | `make vt-mix` |
+| SLVT share of cells | <= 28% | 2.5% | `make vt-mix` |
 | outline | 1.6:1 from 52% | die 274.32 x 171.45 um, netlist 51.8% of the core | `make check-floorplan` |
 | pin edges and layers | as specified | met | `make check-floorplan` |
 | signal layers | M1-M7 | M2-M7, nothing above M7 | sign-off `routing` |
-| static IR drop per rail | <= 2% | **3.23% VDD, 3.47% VSS** (open) | sign-off `ir` |
+| static IR drop per rail | <= 2% | 1.27% VDD, 1.25% VSS | sign-off `ir` |
 | ingress / egress cycles per cell | <= 2.0 | 2.00 / 2.00 | bench `workload` |
 | release latency | <= 8 cycles | 6 | bench `latency` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | **23 of 30** (open) / 19 of 20 | mutant check of commit f28b3e6 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | **23 of 30** (open) / 19 of 20 | sign-off `mutants` |
 | coverage, lines and branches | >= 90% | met | sign-off `coverage` |
 | cells | planned 48,000, bar 96,000 | 62,283 after synthesis (FLOWS = 16) | sign-off `size` |
+| power, workload at TT | | 108 mW, an estimate (SRAMs at the specification's figures) | sign-off `power` |
 | DRC, LVS | clean | pass | sign-off `drc`, `lvs` |
 
 The design is about 30% over its planned size even at the smallest accepted flow count: every scan
