@@ -34,5 +34,9 @@ f28b3e6, which also carries the extended bench.
      - 22.9 / 21.5 ps
      - 18.5 / 21.6 ps
 
+The run passed 26 checks (clocks, constrained, sdc and exceptions among them) and measured 110 mW on
+the workload at the typical corner. Its verdict was SIGNOFF FAIL only on ``ir``, whose two pending
+rows no longer had anything under them, and the mutant check was open under its pending row.
+
 The insertion and skew rows come from the project's clock report with each run's extracted
 parasitics. The mutant bar (26 of 30) is still missed and stands in ``signoff/pending``.

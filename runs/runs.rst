@@ -88,3 +88,13 @@ Commits are those of the RTL and scripts that the run used.
      - 0 (router), drc pass
      - 13,169 placed
      - `second sign-off <05_second_signoff.rst>`_
+   * - third sign-off, denser grid
+     - f28b3e6
+     - GDS, sign-off
+     - +78.1 / 0 (sign-off, SS)
+     - met
+     - +17.1 (FF)
+     - 24 at global route
+     - 0 (router), drc pass
+     - 13,247 placed
+     - `third sign-off <06_third_signoff.rst>`_

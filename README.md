@@ -14,8 +14,10 @@ Routed layout, cells coloured by unit: receive and reorder red, release and egre
 sprayer, ingress and configuration light blue, transmit dark blue, pass-through green; SRAMs
 hatched. From the final DEF of the run in `runs/06_third_signoff.rst` (commit f28b3e6).
 
-**Status: not signed off.** The last full run of the sign-off command fails only the mutant bar (23 of 30 caught, 26
-needed), which stands in `signoff/pending`. What is
+**Status: not signed off.** The last full run of the sign-off command passed 26 checks and left the
+mutant bar open (23 of 30 caught, 26 needed), which stands in `signoff/pending`. Its verdict was
+SIGNOFF FAIL only because the static drop was still listed as pending while the run met it; that
+row has been removed. What is
 open stands in `signoff/pending` and in the table below.
 
 ## Targets and results
@@ -45,7 +47,7 @@ is an estimate.
 | mutants caught, all / control | 26 of 30 / 14 of 20 | **23 of 30** (open) / 19 of 20 | sign-off `mutants` |
 | coverage, lines and branches | >= 90% | met | sign-off `coverage` |
 | cells | planned 48,000, bar 96,000 | 62,283 after synthesis (FLOWS = 16) | sign-off `size` |
-| power, workload at TT | | 108 mW, an estimate (SRAMs at the specification's figures) | sign-off `power` |
+| power, workload at TT | | 110 mW, an estimate (SRAMs at the specification's figures) | sign-off `power` |
 | DRC, LVS | clean | pass | sign-off `drc`, `lvs` |
 
 The design is about 30% over its planned size even at the smallest accepted flow count: every scan
