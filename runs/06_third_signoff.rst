@@ -40,3 +40,7 @@ rows no longer had anything under them, and the mutant check was open under its 
 
 The insertion and skew rows come from the project's clock report with each run's extracted
 parasitics. The mutant bar (26 of 30) is still missed and stands in ``signoff/pending``.
+
+After the two static-drop rows were removed, the sign-off command ran once more in full on commit
+c7116fb (the same layout) and ended SIGNOFF OPEN: 28 checks passed, record among them, and only the
+mutant check stayed open under its pending row.

@@ -14,11 +14,9 @@ Routed layout, cells coloured by unit: receive and reorder red, release and egre
 sprayer, ingress and configuration light blue, transmit dark blue, pass-through green; SRAMs
 hatched. From the final DEF of the run in `runs/06_third_signoff.rst` (commit f28b3e6).
 
-**Status: not signed off.** The last full run of the sign-off command passed 26 checks and left the
-mutant bar open (23 of 30 caught, 26 needed), which stands in `signoff/pending`. Its verdict was
-SIGNOFF FAIL only because the static drop was still listed as pending while the run met it; that
-row has been removed. What is
-open stands in `signoff/pending` and in the table below.
+**Status: not signed off.** The last full run of the sign-off command (commit c7116fb, the layout
+of f28b3e6) ends SIGNOFF OPEN: 28 checks pass, and the mutant bar is open (23 of 30 caught, 26
+needed), as listed in `signoff/pending`.
 
 ## Targets and results
 
