@@ -274,7 +274,7 @@ Transmit
 
 Each transmit port holds two cells in flops and sends a cell's beats in two consecutive cycles,
 with ``plP_tx_valid`` high in both and ``plP_tx_last`` high in the second. There is no ready
-signal. Credits are per plane: 4 after reset, one more for each cycle in which ``plP_tx_credit`` is
+signal. While ``plP_tx_valid`` is low, ``plP_tx_last`` is low and ``plP_tx_data`` is unspecified. Credits are per plane: 4 after reset, one more for each cycle in which ``plP_tx_credit`` is
 high, one less for each cell sent to the plane. Window counts are per (flow, plane), from 0 to 4.
 Each cycle with ``plP_win_in_valid`` high lowers the count of (``plP_win_in_flow``, ``P``) by one. A
 return that finds the count at zero is ignored, also when a send to the same (flow, plane) happens
@@ -336,7 +336,8 @@ beat 1 in the next. ``E`` then advances, the queue pops, and one window return p
 number of missing cells go out on ``plP_win_out`` of the plane that held the cell, one per cycle.
 The arbiter picks only when the egress buffer has room for the cell. It may pick in consecutive
 cycles on different planes; the egress buffer then holds the second cell while the first leaves. A flow cannot be picked in the cycle after its ``E`` changed. Window returns are kept as a count
-per (plane, flow), and each plane sends the lowest flow with a return pending first.
+per (plane, flow), and each plane sends the lowest flow with a return pending first, one return per
+cycle. ``plP_win_out_flow`` is unspecified while ``plP_win_out_valid`` is low.
 
 A flow's timer runs while the flow has queued cells, none of its heads equals ``E``, and none of its
 cells is waiting in a receive port or in the second cycle of its write slot. It also does not
@@ -358,7 +359,12 @@ Egress
 
 A beat moves when ``egr_valid`` and ``egr_ready`` are both high. The beats of a cell go out as two
 consecutive transfers, which may be separated by cycles with ``egr_ready`` low, and nothing else is
-sent between them. ``egr_mask`` and ``egr_resp`` stay the same on both beats. A released cell has
+sent between them. ``egr_mask`` and ``egr_resp`` stay the same on both beats.
+
+Once ``egr_valid`` is high, it stays high and ``egr_last``, ``egr_resp``, ``egr_mask`` and
+``egr_data`` stay unchanged until the beat is transferred. Only a core reset withdraws a beat that
+has been offered. While ``egr_valid`` is low, ``egr_last`` and ``egr_resp`` are low, and
+``egr_mask`` and ``egr_data`` are unspecified. A released cell has
 ``egr_resp`` low and the mask of its group. A response has ``egr_resp`` high and a zero mask.
 
 The group table word is 39 bits: the mask in bits 31:0 and a SECDED code in bits 38:32. The code is
@@ -554,10 +560,20 @@ Pass-through
 
 ``pt_out`` is ``pt_in`` delayed by exactly three ``lnk_clk`` cycles. There is no other function.
 
-Scan
-----
+Test mode and scan
+------------------
 
-With ``test_mode`` high, both clock roots take ``scan_clk``. With ``scan_en`` high, the flops shift
-from ``scan_in`` to ``scan_out`` through 16 core chains and 4 link chains. ASAP7's scan flop has an
-inverting output, so a chain may invert the shifted data. The chains are stitched by the flow and
-their order and inversion are listed by it.
+With ``test_mode`` high, both clock roots take ``scan_clk``, and ``core_clk`` and ``lnk_clk`` are
+ignored. With ``scan_en`` low as well, the block works exactly as in functional mode with
+``scan_clk`` in place of both clocks: every rule of this document holds in ``scan_clk`` cycles,
+including the reset rules, and ``pt_out`` is ``pt_in`` delayed by three ``scan_clk`` cycles. This
+is the capture mode of a scan test, and it can carry traffic at the scan clock's period.
+
+``test_mode`` is static within a mode and may change only while ``core_clk``, ``lnk_clk`` and
+``scan_clk`` are all low. No clock edge then reaches a flop, so every flop keeps its state and
+traffic can go on across the change. ``scan_en`` must be low in functional mode.
+
+With ``scan_en`` high, every regional clock gate is open and the flops shift from ``scan_in`` to
+``scan_out`` through 16 core chains and 4 link chains. ASAP7's scan flop has an inverting output,
+so a chain may invert the shifted data. The chains are stitched by the flow and their order and
+inversion are listed by it. The RTL has no chains and drives ``scan_out`` low.
