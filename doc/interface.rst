@@ -274,7 +274,9 @@ Transmit
 
 Each transmit port holds two cells in flops and sends a cell's beats in two consecutive cycles,
 with ``plP_tx_valid`` high in both and ``plP_tx_last`` high in the second. There is no ready
-signal. While ``plP_tx_valid`` is low, ``plP_tx_last`` is low and ``plP_tx_data`` is unspecified. Credits are per plane: 4 after reset, one more for each cycle in which ``plP_tx_credit`` is
+signal. ``plP_tx_last`` is high only with ``plP_tx_valid``. Outside core reset, ``plP_tx_data``
+changes only at an edge after which ``plP_tx_valid`` is high, so while ``plP_tx_valid`` is low it
+holds the last beat sent. A core reset that cuts a cell may leave that cell's beat 1 on it. Credits are per plane: 4 after reset, one more for each cycle in which ``plP_tx_credit`` is
 high, one less for each cell sent to the plane. Window counts are per (flow, plane), from 0 to 4.
 Each cycle with ``plP_win_in_valid`` high lowers the count of (``plP_win_in_flow``, ``P``) by one. A
 return that finds the count at zero is ignored, also when a send to the same (flow, plane) happens
@@ -337,7 +339,8 @@ number of missing cells go out on ``plP_win_out`` of the plane that held the cel
 The arbiter picks only when the egress buffer has room for the cell. It may pick in consecutive
 cycles on different planes; the egress buffer then holds the second cell while the first leaves. A flow cannot be picked in the cycle after its ``E`` changed. Window returns are kept as a count
 per (plane, flow), and each plane sends the lowest flow with a return pending first, one return per
-cycle. ``plP_win_out_flow`` is unspecified while ``plP_win_out_valid`` is low.
+cycle. Outside core reset, ``plP_win_out_flow`` changes only at an edge after which
+``plP_win_out_valid`` is high, so it holds the last flow returned while the valid is low.
 
 A flow's timer runs while the flow has queued cells, none of its heads equals ``E``, and none of its
 cells is waiting in a receive port or in the second cycle of its write slot. It also does not
@@ -576,4 +579,4 @@ traffic can go on across the change. ``scan_en`` must be low in functional mode.
 With ``scan_en`` high, every regional clock gate is open and the flops shift from ``scan_in`` to
 ``scan_out`` through 16 core chains and 4 link chains. ASAP7's scan flop has an inverting output,
 so a chain may invert the shifted data. The chains are stitched by the flow and their order and
-inversion are listed by it. The RTL has no chains and drives ``scan_out`` low.
+inversion are listed by it.
