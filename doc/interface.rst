@@ -266,6 +266,20 @@ The ingress port holds up to two cells. With no contention, a beat 0 transferred
 ``plP_tx_data`` after edge ``n`` + 4. The round-robin pointer starts at plane 3 after reset, so the
 first cell goes to plane 0.
 
+The choice is fixed to the cycle, where cycle ``k`` is the clock period that starts at edge ``k``.
+A cell whose beat 1 is transferred at edge ``m`` is at the head of the ingress queue from cycle
+``m`` + 1, or from the cycle after the cell ahead of it leaves the head (taken by a plane, dropped,
+or taken by the configuration unit), whichever is later. A data cell at the head in cycle ``k`` is
+taken in cycle ``k`` if any plane is eligible in that cycle, by the plane that the round robin
+gives. Its beat 0 is on ``plP_tx_data`` in cycle ``k`` + 2 or in the cycle after the beat 1 of the
+cell ahead of it in the transmit port, whichever is later.
+
+A transmit port has room in cycle ``k`` when fewer than two cells count against it in that cycle.
+A cell counts from the cycle after it is taken through the cycle in which its beat 0 is on
+``plP_tx_data``. A choice in cycle ``k`` lowers the credit and raises the window count from cycle
+``k`` + 1. A credit or window-return pulse at the pins in cycle ``k`` is captured at edge ``k`` + 1
+and changes the count from cycle ``k`` + 2.
+
 Configuration requests take the same path and are handled one at a time: the next request waits
 on the ingress bus until the response to the previous one has been taken by the egress port.
 
