@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time on the requirements and the plan alone,
-by working concrete cases through it. Each finding below was shown with a failing case, and the plan
-or the interface specification was changed. None eases a requirement. The last column names the
-testbench run (``+test=NAME``) or the flow step that covers the finding. Findings R1 to R13 come from
-the first review, S1 to S5 from the second.
+The plan was reviewed twice, each time on the requirements and the plan alone, by working concrete
+cases through it. The first review (R1 to R13) came before design work. The second (S1 to S5)
+arrived while the RTL was being written, so its fixes changed RTL that already existed. Each finding
+below was shown with a failing case, and the plan or the interface specification was changed. None
+eases a requirement. The last column names the testbench run (``+test=NAME``) or the flow step that
+covers the finding.
 
 .. list-table::
    :header-rows: 1

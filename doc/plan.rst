@@ -63,6 +63,67 @@ Units
 The flow count is the parameter ``FLOWS``. It scales the flow state, the summaries, the timers and
 the arbiter. Memories, tables and ports stay at full size.
 
+Size
+----
+
+The block was first planned at about 48,000 cells with 10,700 registers. With ``FLOWS`` = 16 the
+synthesized netlist has 62,283 cells and 15,882 registers, which is the size this plan now
+carries (the sign-off bar is 96,000). Two thirds of the cells come with the registers. The only
+flop that has a scan twin in the kit has just an inverted output, so synthesis puts an inverter
+behind every register, and every register with a load enable gets a 2:1 multiplexer
+(``AO32x1``) in front of it. A register with an enable therefore costs three cells, one without
+costs two, and the 15,882 registers with their 12,782 enables account for about 44,500 cells.
+The rest, about 17,700 cells, is the logic itself.
+
+.. list-table:: Registers by unit after synthesis, ``FLOWS`` = 16
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - with enable
+     - cells from registers
+     - what holds them
+   * - receive ports (4)
+     - 4,420
+     - 4,320
+     - 13,160
+     - two captured cells of two beats per port
+   * - transmit ports (4)
+     - 4,108
+     - 4,096
+     - 12,312
+     - the output beat, the held beat 1 and the waiting cell per port
+   * - pass-through
+     - 1,728
+     - 0
+     - 3,456
+     - three stages of 576 bits
+   * - ingress
+     - 1,574
+     - 1,299
+     - 4,447
+     - pin capture, the framing register and the two-cell queue
+   * - egress
+     - 1,439
+     - 1,427
+     - 4,305
+     - the two-cell skid and the egress register
+   * - reorder units (4)
+     - 1,108
+     - 836
+     - 3,052
+     - summaries, queue counts and head pointers
+   * - sprayer, release, configuration, resets
+     - 1,505
+     - 804
+     - 3,814
+     - sequences, window counts, timers, registers and counters
+
+The beat buffers of the ports, the pass-through, ingress and egress hold more than four fifths of
+the registers. The plan had counted them, but not the inverter and the multiplexer that each of
+their bits brings in this kit. Clock gating of the enabled registers would remove most multiplexers,
+but the register policy of the RTL check keeps every enable as written, so this was not tried.
+
 Memories
 --------
 
