@@ -12,14 +12,43 @@ MRU_FLOW = $(MRU_ROOT)/build/flow
 MRU_RESULTS = $(MRU_FLOW)/results/asap7/mru/base
 MRU_ORFS = $(MAKE) --no-print-directory -C $(MRU_ROOT) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(MRU_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME)
 MRU_SDC = $(wildcard $(MRU_ROOT)/constraints/*.sdc)
-MRU_HOOKS = $(MRU_ROOT)/flow/config.mk $(wildcard $(MRU_ROOT)/flow/*.tcl)
 
-.PHONY: synth floorplan place
+# Stage inputs. The floorplan and clock-tree hooks are named, every other
+# script in flow/ belongs to placement.
+MRU_SYNTH_INPUTS = $(MRU_FILE_LIST) $(wildcard $(dir $(MRU_FILE_LIST))*.sv) $(MRU_SDC) $(SYNTH_SCRIPT_TCL)
+MRU_FLOORPLAN_HOOKS = $(addprefix $(MRU_ROOT)/flow/, outline.tcl scan_swap.tcl floorplan.tcl pdn.tcl pins.tcl)
+MRU_CTS_HOOKS = $(addprefix $(MRU_ROOT)/flow/, cts.tcl cts_post.tcl)
+MRU_PLACE_HOOKS = $(filter-out $(MRU_FLOORPLAN_HOOKS) $(MRU_CTS_HOOKS), $(wildcard $(MRU_ROOT)/flow/*.tcl))
+MRU_FLOORPLAN_INPUTS = $(MRU_ROOT)/flow/config.mk $(MRU_SDC) $(MRU_FLOORPLAN_HOOKS)
+
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stage depends on a checksum file that is rewritten only when the sums
+# of its inputs change.
+MRU_STAMPS = $(MRU_ROOT)/build/stamps
+define stamp_inputs
+mkdir -p $(MRU_STAMPS)
+md5sum $(sort $(2)) > $(1).new
+if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: synth floorplan place stamps-forced
+
+$(MRU_STAMPS)/synth.md5: stamps-forced
+	$(call stamp_inputs,$@,$(MRU_SYNTH_INPUTS))
+
+$(MRU_STAMPS)/floorplan.md5: stamps-forced
+	$(call stamp_inputs,$@,$(MRU_FLOORPLAN_INPUTS))
+
+$(MRU_STAMPS)/place.md5: stamps-forced
+	$(call stamp_inputs,$@,$(MRU_PLACE_HOOKS))
+
+$(MRU_STAMPS)/cts.md5: stamps-forced
+	$(call stamp_inputs,$@,$(MRU_CTS_HOOKS))
 
 # Synthesis at the slow corner
 synth: $(MRU_SYNTH)/mru.v
 
-$(MRU_SYNTH)/mru.v: $(MRU_FILE_LIST) $(wildcard $(dir $(MRU_FILE_LIST))*.sv) $(MRU_SDC) $(SYNTH_SCRIPT_TCL)
+$(MRU_SYNTH)/mru.v: $(MRU_STAMPS)/synth.md5
 	mkdir -p $(MRU_SYNTH)
 	FLOW_HOME=$(FLOW_HOME) $(SYNTHESIS) $(SYNTH_SCRIPT_TCL) $(MRU_ROOT) $(MRU_FILE_LIST) \
 		$(MRU_ROOT)/constraints/mru_func.sdc $(MRU_SYNTH) $(SYNTH_THREADS) > $(MRU_SYNTH)/synth.log 2>&1 \
@@ -29,7 +58,7 @@ $(MRU_SYNTH)/mru.v: $(MRU_FILE_LIST) $(wildcard $(dir $(MRU_FILE_LIST))*.sv) $(M
 # Floorplan
 floorplan: $(MRU_FLOW)/2_floorplan.def
 
-$(MRU_FLOW)/2_floorplan.def: $(MRU_SYNTH)/mru.v $(MRU_SDC) $(MRU_HOOKS)
+$(MRU_FLOW)/2_floorplan.def: $(MRU_SYNTH)/mru.v $(MRU_STAMPS)/floorplan.md5
 	$(MRU_ORFS) do-yosys do-1_synth do-floorplan
 	$(MRU_ORFS) 2_floorplan.odb.def
 	cp $(MRU_RESULTS)/2_floorplan.odb $(MRU_FLOW)/2_floorplan.odb
@@ -38,7 +67,7 @@ $(MRU_FLOW)/2_floorplan.def: $(MRU_SYNTH)/mru.v $(MRU_SDC) $(MRU_HOOKS)
 # Placement: global, then detailed
 place: $(MRU_FLOW)/3_place.def
 
-$(MRU_FLOW)/3_place.def: $(MRU_FLOW)/2_floorplan.def
+$(MRU_FLOW)/3_place.def: $(MRU_FLOW)/2_floorplan.def $(MRU_STAMPS)/place.md5
 	$(MRU_ORFS) do-place
 	! grep -h "not found\|does nothing" $(MRU_FLOW)/logs/asap7/mru/base/2_1_floorplan.log $(MRU_FLOW)/logs/asap7/mru/base/3_*.log
 	$(MRU_ORFS) 3_3_place_gp.odb.def 3_place.odb.def
@@ -60,7 +89,7 @@ grt: $(MRU_FLOW)/5_1_grt.odb
 route: $(MRU_FLOW)/5_route.def
 final: $(MRU_FLOW)/6_final.def
 
-$(MRU_FLOW)/4_cts.def: $(MRU_FLOW)/3_place.def
+$(MRU_FLOW)/4_cts.def: $(MRU_FLOW)/3_place.def $(MRU_STAMPS)/cts.md5
 	$(MRU_ORFS) do-cts
 	$(MRU_ORFS) 4_cts.odb.def
 	cp $(MRU_RESULTS)/4_cts.odb $(MRU_FLOW)/4_cts.odb
