@@ -327,6 +327,138 @@ if {![llength $bad]} {
 }
 report [expr {![llength $bad]}] pins [expr {[llength $bad] ? [join [lrange $bad 0 5] "; "] : "$count pins on their edges and layers, in order"}]
 
+# Pass-through stages: stage 1 in the port strip, in the half of its pins;
+# stage 2 in columns just east of the second memory column, following the
+# pt_in pins; stage 3 in a column just west of the group table, following the
+# pt_out pins. For stages 2 and 3 each band (bits 575-288 and 287-0) keeps to
+# the rows of its pins and runs north to south in their order. The windows
+# are derived from the macros, rows and pins as the placement step does.
+proc pin_y {port bit} {
+    lindex $::place($port\[$bit\]) 1
+}
+proc band_rows {rows row_height port high low} {
+    set pins {}
+    for {set bit $high} {$bit >= $low} {incr bit -1} {
+        lappend pins [pin_y $port $bit]
+    }
+    set y0 [expr {[tcl::mathfunc::min {*}$pins] - $row_height / 2}]
+    set y1 [expr {[tcl::mathfunc::max {*}$pins] + $row_height / 2}]
+    set band {}
+    foreach entry $rows {
+        set y [lindex $entry 0]
+        set centre [expr {$y + $row_height / 2}]
+        if {$centre >= $y0 && $centre <= $y1 && ($y >= [split_y $rows $row_height $port]) == ($high >= 288)} {
+            lappend band $entry
+        }
+    }
+    return $band
+}
+proc split_y {rows row_height port} {
+    set middle [expr {([pin_y $port 288] + [pin_y $port 287]) / 2.0}]
+    set origin [lindex $rows end 0]
+    expr {$origin + round(($middle - $origin) / $row_height) * $row_height}
+}
+set bad {}
+set detail ""
+foreach inst [$block getInsts] {
+    if {[regexp {^u_passthrough\.stage([123])\\?\[(\d+)\\?\]} [$inst getName] -> stage bit]} {
+        dict set stage_flops($stage) $bit $inst
+    }
+}
+foreach stage {1 2 3} {
+    if {![info exists stage_flops($stage)] || [dict size $stage_flops($stage)] != 576} {
+        lappend bad "stage $stage has [expr {[info exists stage_flops($stage)] ? [dict size $stage_flops($stage)] : 0}] flops, not 576"
+    }
+}
+foreach port {pt_in pt_out} {
+    for {set bit 0} {$bit < 576} {incr bit} {
+        if {![info exists place($port\[$bit\])]} {
+            lappend bad "$port\[$bit\] has no pin"
+            break
+        }
+    }
+}
+if {[llength $memories] != 4 || [llength $groups] != 1} {
+    lappend bad "no windows without the four reorder memories and the group table"
+}
+if {![llength $bad]} {
+    set group_box [[lindex $groups 0] getBBox]
+    set strip_x1 [$core xMin]
+    set column_x0 [$core xMax]
+    set column_x1 [$core xMin]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $cluster_x0} {
+            set strip_x1 [expr {max($strip_x1, [$box xMax])}]
+        }
+        if {[$box xMin] >= $cluster_x1 && [$box xMax] <= [$group_box xMin]} {
+            set column_x0 [expr {min($column_x0, [$box xMin])}]
+            set column_x1 [expr {max($column_x1, [$box xMax])}]
+        }
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] <= $column_x0 && [$box xMax] >= $column_x1} {
+            lappend rows [list [$box yMin] $row]
+        }
+    }
+    set rows [lsort -integer -decreasing -index 0 $rows]
+    set row_height [[[lindex $rows 0 1] getBBox] dy]
+    set flop_width [tcl::mathfunc::max {*}[lmap inst [concat [dict values $stage_flops(2)] [dict values $stage_flops(3)]] {
+        [$inst getMaster] getWidth
+    }]]
+
+    # Stage 1: x in the port strip, y on its pins' side of the split
+    set split [split_y $rows $row_height pt_in]
+    dict for {bit inst} $stage_flops(1) {
+        set box [$inst getBBox]
+        set north [expr {$bit >= 288}]
+        if {[$box xMin] < [$core xMin] || [$box xMax] > $strip_x1 ||
+            ($north ? [$box yMin] < $split : [$box yMax] > $split)} {
+            lappend bad "[$inst getName] at [um [$box xMin]] [um [$box yMin]] is outside the port strip or its half"
+        }
+    }
+    set detail "stage 1 in the port strip to [um $strip_x1] um"
+
+    foreach {stage port side} {2 pt_in west 3 pt_out east} {
+        set columns 1
+        foreach {high low} {575 288 287 0} {
+            set band($high) [band_rows $rows $row_height $port $high $low]
+            set columns [expr {max($columns, int(ceil(($high - $low + 1.0) / [llength $band($high)])))}]
+        }
+        set window [expr {($columns + 1) * $flop_width}]
+        if {$side eq "west"} {
+            set x0 $column_x0
+            set x1 [expr {$column_x0 + $window}]
+        } else {
+            set x0 [expr {$column_x1 - $window}]
+            set x1 $column_x1
+        }
+        foreach {high low} {575 288 287 0} {
+            set y0 [lindex $band($high) end 0]
+            set y1 [expr {[lindex $band($high) 0 0] + $row_height}]
+            set order {}
+            for {set bit $high} {$bit >= $low} {incr bit -1} {
+                lappend order [list $bit [pin_y $port $bit]]
+            }
+            set last ""
+            foreach entry [lsort -integer -decreasing -index 1 $order] {
+                set inst [dict get $stage_flops($stage) [lindex $entry 0]]
+                set box [$inst getBBox]
+                if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+                    lappend bad "[$inst getName] at [um [$box xMin]] [um [$box yMin]] is outside its window x [um $x0]-[um $x1], y [um $y0]-[um $y1]"
+                } elseif {$last ne "" && [$box yMin] > [lindex $last 1]} {
+                    lappend bad "[$inst getName] is north of [lindex $last 0], whose $port pin is north of its own"
+                }
+                set last [list [$inst getName] [$box yMin]]
+            }
+        }
+        append detail ", stage $stage in $columns column(s) at x [um $x0]-[um $x1] um following $port"
+    }
+}
+report [expr {![llength $bad]}] pass-through [expr {[llength $bad] ? [join [lrange $bad 0 5] "; "] : "$detail, each band in its pins' rows and order"}]
+
 # Scan chains: 20 chains from scan_in to scan_out, each in one clock domain,
 # together holding every scan flop once; every scan enable fed from scan_en
 proc is_repeater {inst} {

@@ -8,9 +8,12 @@ proc setting {name default} {
 }
 
 # A database or DEF, and extracted parasitics if there are any (CORNER in
-# the name stands for slow or fast); without them, placement estimates
+# the name stands for slow or fast); without them, placement estimates, or
+# global-route estimates with MRU_PARASITICS=global_route on a database
+# after global route
 set db_file [setting MRU_DB $root/build/flow/4_cts.odb]
 set spef_file [setting MRU_SPEF ""]
+set estimate [setting MRU_PARASITICS placement]
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 
 # Limits
@@ -71,11 +74,18 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $root/constraints/mru_func.sdc
 
-# Parasitics: extracted, or estimated as the flow does after the tree
+# Parasitics: extracted, from the global routes, or estimated as the flow
+# does after the tree
 if {$spef_file ne ""} {
     foreach corner $corners {
         read_spef -corner $corner [string map [list CORNER $corner] $spef_file]
     }
+} elseif {$estimate eq "global_route"} {
+    if {![grt::have_routes]} {
+        give_up "no global routes in $db_file"
+    }
+    source $platform/setRC.tcl
+    estimate_parasitics -global_routing
 } else {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5

@@ -12,9 +12,12 @@ proc give_up {message} {
 }
 
 # A database or DEF, and extracted parasitics if there are any (CORNER in
-# the name stands for slow or fast); without them, placement estimates
+# the name stands for slow or fast); without them, placement estimates, or
+# global-route estimates with MRU_PARASITICS=global_route on a database
+# after global route
 set db_file [setting MRU_DB $root/build/flow/6_final.odb]
 set spef_file [setting MRU_SPEF ""]
+set estimate [setting MRU_PARASITICS placement]
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set corners {slow fast}
 set corner_tag {slow SS fast FF}
@@ -64,6 +67,13 @@ if {$spef_file ne ""} {
         read_spef -corner $corner $file
         append parasitics " $corner [file normalize $file]"
     }
+} elseif {$estimate eq "global_route"} {
+    if {![grt::have_routes]} {
+        give_up "no global routes in $db_file"
+    }
+    source $platform/setRC.tcl
+    estimate_parasitics -global_routing
+    set parasitics "global-route estimates"
 } else {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5

@@ -4,6 +4,7 @@
 #   make vt-mix         SLVT share of the cells in a DEF
 #   make scan-shift     every scan chain of the placed netlist shifted through
 #   make xcheck         no control output unknown after reset
+#   make check-floorplan-edited  the floorplan check on a placed DEF changed by a script
 #   make check-cases    each check on its bad input from tests/cases, which it must fail
 
 CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -20,7 +21,7 @@ ifdef CHECK_CASE
 include $(CHECK_CASE)
 endif
 
-.PHONY: clock-report vt-mix scan-shift xcheck check-cases
+.PHONY: clock-report vt-mix scan-shift xcheck check-floorplan-edited check-cases
 
 # Clock tree: insertion, skew, gate spread and gated share at both corners
 CLOCK_REPORT_DB ?= $(CHECK_BUILD)/flow/4_cts.odb
@@ -78,10 +79,23 @@ xcheck:
 	cd $(XCHECK_BUILD) && $(call simulate,files.f,xcheck_tb,$(XCHECK_ARGS)) > sim.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL)|passed' sim.log || tail -3 sim.log; exit $$status
 
+# Floorplan check on a placed DEF that a Tcl script (FLOORPLAN_EDIT, run by
+# tclsh with the DEF in and out) has changed first
+FLOORPLAN_DEF ?= $(CHECK_BUILD)/flow/3_place.def
+FLOORPLAN_EDIT ?=
+
+check-floorplan-edited:
+	test -n "$(FLOORPLAN_EDIT)"
+	mkdir -p $(CHECK_BUILD)/checks
+	tclsh $(FLOORPLAN_EDIT) $(FLOORPLAN_DEF) $(CHECK_BUILD)/checks/floorplan_edited.def
+	MRU_DEF=$(CHECK_BUILD)/checks/floorplan_edited.def MRU_CONFIG=$(CHECK_ROOT)/flow/config.mk \
+		MRU_NETLIST=$(CHECK_BUILD)/synth/mru.v FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit $(CHECK_ROOT)/scripts/check_floorplan.tcl
+
 # Bad inputs: each case names its check (CASE_TARGET), which must fail on it
 # with the line that the case expects (CASE_EXPECT)
 CHECK_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,clock_report_no_tree.mk clock_report_tight.mk \
-	vt_mix_slvt.mk xcheck_no_reset.mk)
+	vt_mix_slvt.mk xcheck_no_reset.mk floorplan_stage_moved.mk)
 
 check-cases:
 	@mkdir -p $(CHECK_BUILD)/checks
