@@ -55,7 +55,10 @@ export POST_CTS_TCL = $(MRU_ROOT)/flow/cts_post.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 
 # Repair margins in ps: sign-off times each corner alone with extracted
-# parasitics, so the flow keeps a little ahead of it
+# parasitics, so the flow keeps a little ahead of it. Setup repair at
+# global route starts only below its margin, and with 10 ps the outcome
+# swung between +25 and +80 ps with the placement; at 50 ps it runs on
+# every placement.
 export HOLD_SLACK_MARGIN = 25
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 50
 export TNS_END_PERCENT = 100
