@@ -46,3 +46,7 @@ Causes and fixes:
 * ``scan_clk`` gets an input buffer beside its pin before global placement.
 * The hold margin of the flow's repair went from 15 to 25 ps for the SRAM input that missed by
   0.5 ps at the fast corner.
+
+The path reports of this run were not kept, and its layout was not rebuilt, so this record gives
+only the worst slack. The records from the third sign-off on list the worst paths per clock and
+corner.

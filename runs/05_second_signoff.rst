@@ -48,3 +48,7 @@ Failures:
 The project's own checks ran on the same layout: scan shift 20 of 20 chains, four-state reset check
 17 of 17, clock report (core_clk insertion 295 ps slow, skew 26.6 ps, gate spread 0.1 ps, gated
 share 91.5%, lnk_clk 257.5 ps), Vt mix (SLVT 3.5%), floorplan check.
+
+The path reports of this run were not kept, and its layout was not rebuilt, so this record gives
+only the worst slack. The records from the third sign-off on list the worst paths per clock and
+corner.

@@ -44,3 +44,43 @@ parasitics. The mutant bar (26 of 30) is still missed and stands in ``signoff/pe
 After the two static-drop rows were removed, the sign-off command ran once more in full on commit
 c7116fb (the same layout) and ended SIGNOFF OPEN: 28 checks passed, record among them, and only the
 mutant check stayed open under its pending row.
+
+Worst paths
+-----------
+
+The path reports of this run were not kept. The timing checks were run again on the layout rebuilt
+from the same scripts at commit 364681d (``signoff run signoff/mru.toml --only timing``, stopped
+after slack, corners, electrical and parasitics had passed), and gave the same worst slack in every
+mode and corner. The lines below come from its ``setup.rpt`` and ``hold.rpt`` through
+``scripts/worst_paths.py``, two paths per clock, with the largest single step inside the block.
+
+.. code-block:: text
+
+   func SS setup, core_clk
+        +78.1 ps  pl3_rx_data[1] -> u_rx3.frame_state[1]; 470 ps outside; largest step 49.5 ps at OR3x2
+        +83.2 ps  pl3_rx_data[1] -> u_rx3.write_pointer[1]; 470 ps outside; largest step 49.5 ps at OR3x2
+   func SS setup, lnk_clk
+        +90.1 ps  lnk_rst_n -> u_resets.link_reset_pin; 470 ps outside; largest step 40.9 ps at a hold buffer
+       +124.7 ps  u_passthrough.stage3[423] -> pt_out[423]; largest step 90.5 ps, the flop's clock-to-output
+   func FF setup, core_clk
+       +250.6 ps  pl3_rx_data[1] -> u_rx3.frame_state[1]; 470 ps outside
+   func FF hold, core_clk
+        +20.4 ps  pl2_rx_data[43] -> u_rx2.entry_data[0][43]; 0 ps outside; largest step 18.0 ps at AO32x1
+        +20.7 ps  pl2_rx_data[44] -> u_rx2.entry_data[0][44]; 0 ps outside; largest step 19.0 ps at AO32x1
+   func FF hold, lnk_clk
+        +23.1 ps  u_passthrough.stage3[262] -> u_passthrough.stage3[107], scan path
+        +23.5 ps  u_passthrough.stage1[302] -> u_passthrough.stage1[300], scan path
+   func SS hold, core_clk
+        +53.8 ps  pl2_rx_last -> u_rx2.count_orphan; 0 ps outside; largest step 44.5 ps at OA331x1
+   shift SS setup, scan_clk
+     +6503.1 ps  u_tx2.tx_data[226] -> scan_out[1]; largest step 77.3 ps at a slew buffer
+   shift FF hold, scan_clk
+        +17.1 ps  pl2_rx_data[43] -> u_rx2.entry_data[0][43]; 0 ps outside; largest step 18.0 ps at AO32x1
+
+Setup at the slow corner is limited by the plane receive pins. The planes take 470 of the 941 ps,
+and the input buffer, a hold buffer, a rebuffer and the framing decode use the rest. The next step
+would be to keep hold buffers off the pins whose setup slack is small, since the hold margin at
+these pins is a fast-corner matter. Hold at the fast corner is limited by the same pins with their
+minimum delay of 0 ps, where the flow's margin of 25 ps ended at 20.4 ps after extraction. The two
+earlier sign-off runs (first and second) did not keep their path reports, so their records give
+only the worst slack.
