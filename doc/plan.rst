@@ -269,7 +269,8 @@ are taken off the tree while it is built and hung on branches of the same depth 
 nets route on M5 to M7.
 
 ``lnk_clk`` runs from its west pin along the pass-through. Stage 1 stands at the west pins, stage 2
-at about half the width and stage 3 at about three quarters, so the tree spans about 200 um.
+just east of the second memory column and stage 3 against the group table, so the tree spans the
+whole width (about 250 um) but reaches only three narrow columns.
 
 Floorplan
 ---------
@@ -299,7 +300,7 @@ which the netlist fills to 51.9%. The 0.1% shortfall is row rounding.
      - reorder memories 1 (R0) and 3 (MX), pins facing west
    * - 183 to 248 um
      - sprayer, ingress queue, transmit buffers 0 and 1 along the north edge, 2 and 3 along the
-       south edge
+       south edge, pass-through stage 2 at the west end and stage 3 at the east end
    * - last 24 um
      - group table, R0, pins facing west, with its 5 um pin-side halo
 
@@ -337,8 +338,18 @@ West pins run, north to south: pass-through bits 575 to 288, ingress, clocks, re
 egress, pass-through bits 287 to 0. The 518 receive pins of an edge sit over the 100 um channel on
 M5 and M7, planes 0 and 2 over its west half and 1 and 3 over its east half, so that they reach the
 receive buffers without crossing a memory column. Transmit pins lie over their buffers in the
-sprayer region. The pass-through crosses the memory columns on M6, and its stages 2 and 3 stand as
-north and south bands in the channel and in the sprayer region.
+sprayer region.
+
+The pass-through crosses both memory columns on M6. Its stages are placed as columns of flops
+before global placement, each in the bit order of its pins, and stay fixed to the end. Stage 1
+stands at the ``pt_in`` pins in the port strip. Stage 2 starts where the rows begin east of the
+second memory column (x = 183.5 um) and follows the ``pt_in`` pins in two columns per half, so the
+long segment from stage 1 runs straight east within the pin bands. Stage 3 is one column against
+the group table's west halo (x = 245.2 to 247.9 um) and follows the ``pt_out`` pins, so the jog
+from the narrow west bands to the full-height east edge falls between stages 2 and 3 in the sprayer
+region and not in the channel. The two columns take about 7 um of the sprayer region's 64 um. A
+first try with both stages level with the ``pt_out`` pins put that jog in the channel and raised
+the global-route overflow from 24 to 61 tracks (run record: pass-through stages).
 
 Signals route on M2 to M7, since M1 holds the cell pins and rails. M8 and M9 carry the top's
 grid. West pins are on M4 and M6, north and south pins on M5 and M7, and the east pins on M6 only,
