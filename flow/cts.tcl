@@ -93,6 +93,11 @@ set ::mru_clock_tap [get_full_name $tap]
 set_dont_touch $free_root
 set_dont_touch [get_nets -of_objects [get_pins [get_full_name $tap]/Y]]
 
+# The lnk_clk mux stands a micron from its pin. A root buffer between them
+# would only add its own delay (20 ps) to every lnk_clk register, so the pin
+# net is kept as it is.
+set_dont_touch [[[$block findBTerm lnk_clk] getNet] getName]
+
 # Buffers up to BUFx24. With BUFx16 the largest, a buffer halfway down a
 # large branch drove 50 fF, and the last register came 6 ps later.
 set_cts_config \
