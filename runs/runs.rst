@@ -98,3 +98,13 @@ Commits are those of the RTL and scripts that the run used.
      - 0 (router), drc pass
      - 13,247 placed
      - `third sign-off <06_third_signoff.rst>`_
+   * - pass-through stages in columns, trials 1 to 5
+     - 364681d and later
+     - global route
+     - +67.0 / 0 (global route, trial 5)
+     - +92.8
+     - +24.6 (FF)
+     - 23 at global route
+     - not run
+     - not read
+     - `pass-through stages <07_passthrough_stages.rst>`_
