@@ -7,7 +7,7 @@ its north edge and 2 and 3 on its south edge, and carries the 576-bit link-layer
 its west edge to its east edge in three ``lnk_clk`` stages. The top sees a block that uses every
 layer up to M7, offers its supplies as M7 straps, and leaves M8 and M9 to the top's grid.
 
-Every figure below names the run that made it (A to D, listed under Runs). The block is not
+Every figure below names the run that made it (A to I, listed under Runs). The block is not
 signed off. The sign-off run of this layout (run B) failed its static IR-drop check, so the power
 grid, and with it the pitch of the supply straps, is not final.
 
@@ -371,75 +371,251 @@ cells in ``mru.gds``, and their LEF pins stand in for them in sign-off's LVS and
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/`` from the final database. It depends on the
-final DEF, so make first brings the layout up to date if its inputs have changed.
-``HANDOFF_SIGNOFF`` names the output folder of a sign-off run (default ``build/signoff/mru``). Its
-SS and FF parasitics are taken when they are newer than the final DEF, and otherwise the SPEF is
-extracted from the final database with the platform's extraction rules. ``MANIFEST.txt`` records the
-commit, the source of each SPEF and the file sizes.
+``make handoff`` writes the views of the final layout into ``build/handoff/`` and lists them in
+``MANIFEST.txt``. It depends on the final DEF, so make first brings the layout up to date if its
+inputs have changed. The parasitics are the SS and FF files of the sign-off run in
+``HANDOFF_SIGNOFF`` (default ``build/signoff/mru``) when they are newer than the final DEF, and
+otherwise they are extracted from the final database with the platform's rules. The platform has one
+set of rules, so the slow and the fast SPEF are the same file either way.
 
-.. list-table::
+Each timing model is written in a session of its own with one corner loaded. With both corners
+loaded the fast model would take the slow clock-to-output delays and hide hold at the top. The
+models are written from each mode's SDC without its ``set_driving_cell`` line, because the driver's
+delay would otherwise be added to every arc from an input. The library is named after its file
+(``mru_func_slow`` and so on), and the cell is ``mru`` in all four.
+
+.. list-table:: Hand-off views (run G) and their checks (run H)
    :header-rows: 1
-   :widths: 26 40 34
+   :widths: 18 16 20 12 34
 
    * - file
      - contents
      - written by
+     - corners, modes
+     - checked by ``make handoff-check``
    * - ``mru.gds``
-     - layout, with the standard cells merged
+     - layout, standard cells merged, SRAMs as empty cells
      - copy of the flow's final GDS
+     -
+     - top cell ``mru`` alone, outline equal to the die of ``mru.def``, 4 + 4 + 1 SRAM instances,
+       no other empty cell: pass
    * - ``mru.def``
      - routed design
      - copy of the flow's final DEF
+     -
+     - reference of the GDS and database checks
+   * - ``mru.odb``
+     - routed database
+     - copy of the flow's final database
+     -
+     - read by the layout tool, block ``mru`` with the DEF's die, 213,376 instances and 101,332 nets:
+       pass
    * - ``mru.v``
      - final netlist without physical-only cells
      - copy of the flow's final netlist
+     -
+     - read and linked by the SDC and SPEF checks: pass
    * - ``mru_func.sdc``, ``mru_shift.sdc``
-     - constraints of both modes
+     - constraints of each mode
      - copies of ``constraints/``
+     - func, shift
+     - read against ``mru.v`` with the SS cell and SRAM models, no warning or error: pass
    * - ``mru_slow.spef``, ``mru_fast.spef``
-     - parasitics per corner
-     - sign-off run, or extraction
+     - parasitics
+     - sign-off run F
+     - slow, fast
+     - no warning, every driver with a load annotated: pass (179 drivers without a load have none)
    * - ``mru.lef``
-     - abstract, all used layers blocked over the die
-     - ``scripts/handoff_views.tcl``, a session of its own
-   * - ``mru_slow.lib``, ``mru_fast.lib``
-     - timing models of the functional mode, library ``mru_slow`` and ``mru_fast``
-     - ``scripts/handoff_views.tcl``, one session per corner, from the functional SDC without its
-       ``set_driving_cell`` line
+     - abstract, M1 to M7 blocked over the die
+     - ``scripts/handoff_views.tcl``
+     -
+     - same 3,870 signal pins, names and directions as each model: pass
+   * - ``mru_func_slow.lib``, ``mru_func_fast.lib``
+     - timing models, ``test_mode`` and ``scan_en`` at 0
+     - ``scripts/handoff_views.tcl``
+     - func at SS, FF
+     - in a top of their own, see below: pass
+   * - ``mru_shift_slow.lib``, ``mru_shift_fast.lib``
+     - timing models, ``test_mode`` and ``scan_en`` at 1
+     - ``scripts/handoff_views.tcl``
+     - shift at SS, FF
+     - in a top of their own, see below: pass
    * - ``passthrough_timing.txt``, ``clock_tree.txt``
      - the pass-through and clock figures of this note
      - ``scripts/passthrough_timing.tcl``, ``scripts/clock_report.tcl``
+     - slow, fast
+     - not checked
 
-Each Liberty model is written with only its own corner loaded, so that it carries that corner's
-delays alone. The driving cell is left out because the model would otherwise add its delay to every
-arc from an input. As a check, the rising clock-to-output delay of ``pt_out[5]``, for a sharp clock
-edge and 5.7 fF, is 457.6 ps in ``mru_slow.lib`` and 288.8 ps in ``mru_fast.lib``. In these
-functional models ``scan_en`` and ``test_mode`` carry no arcs, because both are held by case
-analysis.
+The LEF and Liberty check (``scripts/handoff_check.tcl``) reads the platform's technology and cell
+LEF, ``mru.lef``, the cell models of one corner and one ``mru`` model into a fresh OpenROAD session.
+It writes a top with ``mru`` as a macro on ports of the same names, links it, and creates the mode's
+clocks (``core_clk`` 941 ps and ``lnk_clk`` 800 ps as unrelated clocks, or ``scan_clk`` 10 ns),
+propagated as after the top's own tree. Every output carries 4 fF. It fails if a pin is missing from
+either view, if a clock pin is not a clock in the model, or if an input lacks a setup or a hold check
+or an output lacks a clock-to-output arc at max or min. The fast session also fails unless every
+output's clock-to-output delay lies below the slow model's. Only ``test_mode``, ``scan_en`` and the
+other mode's clocks may carry no arc, and in run H none of them carried one.
 
-.. list-table:: make handoff, run C (4 threads)
+.. list-table:: Port timing at the block pins, from the clock pin (run H, ps)
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - slow setup / hold
+     - fast setup / hold
+   * - ``ing_data``
+     - func
+     - -46.7 / 166.9
+     - -79.9 / 143.2
+   * - plane receive data
+     - func
+     - 38.3 / 208.7
+     - -22.8 / 156.8
+   * - ``pt_in``
+     - func
+     - -30.3 / 147.9
+     - -57.2 / 116.3
+   * - ``scan_in``
+     - shift
+     - 50.2 / 196.7
+     - -16.3 / 154.3
+
+.. list-table:: Clock-to-output at 4 fF (run H, ps)
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - slow max / min
+     - fast max / min
+   * - ``egr_data``
+     - func
+     - 679.5 / 387.8
+     - 393.1 / 236.7
+   * - plane transmit data
+     - func
+     - 539.1 / 360.3
+     - 317.1 / 228.7
+   * - ``pt_out``
+     - func
+     - 523.1 / 323.5
+     - 310.9 / 202.6
+   * - ``scan_out``
+     - shift
+     - 779.0 / 344.9
+     - 438.1 / 213.6
+
+Each row is the worst over the bus and the four planes. A negative setup time means that the data may
+arrive after the clock edge at the pin, because the block's own clock tree delays the capturing
+register.
+
+The models hold the block's clock tree as clock tree path arcs, and their setup and hold arcs carry
+the block's 5% derate, but their clock-to-output arcs carry none. The top must therefore derate cell
+delays by 5% early and late, as the block's SDC does, and the check does the same. We compared seven
+ports of the functional mode and five of the shift mode at the slow corner with the flat timing of
+the layout under the same SDC and parasitics (run I). With the derate, the models agree within 0.7
+ps. Without it the clock-to-output delay of ``pt_out[5]`` is 443.1 ps where the layout gives 465.3
+ps. A top that still has ideal clocks sees the arcs without the block's clock tree (230.7 ps for
+``pt_out[5]``).
+
+Chip integration times scan shift on its own scan clock, which the functional models cannot serve,
+since ``scan_clk`` carries no arc in them. The shift models time every port against ``scan_clk``
+through both clock muxes. In both modes ``test_mode`` and ``scan_en`` carry no arc, because each SDC
+holds them by case analysis. The top must hold them static within a mode and time the change of
+``scan_en`` between shift and capture itself. Capture has no model.
+
+The SDC check reads each mode's file against ``mru.v`` with ``::clock_tree_built`` set, so that the
+port budgets find their reference registers, and fails on any warning or error. Both files source
+``sdc.tcl`` of the sign-off command at ``/opt/signoff/sdc.tcl``, so they can be read only where that
+is installed. The SPEF check reads each corner's file against ``mru.v`` and fails on any warning and
+on any driver that ``report_parasitic_annotation`` reports without or with partial parasitics,
+except a driver whose net has no load and therefore no wire (155 full-adder ``CON`` outputs and 24
+unused read bits of the ``fakeram_32x46`` tables). The GDS check opens ``mru.gds`` with KLayout's
+Python module. The database check reads ``mru.odb`` with the layout tool, because its schema (0.139)
+is newer than the one that OpenROAD reads (0.129).
+
+``make handoff-check-cases`` runs each check on a bad input from ``tests/cases/``, and each must fail
+with the expected line. In run H all seven did.
+
+.. list-table:: Bad inputs (run H)
+   :header-rows: 1
+
+   * - case
+     - bad input
+     - failing line
+   * - ``handoff_liberty_no_pin.mk``
+     - functional slow model without ``ing_valid``
+     - ``FAIL func slow ports``, LEF only ``ing_valid``
+   * - ``handoff_liberty_no_arcs.mk``
+     - functional slow model without the arcs of ``pt_out[5]``
+     - ``FAIL func slow arcs``, without ``pt_out[5]``
+   * - ``handoff_liberty_fast_is_slow.mk``
+     - slow model handed over as the fast one
+     - ``FAIL func corners``, 1,944 outputs not faster
+   * - ``handoff_sdc_unknown_port.mk``
+     - SDC naming ``ing_vld``
+     - ``FAIL sdc func``, port ``ing_vld`` not found
+   * - ``handoff_spef_unknown_net.mk``
+     - SPEF of one net that the netlist lacks
+     - ``FAIL spef slow read``, net and instance not found
+   * - ``handoff_gds_small.mk``
+     - GDS of a 100 um square without SRAMs
+     - ``FAIL gds outline``
+   * - ``handoff_odb_cut.mk``
+     - first 4 MB of the database
+     - ``FAIL odb``, not read
+
+Manifest
+~~~~~~~~
+
+``MANIFEST.txt`` gives the commit, the final database, and the sign-off run with its report, verdict
+and checks. For every view it gives the size, the SHA-256, what wrote it, and whether the sign-off
+run judged that same file. The report holds no commit, so the manifest names the commits whose files
+equal the report's committed inputs. If the folder holds no report, the manifest says that no
+sign-off run covers the views.
+
+``make handoff`` refuses in the cases below and leaves no manifest. It checks them before it writes
+any view and again when it writes the manifest, after make has brought the layout up to date.
+
+* The working tree has uncommitted or untracked files, because such views can never be rebuilt or
+  traced. ``HANDOFF_ALLOW_DIRTY=1`` writes them anyway, and the manifest lists the changes and says
+  that the views are not a release.
+* The sign-off report is older than the final database, so it judged an earlier layout.
+* A file among the report's inputs differs from the same file at the commit or in the build.
+* The report cannot be read.
+
+In run G each refusal was seen once. ``make handoff`` refused the dirty working tree, and
+``scripts/handoff_manifest.py check``, run by hand, refused a database newer than the report, a copy
+of the report with one input's hash changed and a cut copy. Run G itself used
+``HANDOFF_ALLOW_DIRTY=1``, and its sign-off run F covered the parasitics alone, so its manifest
+reads ``SIGNOFF PARTIAL`` and names run F as having judged ``mru.def`` and both SDC files.
+
+.. list-table:: make handoff, run G (4 threads)
    :header-rows: 1
 
    * - file
      - size (MB)
    * - ``mru.gds``
-     - 117.9
+     - 121.8
    * - ``mru.def``
-     - 104.6
+     - 108.3
+   * - ``mru.odb``
+     - 202.1
    * - ``mru.v``
-     - 11.5
+     - 11.4
    * - ``mru_slow.spef``, ``mru_fast.spef``
-     - 151.2 each
+     - 153.9 each
    * - ``mru.lef``
      - 0.6
-   * - ``mru_slow.lib``
-     - 10.1
-   * - ``mru_fast.lib``
-     - 9.9
+   * - each of the four models
+     - 9.8 to 10.1
 
-The whole target took 24 s with the sign-off run's parasitics and 37 s when it extracted them
-itself (127.7 MB per SPEF).
+The target took 59 s with the sign-off run's parasitics. An earlier run of the target on layout E,
+which extracted its own parasitics (130.4 MB per SPEF), took 65 s. ``make handoff-check`` took
+3 min 16 s in run H.
+
+Not run: a full sign-off run on layout E, models of the typical corner, and any check of
+``passthrough_timing.txt`` and ``clock_tree.txt``. The models were compared with the flat layout at
+twelve ports only (run I), and capture mode has no model.
 
 Runs
 ----
@@ -465,11 +641,24 @@ Runs
    * - D
      - ``scripts/passthrough_timing.tcl`` in OpenROAD on the DEF of layout A, with run B's SPEF
      - as run C
+   * - E
+     - ``make final`` on 8 threads, synthesis through routing, fill and GDS
+     - 1c477a1
+   * - F
+     - ``signoff run signoff/mru.toml --only parasitics`` on layout E, SS, TT and FF extraction,
+       verdict ``SIGNOFF PARTIAL`` with ``parasitics`` passed
+     - 1c477a1
+   * - G
+     - ``make handoff HANDOFF_ALLOW_DIRTY=1`` on layout E, with ``HANDOFF_SIGNOFF`` at run F's output,
+       and the refusals listed under Manifest
+     - 1c477a1, with the hand-off changes uncommitted
+   * - H
+     - ``make handoff-check`` and ``make check-cases`` on the views of run G
+     - as run G
+   * - I
+     - a one-off timing query on layout E at the slow corner, with run F's SS parasitics, against the
+       models of run G in a top
+     - as run G
 
 Run B had not ended when these notes were written, so its verdict is not given. Of its checks,
 slack, corners, electrical, parasitics, drc and lvs had passed, and ir and mutants had failed.
-
-Not run: Liberty models of the shift mode and of the typical corner. The LEF and the Liberty
-models were not read into a top, and no run compared the models' arcs with the flat timing of the
-layout (sign-off does not judge a block's Liberty against its layout). The hand-off GDS is the one
-that run B checked and was not checked again.

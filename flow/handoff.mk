@@ -11,31 +11,39 @@ HANDOFF_THREADS ?= 4
 HANDOFF_VIEWS = $(OPENROAD_EXE) -threads $(HANDOFF_THREADS) -exit $(MRU_ROOT)/scripts/handoff_views.tcl
 HANDOFF_DB = MRU_DB=$(MRU_FLOW)/6_final.odb FLOW_HOME=$(FLOW_HOME)
 
-# A sign-off run whose parasitics are taken when they are newer than the
-# final DEF. Otherwise the SPEF is extracted here.
+# The sign-off run that the manifest names, and whose parasitics are taken
 HANDOFF_SIGNOFF ?= $(MRU_ROOT)/build/signoff/mru
 HANDOFF_SIGNOFF_CORNER_slow = SS
 HANDOFF_SIGNOFF_CORNER_fast = FF
+HANDOFF_ALLOW_DIRTY ?=
 
-HANDOFF_FILES = $(addprefix $(HANDOFF)/, mru.gds mru.def mru.v mru_func.sdc mru_shift.sdc \
-	mru_slow.spef mru_fast.spef mru.lef mru_slow.lib mru_fast.lib passthrough_timing.txt clock_tree.txt)
+HANDOFF_FILES = $(addprefix $(HANDOFF)/, mru.gds mru.def mru.odb mru.v mru_func.sdc mru_shift.sdc \
+	mru_slow.spef mru_fast.spef mru.lef mru_func_slow.lib mru_func_fast.lib mru_shift_slow.lib mru_shift_fast.lib \
+	passthrough_timing.txt clock_tree.txt)
+HANDOFF_MANIFEST = python3 $(MRU_ROOT)/scripts/handoff_manifest.py --root $(MRU_ROOT) --handoff $(HANDOFF) \
+	--database $(MRU_FLOW)/6_final.odb --signoff $(HANDOFF_SIGNOFF) $(if $(HANDOFF_ALLOW_DIRTY),--allow-dirty)
 
-.PHONY: handoff
+.PHONY: handoff handoff-ready
 handoff: $(HANDOFF_FILES)
-	cd $(HANDOFF) && { \
-	  echo "mru hand-off from commit $$(git -C $(MRU_ROOT) describe --always --dirty), $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
-	  echo "written by make handoff (flow/handoff.mk) from build/flow/6_final.odb"; \
-	  echo; cat $(HANDOFF_WORK)/spef_*.source; echo; \
-	  ls -l $(notdir $(HANDOFF_FILES)); \
-	} > MANIFEST.txt
+	$(HANDOFF_MANIFEST) write
 	cat $(HANDOFF)/MANIFEST.txt
 
-$(HANDOFF) $(HANDOFF_WORK):
+# Refusals before any view is written. The manifest goes first, so that a
+# folder whose last run failed holds none.
+handoff-ready:
+	rm -f $(HANDOFF)/MANIFEST.txt
+	$(HANDOFF_MANIFEST) check
+
+$(HANDOFF) $(HANDOFF_WORK): handoff-ready
 	mkdir -p $@
 
 # Layout, netlist and constraints as built
 $(HANDOFF)/mru.gds: $(MRU_FLOW)/6_final.def | $(HANDOFF)
 	cp $(MRU_FLOW)/6_final.gds $@
+
+# The layout tool's own database, whose schema is newer than OpenROAD's
+$(HANDOFF)/mru.odb: $(MRU_FLOW)/6_final.def | $(HANDOFF)
+	cp $(MRU_FLOW)/6_final.odb $@
 
 $(HANDOFF)/mru.def: $(MRU_FLOW)/6_final.def | $(HANDOFF)
 	cp $< $@
@@ -46,10 +54,22 @@ $(HANDOFF)/mru.v: $(MRU_FLOW)/6_final.def | $(HANDOFF)
 $(HANDOFF)/mru_%.sdc: $(MRU_ROOT)/constraints/mru_%.sdc | $(HANDOFF)
 	cp $< $@
 
-# Parasitics per corner
-$(HANDOFF)/mru_%.spef: $(MRU_FLOW)/6_final.def $(MRU_ROOT)/scripts/handoff_views.tcl | $(HANDOFF_WORK)
-	signoff_spef=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$*).spef; \
-	if [[ -s $$signoff_spef && $$signoff_spef -nt $< ]]; then \
+# Parasitics per corner: the sign-off run's when they are newer than the
+# final DEF, otherwise extracted here. The choice is kept in a file that
+# changes only with it, so that a new sign-off run or another
+# HANDOFF_SIGNOFF renews the SPEF although the DEF is unchanged.
+$(HANDOFF_WORK)/spef_%.choice: FORCE | $(HANDOFF_WORK)
+	@signoff_spef=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$*).spef; \
+	if [[ -s $$signoff_spef && $$signoff_spef -nt $(MRU_FLOW)/6_final.def ]]; then \
+	  choice="$$signoff_spef $$(stat -c %Y $$signoff_spef)"; \
+	else \
+	  choice=extract; \
+	fi; \
+	[[ -s $@ && "$$(cat $@)" == "$$choice" ]] || echo "$$choice" > $@
+
+$(HANDOFF)/mru_%.spef: $(MRU_FLOW)/6_final.def $(MRU_ROOT)/scripts/handoff_views.tcl $(HANDOFF_WORK)/spef_%.choice
+	read -r signoff_spef time < $(HANDOFF_WORK)/spef_$*.choice; \
+	if [[ $$signoff_spef != extract ]]; then \
 	  cp $$signoff_spef $@ && echo "mru_$*.spef: copied from the sign-off run, $$signoff_spef" > $(HANDOFF_WORK)/spef_$*.source; \
 	else \
 	  $(HANDOFF_DB) MRU_VIEW=spef MRU_OUT=$@ $(HANDOFF_VIEWS) > $(HANDOFF_WORK)/spef_$*.log 2>&1 \
@@ -57,23 +77,31 @@ $(HANDOFF)/mru_%.spef: $(MRU_FLOW)/6_final.def $(MRU_ROOT)/scripts/handoff_views
 	  echo "mru_$*.spef: extracted from the final database with the platform's rules" > $(HANDOFF_WORK)/spef_$*.source; \
 	fi
 
+.PRECIOUS: $(HANDOFF_WORK)/spef_%.choice
+.PHONY: FORCE
+FORCE:
+
 # Abstract
 $(HANDOFF)/mru.lef: $(MRU_FLOW)/6_final.def $(MRU_ROOT)/scripts/handoff_views.tcl | $(HANDOFF_WORK)
 	$(HANDOFF_DB) MRU_VIEW=lef MRU_OUT=$@ $(HANDOFF_VIEWS) > $(HANDOFF_WORK)/lef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/lef.log; rm -f $@; false; }
 
-# Liberty per corner, one session each, from the functional SDC without its
-# driving cell. The flow's own abstract target would read the flow's SDC,
-# which holds both modes and the driving cell, so the views are written here.
-$(HANDOFF_WORK)/mru_func_views.sdc: $(MRU_ROOT)/constraints/mru_func.sdc | $(HANDOFF_WORK)
+# Liberty per mode and corner, one session each, from the mode's SDC without
+# its driving cell. The flow's own abstract target would read the flow's
+# SDC, which holds both modes and the driving cell, so the views are written
+# here.
+$(HANDOFF_WORK)/mru_%_views.sdc: $(MRU_ROOT)/constraints/mru_%.sdc | $(HANDOFF_WORK)
 	grep -v '^ *set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@ || { rm -f $@; false; }
 
-$(HANDOFF)/mru_%.lib: $(HANDOFF)/mru_%.spef $(HANDOFF_WORK)/mru_func_views.sdc $(MRU_ROOT)/scripts/handoff_views.tcl
-	$(HANDOFF_DB) MRU_VIEW=lib MRU_CORNER=$* MRU_SPEF=$< MRU_SDC=$(HANDOFF_WORK)/mru_func_views.sdc MRU_OUT=$@ \
-	  $(HANDOFF_VIEWS) > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/lib_$*.log; rm -f $@; false; }
-	grep -q 'pin("pt_out\[0\]")' $@ || { rm -f $@; false; }
+define handoff_liberty
+$(HANDOFF)/mru_$(1)_$(2).lib: $(HANDOFF)/mru_$(2).spef $(HANDOFF_WORK)/mru_$(1)_views.sdc $(MRU_ROOT)/scripts/handoff_views.tcl
+	$(HANDOFF_DB) MRU_VIEW=lib MRU_CORNER=$(2) MRU_SPEF=$$< MRU_SDC=$(HANDOFF_WORK)/mru_$(1)_views.sdc MRU_OUT=$$@ \
+	  $(HANDOFF_VIEWS) > $(HANDOFF_WORK)/lib_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/lib_$(1)_$(2).log; rm -f $$@; false; }
+	grep -q 'pin("pt_out\[0\]")' $$@ || { rm -f $$@; false; }
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call handoff_liberty,$(mode),$(corner)))))
 
 # Reports for the neighbours and the top's clock tree
 $(HANDOFF)/passthrough_timing.txt: $(HANDOFF)/mru_slow.spef $(HANDOFF)/mru_fast.spef \

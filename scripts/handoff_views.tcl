@@ -1,5 +1,5 @@
 # One hand-off view of the final mru layout per session (make handoff): the
-# parasitics, the LEF abstract, or the Liberty model of one corner
+# parasitics, the LEF abstract, or the Liberty model of one mode and corner
 
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -40,8 +40,9 @@ if {$view ne "lib"} {
     exit 1
 }
 
-# Liberty of one corner, alone in the session: with both corners loaded the
-# fast model takes the slow clock-to-output delays
+# Liberty of one mode and corner, alone in the session: with both corners
+# loaded the fast model takes the slow clock-to-output delays. The library
+# is named after the file (mru_func_slow).
 set corner [setting MRU_CORNER]
 set tag [dict get {slow SS fast FF} $corner]
 foreach vt {RVT LVT SLVT} {
@@ -58,4 +59,4 @@ read_spef [setting MRU_SPEF]
 # otherwise add to every arc from an input
 set ::clock_tree_built 1
 read_sdc [setting MRU_SDC]
-write_timing_model -library_name mru_$corner -cell_name mru $output
+write_timing_model -library_name [file rootname [file tail $output]] -cell_name mru $output

@@ -5,6 +5,7 @@
 #   make scan-shift     every scan chain of the placed netlist shifted through
 #   make xcheck         no control output unknown after reset
 #   make check-floorplan-edited  the floorplan check on a placed DEF changed by a script
+#   make handoff-check  the hand-off views in build/handoff, each read as its user would
 #   make check-cases    each check on its bad input from tests/cases, which it must fail
 
 CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -21,7 +22,7 @@ ifdef CHECK_CASE
 include $(CHECK_CASE)
 endif
 
-.PHONY: clock-report vt-mix scan-shift xcheck check-floorplan-edited check-cases
+.PHONY: clock-report vt-mix scan-shift xcheck check-floorplan-edited check-cases handoff-check-cases
 
 # Clock tree: insertion, skew, gate spread and gated share at both corners
 CLOCK_REPORT_DB ?= $(CHECK_BUILD)/flow/4_cts.odb
@@ -92,20 +93,112 @@ check-floorplan-edited:
 		MRU_NETLIST=$(CHECK_BUILD)/synth/mru.v FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit $(CHECK_ROOT)/scripts/check_floorplan.tcl
 
+# Hand-off views. LEF and Liberty go into a top of their own, one mode and
+# corner per session, slow before fast, which the fast session compares
+# against. The SDC and SPEF are read against the hand-off netlist, the GDS
+# and the database against the hand-off DEF. The checks never rebuild a
+# view. A case can name its own file for any view, and the files that it
+# makes for them (HANDOFF_CASE_INPUTS).
+HANDOFF_VIEWS_DIR ?= $(CHECK_BUILD)/handoff
+HANDOFF_CHECK_DIR = $(CHECK_BUILD)/checks/handoff
+HANDOFF_MODES ?= func shift
+HANDOFF_CORNERS ?= slow fast
+HANDOFF_LEF ?= $(HANDOFF_VIEWS_DIR)/mru.lef
+HANDOFF_NETLIST ?= $(HANDOFF_VIEWS_DIR)/mru.v
+HANDOFF_DEF ?= $(HANDOFF_VIEWS_DIR)/mru.def
+HANDOFF_GDS ?= $(HANDOFF_VIEWS_DIR)/mru.gds
+HANDOFF_ODB ?= $(HANDOFF_VIEWS_DIR)/mru.odb
+HANDOFF_CASE_INPUTS ?=
+$(foreach mode,func shift,$(foreach corner,slow fast,\
+	$(eval HANDOFF_LIBERTY_$(mode)_$(corner) ?= $(HANDOFF_VIEWS_DIR)/mru_$(mode)_$(corner).lib)))
+$(foreach mode,func shift,$(eval HANDOFF_SDC_$(mode) ?= $(HANDOFF_VIEWS_DIR)/mru_$(mode).sdc))
+$(foreach corner,slow fast,$(eval HANDOFF_SPEF_$(corner) ?= $(HANDOFF_VIEWS_DIR)/mru_$(corner).spef))
+
+# The timing views are read by OpenROAD, as chip integration reads them. The
+# database is the layout tool's own and only that tool reads it.
+HANDOFF_STA ?= openroad
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_SESSION = MRU_CHECK_DIR=$(HANDOFF_CHECK_DIR) FLOW_HOME=$(FLOW_HOME)
+HANDOFF_SCRIPT = -threads $(CHECK_THREADS) -exit $(CHECK_ROOT)/scripts/handoff_check.tcl
+
+# A session's own lines, and the end of its log if it stopped without a FAIL line
+handoff_result = grep -E '^(PASS|FAIL|NOTE)|^  \|' $(1); [ $(2) -eq 0 ] || grep -q '^FAIL' $(1) || tail -3 $(1)
+
+HANDOFF_CHECKS = handoff-check-liberty handoff-check-sdc handoff-check-spef handoff-check-gds handoff-check-odb
+.PHONY: handoff-check $(HANDOFF_CHECKS)
+
+handoff-check:
+	@passed=0; failed=0; \
+	for check in $(HANDOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory -f $(CHECK_ROOT)/tests/checks.mk $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$check FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+handoff-check-liberty: $(HANDOFF_CASE_INPUTS)
+	@mkdir -p $(HANDOFF_CHECK_DIR); rm -f $(HANDOFF_CHECK_DIR)/ports_*.txt; status=0; \
+	for view in $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner):$(HANDOFF_LIBERTY_$(mode)_$(corner)))); do \
+	  IFS=: read mode corner lib <<< "$$view"; log=$(HANDOFF_CHECK_DIR)/liberty_$${mode}_$$corner.log; \
+	  $(HANDOFF_SESSION) MRU_CHECK=liberty MRU_MODE=$$mode MRU_CORNER=$$corner MRU_LEF=$(HANDOFF_LEF) MRU_LIB=$$lib \
+	    $(HANDOFF_STA) $(HANDOFF_SCRIPT) > $$log 2>&1; code=$$?; [ $$code -eq 0 ] || status=1; \
+	  $(call handoff_result,$$log,$$code); \
+	done; exit $$status
+
+handoff-check-sdc: $(HANDOFF_CASE_INPUTS)
+	@mkdir -p $(HANDOFF_CHECK_DIR); status=0; \
+	for view in $(foreach mode,$(HANDOFF_MODES),$(mode):$(HANDOFF_SDC_$(mode))); do \
+	  IFS=: read mode sdc <<< "$$view"; log=$(HANDOFF_CHECK_DIR)/sdc_$$mode.log; \
+	  $(HANDOFF_SESSION) MRU_CHECK=sdc MRU_MODE=$$mode MRU_SDC=$$sdc MRU_NETLIST=$(HANDOFF_NETLIST) \
+	    $(HANDOFF_STA) $(HANDOFF_SCRIPT) > $$log 2>&1; code=$$?; [ $$code -eq 0 ] || status=1; \
+	  $(call handoff_result,$$log,$$code); \
+	done; exit $$status
+
+handoff-check-spef: $(HANDOFF_CASE_INPUTS)
+	@mkdir -p $(HANDOFF_CHECK_DIR); status=0; \
+	for view in $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(HANDOFF_SPEF_$(corner))); do \
+	  IFS=: read corner spef <<< "$$view"; log=$(HANDOFF_CHECK_DIR)/spef_$$corner.log; \
+	  $(HANDOFF_SESSION) MRU_CHECK=spef MRU_CORNER=$$corner MRU_SPEF=$$spef MRU_NETLIST=$(HANDOFF_NETLIST) \
+	    $(HANDOFF_STA) $(HANDOFF_SCRIPT) > $$log 2>&1; code=$$?; [ $$code -eq 0 ] || status=1; \
+	  $(call handoff_result,$$log,$$code); \
+	done; exit $$status
+
+handoff-check-gds: $(HANDOFF_CASE_INPUTS)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@$(HANDOFF_PYTHON) $(CHECK_ROOT)/scripts/handoff_gds.py $(HANDOFF_GDS) $(HANDOFF_DEF) > $(HANDOFF_CHECK_DIR)/gds.log 2>&1; \
+	  status=$$?; $(call handoff_result,$(HANDOFF_CHECK_DIR)/gds.log,$$status); exit $$status
+
+handoff-check-odb: $(HANDOFF_CASE_INPUTS)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@$(HANDOFF_SESSION) MRU_CHECK=odb MRU_ODB=$(HANDOFF_ODB) MRU_DEF=$(HANDOFF_DEF) \
+	  $(OPENROAD_EXE) $(HANDOFF_SCRIPT) > $(HANDOFF_CHECK_DIR)/odb.log 2>&1; \
+	  status=$$?; $(call handoff_result,$(HANDOFF_CHECK_DIR)/odb.log,$$status); exit $$status
+
 # Bad inputs: each case names its check (CASE_TARGET), which must fail on it
 # with the line that the case expects (CASE_EXPECT)
+HANDOFF_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,handoff_liberty_no_pin.mk handoff_liberty_no_arcs.mk \
+	handoff_liberty_fast_is_slow.mk handoff_sdc_unknown_port.mk handoff_spef_unknown_net.mk handoff_gds_small.mk \
+	handoff_odb_cut.mk)
 CHECK_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,clock_report_no_tree.mk clock_report_tight.mk \
-	vt_mix_slvt.mk xcheck_no_reset.mk floorplan_stage_moved.mk)
+	vt_mix_slvt.mk xcheck_no_reset.mk floorplan_stage_moved.mk) $(HANDOFF_CASES)
+
+define run_cases
+mkdir -p $(CHECK_BUILD)/checks; \
+for case in $(1); do \
+	target=$$(sed -n 's/^CASE_TARGET *= *//p' $$case); \
+	expect=$$(sed -n 's/^CASE_EXPECT *= *//p' $$case); \
+	$(MAKE) --no-print-directory -f $(CHECK_ROOT)/tests/checks.mk CHECK_CASE=$$case $$target > $(CHECK_BUILD)/checks/case.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q "$$expect" $(CHECK_BUILD)/checks/case.log; then \
+		echo "PASS $$(basename $$case): $$(grep -m1 "$$expect" $(CHECK_BUILD)/checks/case.log)"; \
+	else \
+		echo "FAIL $$(basename $$case): $$target did not fail with '$$expect'"; status=1; \
+	fi; \
+done; exit $${status:-0}
+endef
 
 check-cases:
-	@mkdir -p $(CHECK_BUILD)/checks
-	@for case in $(CHECK_CASES); do \
-		target=$$(sed -n 's/^CASE_TARGET *= *//p' $$case); \
-		expect=$$(sed -n 's/^CASE_EXPECT *= *//p' $$case); \
-		$(MAKE) --no-print-directory -f $(CHECK_ROOT)/tests/checks.mk CHECK_CASE=$$case $$target > $(CHECK_BUILD)/checks/case.log 2>&1; \
-		if [ $$? -ne 0 ] && grep -q "$$expect" $(CHECK_BUILD)/checks/case.log; then \
-			echo "PASS $$(basename $$case): $$(grep -m1 "$$expect" $(CHECK_BUILD)/checks/case.log)"; \
-		else \
-			echo "FAIL $$(basename $$case): $$target did not fail with '$$expect'"; status=1; \
-		fi; \
-	done; exit $${status:-0}
+	@$(call run_cases,$(CHECK_CASES))
+
+handoff-check-cases:
+	@$(call run_cases,$(HANDOFF_CASES))

@@ -65,7 +65,8 @@ The RTL is frozen at commit 61946f5. The 52% start utilization gave a die of 274
 | `make place` | synthesis, floorplan, scan swap, global placement with scan stitching, detailed placement |
 | `make final` | clock tree, global and detailed routing, the final database and the GDS |
 | `make signoff` | a clean rebuild to GDS, then the sign-off command and the project's own checks |
-| `make handoff` | the hand-off views in `build/handoff/` |
+| `make handoff` | the hand-off views in `build/handoff/` and their manifest, refused for a dirty working tree or a sign-off report older than the layout |
+| `make handoff-check` | each hand-off view read as its user would (`make handoff-check-cases` shows each check failing on a bad input) |
 | `make model` | the protocol models (outside CI) |
 
 Results go to `build/`. The whole flow from RTL to GDS takes about three minutes on 8 threads; a
