@@ -18,6 +18,7 @@ HANDOFF_SIGNOFF_CORNER_fast = FF
 HANDOFF_ALLOW_DIRTY ?=
 
 HANDOFF_FILES = $(addprefix $(HANDOFF)/, mru.gds mru.def mru.odb mru.v mru_func.sdc mru_shift.sdc \
+	mru_func_resolved.sdc mru_shift_resolved.sdc \
 	mru_slow.spef mru_fast.spef mru.lef mru_func_slow.lib mru_func_fast.lib mru_shift_slow.lib mru_shift_fast.lib \
 	passthrough_timing.txt clock_tree.txt)
 HANDOFF_MANIFEST = python3 $(MRU_ROOT)/scripts/handoff_manifest.py --root $(MRU_ROOT) --handoff $(HANDOFF) \
@@ -53,6 +54,17 @@ $(HANDOFF)/mru.v: $(MRU_FLOW)/6_final.def | $(HANDOFF)
 
 $(HANDOFF)/mru_%.sdc: $(MRU_ROOT)/constraints/mru_%.sdc | $(HANDOFF)
 	cp $< $@
+
+# The same constraints with the port budgets' reference pins resolved at the
+# slow corner, since the sources call a procedure of the sign-off command
+define handoff_resolved_sdc
+$(HANDOFF)/mru_$(1)_resolved.sdc: $(HANDOFF)/mru_slow.spef $(MRU_ROOT)/constraints/mru_$(1).sdc $(MRU_ROOT)/scripts/handoff_views.tcl
+	$(HANDOFF_DB) MRU_VIEW=sdc MRU_CORNER=slow MRU_SPEF=$$< MRU_SDC=$(MRU_ROOT)/constraints/mru_$(1).sdc MRU_OUT=$$@ \
+	  $(HANDOFF_VIEWS) > $(HANDOFF_WORK)/sdc_$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc_$(1).log; rm -f $$@; false; }
+	! grep -q 'at_mean_arrival\|/opt/signoff' $$@ || { rm -f $$@; false; }
+endef
+$(foreach mode,func shift,$(eval $(call handoff_resolved_sdc,$(mode))))
 
 # Parasitics per corner: the sign-off run's when they are newer than the
 # final DEF, otherwise extracted here. The choice is kept in a file that

@@ -16,6 +16,8 @@ VIEWS = [
     ("mru.v", "copy of the flow's final netlist", None),
     ("mru_func.sdc", "copy of constraints/mru_func.sdc", "constraints/mru_func.sdc"),
     ("mru_shift.sdc", "copy of constraints/mru_shift.sdc", "constraints/mru_shift.sdc"),
+    ("mru_func_resolved.sdc", "scripts/handoff_views.tcl, func SDC as the timer holds it, mru_slow.spef, SS", None),
+    ("mru_shift_resolved.sdc", "scripts/handoff_views.tcl, shift SDC as the timer holds it, mru_slow.spef, SS", None),
     ("mru_slow.spef", None, None),
     ("mru_fast.spef", None, None),
     ("mru.lef", "scripts/handoff_views.tcl, from build/flow/6_final.odb", None),

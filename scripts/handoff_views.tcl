@@ -35,8 +35,8 @@ if {$view eq "lef"} {
     exit 0
 }
 
-if {$view ne "lib"} {
-    puts "Error: MRU_VIEW is spef, lef or lib, not $view"
+if {$view ni {lib sdc}} {
+    puts "Error: MRU_VIEW is spef, lef, lib or sdc, not $view"
     exit 1
 }
 
@@ -55,8 +55,16 @@ foreach macro {fakeram7_256x256 fakeram_32x46 fakeram7_2048x39} {
 }
 read_spef [setting MRU_SPEF]
 
+# Constraints of one mode as the timer holds them, with the reference pins of
+# the port budgets resolved, so that a reader needs no helper procedure
+set ::clock_tree_built 1
+if {$view eq "sdc"} {
+    read_sdc [setting MRU_SDC]
+    write_sdc -no_timestamp $output
+    exit 0
+}
+
 # The SDC comes without set_driving_cell, whose cell delay the model would
 # otherwise add to every arc from an input
-set ::clock_tree_built 1
 read_sdc [setting MRU_SDC]
 write_timing_model -library_name [file rootname [file tail $output]] -cell_name mru $output

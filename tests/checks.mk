@@ -112,6 +112,7 @@ HANDOFF_CASE_INPUTS ?=
 $(foreach mode,func shift,$(foreach corner,slow fast,\
 	$(eval HANDOFF_LIBERTY_$(mode)_$(corner) ?= $(HANDOFF_VIEWS_DIR)/mru_$(mode)_$(corner).lib)))
 $(foreach mode,func shift,$(eval HANDOFF_SDC_$(mode) ?= $(HANDOFF_VIEWS_DIR)/mru_$(mode).sdc))
+$(foreach mode,func shift,$(eval HANDOFF_SDC_$(mode)_resolved ?= $(HANDOFF_VIEWS_DIR)/mru_$(mode)_resolved.sdc))
 $(foreach corner,slow fast,$(eval HANDOFF_SPEF_$(corner) ?= $(HANDOFF_VIEWS_DIR)/mru_$(corner).spef))
 
 # The timing views are read by OpenROAD, as chip integration reads them. The
@@ -148,7 +149,7 @@ handoff-check-liberty: $(HANDOFF_CASE_INPUTS)
 
 handoff-check-sdc: $(HANDOFF_CASE_INPUTS)
 	@mkdir -p $(HANDOFF_CHECK_DIR); status=0; \
-	for view in $(foreach mode,$(HANDOFF_MODES),$(mode):$(HANDOFF_SDC_$(mode))); do \
+	for view in $(foreach mode,$(HANDOFF_MODES),$(mode):$(HANDOFF_SDC_$(mode)) $(mode)_resolved:$(HANDOFF_SDC_$(mode)_resolved)); do \
 	  IFS=: read mode sdc <<< "$$view"; log=$(HANDOFF_CHECK_DIR)/sdc_$$mode.log; \
 	  $(HANDOFF_SESSION) MRU_CHECK=sdc MRU_MODE=$$mode MRU_SDC=$$sdc MRU_NETLIST=$(HANDOFF_NETLIST) \
 	    $(HANDOFF_STA) $(HANDOFF_SCRIPT) > $$log 2>&1; code=$$?; [ $$code -eq 0 ] || status=1; \
