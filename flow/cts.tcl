@@ -93,6 +93,19 @@ set ::mru_clock_tap [get_full_name $tap]
 set_dont_touch $free_root
 set_dont_touch [get_nets -of_objects [get_pins [get_full_name $tap]/Y]]
 
+# Every signal port keeps the buffer that placement gave it. Timing repair
+# after the tree otherwise removed the input buffer of egr_ready and hung
+# its logic on the port net, which sign-off rejects.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk lnk_clk scan_clk}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    $net setDoNotTouch 1
+    incr port_nets
+}
+puts "Clock tree: $port_nets port nets kept as they are"
+
 # The lnk_clk mux stands a micron from its pin. A root buffer between them
 # would only add its own delay (20 ps) to every lnk_clk register, so the pin
 # net is kept as it is.
