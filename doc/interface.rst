@@ -249,7 +249,8 @@ one cell every two cycles while the planes have room.
 The port expects beat 0 after reset. A beat with ``ing_last`` high where beat 0 is expected is an
 orphan and is discarded. A beat 0 where beat 1 is expected discards the held beat 0 and starts a new
 cell. Both are counted in ``cnt_orphan``, as is a whole cell of kind 2 or 3, which is then dropped. A data cell whose flow is at
-or above ``FLOWS`` is dropped and counted in ``cnt_flow_drop``.
+or above ``FLOWS`` is dropped and counted in ``cnt_flow_drop``. None of these enters the ingress
+queue, so none delays the cells behind it.
 
 A data cell is sent to a plane ``P`` only when the transmit port ``P`` has room for a cell, plane
 ``P`` has a credit, and the window count of (flow, ``P``) is below 4. The plane is chosen round
