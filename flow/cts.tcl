@@ -93,14 +93,20 @@ set ::mru_clock_tap [get_full_name $tap]
 set_dont_touch $free_root
 set_dont_touch [get_nets -of_objects [get_pins [get_full_name $tap]/Y]]
 
-# Every signal port keeps the buffer that placement gave it. Timing repair
-# after the tree otherwise removed the input buffer of egr_ready and hung
-# its logic on the port net, which sign-off rejects.
+# Every signal port that placement buffered keeps its buffer. Timing repair
+# after the tree otherwise removed the input inverter of egr_ready and hung
+# its logic on the port net, which sign-off rejects. A port net is kept only
+# when a buffer or inverter is its one cell, so the scan inputs, which reach
+# their chains directly, still get their hold buffers.
 set port_nets 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk lnk_clk scan_clk}} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {![regexp {^(BUF|INV)} [$master getName]]} continue
     $net setDoNotTouch 1
     incr port_nets
 }
