@@ -9,8 +9,8 @@ for ``egr_ready``, and for the cycle of the plane choice with the transmit room 
 gained phases in its existing runs for each (testbench README).
 
 Both lists come from ``mutants/mutants.csv`` of ``signoff run signoff/mru.toml --only mutants``,
-before on the bench of the third sign-off (unchanged until commit 38a7981) and after on the bench of 38a7981,
-each in an output folder of its own.
+before on the bench of the third sign-off (unchanged until commit 38a7981) and after on the bench of
+38a7981, each in an output folder of its own.
 
 .. list-table::
    :header-rows: 1
