@@ -53,6 +53,7 @@ export POST_CTS_TCL = $(MRU_ROOT)/flow/cts_post.tcl
 
 # Routing: clock nets from M5 up, where the tree was estimated
 export MIN_CLK_ROUTING_LAYER = M5
+export POST_GLOBAL_ROUTE_TCL = $(MRU_ROOT)/flow/post_global_route.tcl
 
 # Repair margins in ps: sign-off times each corner alone with extracted
 # parasitics, so the flow keeps a little ahead of it. Setup repair at

@@ -18,7 +18,8 @@ MRU_SDC = $(wildcard $(MRU_ROOT)/constraints/*.sdc)
 MRU_SYNTH_INPUTS = $(MRU_FILE_LIST) $(wildcard $(dir $(MRU_FILE_LIST))*.sv) $(MRU_SDC) $(SYNTH_SCRIPT_TCL)
 MRU_FLOORPLAN_HOOKS = $(addprefix $(MRU_ROOT)/flow/, outline.tcl scan_swap.tcl floorplan.tcl pdn.tcl pins.tcl)
 MRU_CTS_HOOKS = $(addprefix $(MRU_ROOT)/flow/, cts.tcl cts_post.tcl)
-MRU_PLACE_HOOKS = $(filter-out $(MRU_FLOORPLAN_HOOKS) $(MRU_CTS_HOOKS), $(wildcard $(MRU_ROOT)/flow/*.tcl))
+MRU_GRT_HOOKS = $(MRU_ROOT)/flow/post_global_route.tcl
+MRU_PLACE_HOOKS = $(filter-out $(MRU_FLOORPLAN_HOOKS) $(MRU_CTS_HOOKS) $(MRU_GRT_HOOKS), $(wildcard $(MRU_ROOT)/flow/*.tcl))
 MRU_FLOORPLAN_INPUTS = $(MRU_ROOT)/flow/config.mk $(MRU_SDC) $(MRU_FLOORPLAN_HOOKS)
 
 # A stage is redone when the content of its inputs changes, not their dates:
@@ -44,6 +45,9 @@ $(MRU_STAMPS)/place.md5: stamps-forced
 
 $(MRU_STAMPS)/cts.md5: stamps-forced
 	$(call stamp_inputs,$@,$(MRU_CTS_HOOKS))
+
+$(MRU_STAMPS)/grt.md5: stamps-forced
+	$(call stamp_inputs,$@,$(MRU_GRT_HOOKS))
 
 # Synthesis at the slow corner
 synth: $(MRU_SYNTH)/mru.v
@@ -95,7 +99,7 @@ $(MRU_FLOW)/4_cts.def: $(MRU_FLOW)/3_place.def $(MRU_STAMPS)/cts.md5
 	cp $(MRU_RESULTS)/4_cts.odb $(MRU_FLOW)/4_cts.odb
 	cp $(MRU_RESULTS)/4_cts.odb.def $@
 
-$(MRU_FLOW)/5_1_grt.odb: $(MRU_FLOW)/4_cts.def
+$(MRU_FLOW)/5_1_grt.odb: $(MRU_FLOW)/4_cts.def $(MRU_STAMPS)/grt.md5
 	$(MRU_ORFS) do-grt
 	cp $(MRU_RESULTS)/5_1_grt.odb $@
 
