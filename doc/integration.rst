@@ -7,9 +7,12 @@ its north edge and 2 and 3 on its south edge, and carries the 576-bit link-layer
 its west edge to its east edge in three ``lnk_clk`` stages. The top sees a block that uses every
 layer up to M7, offers its supplies as M7 straps, and leaves M8 and M9 to the top's grid.
 
-Every figure below names the run that made it (A to I, listed under Runs). The block is not
-signed off. The sign-off run of this layout (run B) failed its static IR-drop check, so the power
-grid, and with it the pitch of the supply straps, is not final.
+Every figure below comes from the release layout and names the run that made it (A to E, listed
+under Runs). The layout was built at commit d0ce047 (run A) and signed off with run B. The release
+run E rebuilt it from a clean checkout of 556d588, which changes only the recorded figures, and its
+final DEF is the same file, byte for byte. The block is not signed off: run B ended SIGNOFF OPEN
+with 27 checks passed and the mutant bar (25 of 30 caught, 26 needed) open, as listed in
+``signoff/pending``. The release note gives the verdicts of run E.
 
 Outline and pins
 ----------------
@@ -94,21 +97,23 @@ Supplies
 --------
 
 The supply pins ``VDD`` and ``VSS`` are the block's vertical M7 straps, 0.544 um wide, running from
-y = 1.071 um to 170.379 um. In run C there are 13 of each. ``VDD`` straps start at x = 7.104 um and
-repeat every 21.6 um, and each ``VSS`` strap lies 0.896 um west of a ``VDD`` strap. The top joins
-them from its M8 straps. Below M7 the block has M6 straps, M5 straps, M1 rails with copies on M2,
-and M5 straps across the SRAMs' M4 supply stripes.
+y = 1.071 um to 170.379 um. There are 25 of each. ``VDD`` straps start at x = 7.104 um and repeat
+every 10.8 um, and each ``VSS`` strap lies 0.896 um west of a ``VDD`` strap (LEF of run C). The top
+joins them from its M8 straps. Below M7 the block has M5 straps every 5.4 um, M1 rails with copies
+on M2, M5 straps across the SRAMs' M4 supply stripes, and straps every 1.08 um over the four queue
+tables.
 
-Sign-off judged the grid of this layout with ideal supplies on the 13 pin shapes of each net and
-found a static drop of 3.23% on ``VDD`` and 3.47% on ``VSS`` at the queue table of plane 2
-(``u_reorder2.u_table``), against a limit of 2% (run B). Any drop in the top's grid down to these
-straps comes on top of the block's own.
+Sign-off judged the grid with ideal supplies on the 25 pin shapes of each net and found a static
+drop of 1.27% (8.87 mV) on ``VDD`` at the queue table of plane 2 and 1.11% (7.75 mV) on ``VSS`` at
+the queue table of plane 3, against a limit of 2% (run B, 107.9 mW on the workload at the typical
+corner). Any drop in the top's grid down to these straps comes on top of the block's own.
 
 Constraints
 -----------
 
-Both modes are handed over as they are signed off. The layout flow reads a third file of its own,
-which is not part of the hand-off.
+Both modes are handed over as they are signed off, and again as the timer holds them, with the
+port budgets' reference pins resolved (``mru_func_resolved.sdc`` and ``mru_shift_resolved.sdc``).
+The layout flow reads a third file of its own, which is not part of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -167,9 +172,11 @@ In the shift mode every port has a budget of 3,000 ps outside (0 minimum) agains
 
 Every budget counts from the mean clock arrival at the domain's registers, not from the clock pin.
 The SDC names as reference pin the register whose arrival lies nearest that mean, through
-``at_mean_arrival`` of the sign-off command's ``sdc.tcl``, which both files source. It does so only
-when ``::clock_tree_built`` is set. Without it the delays count from the ideal clock. The means of
-this layout are given below. A top that times the block by its Liberty models gets the same
+``at_mean_arrival`` of the sign-off command's ``sdc.tcl``, which both files source, so they read
+only where that command is installed. It does so only when ``::clock_tree_built`` is set. Without
+it the delays count from the ideal clock. The resolved files name the chosen register directly
+(for example ``u_egress.entry_data1[1][32]`` for ``core_clk`` at the slow corner) and need nothing
+else. The means of this layout are given below. A top that times the block by its Liberty models gets the same
 reference, because the models carry the clock tree's delay in their arcs.
 
 .. list-table:: Mean register clock arrival (run C)
@@ -181,12 +188,12 @@ reference, because the models carry the clock tree's delay in their arcs.
      - fast (ps)
    * - ``core_clk``
      - 14,152
-     - 304.0
-     - 202.7
+     - 303.6
+     - 199.9
    * - ``lnk_clk``
      - 1,730
-     - 262.6
-     - 178.8
+     - 242.6
+     - 167.1
 
 The ``core_clk`` mean is the register-weighted mean of the branch means in the clock report.
 
@@ -208,59 +215,64 @@ step). Below the tap the five branches are balanced at their leaves. Clock nets 
      - fast min / mean / max
    * - regional gates' clock pins (tap)
      - 4
-     - 143.8 / 144.0 / 144.2
-     - 98.1 / 98.3 / 98.5
+     - 143.5 / 143.8 / 144.0
+     - 96.0 / 96.4 / 96.6
    * - sprayer and transmit leaves
      - 5,742
-     - 296.6 / 306.4 / 313.1
-     - 193.2 / 203.0 / 208.3
+     - 298.2 / 306.2 / 311.3
+     - 195.5 / 201.8 / 207.0
    * - north receive and reorder leaves
      - 2,762
-     - 298.6 / 302.6 / 305.5
-     - 198.6 / 202.7 / 206.1
+     - 299.1 / 304.4 / 307.4
+     - 193.3 / 199.2 / 202.8
    * - south receive and reorder leaves
      - 2,762
-     - 300.1 / 303.7 / 306.9
-     - 199.8 / 204.1 / 207.7
+     - 295.8 / 300.8 / 304.0
+     - 193.3 / 197.7 / 201.0
    * - release and egress leaves
      - 1,685
-     - 291.4 / 302.4 / 312.5
-     - 192.6 / 201.5 / 211.2
+     - 298.3 / 302.9 / 310.1
+     - 192.8 / 197.3 / 205.2
    * - ungated branch leaves
      - 1,201
-     - 290.2 / 298.2 / 312.6
-     - 189.7 / 199.8 / 205.3
+     - 294.3 / 297.1 / 302.1
+     - 194.6 / 201.2 / 208.6
    * - SRAM clock pins, north
      - 4
-     - 296.5 / 299.0 / 300.7
-     - 197.9 / 200.2 / 201.8
+     - 298.5 / 299.7 / 300.8
+     - 195.2 / 196.3 / 197.2
    * - SRAM clock pins, south
      - 4
-     - 298.6 / 301.0 / 303.7
-     - 200.1 / 202.3 / 204.5
+     - 287.4 / 290.5 / 292.0
+     - 187.6 / 190.5 / 192.0
    * - group table clock pin (release)
      - 1
-     - 363.0
-     - 248.1
+     - 338.1
+     - 225.1
 
-The gates' clock pins lie within 0.3 ps of each other at the slow corner and 0.4 ps at the fast
-one (limit 20). Over all 14,152 flops, insertion is at most 313.1 ps slow and 211.2 ps fast (limit
-350) and skew is 22.9 ps and 21.5 ps (limit 80). Of these flops 12,951 (91.5%) sit behind a
-regional gate, against at least 75%.
+The gates' clock pins lie within 0.5 ps of each other at the slow corner and 0.6 ps at the fast
+one (limit 20). Over all 14,152 flops, insertion is at most 311.3 ps slow and 208.6 ps fast (limit
+350) and skew is 16.9 ps and 15.8 ps (limit 80). Of these flops 12,951 (91.5%) sit behind a
+regional gate, against at least 75%. Sign-off's clock check found every port register within
+8.8 ps of the mean arrival at the slow corner (limit 47.05 ps, run B).
 
-``lnk_clk`` enters on M4 at the west edge, passes its own input buffer and test mux, and reaches
-the 1,728 pass-through flops and the two flops of the link reset through up to five buffers.
-Insertion is 256.7 to 267.1 ps slow and 173.3 to 183.6 ps fast, a skew of 10.4 ps and 10.3 ps
-(run C). In the shift mode ``scan_clk`` takes both trees through the test muxes.
+``lnk_clk`` enters on M4 at the west edge and passes its own input buffer and test mux, which stand
+a micron from the pin with no buffer between them. It reaches the 1,728 pass-through flops and the
+two flops of the link reset through up to five buffers. Insertion is 230.9 to 248.8 ps slow and
+159.8 to 172.1 ps fast, a skew of 17.9 ps and 12.3 ps (run C). In the shift mode ``scan_clk`` takes
+both trees through the test muxes.
 
 Pass-through stage timing
 -------------------------
 
-``pt_out`` is ``pt_in`` delayed by exactly three ``lnk_clk`` cycles. The table gives each stage's
-place and clock and the worst slack of the four segments, with the functional SDC and the sign-off
-run's parasitics (run C, ``scripts/passthrough_timing.tcl``). The pin segments already include the
-360 ps outside the block, measured from the mean ``lnk_clk`` arrival. For example, a neighbour that
-launches ``pt_in`` 360 ps after that mean still leaves 157.4 ps of setup slack at the slow corner.
+``pt_out`` is ``pt_in`` delayed by exactly three ``lnk_clk`` cycles. The stages stand as columns of
+flops in the bit order of their pins. Stage 1 is at the ``pt_in`` pins, stage 2 just east of the
+second memory column, following the ``pt_in`` pins in two columns per half, and stage 3 against the
+group table's west halo, following the ``pt_out`` pins. The table gives each stage's place and clock
+and the worst slack of the four segments, with the functional SDC and the sign-off run's parasitics
+(run C, ``scripts/passthrough_timing.tcl``). The pin segments already include the 360 ps outside
+the block, measured from the mean ``lnk_clk`` arrival. For example, a neighbour that launches
+``pt_in`` 360 ps after that mean still leaves 182.7 ps of setup slack at the slow corner.
 
 .. list-table:: Stage places and lnk_clk arrival (run C)
    :header-rows: 1
@@ -273,22 +285,22 @@ launches ``pt_in`` 360 ps after that mean still leaves 157.4 ps of setup slack a
      - fast min / mean / max (ps)
    * - 1
      - 576
-     - 3.5
+     - 3.4
      - 1.9 to 8.0
-     - 256.8 / 261.2 / 265.3
-     - 173.6 / 178.0 / 183.3
+     - 236.1 / 239.6 / 241.3
+     - 164.0 / 167.1 / 169.2
    * - 2
      - 576
-     - 105.8
-     - 6.5 to 202.3
-     - 256.7 / 263.2 / 267.0
-     - 173.3 / 179.7 / 183.4
+     - 185.0
+     - 184.3 to 185.7
+     - 233.5 / 242.5 / 245.9
+     - 160.3 / 165.6 / 168.2
    * - 3
      - 576
-     - 206.0
-     - 70.9 to 243.3
-     - 258.1 / 263.4 / 267.1
-     - 173.7 / 178.7 / 183.6
+     - 247.1
+     - 247.1
+     - 230.9 / 245.6 / 248.8
+     - 159.8 / 168.8 / 172.1
 
 .. list-table:: Worst slack per segment (run C, ps)
    :header-rows: 1
@@ -299,35 +311,31 @@ launches ``pt_in`` 360 ps after that mean still leaves 157.4 ps of setup slack a
      - hold slow
      - hold fast
    * - ``pt_in`` to stage 1
-     - 157.4
-     - 283.9
-     - 82.1
-     - 25.5
+     - 182.7
+     - 295.7
+     - 77.3
+     - 22.6
    * - stage 1 to stage 2
-     - 249.0
-     - 511.3
-     - 81.5
-     - 31.7
+     - 228.6
+     - 509.7
+     - 206.3
+     - 97.1
    * - stage 2 to stage 3
-     - 247.7
-     - 515.6
-     - 88.9
-     - 35.5
+     - 403.5
+     - 601.3
+     - 118.5
+     - 44.8
    * - stage 3 to ``pt_out``
-     - 100.6
-     - 241.7
-     - 96.5
-     - 36.7
+     - 208.4
+     - 315.2
+     - 92.7
+     - 34.7
 
-OpenROAD's own timer, which sign-off uses, gave the same slack within 0.3 ps on the first three
-segments (run D), but 119.4, 249.1, 115.3 and 49.7 ps on stage 3 to ``pt_out``. For an output
-budget it takes the reference register's late clock arrival for setup and its early arrival for
-hold, with no reconvergence credit. The layout tool's timer, which made the table, takes the
-midpoint of the two, so the table keeps the smaller figures.
-
-Every one of the 576 endpoints of each segment was timed. With the block's own extraction in place
-of the sign-off run's (the second hand-off of run C), the slacks moved by at most 16.1 ps and none
-fell below 24.3 ps.
+Every one of the 576 endpoints of each segment was timed. The layout tool's timer made the table. On
+the layout of the second sign-off (commit f989633), OpenROAD's own timer, which sign-off uses, gave
+the same slack within 0.3 ps on the first three segments and up to 19 ps more on the last, because
+it takes the reference register's late arrival for setup and early arrival for hold, where the
+layout tool takes their midpoint. That comparison was not repeated on this layout.
 
 Resets
 ------
@@ -358,15 +366,16 @@ Configuration).
 SRAM models
 -----------
 
-The nine SRAMs (four ``fakeram7_256x256``, four ``fakeram_32x46`` and one ``fakeram7_2048x39``)
-have typical timing views only, which serve both corners with their cell delays derated by 10%.
-Every figure that rests on them, such as the SRAM clock-pin arrivals above and every internal path
-to or from an SRAM, is an estimate. A one-off timing query on layout A in the functional mode, with
-the parasitics of run B, found no path from an input port to an SRAM pin or from an SRAM pin to an
-output port, so the port arcs of the Liberty models do not pass through an SRAM view.
+The nine SRAMs (four ``fakeram7_256x256``, four ``fakeram_32x46`` and one ``fakeram7_2048x39``) have
+typical timing views only, which serve both corners with their cell delays derated by 10%. Every
+figure that rests on them, such as the SRAM clock-pin arrivals above, the macro power (55.1 of the
+107.9 mW) and every internal path to or from an SRAM, is an estimate. A timing query on the layout
+of the second sign-off (commit f989633) found no path from an input port to an SRAM pin or from an
+SRAM pin to an output port, so the port arcs of the Liberty models do not pass through an SRAM view.
+The netlist and the SRAM placement have not changed since.
 
-The kit has no layout for these macros. The GDS merge of run A left them out, so they are empty
-cells in ``mru.gds``, and their LEF pins stand in for them in sign-off's LVS and DRC.
+The kit has no layout for these macros. The GDS merge leaves them out, so they are empty cells in
+``mru.gds``, and their LEF pins stand in for them in sign-off's LVS and DRC.
 
 Hand-off views
 --------------
@@ -384,7 +393,7 @@ models are written from each mode's SDC without its ``set_driving_cell`` line, b
 delay would otherwise be added to every arc from an input. The library is named after its file
 (``mru_func_slow`` and so on), and the cell is ``mru`` in all four.
 
-.. list-table:: Hand-off views (run G) and their checks (run H)
+.. list-table:: Hand-off views (run C) and their checks (run D)
    :header-rows: 1
    :widths: 18 16 20 12 34
 
@@ -420,9 +429,14 @@ delay would otherwise be added to every arc from an input. The library is named 
      - copies of ``constraints/``
      - func, shift
      - read against ``mru.v`` with the SS cell and SRAM models, no warning or error: pass
+   * - ``mru_func_resolved.sdc``, ``mru_shift_resolved.sdc``
+     - the same constraints as the timer holds them, reference pins resolved
+     - ``scripts/handoff_views.tcl``, slow corner
+     - func, shift
+     - as above: pass
    * - ``mru_slow.spef``, ``mru_fast.spef``
      - parasitics
-     - sign-off run F
+     - sign-off run B
      - slow, fast
      - no warning, every driver with a load annotated: pass (179 drivers without a load have none)
    * - ``mru.lef``
@@ -454,9 +468,9 @@ propagated as after the top's own tree. Every output carries 4 fF. It fails if a
 either view, if a clock pin is not a clock in the model, or if an input lacks a setup or a hold check
 or an output lacks a clock-to-output arc at max or min. The fast session also fails unless every
 output's clock-to-output delay lies below the slow model's. Only ``test_mode``, ``scan_en`` and the
-other mode's clocks may carry no arc, and in run H none of them carried one.
+other mode's clocks may carry no arc, and in run D none of them carried one.
 
-.. list-table:: Port timing at the block pins, from the clock pin (run H, ps)
+.. list-table:: Port timing at the block pins, from the clock pin (run D, ps)
    :header-rows: 1
 
    * - ports
@@ -465,22 +479,22 @@ other mode's clocks may carry no arc, and in run H none of them carried one.
      - fast setup / hold
    * - ``ing_data``
      - func
-     - -46.7 / 166.9
-     - -79.9 / 143.2
+     - -42.5 / 166.1
+     - -76.8 / 145.6
    * - plane receive data
      - func
-     - 38.3 / 208.7
-     - -22.8 / 156.8
+     - 40.2 / 218.5
+     - -22.0 / 160.5
    * - ``pt_in``
      - func
-     - -30.3 / 147.9
-     - -57.2 / 116.3
+     - -36.5 / 144.9
+     - -63.7 / 126.3
    * - ``scan_in``
      - shift
-     - 50.2 / 196.7
-     - -16.3 / 154.3
+     - 47.8 / 238.8
+     - -12.3 / 168.8
 
-.. list-table:: Clock-to-output at 4 fF (run H, ps)
+.. list-table:: Clock-to-output at 4 fF (run D, ps)
    :header-rows: 1
 
    * - ports
@@ -489,20 +503,20 @@ other mode's clocks may carry no arc, and in run H none of them carried one.
      - fast max / min
    * - ``egr_data``
      - func
-     - 679.5 / 387.8
-     - 393.1 / 236.7
+     - 652.2 / 392.4
+     - 372.9 / 239.0
    * - plane transmit data
      - func
-     - 539.1 / 360.3
-     - 317.1 / 228.7
+     - 539.5 / 363.9
+     - 314.8 / 230.0
    * - ``pt_out``
      - func
-     - 523.1 / 323.5
-     - 310.9 / 202.6
+     - 430.7 / 327.1
+     - 259.3 / 203.7
    * - ``scan_out``
      - shift
-     - 779.0 / 344.9
-     - 438.1 / 213.6
+     - 646.2 / 377.7
+     - 377.7 / 235.4
 
 Each row is the worst over the bus and the four planes. A negative setup time means that the data may
 arrive after the clock edge at the pin, because the block's own clock tree delays the capturing
@@ -510,12 +524,12 @@ register.
 
 The models hold the block's clock tree as clock tree path arcs, and their setup and hold arcs carry
 the block's 5% derate, but their clock-to-output arcs carry none. The top must therefore derate cell
-delays by 5% early and late, as the block's SDC does, and the check does the same. We compared seven
-ports of the functional mode and five of the shift mode at the slow corner with the flat timing of
-the layout under the same SDC and parasitics (run I). With the derate, the models agree within 0.7
-ps. Without it the clock-to-output delay of ``pt_out[5]`` is 443.1 ps where the layout gives 465.3
-ps. A top that still has ideal clocks sees the arcs without the block's clock tree (230.7 ps for
-``pt_out[5]``).
+delays by 5% early and late, as the block's SDC does, and the check does the same. On an earlier
+layout of the same netlist, seven ports of the functional mode and five of the shift mode were
+compared at the slow corner with the flat timing of the layout under the same SDC and parasitics.
+With the derate the models agreed within 0.7 ps, and without it the clock-to-output delay of
+``pt_out[5]`` was 22 ps short. That comparison was not repeated on the release layout. A top that
+still has ideal clocks sees the arcs without the block's clock tree.
 
 Chip integration times scan shift on its own scan clock, which the functional models cannot serve,
 since ``scan_clk`` carries no arc in them. The shift models time every port against ``scan_clk``
@@ -524,19 +538,20 @@ holds them by case analysis. The top must hold them static within a mode and tim
 ``scan_en`` between shift and capture itself. Capture has no model.
 
 The SDC check reads each mode's file against ``mru.v`` with ``::clock_tree_built`` set, so that the
-port budgets find their reference registers, and fails on any warning or error. Both files source
-``sdc.tcl`` of the sign-off command at ``/opt/signoff/sdc.tcl``, so they can be read only where that
-is installed. The SPEF check reads each corner's file against ``mru.v`` and fails on any warning and
-on any driver that ``report_parasitic_annotation`` reports without or with partial parasitics,
-except a driver whose net has no load and therefore no wire (155 full-adder ``CON`` outputs and 24
-unused read bits of the ``fakeram_32x46`` tables). The GDS check opens ``mru.gds`` with KLayout's
-Python module. The database check reads ``mru.odb`` with the layout tool, because its schema (0.139)
-is newer than the one that OpenROAD reads (0.129).
+port budgets find their reference registers, and fails on any warning or error. The source files
+call ``at_mean_arrival`` of the sign-off command, and the resolved files need nothing but the
+netlist. The SPEF check reads each corner's file against ``mru.v`` and fails on any warning and on
+any driver that ``report_parasitic_annotation`` reports without or with partial parasitics, except a
+driver whose net has no load and therefore no wire (full-adder ``CON`` outputs and unused read bits
+of the ``fakeram_32x46`` tables). The GDS check opens ``mru.gds`` with KLayout's Python module. The
+database check reads ``mru.odb`` with the layout tool, because its schema is newer than the one
+that OpenROAD reads.
 
 ``make handoff-check-cases`` runs each check on a bad input from ``tests/cases/``, and each must fail
-with the expected line. In run H all seven did.
+with the expected line. All seven were seen to fail when the check was written, on an earlier layout;
+they were not run again on the release views.
 
-.. list-table:: Bad inputs (run H)
+.. list-table:: Bad inputs
    :header-rows: 1
 
    * - case
@@ -583,39 +598,37 @@ any view and again when it writes the manifest, after make has brought the layou
 * A file among the report's inputs differs from the same file at the commit or in the build.
 * The report cannot be read.
 
-In run G each refusal was seen once. ``make handoff`` refused the dirty working tree, and
-``scripts/handoff_manifest.py check``, run by hand, refused a database newer than the report, a copy
-of the report with one input's hash changed and a cut copy. Run G itself used
-``HANDOFF_ALLOW_DIRTY=1``, and its sign-off run F covered the parasitics alone, so its manifest
-reads ``SIGNOFF PARTIAL`` and names run F as having judged ``mru.def`` and both SDC files.
+Each refusal was seen once when the manifest was written, on an earlier layout: ``make handoff``
+refused a dirty working tree, and ``scripts/handoff_manifest.py check``, run by hand, refused a
+database newer than the report, a copy of the report with one input's hash changed and a cut copy.
+Run C used ``HANDOFF_ALLOW_DIRTY=1``, because its checkout held the figures that run B had just
+recorded, so its manifest says that its views are not a release. The release views come from run E.
 
-.. list-table:: make handoff, run G (4 threads)
+.. list-table:: make handoff, run C (4 threads)
    :header-rows: 1
 
    * - file
      - size (MB)
    * - ``mru.gds``
-     - 121.8
+     - 119.3
    * - ``mru.def``
-     - 108.3
+     - 106.7
    * - ``mru.odb``
-     - 202.1
+     - 199.3
    * - ``mru.v``
-     - 11.4
+     - 11.5
    * - ``mru_slow.spef``, ``mru_fast.spef``
-     - 153.9 each
+     - 149.8 each
+   * - ``mru_func_resolved.sdc``, ``mru_shift_resolved.sdc``
+     - 1.8 each
    * - ``mru.lef``
      - 0.6
    * - each of the four models
-     - 9.8 to 10.1
+     - 9.7 to 10.0
 
-The target took 59 s with the sign-off run's parasitics. An earlier run of the target on layout E,
-which extracted its own parasitics (130.4 MB per SPEF), took 65 s. ``make handoff-check`` took
-3 min 16 s in run H.
-
-Not run: a full sign-off run on layout E, models of the typical corner, and any check of
-``passthrough_timing.txt`` and ``clock_tree.txt``. The models were compared with the flat layout at
-twelve ports only (run I), and capture mode has no model.
+Not run: models of the typical corner, any check of ``passthrough_timing.txt`` and
+``clock_tree.txt`` beyond their own PASS lines, and a comparison of the release models with the
+flat layout. Capture mode has no model.
 
 Runs
 ----
@@ -628,37 +641,20 @@ Runs
      - what was run
      - commit
    * - A
-     - ``make final``, synthesis through routing, fill and GDS
-     - f989633
+     - ``make final`` in a clean checkout, synthesis through routing, fill and GDS, 8 threads
+     - d0ce047
    * - B
-     - ``signoff run signoff/mru.toml`` on layout A, both modes, extracted parasitics at SS, TT and FF
-     - f989633
+     - ``signoff run signoff/mru.toml --record`` on layout A, both modes, extracted parasitics at SS,
+       TT and FF: SIGNOFF OPEN, 27 checks passed, mutants open under ``signoff/pending``
+     - d0ce047
    * - C
-     - ``make handoff`` on layout A, with ``HANDOFF_SIGNOFF`` at run B's output so that the SPEF
-       files are run B's. A second ``make handoff`` into a scratch folder extracted its own SPEF.
-     - f989633, with ``flow/handoff.mk``, ``scripts/handoff_views.tcl`` and
-       ``scripts/passthrough_timing.tcl`` added
+     - ``make handoff HANDOFF_ALLOW_DIRTY=1`` on layout A with run B's parasitics, which also wrote
+       ``passthrough_timing.txt`` and ``clock_tree.txt``
+     - d0ce047, with run B's figures in ``runs/signoff.csv``
    * - D
-     - ``scripts/passthrough_timing.tcl`` in OpenROAD on the DEF of layout A, with run B's SPEF
+     - ``make handoff-check`` on the views of run C
      - as run C
    * - E
-     - ``make final`` on 8 threads, synthesis through routing, fill and GDS
-     - 1c477a1
-   * - F
-     - ``signoff run signoff/mru.toml --only parasitics`` on layout E, SS, TT and FF extraction,
-       verdict ``SIGNOFF PARTIAL`` with ``parasitics`` passed
-     - 1c477a1
-   * - G
-     - ``make handoff HANDOFF_ALLOW_DIRTY=1`` on layout E, with ``HANDOFF_SIGNOFF`` at run F's output,
-       and the refusals listed under Manifest
-     - 1c477a1, with the hand-off changes uncommitted
-   * - H
-     - ``make handoff-check`` and ``make check-cases`` on the views of run G
-     - as run G
-   * - I
-     - a one-off timing query on layout E at the slow corner, with run F's SS parasitics, against the
-       models of run G in a top
-     - as run G
-
-Run B had not ended when these notes were written, so its verdict is not given. Of its checks,
-slack, corners, electrical, parasitics, drc and lvs had passed, and ir and mutants had failed.
+     - the release run: ``make signoff`` in a clean checkout, then ``signoff run signoff/mru.toml
+       --release`` and ``make handoff`` on its layout, whose final DEF equals layout A's
+     - 556d588
