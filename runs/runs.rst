@@ -108,3 +108,23 @@ Commits are those of the RTL and scripts that the run used.
      - not run
      - not read
      - `pass-through stages <07_passthrough_stages.rst>`_
+   * - fourth sign-off, stage columns
+     - d0ce047
+     - GDS, sign-off
+     - +71.5 / 0 (sign-off, SS)
+     - +93.6
+     - +18.8 (FF)
+     - see record
+     - 0 (router), drc pass
+     - 13,183
+     - `fourth sign-off <09_fourth_signoff.rst>`_
+   * - mutant survivors
+     - 38a7981
+     - sign-off mutants only
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants <08_mutants.rst>`_
