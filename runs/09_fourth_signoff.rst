@@ -31,7 +31,7 @@ layout and all passed.
      - third sign-off (f28b3e6)
      - fourth sign-off (d0ce047)
    * - setup slack func SS / FF
-     - +78.1 / +250.6 ps
+     - +78.1 / +187.9 ps
      - +71.5 / +194.9 ps
    * - hold slack func FF / shift FF
      - +20.4 / +17.1 ps
@@ -64,9 +64,10 @@ layout and all passed.
      - 23 of 30 / 19 of 20
      - 25 of 30 / 19 of 20
 
-The fast-corner setup figure fell from +250.6 to +194.9 ps because the worst fast path is now the
-``lnk_rst_n`` capture (470 ps outside), whose hold buffers the new placement lengthened. It has no
-bearing on the slow corner.
+At the fast corner the worst setup path is the ``lnk_rst_n`` capture in both layouts. The third
+sign-off's record and the README gave +250.6 ps there, which is the worst ``core_clk`` path only;
+the rerun of its timing checks (third sign-off's record, Worst paths) shows +187.9 ps over both
+clocks.
 
 Worst paths from the run's ``setup.rpt`` and ``hold.rpt`` (``scripts/worst_paths.py``):
 
