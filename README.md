@@ -10,51 +10,53 @@ three `lnk_clk` stages. The block is one flat level, `mru`, in ASAP7 at the slow
 
 ![layout](runs/layout.png)
 
-Routed layout, cells coloured by unit: receive and reorder red, release and egress orange,
-sprayer, ingress and configuration light blue, transmit dark blue, pass-through green; SRAMs
-hatched. From the final DEF of the run in `runs/06_third_signoff.rst` (commit f28b3e6).
+Routed layout of release 1.0, cells coloured by unit: receive and reorder red, release and egress
+orange, sprayer, ingress and configuration light blue, transmit dark blue, pass-through green (the
+two columns are stages 2 and 3); SRAMs hatched. From the final DEF of the fourth sign-off
+(`runs/09_fourth_signoff.rst`, commit d0ce047), which the release run rebuilt byte for byte.
 
-**Status: not signed off.** The last full run of the sign-off command (commit c7116fb, the layout
-of f28b3e6) ends SIGNOFF OPEN: 28 checks pass, and the mutant bar is open (23 of 30 caught, 26
-needed), as listed in `signoff/pending`.
+**Status: not signed off.** The full sign-off run of the release layout ends SIGNOFF OPEN: 27 checks
+pass, and only the mutant bar is open (25 of 30 caught, 26 needed), as listed in `signoff/pending`.
+For the five surviving mutants no pin sequence is known (`runs/08_mutants.rst`). Release 1.0 is
+handed over with this listed miss (`doc/release.rst`).
 
 ## Targets and results
 
-Figures from the full sign-off run of commit f28b3e6 (`runs/06_third_signoff.rst`) and the
-project's own checks on the same layout, unless the last column says otherwise. The SRAM views are typical only, so every figure that involves an SRAM
-is an estimate.
+Figures from the full sign-off run of the fourth sign-off (commit d0ce047, `runs/09_fourth_signoff.rst`)
+and the project's own checks on the same layout, unless the last column says otherwise. The SRAM
+views are typical only, so every figure that involves an SRAM is an estimate.
 
 | target | limit | result | source |
 |---|---|---|---|
-| setup slack, func, SS / FF | >= 0 | +78.1 ps / +250.6 ps | sign-off `slack` |
-| hold slack, func / shift, FF | >= 0 | +20.4 ps / +17.1 ps | sign-off `slack` |
-| shift mode setup, SS | >= 0 | +6.50 ns | sign-off `slack` |
+| setup slack, func, SS / FF | >= 0 | +71.5 ps / +194.9 ps | sign-off `slack` |
+| hold slack, func / shift, FF | >= 0 | +18.8 ps / +20.8 ps | sign-off `slack` |
+| shift mode setup, SS | >= 0 | +6.54 ns | sign-off `slack` |
 | uncertainty, port budgets, derates | as specified | met | sign-off `sdc` |
-| core_clk insertion, slow / fast | <= 350 ps | 305.7 / 210.1 ps | `make clock-report` with the run's extracted parasitics |
-| core_clk skew, slow / fast | <= 80 ps | 18.5 / 21.6 ps | `make clock-report` |
-| lnk_clk insertion / skew, slow | <= 350 / 80 ps | 254.9 / 21.9 ps | `make clock-report` |
-| regional gate clock pins | within 20 ps | 0.3 ps slow, 0.4 ps fast | `make clock-report` |
-| core flops behind a regional gate | >= 75% | 91.5% | `make clock-report` |
-| SLVT share of cells | <= 28% | 2.5% | `make vt-mix` |
-| outline | 1.6:1 from 52% | die 274.32 x 171.45 um, netlist 51.8% of the core | `make check-floorplan` |
-| pin edges and layers | as specified | met | `make check-floorplan` |
+| port registers near the mean clock arrival | as specified | within 8.8 ps (core_clk) and 11.7 ps (lnk_clk), slow | sign-off `clocks` |
+| core_clk insertion, slow / fast | <= 350 ps | 311.3 / 208.6 ps | clock report of `make handoff` with the run's parasitics |
+| core_clk skew, slow / fast | <= 80 ps | 16.9 / 15.8 ps | same |
+| lnk_clk insertion / skew, slow | <= 350 / 80 ps | 248.8 / 17.9 ps | same |
+| regional gate clock pins | within 20 ps | 0.5 ps slow, 0.6 ps fast | same |
+| core flops behind a regional gate | >= 75% | 91.5% | same |
+| SLVT share of cells | <= 28% | 1.3% | `make vt-mix` |
+| outline | 1.6:1 from 52% | die 274.32 x 171.45 um, netlist 51.8% of the core | `make check-floorplan`, sign-off `goals` |
+| pin edges and layers, pass-through stage columns | as planned | met | `make check-floorplan` |
 | signal layers | M1-M7 | M2-M7, nothing above M7 | sign-off `routing` |
-| static IR drop per rail | <= 2% | 1.27% VDD, 1.25% VSS | sign-off `ir` |
+| static IR drop per rail | <= 2% | 1.27% VDD, 1.11% VSS | sign-off `ir` |
 | ingress / egress cycles per cell | <= 2.0 | 2.00 / 2.00 | bench `workload` |
 | release latency | <= 8 cycles | 6 | bench `latency` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | **23 of 30** (open) / 19 of 20 | sign-off `mutants` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | **25 of 30** (open) / 19 of 20 | sign-off `mutants` |
 | coverage, lines and branches | >= 90% | met | sign-off `coverage` |
-| cells | planned 48,000, bar 96,000 | 62,283 after synthesis (FLOWS = 16) | sign-off `size` |
-| power, workload at TT | | 110 mW, an estimate (SRAMs at the specification's figures) | sign-off `power` |
+| cells | bar 96,000 (plan now 62,283, first planned 48,000) | 62,283 after synthesis (FLOWS = 16) | sign-off `size` |
+| power, workload at TT | | 107.9 mW, an estimate (SRAMs at the specification's figures) | sign-off `power` |
 | DRC, LVS | clean | pass | sign-off `drc`, `lvs` |
 
-The design is about 30% over its planned size even at the smallest accepted flow count: every scan
-flop brings an inverter and every enabled register a multiplexer (`runs/01_trial_synthesis.rst`).
-Flat timing across a hierarchy does not apply, because the block is one flat level.
+The design is about 30% over its first planned size: every scan flop brings an inverter and every
+enabled register a multiplexer (`doc/plan.rst`, Size). The block is one flat level, so no
+hierarchy is timed across.
 
-The RTL is frozen at commit 61946f5. The 52% start utilization gave a die of 274.32 x 171.45 um
-(core 272.16 x 169.29 um), which is the outline to keep.
-
+The RTL is frozen at commit 61946f5, and the 274.32 x 171.45 um outline with it; the outline is
+also a goal of the locked limits.
 
 ## Using it
 
@@ -69,8 +71,9 @@ The RTL is frozen at commit 61946f5. The 52% start utilization gave a die of 274
 | `make handoff-check` | each hand-off view read as its user would (`make handoff-check-cases` shows each check failing on a bad input) |
 | `make model` | the protocol models (outside CI) |
 
-Results go to `build/`. The whole flow from RTL to GDS takes about three minutes on 8 threads; a
-full sign-off run takes about 45 minutes.
+Results go to `build/`. A stage of the flow is redone when the content of its inputs changes, not
+their dates. The whole flow from RTL to GDS takes about four minutes on 8 threads; a full sign-off
+run takes about 50 minutes, most of it in the port audit of the `clocks` and `sdc` checks.
 
 ## Tools
 
@@ -86,6 +89,7 @@ and equivalence tools named in `tools/README.rst`, which also says which tool ru
 - `doc/plan.rst`: units, clocks, floorplan, pins and timing budgets
 - `doc/integration.rst`: what chip integration needs: outline, constraints, trunk plan, pass-through
   stage timing, reset rules, hand-off views
+- `doc/release.rst`: release 1.0, its sign-off verdicts, hand-off views and known limits
 - `doc/design_review.rst`: the review findings and the test or run for each
 - `doc/models.rst`: the protocol models
 - `runs/`: the table of runs and a record of each run that decided something
