@@ -54,14 +54,18 @@ ci-early: $(BUILD)/flow/3_3_place_gp.def
 ci-floorplan: check-floorplan
 
 # Sign-off: a clean rebuild to GDS, the sign-off command, then the project's
-# own checks on the same layout; every step runs and the last line counts them
+# own checks on the same layout; every step runs and the last line counts them.
+# The sign-off command counts as passed only with SIGNOFF PASS, since it exits
+# 0 for an OPEN verdict too.
 SIGNOFF_CHECKS = clock-report vt-mix scan-shift xcheck check-floorplan
 
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow
 	$(MAKE) --no-print-directory final
 	@passed=0; failed=0; \
-	if signoff run signoff/mru.toml; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	signoff run signoff/mru.toml | tee $(BUILD)/signoff.log; \
+	if grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "== sign-off: not SIGNOFF PASS"; fi; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check CLOCK_REPORT_DB=$(BUILD)/flow/6_final.odb \
