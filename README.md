@@ -15,15 +15,18 @@ orange, sprayer, ingress and configuration light blue, transmit dark blue, pass-
 two columns are stages 2 and 3); SRAMs hatched. From the final DEF of the fourth sign-off
 (`runs/09_fourth_signoff.rst`, commit d0ce047), which the release run rebuilt byte for byte.
 
-**Status: not signed off.** The full sign-off run of the release layout ends SIGNOFF OPEN: 27 checks
-pass, and only the mutant bar is open (25 of 30 caught, 26 needed), as listed in `signoff/pending`.
-For the five surviving mutants no pin sequence is known (`runs/08_mutants.rst`). Release 1.0 is
-handed over with this listed miss (`doc/release.rst`).
+**Status: not signed off.** `make signoff` from a clean checkout of commit 556d588 (the release
+run) ends SIGNOFF OPEN: 28 checks pass, the record among them, and only the mutant bar is open (25
+of 30 caught, 26 needed), as listed in `signoff/pending`. The project's own checks on the same layout
+(scan shift through all 20 chains, the four-state reset check, the clock report, the Vt mix and the
+floorplan check) all pass. For the five surviving mutants no pin sequence is known
+(`runs/08_mutants.rst`). Release 1.0 is handed over with this listed miss (`doc/release.rst`).
 
 ## Targets and results
 
-Figures from the full sign-off run of the fourth sign-off (commit d0ce047, `runs/09_fourth_signoff.rst`)
-and the project's own checks on the same layout, unless the last column says otherwise. The SRAM
+Figures from the release run (`make signoff` on commit 556d588), which equal those of the fourth
+sign-off on the same layout (commit d0ce047, `runs/09_fourth_signoff.rst`), and from the project's
+own checks on that layout, unless the last column says otherwise. The SRAM
 views are typical only, so every figure that involves an SRAM is an estimate.
 
 | target | limit | result | source |
