@@ -128,3 +128,13 @@ Commits are those of the RTL and scripts that the run used.
      -
      -
      - `mutants <08_mutants.rst>`_
+   * - release 1.0: make signoff and the release run
+     - 556d588
+     - GDS, sign-off
+     - +71.5 / 0 (sign-off, SS)
+     - +93.6
+     - +18.8 (FF)
+     - as fourth sign-off
+     - 0 (router), drc pass
+     - 13,183
+     - `release note <../doc/release.rst>`_
