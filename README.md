@@ -20,7 +20,9 @@ run) ends SIGNOFF OPEN: 28 checks pass, the record among them, and only the muta
 of 30 caught, 26 needed), as listed in `signoff/pending`. The project's own checks on the same layout
 (scan shift through all 20 chains, the four-state reset check, the clock report, the Vt mix and the
 floorplan check) all pass. For the five surviving mutants no pin sequence is known
-(`runs/08_mutants.rst`). Release 1.0 is handed over with this listed miss (`doc/release.rst`).
+(`runs/08_mutants.rst`). The release run (`signoff run signoff/mru.toml --release` on the same build) allows nothing open
+and ends SIGNOFF FAIL on the mutant bar alone. Release 1.0 is handed over with this listed miss
+(`doc/release.rst`).
 
 ## Targets and results
 
