@@ -18,11 +18,12 @@ layout, and each was fixed in the flow before the layout of record was built.
   came out at 185 ps against the 150 ps slew limit once extracted. A hook after global route runs
   design repair once more with 20% slew and 10% capacitance margins, which added 18 buffers.
 
-The layout of record was built by ``make final`` in a clean checkout of d0ce047 and judged by a full
-run of the sign-off command with ``--record``, whose figures ``runs/signoff.csv`` now holds. The run
-ended SIGNOFF OPEN: 27 checks passed, six had nothing to judge, and only the mutant bar (25 of 30
-caught, 26 needed) is open under its row in ``signoff/pending``. The own checks ran on the same
-layout and all passed.
+Global route of the layout of record overflowed by 31 tracks (23 in the last trial of the stage
+columns), and the detailed router cleared them. The layout of record was built by ``make final`` in
+a clean checkout of d0ce047 and judged by a full run of the sign-off command with ``--record``,
+whose figures ``runs/signoff.csv`` now holds. The run ended SIGNOFF OPEN: 27 checks passed, six had
+nothing to judge, and only the mutant bar (25 of 30 caught, 26 needed) is open under its row in
+``signoff/pending``. The own checks ran on the same layout and all passed.
 
 .. list-table::
    :header-rows: 1

@@ -114,7 +114,7 @@ Commits are those of the RTL and scripts that the run used.
      - +71.5 / 0 (sign-off, SS)
      - +93.6
      - +18.8 (FF)
-     - see record
+     - 31 at global route
      - 0 (router), drc pass
      - 13,183
      - `fourth sign-off <09_fourth_signoff.rst>`_
@@ -134,7 +134,7 @@ Commits are those of the RTL and scripts that the run used.
      - +71.5 / 0 (sign-off, SS)
      - +93.6
      - +18.8 (FF)
-     - as fourth sign-off
+     - 31 at global route
      - 0 (router), drc pass
      - 13,183
      - `release note <../doc/release.rst>`_
