@@ -309,9 +309,14 @@ one cycle before every beat 0, also between back-to-back cells. Beat 1 must foll
 cycle. There is no ready signal. A beat received during core reset is ignored. Framing is as on
 ingress: orphans, cut cells (beat 0 not followed at once by beat 1) and cells of any kind other than
 data are discarded and counted once each in ``cnt_orphan``. A cut cell's window slot comes back as a
-gap return with the next cell of its (flow, plane). The regional clock of a receive port runs only
-when an early-valid or a cell in progress opens it, so a stray beat that arrives with neither may
-pass unseen and uncounted. A data cell of a flow at or above ``FLOWS`` still takes a write slot, is
+gap return with the next cell of its (flow, plane). Planes 0 and 1 share one regional
+clock, and planes 2 and 3 another. A pair's clock runs during core reset and while either plane of
+the pair has an early-valid in the cycle before, a cell in progress or captured, a write or release
+slot, or a cell queued in its memory; otherwise it is stopped. A stray beat (a beat 1 with no beat 0
+before it, or a beat 0 with no early-valid) that arrives while its pair's clock is stopped passes
+unseen and is not counted. While the clock runs, a beat 1 with no beat 0 before it is an orphan and
+is counted, and a beat 0 with no early-valid while no cell is in progress is ignored and not
+counted. A data cell of a flow at or above ``FLOWS`` still takes a write slot, is
 counted in ``cnt_flow_drop`` and sends no window return.
 
 Each receive port holds up to two captured cells. Memory ``P`` and queue table ``P`` are
