@@ -6,6 +6,7 @@
 # make signoff    a clean rebuild to GDS, then the sign-off command and the project's own checks
 # make ci         what CI runs on every landing
 # make model      the protocol models (outside CI)
+# make proofs     the sequential miter proofs of tests/formal (outside CI)
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
@@ -20,6 +21,7 @@ THREADS ?= 8
 -include flow/flow.mk
 -include tests/checks.mk
 -include flow/handoff.mk
+-include tests/formal/formal.mk
 
 .PHONY: all ci signoff handoff clean ci-signoff ci-place ci-equivalence ci-early ci-floorplan
 
