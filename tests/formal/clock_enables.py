@@ -10,8 +10,9 @@ adds that enable: a multiplexer in front of D, an AND on the write enable. The g
 replaced by CLK & (ENA | SE), so that a gated clock that leaves the scope stays driven.
 
 A memory kept as a cell (a blackbox, cut out of the proof) is not rewritten: its clock pin's
-enable is noted in the cell's attribute formal_enable (a net number, or 1 for an ungated clock)
-for the miter, which compares what the memory is asked to do.
+enable is noted in the cell's attribute formal_enable (the gate's name, whose enable is the net
+formal_enable.GATE, or 1 for an ungated clock) for the miter, which compares what the memory is
+asked to do.
 
 Any other cell whose clock input is a gated clock, a flip-flop on a falling edge, or a gate
 whose CLK is itself gated stops the script with an error: the rewrite would not hold for it.
@@ -70,7 +71,7 @@ def main():
             if cell["type"] in MEMORIES:
                 (clk,) = conn["clk"]
                 cell.setdefault("attributes", {})["formal_enable"] = \
-                    str(gated[clk][1]) if clk in gated else "1"
+                    gated[clk][2] if clk in gated else "1"
                 continue
             clock = conn.get("CLK") or conn.get("C")
             if cell["type"] == GATE or not clock:

@@ -203,7 +203,7 @@ def main():
     # the scope's keys are defaults that the entry may override
     entry = {k: v for k, v in scopes[entries[args.name]["scope"]].items() if k != "name"}
     entry.update(entries[args.name])
-    timeout = args.timeout or entry.get("timeout", 1800)
+    timeout = entry.get("timeout") or args.timeout or 1800
     work = os.path.join(args.build, args.name)
     os.makedirs(work, exist_ok=True)
     for f in os.listdir(work):

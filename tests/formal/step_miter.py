@@ -231,11 +231,13 @@ def main():
     for name, g in gold_cut.items():
         c = changed_cut[name]
         gc, cc = g["connections"], {p: remap(b) for p, b in c["connections"].items()}
-        def enable(cell):
-            e = cell["attributes"].get("formal_enable", "1")
-            return ["1"] if e == "1" else [int(e)]
-        ge = logic("$and", gc["ce_in"], enable(g), f"{name}.gold_enable")
-        ce = logic("$and", cc["ce_in"], enable(c), f"{name}.changed_enable")
+        def enable(cell, mod):
+            gate = cell["attributes"].get("formal_enable", "1")
+            if gate == "1":
+                return ["1"]
+            return mod["netnames"]["formal_enable." + gate]["bits"]
+        ge = logic("$and", gc["ce_in"], enable(g, gold), f"{name}.gold_enable")
+        ce = logic("$and", cc["ce_in"], remap(enable(c, changed)), f"{name}.changed_enable")
         compare(ge, ce, f"{name}.enable")
         gw = logic("$and", gc["we_in"], ge, f"{name}.gold_write")
         cw = logic("$and", cc["we_in"], ce, f"{name}.changed_write")
