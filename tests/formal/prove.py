@@ -289,7 +289,8 @@ def main():
     if code == 0 and method == "step":
         code, _ = run([sys.executable, os.path.join(HERE, "step_miter.py"), "mapped.json",
                        "step.json", entry["scope_top"], "formal_changed", "formal_step"]
-                      + (["--separate"] + entry["separate"] if entry.get("separate") else []),
+                      + (["--separate"] + entry["separate"] if entry.get("separate") else [])
+                      + (["--free-reads"] + entry["free_reads"] if entry.get("free_reads") else []),
                       os.path.join(work, "step.log"), cwd=work)
         if code == 0:
             with open(os.path.join(work, "step.ys"), "w") as f:
@@ -353,6 +354,10 @@ def main():
         first = open(os.path.join(work, "differ.txt")).readline().strip()[:300]
         verdict("COUNTEREXAMPLE", f"a difference in step {frame} ({steps} steps of inputs in "
                 f"cex.txt; differ.txt: {first})", time.time() - total)
+    stopped = re.search(r"Reached timeout \((\d+) seconds\) in frame (\d+)", text)
+    if stopped and "Property UNDECIDED" in text:
+        verdict("UNDECIDED", f"PDR stopped at its time limit of {stopped.group(1)} s in frame "
+                f"{stopped.group(2)} (abc.log)", time.time() - total)
     verdict("UNDECIDED", "no verdict in the prover's output (abc.log)", time.time() - total)
 
 

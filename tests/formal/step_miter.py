@@ -21,7 +21,12 @@ A proof may name flip-flops that are allowed to differ (--separate REGEX...): th
 copy then keeps its own of each, their next values are not compared, and the proof has to show
 that their difference never reaches any other flip-flop, memory or output.
 
+A memory cell named with --free-reads keeps a read register in each copy instead: it loads one
+free word, the same for both copies, in each step in which that copy enables the memory, and where
+both copies read in one step their addresses are compared; the chip enables are then not compared.
+
 Usage: step_miter.py IN.json OUT.json ORIGINAL CHANGED NEW_MODULE [--separate REGEX...]
+       [--free-reads CELL...]
 """
 
 import json
@@ -42,7 +47,16 @@ def binary(value, width=32):
 
 def main():
     src, dst, gold_name, changed_name, new_name = sys.argv[1:6]
-    separate = sys.argv[7:] if len(sys.argv) > 6 and sys.argv[6] == "--separate" else []
+    separate, free_reads, key = [], [], None
+    for arg in sys.argv[6:]:
+        if arg in ("--separate", "--free-reads"):
+            key = arg
+        elif key == "--separate":
+            separate.append(arg)
+        elif key == "--free-reads":
+            free_reads.append(arg)
+        else:
+            raise SystemExit(f"argument not read: {arg}")
     design = json.load(open(src))
     gold = design["modules"][gold_name]
     changed = design["modules"][changed_name]
@@ -132,7 +146,12 @@ def main():
     changed_cut = {n: c for n, c in changed["cells"].items() if c["type"] in CUT}
     if set(gold_cut) != set(changed_cut):
         raise SystemExit("the copies' memory cells differ")
+    for name in free_reads:
+        if name not in gold_cut:
+            raise SystemExit(f"--free-reads {name}: no such memory cell")
     for name, cell in changed_cut.items():
+        if name in free_reads:
+            continue
         for cb, gb in zip(cell["connections"]["rd_out"], gold_cut[name]["connections"]["rd_out"]):
             mapping[cb] = gb
 
@@ -238,13 +257,39 @@ def main():
             return mod["netnames"]["formal_enable." + gate]["bits"]
         ge = logic("$and", gc["ce_in"], enable(g, gold), f"{name}.gold_enable")
         ce = logic("$and", cc["ce_in"], remap(enable(c, changed)), f"{name}.changed_enable")
-        compare(ge, ce, f"{name}.enable")
+        if name in free_reads:
+            # Each copy keeps its read register, loaded with one free word per step when it
+            # reads; where both read in a step they must ask for the same address, and the
+            # writes below must match, so the word they both get is one that the memory gives.
+            word = [fresh() for _ in gc["rd_out"]]
+            for label, en, q in (("gold", ge, gc["rd_out"]), ("changed", ce, cc["rd_out"])):
+                d = make("$mux", {"WIDTH": binary(len(q))}, {"A": q, "B": word, "S": en},
+                         f"{name}.{label}_read_next", len(q))
+                cells[f"$formal_{name}.{label}_read"] = {
+                    "hide_name": 1, "type": "$dff",
+                    "parameters": {"CLK_POLARITY": binary(1), "WIDTH": binary(len(q))},
+                    "attributes": {}, "port_directions": {"CLK": "input", "D": "input",
+                                                          "Q": "output"},
+                    "connections": {"CLK": gc["clk"], "D": d, "Q": q}}
+            both = logic("$and", ge, ce, f"{name}.both_read")
+            n = len(gc["addr_in"])
+            compare(logic("$and", gc["addr_in"], both * n, f"{name}.gold_read_address"),
+                    logic("$and", cc["addr_in"], both * n, f"{name}.changed_read_address"),
+                    f"{name}.read_address")
+        else:
+            compare(ge, ce, f"{name}.enable")
         gw = logic("$and", gc["we_in"], ge, f"{name}.gold_write")
         cw = logic("$and", cc["we_in"], ce, f"{name}.changed_write")
         compare(gw, cw, f"{name}.write")
         n = len(gc["addr_in"])
-        compare(logic("$and", gc["addr_in"], ge * n, f"{name}.gold_address"),
-                logic("$and", cc["addr_in"], ce * n, f"{name}.changed_address"), f"{name}.address")
+        if name in free_reads:
+            # reads were compared above; the address counts here only for a write
+            ga_mask, ca_mask = gw, cw
+        else:
+            ga_mask, ca_mask = ge, ce
+        compare(logic("$and", gc["addr_in"], ga_mask * n, f"{name}.gold_address"),
+                logic("$and", cc["addr_in"], ca_mask * n, f"{name}.changed_address"),
+                f"{name}.address")
         n = len(gc["wd_in"])
         compare(logic("$and", gc["wd_in"], gw * n, f"{name}.gold_data"),
                 logic("$and", cc["wd_in"], cw * n, f"{name}.changed_data"), f"{name}.data")
