@@ -138,3 +138,23 @@ Commits are those of the RTL and scripts that the run used.
      - 0 (router), drc pass
      - 13,183
      - `release note <../doc/release.rst>`_
+   * - mutant survivors by proof
+     - 4e3eb83, 7bd1f08
+     - sign-off mutants only, proofs
+     -
+     -
+     -
+     -
+     -
+     -
+     - `proofs <10_proofs.rst>`_
+   * - release 1.1: make signoff and the release run
+     - c3f52a9
+     - GDS, sign-off
+     - +71.5 / 0 (sign-off, SS)
+     - +93.6
+     - +18.8 (FF)
+     - 31 at global route
+     - 0 (router), drc pass
+     - 13,183
+     - `release note <../doc/release.rst>`_

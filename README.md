@@ -10,25 +10,26 @@ three `lnk_clk` stages. The block is one flat level, `mru`, in ASAP7 at the slow
 
 ![layout](runs/layout.png)
 
-Routed layout of release 1.0, cells coloured by unit: receive and reorder red, release and egress
-orange, sprayer, ingress and configuration light blue, transmit dark blue, pass-through green (the
-two columns are stages 2 and 3); SRAMs hatched. From the final DEF of the fourth sign-off
-(`runs/09_fourth_signoff.rst`, commit d0ce047), which the release run rebuilt byte for byte.
+Routed layout of releases 1.0 and 1.1, cells coloured by unit: receive and reorder red, release
+and egress orange, sprayer, ingress and configuration light blue, transmit dark blue, pass-through
+green (the two columns are stages 2 and 3); SRAMs hatched. From the final DEF of the fourth
+sign-off (`runs/09_fourth_signoff.rst`, commit d0ce047), which the release 1.0 and 1.1 runs rebuilt
+byte for byte.
 
-**Status: not signed off.** `make signoff` from a clean checkout of commit 556d588 (the release
-run) ends SIGNOFF OPEN: 28 checks pass, the record among them, and only the mutant bar is open (25
-of 30 caught, 26 needed), as listed in `signoff/pending`. The project's own checks on the same layout
-(scan shift through all 20 chains, the four-state reset check, the clock report, the Vt mix and the
-floorplan check) all pass. For the five surviving mutants no pin sequence is known
-(`runs/08_mutants.rst`). The release run (`signoff run signoff/mru.toml --release` on the same build) allows nothing open
-and ends SIGNOFF FAIL on the mutant bar alone. Release 1.0 is handed over with this listed miss
-(`doc/release.rst`).
+**Status: signed off, release 1.1.** `make signoff` from a clean checkout of commit c3f52a9 ends
+`SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and the
+project's own checks on the same layout (scan shift through all 20 chains, the four-state reset
+check, the clock report, the Vt mix and the floorplan check) all pass. The release run
+(`signoff run signoff/mru.toml --release` on the same build) ends with the same verdict. The mutant bar
+is met at 26 of 30 (control 20 of 20). Of the four survivors, 7 and 10 are proved equivalent by
+the project's own proofs (`make proofs`, `runs/10_proofs.rst`), which the sign-off command's proof
+cannot decide within its limits; 13 and 29 are undecided. See `doc/release.rst`.
 
 ## Targets and results
 
-Figures from the release run (`make signoff` on commit 556d588), which equal those of the fourth
-sign-off on the same layout (commit d0ce047, `runs/09_fourth_signoff.rst`), and from the project's
-own checks on that layout, unless the last column says otherwise. The SRAM
+Figures from `make signoff` of release 1.1 (commit c3f52a9), which equal those of release 1.0
+and of the fourth sign-off on the same layout (commit d0ce047, `runs/09_fourth_signoff.rst`), and
+from the project's own checks on that layout, unless the last column says otherwise. The SRAM
 views are typical only, so every figure that involves an SRAM is an estimate.
 
 | target | limit | result | source |
@@ -50,7 +51,7 @@ views are typical only, so every figure that involves an SRAM is an estimate.
 | static IR drop per rail | <= 2% | 1.27% VDD, 1.11% VSS | sign-off `ir` |
 | ingress / egress cycles per cell | <= 2.0 | 2.00 / 2.00 | bench `workload` |
 | release latency | <= 8 cycles | 6 | bench `latency` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | **25 of 30** (open) / 19 of 20 | sign-off `mutants` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20; survivors 7 and 10 proved equivalent, 13 and 29 undecided | sign-off `mutants`, `make proofs` |
 | coverage, lines and branches | >= 90% | met | sign-off `coverage` |
 | cells | bar 96,000 (plan now 62,283, first planned 48,000) | 62,283 after synthesis (FLOWS = 16) | sign-off `size` |
 | power, workload at TT | | 107.9 mW, an estimate (SRAMs at the specification's figures) | sign-off `power` |
@@ -75,6 +76,7 @@ also a goal of the locked limits.
 | `make handoff` | the hand-off views in `build/handoff/` and their manifest, refused for a dirty working tree or a sign-off report older than the layout |
 | `make handoff-check` | each hand-off view read as its user would (`make handoff-check-cases` shows each check failing on a bad input) |
 | `make model` | the protocol models (outside CI) |
+| `make proofs` | the sequential miter proofs of single RTL changes in `tests/formal` (outside CI, about 40 minutes with four at a time; it ends non-zero while survivors 13 and 29 stay undecided) |
 
 Results go to `build/`. A stage of the flow is redone when the content of its inputs changes, not
 their dates. The whole flow from RTL to GDS takes about four minutes on 8 threads; a full sign-off
@@ -85,7 +87,8 @@ run takes about 50 minutes, most of it in the port audit of the `clocks` and `sd
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`
 with its ASAP7 platform, OpenROAD, Verilator and Python 3, and the synthesis, layout, simulation
 and equivalence tools named in `tools/README.rst`, which also says which tool runs each step.
-`make model` needs Debian's `rumur`.
+`make model` needs Debian's `rumur`; `make proofs` needs Yosys with its SystemVerilog front end,
+ABC (`yosys-abc`) and `yosys-witness`.
 
 ## Documents
 
@@ -94,7 +97,8 @@ and equivalence tools named in `tools/README.rst`, which also says which tool ru
 - `doc/plan.rst`: units, clocks, floorplan, pins and timing budgets
 - `doc/integration.rst`: what chip integration needs: outline, constraints, trunk plan, pass-through
   stage timing, reset rules, hand-off views
-- `doc/release.rst`: release 1.0, its sign-off verdicts, hand-off views and known limits
+- `doc/release.rst`: releases 1.1 and 1.0, their sign-off verdicts, hand-off views and known limits
+- `tests/formal/README.rst`: the mutant proofs, their model and methods
 - `doc/design_review.rst`: the review findings and the test or run for each
 - `doc/models.rst`: the protocol models
 - `runs/`: the table of runs and a record of each run that decided something
