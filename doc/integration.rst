@@ -10,9 +10,11 @@ layer up to M7, offers its supplies as M7 straps, and leaves M8 and M9 to the to
 Every figure below comes from the release layout and names the run that made it (A to E, listed
 under Runs). The layout was built at commit d0ce047 (run A) and signed off with run B. The release
 run E rebuilt it from a clean checkout of 556d588, which changes only the recorded figures, and its
-final DEF is the same file, byte for byte. The block is not signed off: run B ended SIGNOFF OPEN
-with 27 checks passed and the mutant bar (25 of 30 caught, 26 needed) open, as listed in
-``signoff/pending``. The release note gives the verdicts of run E.
+final DEF is the same file, byte for byte. Run B ended SIGNOFF OPEN with 27 checks passed and the
+mutant bar (25 of 30 caught, 26 needed) open. Release 1.1 is this layout too: its runs from a clean
+checkout of c3f52a9 rebuilt the same final DEF, and both its ``make signoff`` and its release run
+ended SIGNOFF PASS with the mutant bar met, so every figure here holds for it unchanged. The
+release note gives the verdicts of both releases.
 
 Outline and pins
 ----------------
