@@ -119,7 +119,9 @@ that read that output, the proof has to show that they look at it only in the tw
 read, a relation between 256-bit words in two copies; PDR stopped at its limit both times, with the
 memory's model (2400 s, frame 8) and with the memory cut out and a read register in each copy
 (1800 s, frame 9, in the run above). ABC's k-induction to 4 and 8 steps was also tried on the second model and left it
-undecided. The survivor stays undecided.
+undecided, and so did, by hand on the model of the run above, ``dprove`` with its default limits
+(162 s), interpolation (``int``, 900 s) and PDR after signal correspondence (``&scorr -F 2``) or
+latch correspondence (``&lcorr``), 900 s each. The survivor stays undecided.
 
 Survivor 29 lets a core reset leave flow 6's head pointer of reorder unit 3 as it was, so that its
 next cells are stored in other rows. Its copies differ in state, so only the two-copy miter fits,
