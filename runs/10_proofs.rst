@@ -30,8 +30,9 @@ survivor    proof at patience 30 (set-aside analysis: every one stopped at 24 s,
 29          no output failed in 4 frames, then the local conflict limit (500)
 ==========  ===============================================================================
 
-Nothing was decided, so the value was not kept: ``signoff/mru.toml`` keeps patience 3. It cost 13 s
-on the mutant check; a full run was not made at patience 30.
+Nothing was decided, so the value was not kept: ``signoff/mru.toml`` keeps patience 3. The
+mutant check took 200 s at patience 30 against 187 s at patience 3; a full run was not made at
+patience 30, so its cost on the other checks was not measured.
 
 The project's proofs
 --------------------
