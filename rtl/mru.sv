@@ -257,6 +257,7 @@ module mru
     .clk_free         (clk_free),
     .clk_spray        (clk_spray),
     .reset            (reset_ingress),
+    .scan_en          (scan_en),
     .hold             (ingress_hold),
     .ing_valid        (ing_valid),
     .ing_last         (ing_last),
@@ -280,6 +281,7 @@ module mru
   mru_config u_config (
     .clk_free              (clk_free),
     .reset                 (reset_config),
+    .scan_en               (scan_en),
     .request_valid         (request_valid),
     .request_word          (request_word),
     .request_ready         (request_ready),
@@ -342,6 +344,7 @@ module mru
   mru_tx_port u_tx0 (
     .clk_spray  (clk_spray),
     .reset      (reset_tx[0]),
+    .scan_en    (scan_en),
     .push       (tx_push[0]),
     .push_beat0 (tx_beat0),
     .push_beat1 (tx_beat1),
@@ -355,6 +358,7 @@ module mru
   mru_tx_port u_tx1 (
     .clk_spray  (clk_spray),
     .reset      (reset_tx[1]),
+    .scan_en    (scan_en),
     .push       (tx_push[1]),
     .push_beat0 (tx_beat0),
     .push_beat1 (tx_beat1),
@@ -368,6 +372,7 @@ module mru
   mru_tx_port u_tx2 (
     .clk_spray  (clk_spray),
     .reset      (reset_tx[2]),
+    .scan_en    (scan_en),
     .push       (tx_push[2]),
     .push_beat0 (tx_beat0),
     .push_beat1 (tx_beat1),
@@ -381,6 +386,7 @@ module mru
   mru_tx_port u_tx3 (
     .clk_spray  (clk_spray),
     .reset      (reset_tx[3]),
+    .scan_en    (scan_en),
     .push       (tx_push[3]),
     .push_beat0 (tx_beat0),
     .push_beat1 (tx_beat1),
@@ -397,6 +403,7 @@ module mru
     .clk_free          (clk_free),
     .clk_region        (clk_north),
     .reset             (reset_rx[0]),
+    .scan_en           (scan_en),
     .rx_early          (pl0_rx_early),
     .rx_valid          (pl0_rx_valid),
     .rx_last           (pl0_rx_last),
@@ -429,6 +436,7 @@ module mru
     .clk_free          (clk_free),
     .clk_region        (clk_north),
     .reset             (reset_rx[1]),
+    .scan_en           (scan_en),
     .rx_early          (pl1_rx_early),
     .rx_valid          (pl1_rx_valid),
     .rx_last           (pl1_rx_last),
@@ -461,6 +469,7 @@ module mru
     .clk_free          (clk_free),
     .clk_region        (clk_south),
     .reset             (reset_rx[2]),
+    .scan_en           (scan_en),
     .rx_early          (pl2_rx_early),
     .rx_valid          (pl2_rx_valid),
     .rx_last           (pl2_rx_last),
@@ -493,6 +502,7 @@ module mru
     .clk_free          (clk_free),
     .clk_region        (clk_south),
     .reset             (reset_rx[3]),
+    .scan_en           (scan_en),
     .rx_early          (pl3_rx_early),
     .rx_valid          (pl3_rx_valid),
     .rx_last           (pl3_rx_last),
@@ -679,6 +689,7 @@ module mru
   mru_egress u_egress (
     .clk              (clk_release),
     .reset            (reset_egress),
+    .scan_en          (scan_en),
     .plane_read_data  (plane_read_data),
     .fetch_valid      (fetch_valid),
     .fetch_plane      (fetch_plane),

@@ -1,4 +1,4 @@
-// Regional clock gate around the kit's integrated clock-gating cell
+// Clock gate around the kit's integrated clock-gating cell, regional or local
 module mru_clock_gate (
   input  logic clk,
   input  logic enable,

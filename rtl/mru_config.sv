@@ -8,6 +8,7 @@ module mru_config
 (
   input  logic        clk_free,
   input  logic        reset,
+  input  logic        scan_en,
 
   // requests from ingress
   input  logic        request_valid,
@@ -66,6 +67,11 @@ module mru_config
   logic [1:0]              response_status;
   logic [31:0]             response_data;
   logic [63:0]             response_word;
+  logic                    response_load;
+  logic                    flip_load;
+  logic                    clk_request;
+  logic                    clk_response;
+  logic                    clk_flip;
 
   logic                    add_sprayed;
   logic                    add_released;
@@ -87,14 +93,19 @@ module mru_config
   assign accept = request_valid & request_ready;
 
   // request capture
-  always_ff @(posedge clk_free) begin
-    if (accept) begin
-      request_write <= request_word[REQ_WRITE_BIT];
-      request_table <= request_word[REQ_TABLE_BIT];
-      request_tag <= request_word[REQ_TAG_LSB +: 8];
-      request_address <= request_word[REQ_ADDR_LSB +: GROUP_BITS];
-      request_data <= request_word[REQ_DATA_LSB +: 32];
-    end
+  mru_clock_gate u_request_gate (
+    .clk         (clk_free),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .clk_gated   (clk_request)
+  );
+
+  always_ff @(posedge clk_request) begin
+    request_write <= request_word[REQ_WRITE_BIT];
+    request_table <= request_word[REQ_TABLE_BIT];
+    request_tag <= request_word[REQ_TAG_LSB +: 8];
+    request_address <= request_word[REQ_ADDR_LSB +: GROUP_BITS];
+    request_data <= request_word[REQ_DATA_LSB +: 32];
   end
 
   // register read
@@ -165,10 +176,17 @@ module mru_config
     response_word[RESP_DATA_LSB +: 32] = response_data;
   end
 
-  always_ff @(posedge clk_free) begin
-    if (register_pending | (cfg_table_req & cfg_table_ack)) begin
-      cfg_resp_word <= response_word;
-    end
+  assign response_load = register_pending | (cfg_table_req & cfg_table_ack);
+
+  mru_clock_gate u_response_gate (
+    .clk         (clk_free),
+    .enable      (response_load),
+    .test_enable (scan_en),
+    .clk_gated   (clk_response)
+  );
+
+  always_ff @(posedge clk_response) begin
+    cfg_resp_word <= response_word;
   end
 
   assign cfg_table_write = request_write;
@@ -181,7 +199,6 @@ module mru_config
       timeout_prescale <= TIMEOUT_PRESCALE_RESET;
       timeout_limit <= TIMEOUT_LIMIT_RESET;
       ingress_limit <= INGRESS_LIMIT_RESET;
-      table_flip_data <= 32'd0;
       table_flip_check <= 7'd0;
       restart_valid <= 1'b0;
     end else begin
@@ -192,11 +209,28 @@ module mru_config
           REG_TIMEOUT_LIMIT: timeout_limit <= request_data[3:0];
           REG_INGRESS_LIMIT: ingress_limit <= request_data[9:0];
           REG_FLOW_RESTART: restart_valid <= 1'b1;
-          REG_TABLE_FLIP_DATA: table_flip_data <= request_data;
           REG_TABLE_FLIP_CHECK: table_flip_check <= request_data[6:0];
           default: ;
         endcase
       end
+    end
+  end
+
+  // The flip data gate also opens in reset, so that the reset value reaches the register.
+  assign flip_load = reset | (register_pending & request_write & (request_address == REG_TABLE_FLIP_DATA));
+
+  mru_clock_gate u_flip_gate (
+    .clk         (clk_free),
+    .enable      (flip_load),
+    .test_enable (scan_en),
+    .clk_gated   (clk_flip)
+  );
+
+  always_ff @(posedge clk_flip) begin
+    if (reset) begin
+      table_flip_data <= 32'd0;
+    end else begin
+      table_flip_data <= request_data;
     end
   end
 

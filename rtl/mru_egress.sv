@@ -10,6 +10,7 @@ module mru_egress
 (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      scan_en,
 
   // reorder memory outputs
   input  logic [PLANES*BEAT_BITS-1:0] plane_read_data,
@@ -93,6 +94,14 @@ module mru_egress
   logic                  fill_index;
   logic                  read_pointer;
   logic                  head_beat;
+  logic [ENTRIES-1:0]    data0_load;
+  logic [ENTRIES-1:0]    data1_load;
+  logic [ENTRIES-1:0]    mask_load;
+  logic [ENTRIES-1:0]    clk_data0;
+  logic [ENTRIES-1:0]    clk_data1;
+  logic [ENTRIES-1:0]    clk_mask;
+  logic                  table_load;
+  logic                  clk_table;
 
   logic                  head_valid;
   logic                  head_mask_ready;
@@ -185,18 +194,25 @@ module mru_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (table_write | decode_config) begin
-      cfg_table_rdata <= (decode_config & ~uncorrectable) ? corrected_mask : '0;
-      if (~decode_config) begin
-        cfg_table_status <= STATUS_OK;
-      end else if (uncorrectable) begin
-        cfg_table_status <= STATUS_UNCORRECTABLE;
-      end else if (single_error) begin
-        cfg_table_status <= STATUS_CORRECTED;
-      end else begin
-        cfg_table_status <= STATUS_OK;
-      end
+  assign table_load = table_write | decode_config;
+
+  mru_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_load),
+    .test_enable (scan_en),
+    .clk_gated   (clk_table)
+  );
+
+  always_ff @(posedge clk_table) begin
+    cfg_table_rdata <= (decode_config & ~uncorrectable) ? corrected_mask : '0;
+    if (~decode_config) begin
+      cfg_table_status <= STATUS_OK;
+    end else if (uncorrectable) begin
+      cfg_table_status <= STATUS_UNCORRECTABLE;
+    end else if (single_error) begin
+      cfg_table_status <= STATUS_CORRECTED;
+    end else begin
+      cfg_table_status <= STATUS_OK;
     end
   end
 
@@ -205,16 +221,43 @@ module mru_egress
   // goes one entry past the write pointer while a beat 1 is due.
   assign fill_index = write_pointer ^ beat1_due;
 
-  always_ff @(posedge clk) begin
-    if (fetch_valid) begin
-      entry_data0[fill_index] <= fetch_data;
-      entry_data0[fill_index][PLANE_SEQ_LSB +: 2] <= 2'd0;
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    assign data0_load[i] = fetch_valid & (fill_index == 1'(i));
+    assign data1_load[i] = beat1_due & (write_pointer == 1'(i));
+    assign mask_load[i] = decode_lookup & (write_pointer == 1'(i));
+
+    mru_clock_gate u_data0_gate (
+      .clk         (clk),
+      .enable      (data0_load[i]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_data0[i])
+    );
+
+    mru_clock_gate u_data1_gate (
+      .clk         (clk),
+      .enable      (data1_load[i]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_data1[i])
+    );
+
+    mru_clock_gate u_mask_gate (
+      .clk         (clk),
+      .enable      (mask_load[i]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_mask[i])
+    );
+
+    always_ff @(posedge clk_data0[i]) begin
+      entry_data0[i] <= fetch_data;
+      entry_data0[i][PLANE_SEQ_LSB +: 2] <= 2'd0;
     end
-    if (beat1_due) begin
-      entry_data1[write_pointer] <= follow_data;
+
+    always_ff @(posedge clk_data1[i]) begin
+      entry_data1[i] <= follow_data;
     end
-    if (decode_lookup) begin
-      entry_mask[write_pointer] <= corrected_mask;
+
+    always_ff @(posedge clk_mask[i]) begin
+      entry_mask[i] <= corrected_mask;
     end
   end
 
@@ -314,7 +357,9 @@ module mru_egress
 
   // egress register
   // The source of the next beat depends on registered state only, so egr_ready reaches the
-  // data flops through their load enable alone.
+  // data flops through their load enable alone. These flops keep their load multiplexer and
+  // get no clock gate, because a gate enabled by egr_ready would be clocked well ahead of the
+  // other port registers.
   always_comb begin
     if (response_state == RESPONSE_BEAT1) begin
       next_data = '0;

@@ -14,6 +14,7 @@ module mru_ingress
   input  logic             clk_free,
   input  logic             clk_spray,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             hold,
 
   // ingress pins
@@ -54,6 +55,10 @@ module mru_ingress
   logic [255:0]     entry_beat0 [2];
   logic [255:0]     entry_beat1 [2];
   logic [1:0]       entry_request;
+  logic             first_load;
+  logic             clk_first;
+  logic [1:0]       entry_load;
+  logic [1:0]       entry_clk;
   logic             head;
   logic             tail;
   logic             taken_slot;
@@ -120,18 +125,34 @@ module mru_ingress
     end
   end
 
-  always_ff @(posedge clk_spray) begin
-    if (beat0_in) begin
-      first_beat <= capture_data;
-    end
+  assign first_load = beat0_in;
+
+  mru_clock_gate u_first_gate (
+    .clk         (clk_spray),
+    .enable      (first_load),
+    .test_enable (scan_en),
+    .clk_gated   (clk_first)
+  );
+
+  always_ff @(posedge clk_first) begin
+    first_beat <= capture_data;
   end
 
   // cell queue
-  always_ff @(posedge clk_spray) begin
-    if (push) begin
-      entry_beat0[tail] <= first_beat;
-      entry_beat1[tail] <= capture_data;
-      entry_request[tail] <= keep_request;
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    assign entry_load[i] = push & (tail == 1'(i));
+
+    mru_clock_gate u_load_gate (
+      .clk         (clk_spray),
+      .enable      (entry_load[i]),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry_beat0[i] <= first_beat;
+      entry_beat1[i] <= capture_data;
+      entry_request[i] <= keep_request;
     end
   end
 

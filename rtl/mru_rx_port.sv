@@ -15,6 +15,7 @@ module mru_rx_port
   input  logic                     clk_free,
   input  logic                     clk_region,
   input  logic                     reset,
+  input  logic                     scan_en,
 
   // plane pins
   input  logic                     rx_early,
@@ -67,6 +68,8 @@ module mru_rx_port
   logic                 beat_due;
 
   logic [BEAT_BITS-1:0] entry_data [ENTRIES];
+  logic [ENTRIES-1:0]   entry_load;
+  logic [ENTRIES-1:0]   entry_clk;
   logic [ENTRIES-1:0]   entry_head;
   logic [ENTRIES-1:0]   entry_cut;
   logic [ENTRIES-1:0]   entry_beat1;
@@ -151,10 +154,20 @@ module mru_rx_port
   // capture ring
   // Every due beat is written at the write pointer, which only moves for kept beats. The slot
   // ownership rule keeps at most four beats in the ring, so the entry there is free or is
-  // being written to memory in this cycle.
-  always_ff @(posedge clk_region) begin
-    if (beat_due) begin
-      entry_data[write_pointer] <= rx_data;
+  // being written to memory in this cycle. Each entry has its own clock gate, and both terms
+  // of its enable are flops.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    assign entry_load[i] = beat_due & (write_pointer == 2'(i));
+
+    mru_clock_gate u_load_gate (
+      .clk         (clk_region),
+      .enable      (entry_load[i]),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry_data[i] <= rx_data;
     end
   end
 

@@ -7,6 +7,7 @@
 module mru_tx_port (
   input  logic         clk_spray,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         push,
   input  logic [255:0] push_beat0,
   input  logic [255:0] push_beat1,
@@ -24,6 +25,12 @@ module mru_tx_port (
   logic         beat1_next;
   logic         start_waiting;
   logic         start_push;
+  logic         data_load;
+  logic         second_load;
+  logic         waiting_load;
+  logic         clk_data;
+  logic         clk_second;
+  logic         clk_waiting;
 
   // A cell counts until its beat 1 is in the output register. The push of this cycle counts too.
   assign beat1_next = tx_valid & ~tx_last;
@@ -43,20 +50,47 @@ module mru_tx_port (
     end
   end
 
-  always_ff @(posedge clk_spray) begin
+  // load gates
+  assign data_load = beat1_next | start_waiting | start_push;
+  assign second_load = start_waiting | start_push;
+  assign waiting_load = push & ~start_push;
+
+  mru_clock_gate u_data_gate (
+    .clk         (clk_spray),
+    .enable      (data_load),
+    .test_enable (scan_en),
+    .clk_gated   (clk_data)
+  );
+
+  mru_clock_gate u_second_gate (
+    .clk         (clk_spray),
+    .enable      (second_load),
+    .test_enable (scan_en),
+    .clk_gated   (clk_second)
+  );
+
+  mru_clock_gate u_waiting_gate (
+    .clk         (clk_spray),
+    .enable      (waiting_load),
+    .test_enable (scan_en),
+    .clk_gated   (clk_waiting)
+  );
+
+  // output beat and held beat 1
+  always_ff @(posedge clk_data) begin
     if (beat1_next) begin
       tx_data <= second_beat;
     end else if (start_waiting) begin
       tx_data <= waiting_beat0;
-    end else if (start_push) begin
+    end else begin
       tx_data <= push_beat0;
     end
   end
 
-  always_ff @(posedge clk_spray) begin
+  always_ff @(posedge clk_second) begin
     if (start_waiting) begin
       second_beat <= waiting_beat1;
-    end else if (start_push) begin
+    end else begin
       second_beat <= push_beat1;
     end
   end
@@ -70,11 +104,9 @@ module mru_tx_port (
     end
   end
 
-  always_ff @(posedge clk_spray) begin
-    if (push & ~start_push) begin
-      waiting_beat0 <= push_beat0;
-      waiting_beat1 <= push_beat1;
-    end
+  always_ff @(posedge clk_waiting) begin
+    waiting_beat0 <= push_beat0;
+    waiting_beat1 <= push_beat1;
   end
 
   assign gate_en = tx_valid | waiting_valid | push;
