@@ -6,9 +6,10 @@ set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 
+# The regional gates stand in the clock unit, the local gates in the units
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_clocks?u_gate_* [$inst getName]]} {
         lappend gates $inst
     }
 }

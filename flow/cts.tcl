@@ -93,6 +93,24 @@ set ::mru_clock_tap [get_full_name $tap]
 set_dont_touch $free_root
 set_dont_touch [get_nets -of_objects [get_pins [get_full_name $tap]/Y]]
 
+# A functional input that placement left without a buffer gets one at its
+# pin (egr_ready, whose input buffer placement's repair removed).
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+    if {[regexp {^(core_clk|lnk_clk|scan_|test_mode)} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^(BUF|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name port_input -net_name port_input
+    puts "Clock tree: input [$bterm getName] buffered at its pin"
+    incr port_buffers
+}
+
 # Every signal port that placement buffered keeps its buffer. Timing repair
 # after the tree otherwise removed the input inverter of egr_ready and hung
 # its logic on the port net, which sign-off rejects. A port net is kept only
@@ -120,10 +138,23 @@ set_dont_touch [[[$block findBTerm lnk_clk] getNet] getName]
 # Buffers up to BUFx24. With BUFx16 the largest, a buffer halfway down a
 # large branch drove 50 fF, and the last register came 6 ps later.
 set_cts_config \
-    -buf_list [lmap size {4 6f 8 12f 16f 24} { string cat BUFx $size _ASAP7_75t_ $clock_vt }] \
+    -buf_list [lmap size {12f 16f 24} { string cat BUFx $size _ASAP7_75t_ $clock_vt }] \
     -root_buf BUFx16f_ASAP7_75t_$clock_vt
 
 # scan_clk reaches only the two test muxes. Given a tree of its own, it made
 # the core_clk tree behind them later, by 16 ps at the gates and by 40 ps at
 # the last register.
 set_cts_config -skip_nets [[[$block findBTerm scan_clk] getNet] getName]
+
+# Local gates
+# Local gates drive their subtrees with the strength of a tree buffer. As
+# the wrapper's ICGx1 each took 26 ps to drive the root buffer below it.
+set local_gate_cell ICGx5_ASAP7_75t_$clock_vt
+set local_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $gates $inst] < 0} {
+        $inst swapMaster [[ord::get_db] findMaster $local_gate_cell]
+        lappend local_gates [$inst getName]
+    }
+}
+puts "Clock tree: [llength $local_gates] local gates as $local_gate_cell"

@@ -102,6 +102,56 @@ foreach clock [all_clocks] {
 set ::clock_tree_built 1
 read_sdc [file join $::env(MRU_CONSTRAINTS) mru_flow.sdc]
 
+# Plane receive data
+# Without the ring entries' load multiplexers, the paths from these pins to
+# the entries are the block's shortest. Each pin's entry loads get a buffer of
+# their own after the branch to the framing decode, and the net before it is
+# kept, so that hold repair pads only the entry side and the framing path,
+# the slowest from these pins, stays as short as placement made it.
+set receive_buffers 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^pl[0-3]_rx_data} [$bterm getName]]} continue
+    set port_buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set port_buffer [$iterm getInst]
+        }
+    }
+    if {$port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+        error "receive data: [$bterm getName] has no port buffer"
+    }
+    set kept {}
+    set entries 0
+    set nets [list [[$port_buffer findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        lappend kept $net
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[string match *entry_data* [$load getName]]} {
+                lappend loads "[$load getName]/[[$iterm getMTerm] getName]"
+            } elseif {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+                lappend nets [[$load findITerm Y] getNet]
+            }
+        }
+        if {[llength $loads]} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads \
+                -buffer_name receive_entry -net_name receive_entry
+            incr entries [llength $loads]
+            incr receive_buffers
+        }
+    }
+    if {$entries != 4} {
+        error "receive data: [$bterm getName] reaches $entries ring entries, not 4"
+    }
+    foreach net $kept {
+        $net setDoNotTouch 1
+    }
+}
+puts "Receive data: $receive_buffers buffers after the framing branch"
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

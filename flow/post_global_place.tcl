@@ -1,4 +1,4 @@
-# After global placement: scan chains, then the stop checks
+# After global placement: local clock gates, scan chains, then the stop checks
 set flow_dir [file dirname [info script]]
 
 # Port registers may move again in legalization and repair
@@ -6,6 +6,7 @@ foreach name $::mru_port_registers {
     [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
 }
 
+source $flow_dir/local_gates.tcl
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/place_checks.tcl
 

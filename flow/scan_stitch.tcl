@@ -28,9 +28,12 @@ proc clock_root {net {depth 0}} {
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
+            # A local gate under a regional gate counts as that region
             if {[string match ICG* [[$inst getMaster] getName]]} {
-                set domain [lindex [clock_root [[$inst findITerm CLK] getNet] [expr {$depth + 1}]] 0]
-                set gate [$inst getName]
+                lassign [clock_root [[$inst findITerm CLK] getNet] [expr {$depth + 1}]] domain gate
+                if {$gate eq ""} {
+                    set gate [$inst getName]
+                }
                 continue
             }
             foreach input [$inst getITerms] {
