@@ -51,3 +51,14 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# Release 1.2 targets of the local clock gates: at most 52,500 cells after
+# synthesis (62,283 in release 1.1), and the workload's power at TT at least
+# 10% below release 1.1's 107.9 mW
+[[goal]]
+figure = "synth_cells"
+max = 52500
+
+[[goal]]
+figure = "power_mw"
+max = 97.1
