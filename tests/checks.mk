@@ -2,6 +2,10 @@
 #
 #   make clock-report   clock tree figures of the database after the tree
 #   make vt-mix         SLVT share of the cells in a DEF
+#   make power-split    workload power by category, from the power table of sign-off
+#   make gate-enables   enable slack and clock advance of the local clock gates
+#   make receive-buffers  buffers before and after the framing branch of the receive pins
+#   make register-groups  register groups of the synthesized netlist, for the plan
 #   make scan-shift     every scan chain of the placed netlist shifted through
 #   make xcheck         no control output unknown after reset
 #   make check-floorplan-edited  the floorplan check on a placed DEF changed by a script
@@ -37,11 +41,40 @@ clock-report:
 		status=$$?; grep -E '^(PASS|FAIL)|^clock |^(core|lnk)_clk ' $(CHECK_BUILD)/checks/clock_report.log \
 		|| tail -3 $(CHECK_BUILD)/checks/clock_report.log; exit $$status
 
+# Local clock gates: enable slack at the slow and fast corners and how far
+# each gate's clock pin runs ahead of its flops. Placement is read with
+# ideal clocks, since its gated nets are not buffered yet.
+GATE_ENABLES_DB ?= $(CHECK_BUILD)/flow/4_cts.odb
+GATE_ENABLES_CLOCKS ?= $(if $(findstring 3_place,$(GATE_ENABLES_DB)),ideal,propagated)
+
+.PHONY: gate-enables receive-buffers register-groups
+gate-enables:
+	set -o pipefail; cd $(CHECK_ROOT) && MRU_DB=$(GATE_ENABLES_DB) MRU_CLOCKS=$(GATE_ENABLES_CLOCKS) \
+		$(OPENROAD_EXE) -threads $(CHECK_THREADS) -exit scripts/gate_enables.tcl | sed -n '/^Local gate enables/,$$p'
+
+# Buffers on the plane receive data pins, on each side of the framing branch
+RECEIVE_BUFFERS_DB ?= $(CHECK_BUILD)/flow/6_final.odb
+receive-buffers:
+	set -o pipefail; cd $(CHECK_ROOT) && MRU_DB=$(RECEIVE_BUFFERS_DB) $(OPENROAD_EXE) -exit scripts/receive_buffers.tcl \
+		| sed -n '/^Receive data buffers/,$$p;/^FAIL/p'
+
+register-groups:
+	python3 $(CHECK_ROOT)/scripts/register_groups.py $(CHECK_BUILD)/synth
+
 # Threshold voltage mix of the cells
 VT_MIX_DEF ?= $(CHECK_BUILD)/flow/6_final.def
 
 vt-mix:
 	python3 $(CHECK_ROOT)/scripts/vt_mix.py $(VT_MIX_DEF)
+
+# Workload power by category: the clock network is traced in the final DEF
+POWER_SPLIT_TABLE ?= $(CHECK_BUILD)/signoff/mru/power/instances.tsv
+POWER_SPLIT_DEF ?= $(CHECK_BUILD)/flow/6_final.def
+POWER_SPLIT_CASE_INPUTS ?=
+
+.PHONY: power-split
+power-split: $(POWER_SPLIT_CASE_INPUTS)
+	python3 $(CHECK_ROOT)/scripts/power_split.py $(POWER_SPLIT_TABLE) $(POWER_SPLIT_DEF)
 
 # Scan shift on the placed netlist, with the chain list that stitching wrote.
 # The kit's cell models are RVT only; LVT and SLVT copies are made from them
@@ -182,7 +215,8 @@ HANDOFF_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,handoff_liberty_no_pin.mk
 	handoff_liberty_fast_is_slow.mk handoff_sdc_unknown_port.mk handoff_spef_unknown_net.mk handoff_gds_small.mk \
 	handoff_odb_cut.mk)
 CHECK_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,clock_report_no_tree.mk clock_report_tight.mk \
-	vt_mix_slvt.mk xcheck_no_reset.mk floorplan_stage_moved.mk) $(HANDOFF_CASES)
+	clock_report_local_chain.mk vt_mix_slvt.mk xcheck_no_reset.mk floorplan_stage_moved.mk \
+	power_split_unknown_instance.mk) $(HANDOFF_CASES)
 
 define run_cases
 mkdir -p $(CHECK_BUILD)/checks; \
