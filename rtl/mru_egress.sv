@@ -83,9 +83,9 @@ module mru_egress
   logic                  uncorrectable;
   logic [MASK_BITS-1:0]  corrected_mask;
 
-  logic [BEAT_BITS-1:0]  entry_data0 [ENTRIES];
-  logic [BEAT_BITS-1:0]  entry_data1 [ENTRIES];
-  logic [MASK_BITS-1:0]  entry_mask [ENTRIES];
+  logic [ENTRIES-1:0][BEAT_BITS-1:0] entry_data0;
+  logic [ENTRIES-1:0][BEAT_BITS-1:0] entry_data1;
+  logic [ENTRIES-1:0][MASK_BITS-1:0] entry_mask;
   logic [ENTRIES-1:0]    entry_valid;
   logic [ENTRIES-1:0]    entry_beat1;
   logic [ENTRIES-1:0]    entry_mask_valid;

@@ -52,8 +52,8 @@ module mru_ingress
   logic [1:0]       first_kind;
   logic [4:0]       first_flow;
 
-  logic [255:0]     entry_beat0 [2];
-  logic [255:0]     entry_beat1 [2];
+  logic [1:0][255:0] entry_beat0;
+  logic [1:0][255:0] entry_beat1;
   logic [1:0]       entry_request;
   logic             first_load;
   logic             clk_first;

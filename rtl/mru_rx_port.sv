@@ -67,7 +67,7 @@ module mru_rx_port
   frame_state_t         frame_state;
   logic                 beat_due;
 
-  logic [BEAT_BITS-1:0] entry_data [ENTRIES];
+  logic [ENTRIES-1:0][BEAT_BITS-1:0] entry_data;
   logic [ENTRIES-1:0]   entry_load;
   logic [ENTRIES-1:0]   entry_clk;
   logic [ENTRIES-1:0]   entry_head;
