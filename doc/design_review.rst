@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed twice, each time on the requirements and the plan alone, by working concrete
-cases through it. The first review (R1 to R13) came before design work. The second (S1 to S5)
-arrived while the RTL was being written, so its fixes changed RTL that already existed. Each finding
-below was shown with a failing case, and the plan or the interface specification was changed. None
-eases a requirement. The last column names the testbench run (``+test=NAME``) or the flow step that
-covers the finding.
+The plan was first reviewed twice, each time on the requirements and the plan alone, by working
+concrete cases through it. The first review (R1 to R13) came before design work. The second (S1 to
+S5) arrived while the RTL was being written, so its fixes changed RTL that already existed. Each
+finding below was shown with a failing case, and the plan or the interface specification was
+changed. None eases a requirement. The last column names the testbench run (``+test=NAME``) or the
+flow step that covers the finding. The review of release 1.2's local clock gates (L1 to L4) follows
+them.
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +135,61 @@ covers the finding.
 The plan's live range of 16 sequences was first widened to 512 for S5. Working R10 through that
 rule showed that a cell held while its flow continues on the other three planes comes back about
 474 ahead, so the range was set to 256, which keeps both cases.
+
+Review of the local clock gates
+-------------------------------
+
+Release 1.2 adds local clock gates to the wide registers (plan, Local clock gates). Its plan was
+reviewed on the requirements, the plan and the released design's documents, and four faults were
+shown against the released RTL. The plan was changed for each, and none eases a requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - L1
+     - high
+     - The egress register gated by the read pipeline alone: with ``egr_valid`` high and
+       ``egr_ready`` low, beat 1 of a cell at the skid head loads ``egr_data`` while ``egr_valid``
+       and ``egr_last`` keep beat 0's values, so the neighbour takes beat 1's data twice and the
+       header is lost. Gating it on its real load condition puts ``egr_ready`` on a gate enable,
+       a port endpoint clocked 50 to 80 ps ahead of the mean.
+     - The egress register keeps its multiplexer, listed as an exception with its reason.
+     - ``backpressure`` (``egr_ready`` toggling with cells in flight); sign-off ``clocks`` (port
+       registers near the mean arrival)
+   * - L2
+     - medium
+     - A gate on the transmit output beat enabled by the push alone blocks the edge that loads
+       beat 1, so beat 0 goes out twice and every payload is lost. Registering the pick a cycle
+       earlier instead would move beat 0 on the transmit pins a cycle later than specified.
+     - Each group's enable covers every load of the group and comes from flops. No group moves by
+       a cycle.
+     - ``workload``, ``latency`` and ``fullrate``; sign-off ``rtl`` and ``equiv``; the clock
+       report traces every local gate's enable back to flops
+   * - L3
+     - medium
+     - A 32-bit configuration register with a synchronous reset, gated by its write enable: after
+       a write of 1 and a core reset the gate never opens, a read returns 1 instead of the reset
+       value, and a group-table write then stores a flipped mask bit.
+     - A group with a reset value has its gate opened by the reset, as the regional gates are, or
+       keeps its multiplexer. ``table_flip_data``, the only such group, has its gate opened by the
+       reset.
+     - ``core_reset`` and ``config``; the four-state reset check on the layout
+   * - L4
+     - medium
+     - Without the multiplexer the paths from the plane receive data pins to the ring entries lose
+       about 18 ps and become the shortest hold paths. Padding them in front of the branch to the
+       framing decode would add a hold buffer to the slowest path from these pins.
+     - Each pin's ring entry loads get a buffer of their own after the branch, and the nets up to
+       it are kept, so hold repair pads only the entry side. The buffers count in the layout and
+       power figures.
+     - sign-off ``slack`` (hold in both modes at the fast corner, setup at the slow corner);
+       ``scripts/receive_buffers.tcl`` counts the buffers on each side of the branch
 
 Open risk, not a finding: ``core_clk`` insertion is estimated at 320 to 360 ps against a limit of
 350 ps. The first clock tree run measures it.

@@ -67,8 +67,10 @@ Size
 ----
 
 The block was first planned at about 48,000 cells with 10,700 registers. With ``FLOWS`` = 16 the
-synthesized netlist has 62,283 cells and 15,882 registers, which is the size this plan now
-carries (the sign-off bar is 96,000). Two thirds of the cells come with the registers. The only
+synthesized netlist of release 1.1 has 62,283 cells and 15,882 registers (the sign-off bar is
+96,000). Release 1.2 puts local clock gates on the wide registers and comes to 45,982 cells with
+the same registers (see Local clock gates below); the table and paragraph that follow describe
+release 1.1. Two thirds of the cells come with the registers. The only
 flop that has a scan twin in the kit has just an inverted output, so synthesis puts an inverter
 behind every register, and every register with a load enable gets a 2:1 multiplexer
 (``AO32x1``) in front of it. A register with an enable therefore costs three cells, one without
@@ -121,8 +123,8 @@ The rest, about 17,700 cells, is the logic itself.
 
 The beat buffers of the ports, the pass-through, ingress and egress hold more than four fifths of
 the registers. The plan had counted them, but not the inverter and the multiplexer that each of
-their bits brings in this kit. Clock gating of the enabled registers would remove most multiplexers,
-but the register policy of the RTL check keeps every enable as written, so this was not tried.
+their bits brings in this kit. Release 1.2 removes most of the multiplexers with clock gates that
+are written in the RTL, so the register policy of the RTL check is kept.
 
 Memories
 --------
@@ -271,6 +273,184 @@ nets route on M5 to M7.
 ``lnk_clk`` runs from its west pin along the pass-through. Stage 1 stands at the west pins, stage 2
 just east of the second memory column and stage 3 against the group table, so the tree spans the
 whole width (about 250 um) but reaches only three narrow columns.
+
+Local clock gates
+-----------------
+
+Release 1.1 clocks every beat register in every cycle that its regional gate is open, which in the
+workload is nearly every cycle, while a plane port loads a beat in about one cycle of four. In
+release 1.2 each register group of 32 bits or more that loads under one enable has a clock gate of
+its own, another instance of ``mru_clock_gate`` under the group's regional gate (or on the ungated
+branch for the configuration unit), and no load multiplexer. The gate's test enable is
+``scan_en``, so in shift every local gate is open, and in capture each follows its functional
+enable as the regional gates do. No port drives a local gate and no local gate drives another.
+
+Every enable is made from flops through the group's own load logic, and covers every load of the
+group, so no register moves by a cycle and the latencies and port timing of the interface
+specification are unchanged. The 41 gates are listed below by kind. The widths come from the
+synthesized netlist (``scripts/register_groups.py build/synth`` prints every group with its
+branch and gate).
+
+.. list-table:: Local gates, release 1.2
+   :header-rows: 1
+
+   * - unit
+     - register groups
+     - width
+     - branch
+     - enable
+   * - receive ports (4)
+     - ``entry_data[0..3]``, one gate each (16)
+     - 256
+     - north, south
+     - registered early-valid or a cell in progress (``beat_due``) and the write pointer at the
+       entry
+   * - transmit ports (4)
+     - ``tx_data`` (4)
+     - 256
+     - spray
+     - beat 1 due, the waiting cell starting, or a registered push starting
+   * -
+     - ``second_beat`` (4)
+     - 256
+     - spray
+     - the waiting cell starting or a registered push starting
+   * -
+     - ``waiting_beat0`` and ``waiting_beat1``, one gate (4)
+     - 512
+     - spray
+     - a registered push that cannot start at once
+   * - ingress
+     - ``first_beat``
+     - 255
+     - spray
+     - a captured beat 0
+   * -
+     - ``entry_beat0``, ``entry_beat1`` and ``entry_request`` of each queue entry (2)
+     - 512
+     - spray
+     - a complete cell to keep and the tail at the entry
+   * - egress
+     - ``entry_data0[0..1]`` (2)
+     - 256
+     - release
+     - a pick one cycle earlier (``fetch_valid``) and the fill index at the entry
+   * -
+     - ``entry_data1[0..1]`` (2)
+     - 256
+     - release
+     - beat 1 due and the write pointer at the entry
+   * -
+     - ``entry_mask[0..1]`` (2)
+     - 32
+     - release
+     - a lookup in decode and the write pointer at the entry
+   * -
+     - ``cfg_table_rdata`` and ``cfg_table_status``
+     - 34
+     - release
+     - a table write issued or a table read in decode
+   * - configuration
+     - ``request_write``, ``request_table``, ``request_tag``, ``request_address`` and
+       ``request_data``
+     - 53
+     - ungated
+     - a request accepted (the ingress queue head and the request state)
+   * -
+     - ``cfg_resp_word``
+     - 64
+     - ungated
+     - a register request pending, or a table acknowledge
+   * -
+     - ``table_flip_data``
+     - 32
+     - ungated
+     - core reset, or a register write to its address
+
+Only ``table_flip_data`` has a reset value among the gated groups. Its gate is opened by the core
+reset, as the regional gates are, so the reset still clears it. The other groups have none.
+
+Two wide groups keep their multiplexers. The egress register (``egr_data``, 256 bits, and
+``egr_mask``, 32 bits) loads when ``egr_valid`` is low or ``egr_ready`` is high. A gate enabled by
+the pipeline alone would let beat 1 overwrite a held beat 0, and a gate on the real condition
+would put ``egr_ready`` on a gate enable, a port endpoint clocked 50 to 80 ps ahead of the mean
+arrival, outside the 47 ps that port registers are allowed. Every group narrower than 32 bits
+(1,752 register bits in all, such as the 10-bit expected and head sequences) also keeps its
+multiplexer. These groups hold about one seventh of the enabled bits, and each gate would add a
+subtree that the tree has to balance within the insertion limit of 350 ps.
+
+A local gate's clock pin runs ahead of its flops by the delay of its own subtree, so its enable
+has that much less of the cycle than the data path through the multiplexer had. On the first clock
+tree the gates were clocked 43 to 104 ps ahead of the mean of their flops at the slow corner, and
+the worst enable setup slack was 277.5 ps (an ingress queue gate). At placement, with ideal
+clocks, it was 373.5 ps.
+
+In the layout a script finds every local gate by query after global placement and places it at
+the centroid of its flops. Before the tree is built each local gate becomes ``ICGx5`` in the tree's
+threshold flavour, since the wrapper's ``ICGx1`` needed a root buffer below it, and the tree
+builder then builds each gate's subtree and balances it against the rest of its branch.
+
+.. list-table:: Size before and after the local gates, ``FLOWS`` = 16, after synthesis
+   :header-rows: 1
+
+   * - release
+     - registers
+     - with a load multiplexer
+     - behind a local gate
+     - local gates
+     - cells
+   * - 1.1
+     - 15,882
+     - 12,782
+     - 0
+     - 0
+     - 62,283
+   * - 1.2
+     - 15,882
+     - 2,040
+     - 10,742
+     - 41
+     - 45,982
+
+The cells fall by more than the 10,742 multiplexers, because each of them also needed an inverter
+from the flop's inverted output, and their enables needed buffer trees. The plan had expected about
+51,600.
+
+.. list-table:: Registers by unit, release 1.2
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - with a load multiplexer
+     - behind a local gate
+   * - receive ports (4)
+     - 4,420
+     - 224
+     - 4,096
+   * - transmit ports (4)
+     - 4,108
+     - 0
+     - 4,096
+   * - pass-through
+     - 1,728
+     - 0
+     - 0
+   * - ingress
+     - 1,574
+     - 20
+     - 1,279
+   * - egress
+     - 1,439
+     - 305
+     - 1,122
+   * - reorder units (4)
+     - 1,108
+     - 836
+     - 0
+   * - sprayer, release, configuration, resets
+     - 1,505
+     - 655
+     - 149
 
 Floorplan
 ---------
