@@ -233,17 +233,25 @@ and the nets up to the branch are kept, so hold repair can pad only the entry si
      - 2,426
      - 0
      - 17,129
-   * - release 1.2, first routed layout (e8b0630)
+   * - release 1.2, first routed layout (276e3de)
      - 0
      - 2,048
      - 1,026
      - 21,463
+   * - release 1.2, layout of record (bb16f19)
+     - 0
+     - 2,498
+     - 1,025
+     - 22,011
 
 Only 8 of the 1,024 pins (the two kind bits of each plane) have a framing branch. Release 1.1 had
 five hold buffers in front of it, on the path that set its worst setup slack at the slow corner.
-The layout as a whole has 4,334 more hold buffers than release 1.1. Most of them end at scan inputs
-(12,388 against 11,577) or continue a chain of hold buffers (6,369 against 4,369), since the larger
-skew between neighbouring flops of a chain asks for more padding in shift.
+The second layout (packed entry arrays, commit bb16f19) placed one pin's four entries on one net,
+so it has 1,025 entry buffers.
+The layout of record has 4,882 more hold buffers than release 1.1. In the first routed layout,
+which had 4,334 more, most of the extra ones ended at scan inputs (12,388 against 11,577) or
+continued a chain of hold buffers (6,369 against 4,369), since the larger skew between neighbouring
+flops of a chain asks for more padding in shift.
 
 Not done: the per-corner timing of the gate enables was read with placement estimates only, not
 with extracted parasitics.
