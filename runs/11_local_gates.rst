@@ -246,8 +246,9 @@ and the nets up to the branch are kept, so hold repair can pad only the entry si
 
 Only 8 of the 1,024 pins (the two kind bits of each plane) have a framing branch. Release 1.1 had
 five hold buffers in front of it, on the path that set its worst setup slack at the slow corner.
-The second layout (packed entry arrays, commit bb16f19) placed one pin's four entries on one net,
-so it has 1,025 entry buffers.
+Placement's buffering split the entry loads of two pins (one in the layout of record) over two
+nets, each of which got its own entry buffer, hence 1,026 and 1,025 entry buffers.
+
 The layout of record has 4,882 more hold buffers than release 1.1. In the first routed layout,
 which had 4,334 more, most of the extra ones ended at scan inputs (12,388 against 11,577) or
 continued a chain of hold buffers (6,369 against 4,369), since the larger skew between neighbouring
