@@ -189,7 +189,9 @@ shown against the released RTL. The plan was changed for each, and none eases a 
        it are kept, so hold repair pads only the entry side. The buffers count in the layout and
        power figures.
      - sign-off ``slack`` (hold in both modes at the fast corner, setup at the slow corner);
-       ``scripts/receive_buffers.tcl`` counts the buffers on each side of the branch
+       ``make receive-buffers`` counts the buffers on each side of the branch (none before it).
+       The worst setup path at the slow corner still ends in one hold buffer, put there for
+       another framing path to the same flop (run record, local gates)
 
 Open risk, not a finding: ``core_clk`` insertion is estimated at 320 to 360 ps against a limit of
 350 ps. The first clock tree run measures it.

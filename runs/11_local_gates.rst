@@ -254,5 +254,17 @@ which had 4,334 more, most of the extra ones ended at scan inputs (12,388 agains
 continued a chain of hold buffers (6,369 against 4,369), since the larger skew between neighbouring
 flops of a chain asks for more padding in shift.
 
+The worst setup path at the slow corner of the layout of record (+78.2 ps in sign-off's report)
+is a framing path, from ``pl2_rx_valid`` to ``u_rx2.write_pointer[1]``. It passes no hold buffer in
+front of the framing branch, but one at its end (``hold43323``, 25.8 ps at the slow corner), which
+hold repair after the tree put there, on placement estimates, for the framing path from
+``pl2_rx_data[0]`` to the same flop. With the extracted parasitics that path keeps 45.0 ps of hold
+slack at the fast corner with the buffer, so about 33 ps without it. A trial on the same placement
+took hold buffers off the setup paths within 40 ps of the worst at global route, one at a time,
+wherever no hold slack then fell below the 25 ps hold margin (``begin_trial`` and ``end_trial``).
+It removed 17 of 39. Each of the 22 that stayed would have taken some hold slack down to between
+8.7 and 24.5 ps on global-route estimates, and the worst setup slack stayed at 71.4 ps on those
+estimates. The trial was not kept, and the worst setup path keeps its end buffer.
+
 Not done: the per-corner timing of the gate enables was read with placement estimates only, not
 with extracted parasitics.
