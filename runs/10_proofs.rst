@@ -160,3 +160,100 @@ enable tied high, outside the repository, the run fails::
 ``signoff run signoff/mru.toml --only mutants`` on that bench (commit 4e3eb83, output folder
 ``signoff-mut11``, 184 s) caught 26 of 30 and 19 of 20, and reported the pending row as having
 nothing left to cover, so the row was removed.
+
+
+Release 1.2
+-----------
+
+Release 1.2 (commits 80e38ec and bb16f19) put 41 local clock gates into the units, each clocked by
+a regional gate's output or by the ungated root, and dropped the load multiplexers behind them.
+``make proofs`` then stopped before any proof: the clock-enable rewrite refused a gate clocked by
+another gate (``formal_spray: gate u_ingress.g_entry[0].u_load_gate.u_icg is clocked by another
+gate``), the scopes lacked the new ``scan_en`` connections, and the entries that name a source
+position matched nothing.
+
+The rewrite now follows each chain of gates to the root, and a flip-flop behind a local gate under
+a regional gate takes its D when both enables are high. The scopes were generated again. Every
+change that an entry names is still in the RTL, at ``mru_tx_port.sv:37`` (was 30),
+``mru_ingress.sv:167`` (was 146) and ``mru_rx_port.sv:188`` (was 175), and at the same lines in
+``mru_clocks.sv`` and ``mru_reorder.sv``; none was a load multiplexer that the release removed. The
+entries now carry the numbers of the draw after bb16f19: ``survivor-7`` became ``survivor-20``,
+``survivor-10`` ``survivor-11``, ``check-28`` ``check-8``, ``check-96`` ``check-95``, and
+``mutant-11``, which the draw no longer holds, ``north-gate-open``. Two own checks were added:
+``check-9`` (mutant 9, a local gate of receive port 0 open in every cycle, caught by the
+``fullrate`` run) and ``check-28`` (mutant 28, the egress skid's head, caught by the ``latency``
+run), the first in the ``south3`` scope.
+
+A first run with every input free ended ``survivor-13`` in a counterexample in step 7 that raises
+``scan_en``: the egress skid's local gates open, and ``entry_data1`` loads the reorder memory's
+read data, which the changed copy holds differently. The interface specification ("Test mode and
+scan") keeps ``scan_en`` low in functional and capture mode, and with it high the netlist shifts
+its chains, which the RTL does not hold, so the proofs now hold ``scan_en`` low. Survivors 11 and 20
+were proved in that first run too, with ``scan_en`` free.
+
+One ``make proofs`` run (``PROOF_JOBS=4``, ``PROOF_TIMEOUT=1600`` so that no proof gets more than
+30 minutes of CPU) at commit bb16f19 with the files of ``tests/formal`` as they now stand gave the
+results below and ended ``proofs: 9 as expected, 2 not`` after 32 minutes, the two being the
+undecided survivors 13 and 29. Times are wall time per proof, model building included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 16 58
+
+   * - proof (release 1.1)
+     - scope
+     - method, engine
+     - verdict (time)
+   * - ``survivor-20`` (``survivor-7``)
+     - spray
+     - state-sharing, PDR
+     - PROVEN, inductive invariant of 46 clauses (121 s)
+   * - ``survivor-11`` (``survivor-10``)
+     - spray
+     - state-sharing, PDR
+     - PROVEN, inductive invariant of 33 clauses (287 s)
+   * - ``north-gate-open`` (``mutant-11``)
+     - north
+     - state-sharing, PDR
+     - COUNTEREXAMPLE in step 2: ``u_rx0.count_orphan`` (124 s)
+   * - ``survivor-13-unit``
+     - reorder3
+     - state-sharing, PDR
+     - COUNTEREXAMPLE in step 2: the reorder unit's read data differs in a cycle with no read
+       (120 s)
+   * - ``survivor-13``
+     - south3
+     - state-sharing, PDR
+     - UNDECIDED: PDR stopped at its time limit of 1600 s in frame 8 (1673 s)
+   * - ``survivor-29-unit``
+     - reorder3
+     - two-copy, BMC to 5 steps
+     - UNDECIDED: bounded, no difference within 5 steps, not a proof (522 s)
+   * - ``check-8`` (``check-28``)
+     - spray
+     - state-sharing, PDR
+     - COUNTEREXAMPLE in step 2: ``u_ingress.cell_valid`` and ``cell_select`` (125 s)
+   * - ``check-1``
+     - north
+     - state-sharing, PDR
+     - COUNTEREXAMPLE in step 3: ``u_rx1.entry_beat1`` (99 s)
+   * - ``check-9`` (new)
+     - north
+     - state-sharing, PDR
+     - COUNTEREXAMPLE in step 0: ``u_rx0.entry_data[2]`` (97 s)
+   * - ``check-95`` (``check-96``)
+     - reorder3
+     - state-sharing, PDR
+     - COUNTEREXAMPLE in step 0: the reorder memory's write enable (96 s)
+   * - ``check-28`` (new)
+     - south3
+     - state-sharing, PDR
+     - COUNTEREXAMPLE in step 6: ``u_egress.entry_valid``, ``read_pointer`` and the release unit's
+       credits (73 s)
+
+Survivors 11 and 20 stay equivalent to the design with the local gates in place. Survivor 13
+stays undecided (frame 8 at 1600 s, against frame 9 at 1800 s before), and survivor 29 has only its
+bounded search, as before. Survivor 109 (the release unit's ``returns_pending``) has no proof entry;
+it is left to the testbench. What was not done: the proofs ran once, with one solver; scan shift is
+not modelled, since the RTL holds no scan chains; no proof covers a local gate on the ungated root,
+since the configuration unit, which holds all three, is in no scope.

@@ -231,6 +231,12 @@ def main():
     change_lines, where = change_script(design, entry)
     with open(os.path.join(work, "change.ys"), "w") as f:
         f.write("read_rtlil design.il\n")
+        # inputs that the scope holds low, in both copies
+        scope = entry["scope_top"]
+        for port in entry.get("held_low", []):
+            if port not in design["modules"][scope]["ports"]:
+                verdict("UNDECIDED", f"no input {port} to hold low", time.time() - total)
+            f.write(f"delete -input {scope}/w:{port}\nconnect -set {port} 1'b0 {scope}\n")
         f.write("\n".join(change_lines) + "\n")
         f.write("setattr -mod -unset top\nflatten\n")
         # keep only the two flat copies (and the clock gate's interface)

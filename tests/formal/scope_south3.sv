@@ -235,6 +235,7 @@ module formal_south3
   mru_egress u_egress (
     .clk              (clk_release),
     .reset            (reset_egress),
+    .scan_en          (scan_en),
     .plane_read_data  (plane_read_data),
     .fetch_valid      (fetch_valid),
     .fetch_plane      (fetch_plane),

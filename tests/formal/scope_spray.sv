@@ -124,6 +124,7 @@ module formal_spray
     .clk_free         (clk_free),
     .clk_spray        (clk_spray),
     .reset            (reset_ingress),
+    .scan_en          (scan_en),
     .hold             (ingress_hold),
     .ing_valid        (ing_valid),
     .ing_last         (ing_last),
@@ -169,6 +170,7 @@ module formal_spray
   mru_tx_port u_tx0 (
     .clk_spray  (clk_spray),
     .reset      (reset_tx[0]),
+    .scan_en    (scan_en),
     .push       (tx_push[0]),
     .push_beat0 (tx_beat0),
     .push_beat1 (tx_beat1),
@@ -181,6 +183,7 @@ module formal_spray
   mru_tx_port u_tx1 (
     .clk_spray  (clk_spray),
     .reset      (reset_tx[1]),
+    .scan_en    (scan_en),
     .push       (tx_push[1]),
     .push_beat0 (tx_beat0),
     .push_beat1 (tx_beat1),
@@ -193,6 +196,7 @@ module formal_spray
   mru_tx_port u_tx2 (
     .clk_spray  (clk_spray),
     .reset      (reset_tx[2]),
+    .scan_en    (scan_en),
     .push       (tx_push[2]),
     .push_beat0 (tx_beat0),
     .push_beat1 (tx_beat1),
@@ -205,6 +209,7 @@ module formal_spray
   mru_tx_port u_tx3 (
     .clk_spray  (clk_spray),
     .reset      (reset_tx[3]),
+    .scan_en    (scan_en),
     .push       (tx_push[3]),
     .push_beat0 (tx_beat0),
     .push_beat1 (tx_beat1),
