@@ -15,6 +15,9 @@ A full run of the sign-off command with ``--record`` on the layout of bb16f19 en
 and renewed ``runs/signoff.csv`` (commit 9aa37c0). The goals of the project's configuration
 passed: 45,973 cells after synthesis against at most 52,500, and 94.8 mW against at most 97.1.
 
+Global route of this layout ended with an overflow of 124 tracks (31 in release 1.1), which the
+detailed router cleared: no violation is left, and sign-off's ``drc`` passed.
+
 Size and power
 --------------
 

@@ -158,3 +158,33 @@ Commits are those of the RTL and scripts that the run used.
      - 0 (router), drc pass
      - 13,183
      - `release note <../doc/release.rst>`_
+   * - local clock gates, placement and tree variants
+     - 80e38ec, 276e3de
+     - clock tree; GDS and partial sign-off for the kept tree
+     - +373.5 (worst local gate enable, placement, ideal clocks)
+     -
+     -
+     -
+     -
+     -
+     - `local gates <11_local_gates.rst>`_
+   * - release 1.2 layout, sign-off with --record
+     - bb16f19
+     - GDS, sign-off
+     - +78.2 / 0 (sign-off, SS)
+     - +109.5
+     - +16.6 (FF, shift)
+     - 124 at global route
+     - 0 (router), drc pass
+     - 12,194
+     - `release 1.2 sign-off <12_release12_signoff.rst>`_
+   * - release 1.2: make signoff and the release run
+     - 56ba5d5
+     - GDS, sign-off
+     - +78.2 / 0 (sign-off, SS)
+     - +109.5
+     - +16.6 (FF, shift)
+     - 124 at global route
+     - 0 (router), drc pass
+     - 12,194
+     - `release note <../doc/release.rst>`_
