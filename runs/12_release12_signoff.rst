@@ -214,5 +214,10 @@ mutant was set aside by the command's rule. The survivors and what was done abou
      - caught by a testbench patch (``tests/cases/tb_idle_stale_returns.patch``) on a copy; the
        locked testbench passes it
 
+With the patch applied on a copy, all twelve runs pass on the RTL in Verilator and in the
+four-state simulator. On the command's mutant build with the patched testbench, mutant 109 fails
+the ``stale`` run (``run does not drain within 200 cycles: 0 cells and 1 window returns open``)
+and the other runs pass.
+
 Not done: the worst setup path at the slow corner still ends in a hold buffer (run record, local
-gates); the four-state simulator was run on the RTL, and not on the patched testbench.
+gates).
