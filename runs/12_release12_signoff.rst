@@ -181,7 +181,7 @@ The clock report with the run's extracted parasitics (``make clock-report`` on t
 
 The tap and the regional gates come 13 ps later than in release 1.1 (140.4 against 127.1 ps at
 the tap, slow), and the group table's clock pin, fed like the nearest leaf of the release branch
-(130 um away, since the flops around it are now behind local gates), arrives at 349.5 ps. The clock
+(171 um away, since the flops around it are now behind local gates), arrives at 349.5 ps. The clock
 report counts flops for insertion, as in release 1.1 (then 338.1 ps at that pin). Neither was
 looked into further.
 
