@@ -387,8 +387,10 @@ clocks, it was 373.5 ps.
 
 In the layout a script finds every local gate by query after global placement and places it at
 the centroid of its flops. Before the tree is built each local gate becomes ``ICGx5`` in the tree's
-threshold flavour, since the wrapper's ``ICGx1`` needed a root buffer below it, and the tree
-builder then builds each gate's subtree and balances it against the rest of its branch.
+threshold flavour, because the wrapper's ``ICGx1`` took 26 ps to drive the root buffer that the tree
+builder puts below every gate. The builder then builds each gate's subtree and balances it against
+the rest of its branch. The flops behind local gates end up to 337.8 ps from the clock pin at the
+slow corner, against 311.3 ps for release 1.1's latest flop (run record, release 1.2 sign-off).
 
 .. list-table:: Size before and after the local gates, ``FLOWS`` = 16, after synthesis
    :header-rows: 1
