@@ -1,5 +1,5 @@
 Release 1.2 sign-off: local clock gates, size and power
-======================================================
+=======================================================
 
 The layout of record of release 1.2 is built from commit bb16f19 (the local gates with their entry
 arrays packed, and the flow of the first tree, run record: local gates). A first full run on the
