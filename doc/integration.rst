@@ -7,14 +7,21 @@ its north edge and 2 and 3 on its south edge, and carries the 576-bit link-layer
 its west edge to its east edge in three ``lnk_clk`` stages. The top sees a block that uses every
 layer up to M7, offers its supplies as M7 straps, and leaves M8 and M9 to the top's grid.
 
-Every figure below comes from the release layout and names the run that made it (A to E, listed
-under Runs). The layout was built at commit d0ce047 (run A) and signed off with run B. The release
-run E rebuilt it from a clean checkout of 556d588, which changes only the recorded figures, and its
-final DEF is the same file, byte for byte. Run B ended SIGNOFF OPEN with 27 checks passed and the
-mutant bar (25 of 30 caught, 26 needed) open. Release 1.1 is this layout too: its runs from a clean
-checkout of c3f52a9 rebuilt the same final DEF, and both its ``make signoff`` and its release run
-ended SIGNOFF PASS with the mutant bar met, so every figure here holds for it unchanged. The
-release note gives the verdicts of both releases.
+Release 1.2 gives each wide register group a clock gate of its own (plan, Local clock gates).
+That changes the clock tree, the power and the timing at the ports, while the outline, the pins,
+the supply straps and the constraints stay those of release 1.1. Every figure below comes from the
+release 1.2 layout and names the run that made it (A to F, listed under Runs). The layout was built
+by ``make final`` at commit bb16f19 (run A). The later commits change documents, run records, a
+testbench patch and proof scripts only, so the sign-off inputs are still those of bb16f19. Run B
+signed off that layout with ``--record`` and ended SIGNOFF PASS with 28 checks passed and six not
+applicable. Run C wrote the hand-off views from the layout with run B's parasitics, and run D read
+them back with the hand-off checks.
+
+The release runs were made in a clean checkout of 56ba5d5, whose sign-off inputs are those of
+bb16f19. Its ``make signoff`` (run E) rebuilt the layout of run A byte for byte, final DEF and
+synthesized netlist alike, and ended SIGNOFF PASS with 29 checks passed. Its ``make handoff`` views
+are those of run C apart from the date line of the SPEF files and the paths named in the reports'
+first lines, and the release run (F) ended SIGNOFF PASS too. The release note quotes both verdicts.
 
 Outline and pins
 ----------------
@@ -106,9 +113,27 @@ on M2, M5 straps across the SRAMs' M4 supply stripes, and straps every 1.08 um o
 tables.
 
 Sign-off judged the grid with ideal supplies on the 25 pin shapes of each net and found a static
-drop of 1.27% (8.87 mV) on ``VDD`` at the queue table of plane 2 and 1.11% (7.75 mV) on ``VSS`` at
-the queue table of plane 3, against a limit of 2% (run B, 107.9 mW on the workload at the typical
+drop of 1.27% (8.88 mV) on ``VDD`` at the queue table of plane 2 and 1.11% (7.74 mV) on ``VSS`` at
+the queue table of plane 3, against a limit of 2% (run B, 94.8 mW on the workload at the typical
 corner). Any drop in the top's grid down to these straps comes on top of the block's own.
+
+.. list-table:: Workload power at the typical corner (run B)
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - SRAMs (estimate, see SRAM models)
+     - 55.1
+   * - registers
+     - 13.2
+   * - combinational logic
+     - 20.3
+   * - clock network (tree buffers, test muxes, clock gates)
+     - 6.2
+   * - total, of which 1.2 mW leakage
+     - 94.8
+
+The activity comes from the workload simulation without cell delays, so glitch power is left out.
 
 Constraints
 -----------
@@ -177,9 +202,10 @@ The SDC names as reference pin the register whose arrival lies nearest that mean
 ``at_mean_arrival`` of the sign-off command's ``sdc.tcl``, which both files source, so they read
 only where that command is installed. It does so only when ``::clock_tree_built`` is set. Without
 it the delays count from the ideal clock. The resolved files name the chosen register directly
-(for example ``u_egress.entry_data1[1][32]`` for ``core_clk`` at the slow corner) and need nothing
-else. The means of this layout are given below. A top that times the block by its Liberty models gets the same
-reference, because the models carry the clock tree's delay in their arcs.
+(for example ``u_egress.egr_data[239]`` for ``core_clk`` in the functional mode and
+``u_rx0.entry_data[277]`` for ``scan_clk`` in the shift mode, both at the slow corner) and need
+nothing else. The means of this layout are given below. A top that times the block by its Liberty
+models gets the same reference, because the models carry the clock tree's delay in their arcs.
 
 .. list-table:: Mean register clock arrival (run C)
    :header-rows: 1
@@ -190,14 +216,17 @@ reference, because the models carry the clock tree's delay in their arcs.
      - fast (ps)
    * - ``core_clk``
      - 14,152
-     - 303.6
-     - 199.9
+     - 315.8
+     - 210.1
    * - ``lnk_clk``
      - 1,730
-     - 242.6
-     - 167.1
+     - 233.0
+     - 160.8
 
-The ``core_clk`` mean is the register-weighted mean of the branch means in the clock report.
+The ``core_clk`` mean is the register-weighted mean of the branch means in the clock report. Run B's
+clock check puts the means at 315.9 ps and 210.1 ps for ``core_clk`` and at 232.9 ps and 160.8 ps
+for ``lnk_clk``. At the slow corner the ``core_clk`` mean is 12.2 ps later than in release 1.1
+(303.6 ps), and the ``lnk_clk`` mean 9.6 ps earlier (242.6 ps).
 
 Clocks
 ------
@@ -205,64 +234,312 @@ Clocks
 ``core_clk`` enters on M6 at the west edge, passes an input buffer and the test mux
 (``u_clocks.u_core_mux``) next to its pin, and runs as a trunk to one tap buffer at the die centre.
 The tap drives the four regional gates and the root of the ungated branch and nothing else. The
-flow placed the tap at (137.16, 85.59) um, 0.13 um south of the die centre (run A, clock tree
-step). Below the tap the five branches are balanced at their leaves. Clock nets route on M5 to M7.
+flow centred the tap point on the four gates at (137.16, 85.59) um, 0.13 um south of the die centre
+(run A, clock tree step), and the tap buffer (``clock_tap23155``) stands just west of them. Clock
+nets route on M5 to M7.
 
-.. list-table:: core_clk tap and leaves (run C, ps)
+Below this first level of gating, 41 local gates clock the register groups of 32 bits or more that
+load under one enable (plan, Local clock gates). Of these, 38 sit under a regional gate and three,
+those of the configuration unit, on the ungated branch. No local gate drives another, and each takes
+``scan_en`` as its test enable, so that all of them are open in shift. After global placement the
+flow put each local gate at the centroid of its flops (``flow/local_gates.tcl``). Before the tree
+was built, it swapped each for ``ICGx5_ASAP7_75t_SL``, in the tree's threshold flavour, so that the
+gate drives its subtree as strongly as a tree buffer would. The tree builder then built every
+gate's subtree and balanced it against the rest of its branch (``flow/cts.tcl``). In the final DEF
+of run A, 40 of the local gates stand within 17 um of the centroid of their flops. The clock tree
+step moved the configuration request gate, which now stands 56 um west of its flops' centroid. The
+hand-off netlist therefore holds ``ICGx5_ASAP7_75t_SL`` at the local gates, although the RTL
+wrapper ``mru_clock_gate`` names ``ICGx1_ASAP7_75t_L``. The regional gates stay ``ICGx1``.
+
+.. list-table:: core_clk tap, gates and leaves (run C, ps)
    :header-rows: 1
 
    * - point
      - sinks
      - slow min / mean / max
      - fast min / mean / max
-   * - regional gates' clock pins (tap)
+   * - tap buffer output
+     - 1
+     - 140.4
+     - 94.6
+   * - regional gates' clock pins
      - 4
-     - 143.5 / 143.8 / 144.0
-     - 96.0 / 96.4 / 96.6
+     - 141.2 / 141.4 / 141.5
+     - 95.6 / 95.8 / 95.9
+   * - local gates' clock pins
+     - 41
+     - 217.3 / 236.3 / 272.8
+     - 147.1 / 158.2 / 183.4
    * - sprayer and transmit leaves
      - 5,742
-     - 298.2 / 306.2 / 311.3
-     - 195.5 / 201.8 / 207.0
+     - 310.7 / 323.7 / 337.8
+     - 205.2 / 214.4 / 227.2
    * - north receive and reorder leaves
      - 2,762
-     - 299.1 / 304.4 / 307.4
-     - 193.3 / 199.2 / 202.8
+     - 307.0 / 312.3 / 320.6
+     - 203.4 / 207.6 / 213.9
    * - south receive and reorder leaves
      - 2,762
-     - 295.8 / 300.8 / 304.0
-     - 193.3 / 197.7 / 201.0
+     - 301.9 / 308.4 / 316.3
+     - 198.5 / 204.7 / 212.7
    * - release and egress leaves
      - 1,685
-     - 298.3 / 302.9 / 310.1
-     - 192.8 / 197.3 / 205.2
+     - 309.3 / 317.8 / 329.3
+     - 204.8 / 210.6 / 221.7
    * - ungated branch leaves
      - 1,201
-     - 294.3 / 297.1 / 302.1
-     - 194.6 / 201.2 / 208.6
+     - 285.0 / 300.3 / 315.2
+     - 197.1 / 207.4 / 217.8
+   * - leaves behind a local gate, all branches
+     - 10,742
+     - 296.1 / 317.5 / 337.8
+     - 198.5 / 210.6 / 227.2
+   * - other leaves, all branches
+     - 3,410
+     - 285.0 / 310.5 / 324.6
+     - 197.1 / 208.7 / 219.4
    * - SRAM clock pins, north
      - 4
-     - 298.5 / 299.7 / 300.8
-     - 195.2 / 196.3 / 197.2
+     - 317.8 / 324.2 / 331.4
+     - 211.1 / 216.7 / 223.2
    * - SRAM clock pins, south
      - 4
-     - 287.4 / 290.5 / 292.0
-     - 187.6 / 190.5 / 192.0
+     - 307.7 / 311.9 / 316.3
+     - 204.3 / 207.7 / 211.4
    * - group table clock pin (release)
      - 1
-     - 338.1
-     - 225.1
+     - 349.5
+     - 239.1
 
-The gates' clock pins lie within 0.5 ps of each other at the slow corner and 0.6 ps at the fast
-one (limit 20). Over all 14,152 flops, insertion is at most 311.3 ps slow and 208.6 ps fast (limit
-350) and skew is 16.9 ps and 15.8 ps (limit 80). Of these flops 12,951 (91.5%) sit behind a
-regional gate, against at least 75%. Sign-off's clock check found every port register within
-8.8 ps of the mean arrival at the slow corner (limit 47.05 ps, run B).
+The leaves of each branch include the flops behind its local gates. The regional gates' clock pins
+lie within 0.2 ps of each other at the slow corner and 0.3 ps at the fast one (limit 20). Over all
+14,152 flops, insertion is at most 337.8 ps slow and 227.2 ps fast (limit 350), through up to eight
+buffers from the root, and skew is 52.7 ps and 30.1 ps (limit 80). The latest flops sit behind local
+gates of the sprayer branch and the earliest on the ungated branch. The group table's clock pin is
+fed like the nearest leaf buffer of the release branch, whose output lies 171 um from the pin along
+x and y (run A, clock tree step), and arrives later than any flop. The clock report counts only
+flops for insertion, so this pin is not held to the 350 ps limit there.
+
+Of the 14,152 flops, 12,951 (91.5%) sit behind a regional gate, against at least 75%. Of these,
+2,358 hang on a regional gate directly and 10,593 behind a local gate under one. The 1,201 flops of
+the ungated branch do not count, whether they hang on it directly (1,052) or behind one of its three
+local gates (149).
+
+A local gate's clock pin runs ahead of the mean arrival at its flops by the delay of its own
+subtree, which leaves its enable that much less of the cycle. The enables come from flops inside
+the block through the groups' own load logic, and no port drives one (run C).
+
+.. list-table:: Local gates by kind (run C, ps)
+   :header-rows: 1
+
+   * - kind
+     - gates
+     - flops each
+     - branch
+     - clock pin, slow
+     - ahead of its flops, slow
+     - ahead of its flops, fast
+   * - receive ring entry
+     - 16
+     - 256
+     - north, south
+     - 225.6 to 234.2
+     - 76.1 to 80.7
+     - 49.5 to 52.7
+   * - transmit output beat
+     - 4
+     - 256
+     - sprayer
+     - 247.7 to 250.8
+     - 75.6 to 86.5
+     - 49.4 to 59.1
+   * - transmit held beat 1
+     - 4
+     - 256
+     - sprayer
+     - 246.5 to 247.8
+     - 82.5 to 84.3
+     - 53.6 to 55.2
+   * - transmit waiting cell
+     - 4
+     - 512
+     - sprayer
+     - 223.3 to 224.2
+     - 94.7 to 95.4
+     - 62.1 to 62.3
+   * - ingress framing register
+     - 1
+     - 255
+     - sprayer
+     - 222.1
+     - 98.6
+     - 64.2
+   * - ingress queue entry
+     - 2
+     - 512
+     - sprayer
+     - 222.0 to 222.2
+     - 102.8 to 103.1
+     - 67.1 to 67.4
+   * - egress skid beat 0
+     - 2
+     - 256
+     - release
+     - 231.9 to 232.0
+     - 83.6 to 84.9
+     - 53.0 to 55.8
+   * - egress skid beat 1
+     - 2
+     - 256
+     - release
+     - 231.1 to 231.9
+     - 86.6 to 88.0
+     - 53.7 to 56.6
+   * - egress skid mask
+     - 2
+     - 32
+     - release
+     - 270.0 to 272.8
+     - 45.4 to 56.1
+     - 28.5 to 35.1
+   * - egress table read data
+     - 1
+     - 34
+     - release
+     - 269.9
+     - 39.9
+     - 25.3
+   * - configuration request
+     - 1
+     - 53
+     - ungated
+     - 217.3
+     - 89.7
+     - 57.4
+   * - configuration response
+     - 1
+     - 64
+     - ungated
+     - 245.2
+     - 68.0
+     - 44.4
+   * - configuration flip data
+     - 1
+     - 32
+     - ungated
+     - 251.5
+     - 45.6
+     - 29.9
+
+Over the 41 gates the lead is 39.9 to 103.1 ps at the slow corner and 25.3 to 67.4 ps at the fast
+one. The three ingress gates and the four transmit waiting cell gates lead most, by 94.7 to
+103.1 ps at the slow corner.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Every budget counts from the mean arrival, so the top needs to know how far the port registers lie
+from it. Two groups of port registers are clocked through local gates:
+
+* the receive ring entries (``u_rxP.entry_data``, 4,096 flops), which capture ``plP_rx_data``
+  behind 16 gates under the north and south regional gates,
+* the transmit output beats (``u_txP.tx_data``, 1,024 flops), which drive ``plP_tx_data`` behind
+  four gates under the sprayer gate.
+
+Every other functional port register hangs on a regional gate directly or on the ungated branch.
+The scan ports, which the functional mode times as well, also reach local gates: the first flop of
+12 of the 16 core chains and the last flop of 12 of them sit behind one. These counts come from a
+trace of the connections in run A's final DEF. A gate decides only in which cycles its flops see an
+edge, so a gated port register is clocked at the same time in every cycle in which it loads.
+
+.. list-table:: Port register farthest from the mean clock arrival (run B, ps)
+   :header-rows: 1
+
+   * - mode, clock
+     - corner
+     - register
+     - arrival
+     - mean
+     - distance
+     - limit
+   * - func, ``core_clk``
+     - slow
+     - ``u_ingress.capture_data[238]``
+     - 285.1
+     - 315.9
+     - 30.8
+     - 47.05
+   * - func, ``core_clk``
+     - typical
+     - ``u_ingress.capture_data[238]``
+     - 227.3
+     - 246.7
+     - 19.4
+     - 47.05
+   * - func, ``core_clk``
+     - fast
+     - ``u_tx1.tx_data[167]``
+     - 227.2
+     - 210.1
+     - 17.1
+     - 47.05
+   * - func, ``lnk_clk``
+     - slow
+     - ``u_passthrough.stage3[287]``
+     - 228.1
+     - 232.9
+     - 4.8
+     - 40
+   * - func, ``lnk_clk``
+     - typical
+     - ``u_passthrough.stage3[287]``
+     - 180.1
+     - 185.4
+     - 5.3
+     - 40
+   * - func, ``lnk_clk``
+     - fast
+     - ``u_passthrough.stage3[317]``
+     - 155.1
+     - 160.8
+     - 5.7
+     - 40
+   * - shift, ``scan_clk``
+     - slow
+     - ``u_passthrough.stage3[287]``
+     - 280.6
+     - 320.0
+     - 39.4
+     - 500
+   * - shift, ``scan_clk``
+     - typical
+     - ``u_passthrough.stage3[287]``
+     - 218.7
+     - 248.7
+     - 30.0
+     - 500
+   * - shift, ``scan_clk``
+     - fast
+     - ``u_passthrough.stage3[317]``
+     - 185.9
+     - 210.5
+     - 24.6
+     - 500
+
+Sign-off's clock check covers 5,834 ``core_clk``, 1,153 ``lnk_clk`` and 6,987 ``scan_clk`` port
+registers, and none lies beyond its limit. At the slow corner the farthest ``core_clk`` port
+register is an ingress capture flop on the ungated branch, 30.8 ps early, because the flops behind
+local gates pull the mean later. At the fast corner it is a transmit output beat, 17.1 ps late. In
+release 1.1 the farthest ``core_clk`` port register lay 8.8 ps from the mean at the slow corner.
+
+lnk_clk
+~~~~~~~
 
 ``lnk_clk`` enters on M4 at the west edge and passes its own input buffer and test mux, which stand
-a micron from the pin with no buffer between them. It reaches the 1,728 pass-through flops and the
-two flops of the link reset through up to five buffers. Insertion is 230.9 to 248.8 ps slow and
-159.8 to 172.1 ps fast, a skew of 17.9 ps and 12.3 ps (run C). In the shift mode ``scan_clk`` takes
-both trees through the test muxes.
+a micron from the pin with no buffer between them. It has no gate. It reaches the 1,728 pass-through
+flops and the two flops of the link reset through up to six buffers from the root. Insertion is
+228.2 to 237.8 ps slow and 155.1 to 164.8 ps fast, a skew of 9.6 ps and 9.7 ps (run C). In the
+shift mode ``scan_clk`` takes both trees through the test muxes.
 
 Pass-through stage timing
 -------------------------
@@ -271,10 +548,10 @@ Pass-through stage timing
 flops in the bit order of their pins. Stage 1 is at the ``pt_in`` pins, stage 2 just east of the
 second memory column, following the ``pt_in`` pins in two columns per half, and stage 3 against the
 group table's west halo, following the ``pt_out`` pins. The table gives each stage's place and clock
-and the worst slack of the four segments, with the functional SDC and the sign-off run's parasitics
+and the worst slack of the four segments, with the functional SDC and run B's parasitics
 (run C, ``scripts/passthrough_timing.tcl``). The pin segments already include the 360 ps outside
 the block, measured from the mean ``lnk_clk`` arrival. For example, a neighbour that launches
-``pt_in`` 360 ps after that mean still leaves 182.7 ps of setup slack at the slow corner.
+``pt_in`` 360 ps after that mean still leaves 194.5 ps of setup slack at the slow corner.
 
 .. list-table:: Stage places and lnk_clk arrival (run C)
    :header-rows: 1
@@ -287,22 +564,22 @@ the block, measured from the mean ``lnk_clk`` arrival. For example, a neighbour 
      - fast min / mean / max (ps)
    * - 1
      - 576
-     - 3.4
-     - 1.9 to 8.0
-     - 236.1 / 239.6 / 241.3
-     - 164.0 / 167.1 / 169.2
+     - 3.6
+     - 1.9 to 7.1
+     - 229.7 / 235.3 / 237.2
+     - 157.4 / 161.6 / 163.9
    * - 2
      - 576
      - 185.0
      - 184.3 to 185.7
-     - 233.5 / 242.5 / 245.9
-     - 160.3 / 165.6 / 168.2
+     - 230.8 / 232.6 / 234.5
+     - 159.6 / 161.6 / 163.9
    * - 3
      - 576
      - 247.1
      - 247.1
-     - 230.9 / 245.6 / 248.8
-     - 159.8 / 168.8 / 172.1
+     - 228.2 / 231.1 / 234.7
+     - 155.1 / 159.2 / 163.2
 
 .. list-table:: Worst slack per segment (run C, ps)
    :header-rows: 1
@@ -313,25 +590,25 @@ the block, measured from the mean ``lnk_clk`` arrival. For example, a neighbour 
      - hold slow
      - hold fast
    * - ``pt_in`` to stage 1
-     - 182.7
-     - 295.7
-     - 77.3
-     - 22.6
+     - 194.5
+     - 299.7
+     - 74.7
+     - 21.7
    * - stage 1 to stage 2
-     - 228.6
-     - 509.7
-     - 206.3
-     - 97.1
+     - 209.6
+     - 500.5
+     - 200.4
+     - 90.4
    * - stage 2 to stage 3
-     - 403.5
-     - 601.3
-     - 118.5
-     - 44.8
+     - 421.9
+     - 605.0
+     - 118.3
+     - 54.9
    * - stage 3 to ``pt_out``
-     - 208.4
-     - 315.2
-     - 92.7
-     - 34.7
+     - 214.1
+     - 314.6
+     - 96.4
+     - 37.8
 
 Every one of the 576 endpoints of each segment was timed. The layout tool's timer made the table. On
 the layout of the second sign-off (commit f989633), OpenROAD's own timer, which sign-off uses, gave
@@ -371,10 +648,11 @@ SRAM models
 The nine SRAMs (four ``fakeram7_256x256``, four ``fakeram_32x46`` and one ``fakeram7_2048x39``) have
 typical timing views only, which serve both corners with their cell delays derated by 10%. Every
 figure that rests on them, such as the SRAM clock-pin arrivals above, the macro power (55.1 of the
-107.9 mW) and every internal path to or from an SRAM, is an estimate. A timing query on the layout
-of the second sign-off (commit f989633) found no path from an input port to an SRAM pin or from an
-SRAM pin to an output port, so the port arcs of the Liberty models do not pass through an SRAM view.
-The netlist and the SRAM placement have not changed since.
+94.8 mW) and every internal path to or from an SRAM, is an estimate. A trace of the connections in
+run A's final DEF, forward through combinational cells up to the first flop, clock gate or SRAM,
+found no path from an input port to an SRAM pin and none from an SRAM output to an output port, so
+the port arcs of the Liberty models do not pass through an SRAM view. A timing query found the same
+on the layout of the second sign-off (commit f989633), but it was not repeated on this layout.
 
 The kit has no layout for these macros. The GDS merge leaves them out, so they are empty cells in
 ``mru.gds``, and their LEF pins stand in for them in sign-off's LVS and DRC.
@@ -419,7 +697,7 @@ delay would otherwise be added to every arc from an input. The library is named 
      - routed database
      - copy of the flow's final database
      -
-     - read by the layout tool, block ``mru`` with the DEF's die, 213,376 instances and 101,332 nets:
+     - read by the layout tool, block ``mru`` with the DEF's die, 192,116 instances and 89,834 nets:
        pass
    * - ``mru.v``
      - final netlist without physical-only cells
@@ -440,7 +718,7 @@ delay would otherwise be added to every arc from an input. The library is named 
      - parasitics
      - sign-off run B
      - slow, fast
-     - no warning, every driver with a load annotated: pass (179 drivers without a load have none)
+     - no warning, every driver with a load annotated: pass (135 drivers without a load have none)
    * - ``mru.lef``
      - abstract, M1 to M7 blocked over the die
      - ``scripts/handoff_views.tcl``
@@ -481,20 +759,20 @@ other mode's clocks may carry no arc, and in run D none of them carried one.
      - fast setup / hold
    * - ``ing_data``
      - func
-     - -42.5 / 166.1
-     - -76.8 / 145.6
+     - -65.4 / 173.7
+     - -94.3 / 155.4
    * - plane receive data
      - func
-     - 40.2 / 218.5
-     - -22.0 / 160.5
+     - 5.3 / 213.7
+     - -37.7 / 166.0
    * - ``pt_in``
      - func
-     - -36.5 / 144.9
-     - -63.7 / 126.3
+     - -37.6 / 133.1
+     - -63.5 / 120.6
    * - ``scan_in``
      - shift
-     - 47.8 / 238.8
-     - -12.3 / 168.8
+     - 57.5 / 245.6
+     - -27.7 / 178.6
 
 .. list-table:: Clock-to-output at 4 fF (run D, ps)
    :header-rows: 1
@@ -505,32 +783,36 @@ other mode's clocks may carry no arc, and in run D none of them carried one.
      - fast max / min
    * - ``egr_data``
      - func
-     - 652.2 / 392.4
-     - 372.9 / 239.0
+     - 643.7 / 405.7
+     - 369.3 / 254.1
    * - plane transmit data
      - func
-     - 539.5 / 363.9
-     - 314.8 / 230.0
+     - 618.6 / 404.3
+     - 363.1 / 251.0
    * - ``pt_out``
      - func
-     - 430.7 / 327.1
-     - 259.3 / 203.7
+     - 412.4 / 321.5
+     - 250.7 / 198.0
    * - ``scan_out``
      - shift
-     - 646.2 / 377.7
-     - 377.7 / 235.4
+     - 719.1 / 400.1
+     - 409.0 / 245.9
 
 Each row is the worst over the bus and the four planes. A negative setup time means that the data may
 arrive after the clock edge at the pin, because the block's own clock tree delays the capturing
-register.
+register. The plane ports moved most against release 1.1. The plane receive data need 34.9 ps less
+setup at the slow corner (40.2 ps before), and the plane transmit data leave up to 79.1 ps later
+(539.5 ps before). Against its 470 ps budget the worst transmit data output still keeps 137.0 ps
+of setup slack at the slow corner (``u_tx1.tx_data[220]`` to ``pl1_tx_data[220]``, run B).
 
 The models hold the block's clock tree as clock tree path arcs, and their setup and hold arcs carry
 the block's 5% derate, but their clock-to-output arcs carry none. The top must therefore derate cell
 delays by 5% early and late, as the block's SDC does, and the check does the same. On an earlier
-layout of the same netlist, seven ports of the functional mode and five of the shift mode were
+layout of release 1.0's RTL, seven ports of the functional mode and five of the shift mode were
 compared at the slow corner with the flat timing of the layout under the same SDC and parasitics.
 With the derate the models agreed within 0.7 ps, and without it the clock-to-output delay of
-``pt_out[5]`` was 22 ps short. That comparison was not repeated on the release layout. A top that
+``pt_out[5]`` was 22 ps short. That comparison was not repeated on the release 1.2 layout, whose
+netlist differs. A top that
 still has ideal clocks sees the arcs without the block's clock tree.
 
 Chip integration times scan shift on its own scan clock, which the functional models cannot serve,
@@ -550,8 +832,8 @@ database check reads ``mru.odb`` with the layout tool, because its schema is new
 that OpenROAD reads.
 
 ``make handoff-check-cases`` runs each check on a bad input from ``tests/cases/``, and each must fail
-with the expected line. All seven were seen to fail when the check was written, on an earlier layout;
-they were not run again on the release views.
+with the expected line. All seven were seen to fail when the check was written, on an earlier layout.
+They were not run again on the views of run C.
 
 .. list-table:: Bad inputs
    :header-rows: 1
@@ -603,34 +885,35 @@ any view and again when it writes the manifest, after make has brought the layou
 Each refusal was seen once when the manifest was written, on an earlier layout: ``make handoff``
 refused a dirty working tree, and ``scripts/handoff_manifest.py check``, run by hand, refused a
 database newer than the report, a copy of the report with one input's hash changed and a cut copy.
-Run C used ``HANDOFF_ALLOW_DIRTY=1``, because its checkout held the figures that run B had just
-recorded, so its manifest says that its views are not a release. The release views come from run E.
+Run C wrote no manifest. Its folder holds the views and the logs of their sessions only, and the logs
+of the parasitics name run B's SS and FF files as their source. Nothing in the folder names a
+commit, so its views are not a release.
 
-.. list-table:: make handoff, run C (4 threads)
+.. list-table:: Hand-off views, run C (4 threads)
    :header-rows: 1
 
    * - file
      - size (MB)
    * - ``mru.gds``
-     - 119.3
+     - 106.1
    * - ``mru.def``
-     - 106.7
+     - 94.5
    * - ``mru.odb``
-     - 199.3
+     - 175.6
    * - ``mru.v``
-     - 11.5
+     - 9.8
    * - ``mru_slow.spef``, ``mru_fast.spef``
-     - 149.8 each
+     - 131.4 each
    * - ``mru_func_resolved.sdc``, ``mru_shift_resolved.sdc``
-     - 1.8 each
+     - 1.8 and 1.7
    * - ``mru.lef``
      - 0.6
    * - each of the four models
-     - 9.7 to 10.0
+     - 9.8 to 10.0
 
 Not run: models of the typical corner, any check of ``passthrough_timing.txt`` and
-``clock_tree.txt`` beyond their own PASS lines, and a comparison of the release models with the
-flat layout. Capture mode has no model.
+``clock_tree.txt`` beyond their own PASS lines, the bad inputs on the views of run C, a manifest for
+them, and a comparison of the models with the flat layout. Capture mode has no model.
 
 Runs
 ----
@@ -643,20 +926,28 @@ Runs
      - what was run
      - commit
    * - A
-     - ``make final`` in a clean checkout, synthesis through routing, fill and GDS, 8 threads
-     - d0ce047
+     - ``make final``, synthesis through routing, fill and GDS
+     - bb16f19
    * - B
      - ``signoff run signoff/mru.toml --record`` on layout A, both modes, extracted parasitics at SS,
-       TT and FF: SIGNOFF OPEN, 27 checks passed, mutants open under ``signoff/pending``
-     - d0ce047
+       TT and FF: ``SIGNOFF PASS mru: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+       faults, record``
+     - sign-off inputs of bb16f19
    * - C
-     - ``make handoff HANDOFF_ALLOW_DIRTY=1`` on layout A with run B's parasitics, which also wrote
-       ``passthrough_timing.txt`` and ``clock_tree.txt``
-     - d0ce047, with run B's figures in ``runs/signoff.csv``
+     - hand-off views of layout A, written by the recipes of ``flow/handoff.mk`` with run B's SS and
+       FF parasitics, ``passthrough_timing.txt`` and ``clock_tree.txt`` among them. No manifest was
+       written.
+     - layout of bb16f19
    * - D
-     - ``make handoff-check`` on the views of run C
-     - as run C
+     - ``make handoff-check`` on a copy of the views of run C: 5 passed, 0 failed
+     - checks of 0fecb80
    * - E
-     - the release run: ``make signoff`` in a clean checkout, then ``signoff run signoff/mru.toml
-       --release`` and ``make handoff`` on its layout, whose final DEF equals layout A's
-     - 556d588
+     - ``make signoff`` in a clean checkout: the flow from RTL to GDS, then the sign-off command,
+       ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``,
+       and the own checks, 6 passed; then ``make handoff`` and ``make handoff-check``, 5 passed
+     - 56ba5d5
+   * - F
+     - ``signoff run signoff/mru.toml --release`` on the build of run E, in an output folder of its
+       own: ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+       faults``
+     - 56ba5d5
