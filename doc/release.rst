@@ -1,3 +1,91 @@
+Release 1.2
+===========
+
+Release 1.2 puts a clock gate in front of each register group of 32 bits or more that loads under
+one enable, 47 groups behind 41 gates, and drops their load multiplexers (plan, Local clock gates).
+It is built from commit 56ba5d5. The RTL changed at 80e38ec and bb16f19 and is frozen again at
+56ba5d5, together with the constraints and the flow; the layout of the release runs is that of the
+sign-off run with ``--record`` on bb16f19, byte for byte. The testbench is release 1.1's, held in
+the lock, and passes unchanged.
+
+Sign-off
+--------
+
+Both runs were made in one clean checkout of 56ba5d5, one after the other, on the same build;
+the release run wrote to an output folder of its own so that the hand-off manifest keeps the
+report of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - verdict, as printed
+   * - ``make signoff``
+     - ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``signoff run signoff/mru.toml --release``
+     - ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+
+``make signoff`` took 46 minutes and the release run 33, and the own checks of ``make signoff`` on
+the same layout (scan shift through all 20 chains, the four-state reset check, the clock report with
+its two levels of gating, the Vt mix and the floorplan check) printed ``6 passed, 0 failed``. The
+figures of record had moved, so they were renewed before the release commit by a full run with
+``--record`` on the layout of bb16f19, which the clean rebuild reproduced byte for byte (its final
+DEF and synthesized netlist are the same files); the record check then passed against them in both
+runs above. Between the two runs, ``make handoff`` wrote the views from the clean checkout, and its
+manifest names commit 56ba5d5 and the report of that ``make signoff`` run; ``make handoff-check``
+passed all five checks. The views are those listed under release 1.0, with the local gates in the
+netlist, LEF and models. CI (``make ci`` in a fresh clone of 1a9ea08, whose sign-off inputs are
+those of 56ba5d5, with an empty HOME) printed ``5 passed, 0 failed`` in 11 minutes 18 seconds.
+
+Targets of the release
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.1
+     - release 1.2
+   * - cells after synthesis, at most 52,500
+     - 62,283
+     - 45,973
+   * - workload power at TT, at most 97.1 mW (10% below release 1.1)
+     - 107.9 mW
+     - 94.8 mW
+
+Both are goals of the project's sign-off configuration, and both passed in every run above. The
+power fell in the registers (21.7 to 13.2 mW) and the clock network (9.3 to 6.2 mW); the sign-off
+record of release 1.2 splits it further. Every limit that release 1.1 met is met, with less margin
+in some: ``core_clk`` insertion 337.8 ps against 350 (311.3 before), skew 52.7 ps against 80 (16.9),
+the farthest port register 30.8 ps from the mean arrival against 47.05 (8.8), and hold in shift at
+the fast corner +16.6 ps (+20.8).
+
+Mutant bar
+----------
+
+The draw moved with the RTL: 26 of 30 caught against 26, and 19 of 20 in control logic against 14.
+Survivors 11 and 20 (release 1.1's survivors 10 and 7, at their new places) are proved equivalent
+by ``make proofs``, which now follows two levels of gating, and 13 and 29 stay undecided.
+Survivor 109 of the control draw, a return count left out of the release gate's enable, shows at
+the pins only when a dropped cell's window return is the one thing left to do; the locked
+testbench passes it. ``tests/cases/tb_idle_stale_returns.patch`` adds that case to the ``stale``
+run and catches it on a copy, with every run still passing; it is kept outside the locked
+testbench until the lock is renewed.
+
+Known limits
+------------
+
+Those of release 1.1, and:
+
+* The worst setup path at the slow corner (+78.2 ps) ends in a hold buffer that hold repair put
+  there on placement estimates. No hold buffer lies in front of the receive pins' framing branch.
+* The layout has 22,011 hold buffers against 17,129, since the local gates' subtrees raised the
+  skew within the regional branches.
+* The group table's clock pin arrives at 349.5 ps at the slow corner; the clock report's insertion
+  counts flops (337.8 ps).
+* The local gates are ``ICGx5`` cells in the layout, while the RTL wrapper names ``ICGx1``.
+
 Release 1.1
 ===========
 

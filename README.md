@@ -10,59 +10,69 @@ three `lnk_clk` stages. The block is one flat level, `mru`, in ASAP7 at the slow
 
 ![layout](runs/layout.png)
 
-Routed layout of releases 1.0 and 1.1, cells coloured by unit: receive and reorder red, release
-and egress orange, sprayer, ingress and configuration light blue, transmit dark blue, pass-through
-green (the two columns are stages 2 and 3); SRAMs hatched. From the final DEF of the fourth
-sign-off (`runs/09_fourth_signoff.rst`, commit d0ce047), which the release 1.0 and 1.1 runs rebuilt
-byte for byte.
+Routed layout of release 1.2, cells coloured by unit: receive and reorder red, release and egress
+orange, sprayer, ingress and configuration light blue, transmit dark blue, pass-through green (the
+two columns are stages 2 and 3); SRAMs hatched. From the final DEF of commit bb16f19, which the
+release 1.2 runs rebuilt byte for byte (`runs/12_release12_signoff.rst`).
 
-**Status: signed off, release 1.1.** `make signoff` from a clean checkout of commit c3f52a9 ends
+**Status: signed off, release 1.2.** `make signoff` from a clean checkout of commit 56ba5d5 ends
 `SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and the
 project's own checks on the same layout (scan shift through all 20 chains, the four-state reset
 check, the clock report, the Vt mix and the floorplan check) all pass. The release run
-(`signoff run signoff/mru.toml --release` on the same build) ends with the same verdict. The mutant bar
-is met at 26 of 30 (control 20 of 20). Of the four survivors, 7 and 10 are proved equivalent by
-the project's own proofs (`make proofs`, `runs/10_proofs.rst`), which the sign-off command's proof
-cannot decide within its limits; 13 and 29 are undecided. See `doc/release.rst`.
+(`signoff run signoff/mru.toml --release` on the same build) ends with the same verdict. Both release goals
+are met: 45,973 cells after synthesis (at most 52,500) and 94.8 mW in the workload (at most 97.1).
+See `doc/release.rst`.
+
+Release 1.2 puts a clock gate in front of the 47 register groups of 32 bits or more that load under
+one enable (41 gates), and drops their load multiplexers, for size and power (`doc/plan.rst`, Local
+clock gates). Release 1.1 stays buildable from its commit (see below).
 
 ## Targets and results
 
-Figures from `make signoff` of release 1.1 (commit c3f52a9), which equal those of release 1.0
-and of the fourth sign-off on the same layout (commit d0ce047, `runs/09_fourth_signoff.rst`), and
-from the project's own checks on that layout, unless the last column says otherwise. The SRAM
-views are typical only, so every figure that involves an SRAM is an estimate.
+Figures of release 1.2 from the sign-off run with `--record` on the layout of commit bb16f19
+(`runs/12_release12_signoff.rst`), whose final DEF the release runs rebuilt byte for byte, and from
+the project's own checks on that layout, unless the last column says otherwise. Release 1.1's
+figure (commit c3f52a9) stands in brackets where it moved. The SRAM views are typical only, so
+every figure that involves an SRAM is an estimate.
 
 | target | limit | result | source |
 |---|---|---|---|
-| setup slack, func, SS / FF | >= 0 | +71.5 ps / +194.9 ps | sign-off `slack` |
-| hold slack, func / shift, FF | >= 0 | +18.8 ps / +20.8 ps | sign-off `slack` |
-| shift mode setup, SS | >= 0 | +6.54 ns | sign-off `slack` |
+| setup slack, func, SS / FF | >= 0 | +78.2 ps / +200.1 ps (+71.5 / +194.9) | sign-off `slack` |
+| hold slack, func / shift, FF | >= 0 | +18.3 ps / +16.6 ps (+18.8 / +20.8) | sign-off `slack` |
+| shift mode setup, SS | >= 0 | +6.52 ns (+6.54) | sign-off `slack` |
 | uncertainty, port budgets, derates | as specified | met | sign-off `sdc` |
-| port registers near the mean clock arrival | as specified | within 8.8 ps (core_clk) and 11.7 ps (lnk_clk), slow | sign-off `clocks` |
-| core_clk insertion, slow / fast | <= 350 ps | 311.3 / 208.6 ps | clock report of `make handoff` with the run's parasitics |
-| core_clk skew, slow / fast | <= 80 ps | 16.9 / 15.8 ps | same |
-| lnk_clk insertion / skew, slow | <= 350 / 80 ps | 248.8 / 17.9 ps | same |
-| regional gate clock pins | within 20 ps | 0.5 ps slow, 0.6 ps fast | same |
-| core flops behind a regional gate | >= 75% | 91.5% | same |
-| SLVT share of cells | <= 28% | 1.3% | `make vt-mix` |
-| outline | 1.6:1 from 52% | die 274.32 x 171.45 um, netlist 51.8% of the core | `make check-floorplan`, sign-off `goals` |
+| port registers near the mean clock arrival | within 47.05 ps (core_clk), 40 ps (lnk_clk) | within 30.8 ps and 4.8 ps, slow (8.8 and 11.7) | sign-off `clocks` |
+| core_clk insertion, slow / fast | <= 350 ps | 337.8 / 227.2 ps (311.3 / 208.6) | clock report with the run's parasitics |
+| core_clk skew, slow / fast | <= 80 ps | 52.7 / 30.1 ps (16.9 / 15.8) | same |
+| lnk_clk insertion / skew, slow | <= 350 / 80 ps | 237.8 / 9.6 ps (248.8 / 17.9) | same |
+| regional gate clock pins | within 20 ps | 0.2 ps slow, 0.3 ps fast (0.5, 0.6) | same |
+| core flops behind a regional gate | >= 75% | 91.5%, 10,593 of them behind a local gate | same |
+| SLVT share of cells | <= 28% | 2.6% (1.3%) | `make vt-mix` |
+| outline | 1.6:1 from 52% | die 274.32 x 171.45 um, netlist 48.6% of the core (51.8%) | `make check-floorplan`, sign-off `goals` |
 | pin edges and layers, pass-through stage columns | as planned | met | `make check-floorplan` |
 | signal layers | M1-M7 | M2-M7, nothing above M7 | sign-off `routing` |
 | static IR drop per rail | <= 2% | 1.27% VDD, 1.11% VSS | sign-off `ir` |
 | ingress / egress cycles per cell | <= 2.0 | 2.00 / 2.00 | bench `workload` |
 | release latency | <= 8 cycles | 6 | bench `latency` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20; survivors 7 and 10 proved equivalent, 13 and 29 undecided | sign-off `mutants`, `make proofs` |
-| coverage, lines and branches | >= 90% | met | sign-off `coverage` |
-| cells | bar 96,000 (plan now 62,283, first planned 48,000) | 62,283 after synthesis (FLOWS = 16) | sign-off `size` |
-| power, workload at TT | | 107.9 mW, an estimate (SRAMs at the specification's figures) | sign-off `power` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 (26 / 20 of another draw); survivors 11 and 20 proved equivalent, 13 and 29 undecided, 109 caught by a testbench patch | sign-off `mutants`, `make proofs` |
+| coverage, lines and branches | >= 90% | 99.8% / 99.7% | sign-off `coverage` |
+| cells after synthesis | <= 52,500 (release goal); bar 96,000 | 45,973 (62,283) | sign-off `size`, `goals` |
+| power, workload at TT | <= 97.1 mW (release goal) | 94.8 mW (107.9), an estimate (SRAMs at the specification's figures) | sign-off `power`, `goals` |
 | DRC, LVS | clean | pass | sign-off `drc`, `lvs` |
 
-The design is about 30% over its first planned size: every scan flop brings an inverter and every
-enabled register a multiplexer (`doc/plan.rst`, Size). The block is one flat level, so no
-hierarchy is timed across.
+The power split by category, before and after, is in the sign-off record of release 1.2: the
+registers fell from 21.7 to 13.2 mW and the clock network from 9.3 to 6.2 mW. The block is one
+flat level, so no hierarchy is timed across.
 
-The RTL is frozen at commit 61946f5, and the 274.32 x 171.45 um outline with it; the outline is
-also a goal of the locked limits.
+The outline of 274.32 x 171.45 um is frozen and is also a goal of the locked limits. The RTL was
+frozen at 61946f5 for releases 1.0 and 1.1; release 1.2 changes it at 80e38ec and bb16f19, and
+freezes it again at the commit that release 1.2 signs off.
+
+### Rebuilding release 1.1
+
+Release 1.1 is commit c3f52a9. In a clean checkout of it, with the sign-off command installed,
+`make signoff` rebuilds its layout and runs its sign-off, and `make handoff` writes its views.
+Its configuration has no release 1.2 goals, and its testbench is the one the lock now holds.
 
 ## Using it
 
@@ -76,7 +86,10 @@ also a goal of the locked limits.
 | `make handoff` | the hand-off views in `build/handoff/` and their manifest, refused for a dirty working tree or a sign-off report older than the layout |
 | `make handoff-check` | each hand-off view read as its user would (`make handoff-check-cases` shows each check failing on a bad input) |
 | `make model` | the protocol models (outside CI) |
-| `make proofs` | the sequential miter proofs of single RTL changes in `tests/formal` (outside CI, about 40 minutes with four at a time; it ends non-zero while survivors 13 and 29 stay undecided) |
+| `make proofs` | the sequential miter proofs of single RTL changes in `tests/formal` (outside CI, about 35 minutes with four at a time; it ends non-zero while survivors 13 and 29 stay undecided) |
+| `make clock-report` | the clock tree figures of a database, two levels of gating included |
+| `make power-split` | the sign-off power check's per-instance table by category |
+| `make gate-enables`, `make receive-buffers`, `make register-groups` | the local gates' enable slack and clock advance, the buffers on each side of the receive pins' framing branch, the register groups of the synthesized netlist |
 
 Results go to `build/`. A stage of the flow is redone when the content of its inputs changes, not
 their dates. The whole flow from RTL to GDS takes about four minutes on 8 threads; a full sign-off
@@ -97,7 +110,7 @@ ABC (`yosys-abc`) and `yosys-witness`.
 - `doc/plan.rst`: units, clocks, floorplan, pins and timing budgets
 - `doc/integration.rst`: what chip integration needs: outline, constraints, trunk plan, pass-through
   stage timing, reset rules, hand-off views
-- `doc/release.rst`: releases 1.1 and 1.0, their sign-off verdicts, hand-off views and known limits
+- `doc/release.rst`: releases 1.2, 1.1 and 1.0, their sign-off verdicts, hand-off views and known limits
 - `tests/formal/README.rst`: the mutant proofs, their model and methods
 - `doc/design_review.rst`: the review findings and the test or run for each
 - `doc/models.rst`: the protocol models
