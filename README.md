@@ -18,10 +18,13 @@ release 1.2 runs rebuilt byte for byte (`runs/12_release12_signoff.rst`).
 **Status: signed off, release 1.2.** `make signoff` from a clean checkout of commit 56ba5d5 ends
 `SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and the
 project's own checks on the same layout (scan shift through all 20 chains, the four-state reset
-check, the clock report, the Vt mix and the floorplan check) all pass. The release run
-(`signoff run signoff/mru.toml --release` on the same build) ends with the same verdict. Both release goals
-are met: 45,973 cells after synthesis (at most 52,500) and 94.8 mW in the workload (at most 97.1).
-See `doc/release.rst`.
+check, the clock report, the Vt mix and the floorplan check) all pass. The release run (`signoff run
+signoff/mru.toml --release` on the same build) ends with the same verdict. Both release goals are
+met: 45,973 cells after synthesis (at most 52,500) and 94.8 mW in the workload (at most 97.1). Still
+open, though no check fails on them: mutant survivors 13 and 29 are neither caught nor proved; the
+testbench case that catches survivor 109 (`tests/cases/tb_idle_stale_returns.patch`) waits outside
+the locked testbench; and the worst setup path at the slow corner ends in a hold buffer. See
+`doc/release.rst`, Known limits.
 
 Release 1.2 puts a clock gate in front of the 47 register groups of 32 bits or more that load under
 one enable (41 gates), and drops their load multiplexers, for size and power (`doc/plan.rst`, Local
