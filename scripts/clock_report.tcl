@@ -21,6 +21,7 @@ set insertion_limit [setting MRU_INSERTION_PS 350]
 set skew_limit [setting MRU_SKEW_PS 80]
 set gate_spread_limit [setting MRU_GATE_SPREAD_PS 20]
 set gated_share_limit [setting MRU_GATED_SHARE 0.75]
+set sram_count [setting MRU_SRAM_COUNT 9]
 set corners {slow fast}
 set corner_tag {slow SS fast FF}
 
@@ -181,6 +182,7 @@ proc arrivals {pin clock} {
 # Sinks of each domain: flops and SRAM clock pins, with their region and
 # the gates in front of them
 set unmeasured {}
+set sink_arrival [dict create]
 foreach clock {core_clk lnk_clk} {
     set flops($clock) {}
     set macros($clock) {}
@@ -188,6 +190,8 @@ foreach clock {core_clk lnk_clk} {
 }
 set gates {}
 set local_gates {}
+set srams {}
+set unclocked_srams {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set master_name [$master getName]
@@ -200,12 +204,20 @@ foreach inst [$block getInsts] {
         continue
     }
     set clock_pin [clock_pin $inst]
-    if {$clock_pin eq "" || [$clock_pin getNet] eq "NULL"} continue
+    if {$clock_pin eq "" || [$clock_pin getNet] eq "NULL"} {
+        if {[$master isBlock]} {
+            lappend unclocked_srams [$inst getName]
+        }
+        continue
+    }
     lassign [trace_clock [$clock_pin getNet]] domain path depth
-    if {$domain eq "none"} continue
     set first [lindex $path 0]
     set region [expr {$first ne "" && [regional $first] ? [region $first] : "ungated"}]
     set pin_name "[$inst getName]/[[$clock_pin getMTerm] getName]"
+    if {[$master isBlock]} {
+        lappend srams [list $pin_name $domain $region $path]
+    }
+    if {$domain eq "none"} continue
     set buffers($domain) [expr {max($buffers($domain), $depth)}]
     if {[$master isBlock]} {
         lappend macros($domain) [list $pin_name $region $path]
@@ -232,8 +244,9 @@ foreach clock {core_clk lnk_clk} {
         set kind [expr {$entry in $macros($clock) ? "macro" : "flop"}]
         set nearest [lindex $path end]
         set behind_local [expr {$nearest ne "" && ![regional $nearest]}]
+        dict set sink_arrival $pin_name $times
         dict for {corner time} $times {
-            lappend arrival($clock,$corner,$kind) $time
+            lappend sinks($clock,$corner) [list $time [expr {$kind eq "macro" ? "SRAM" : "flop"}] $pin_name]
             lappend arrival($clock,$corner,$kind,$region) $time
             if {$kind ne "flop"} continue
             if {$behind_local} {
@@ -307,6 +320,26 @@ foreach corner $corners {
     append line [format "  %6.1f %6.1f %6.1f   " [low $values] [mean $values] [high $values]]
 }
 puts [string trimright $line]
+puts ""
+
+# SRAM clock pins beside the flops of their region
+puts [format "%-8s %-4s %-30s %-8s %8s   %-20s    %8s   %s" clock sram pin region \
+    "slow ps" "flops min/mean/max" "fast ps" "flops min/mean/max"]
+foreach entry [lsort -index 0 $srams] {
+    lassign $entry pin_name domain region
+    set line [format "%-8s %-4s %-30s %-8s" $domain sram [shown $pin_name] $region]
+    foreach corner $corners {
+        set flop_times [expr {[info exists arrival($domain,$corner,flop,$region)] ? \
+            $arrival($domain,$corner,flop,$region) : {}}]
+        if {[dict exists $sink_arrival $pin_name]} {
+            append line [format " %8.1f " [dict get $sink_arrival $pin_name $corner]]
+        } else {
+            append line [format " %8s " -]
+        }
+        append line [figures $flop_times]
+    }
+    puts [string trimright $line]
+}
 puts ""
 
 # Tap latency
@@ -403,13 +436,15 @@ foreach clock {core_clk lnk_clk} {
     report [expr {$buffers($clock) > 0}] "$clock tree" [expr {$buffers($clock) > 0 ? \
         "up to $buffers($clock) buffers from the root to a sink" : "no buffer between the root and any sink"}]
     foreach corner $corners {
-        set values $arrival($clock,$corner,flop)
-        set insertion [high $values]
-        set skew [expr {$insertion - [low $values]}]
+        set ordered [lsort -real -index 0 $sinks($clock,$corner)]
+        lassign [lindex $ordered 0] earliest early_kind early_pin
+        lassign [lindex $ordered end] insertion late_kind late_pin
+        set skew [expr {$insertion - $earliest}]
         report [expr {$buffers($clock) > 0 && $insertion <= $insertion_limit}] "$clock insertion $corner" \
-            [format "%.1f ps, limit %s" $insertion $insertion_limit]
+            [format "%.1f ps at %s %s, limit %s" $insertion $late_kind [shown $late_pin] $insertion_limit]
         report [expr {$buffers($clock) > 0 && $skew <= $skew_limit}] "$clock skew $corner" \
-            [format "%.1f ps, limit %s" $skew $skew_limit]
+            [format "%.1f ps from %s %s to %s %s, limit %s" $skew $early_kind [shown $early_pin] \
+                $late_kind [shown $late_pin] $skew_limit]
     }
 }
 foreach corner $corners {
@@ -417,6 +452,42 @@ foreach corner $corners {
     set spread [expr {[high $values] - [low $values]}]
     report [expr {$spread <= $gate_spread_limit}] "core_clk gate spread $corner" \
         [format "%.1f ps, limit %s" $spread $gate_spread_limit]
+}
+
+# SRAM sinks
+set found [llength $macros(core_clk)]
+set detail "$found SRAM clock pins on core_clk, $sram_count expected"
+if {[llength $unclocked_srams]} {
+    append detail ", no connected clock pin at [join [lmap name $unclocked_srams { shown $name }] {, }]"
+}
+report [expr {$found == $sram_count && ![llength $unclocked_srams]}] "core_clk sram sinks" $detail
+
+# SRAM clock paths. An SRAM on the ungated branch fails as well, because
+# every SRAM must sit under a regional gate.
+set stray {}
+foreach entry [lsort -index 0 $srams] {
+    lassign $entry pin_name domain region path
+    if {$domain eq "core_clk" && [llength $path] == 1 && [regional [lindex $path 0]]} continue
+    if {$domain ne "core_clk"} {
+        set reason "traces to [expr {$domain eq "none" ? "no clock root" : $domain}]"
+    } elseif {![llength $path]} {
+        set reason "on the ungated branch"
+    } else {
+        set reason "through [join [lmap gate $path { shown $gate }] { and }]"
+    }
+    lappend stray "[shown $pin_name] $reason"
+}
+foreach name $unclocked_srams {
+    lappend stray "[shown $name] with no connected clock pin"
+}
+set total [expr {[llength $srams] + [llength $unclocked_srams]}]
+if {!$total} {
+    report 0 "core_clk sram clock paths" "no SRAM found"
+} elseif {[llength $stray]} {
+    report 0 "core_clk sram clock paths" "[llength $stray] of $total SRAMs not behind their regional gate\
+        alone: [join $stray {, }]"
+} else {
+    report 1 "core_clk sram clock paths" "[llength $srams] SRAM clock pins, each behind one regional gate and no other gate"
 }
 
 # Gated share, with local gates counted only under a regional gate

@@ -215,8 +215,8 @@ HANDOFF_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,handoff_liberty_no_pin.mk
 	handoff_liberty_fast_is_slow.mk handoff_sdc_unknown_port.mk handoff_spef_unknown_net.mk handoff_gds_small.mk \
 	handoff_odb_cut.mk)
 CHECK_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,clock_report_no_tree.mk clock_report_tight.mk \
-	clock_report_local_chain.mk vt_mix_slvt.mk xcheck_no_reset.mk floorplan_stage_moved.mk \
-	power_split_unknown_instance.mk) $(HANDOFF_CASES)
+	clock_report_local_chain.mk clock_report_sram_local_gate.mk clock_report_sram_counted.mk vt_mix_slvt.mk \
+	xcheck_no_reset.mk floorplan_stage_moved.mk power_split_unknown_instance.mk) $(HANDOFF_CASES)
 
 define run_cases
 mkdir -p $(CHECK_BUILD)/checks; \
