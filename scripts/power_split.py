@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -43,6 +44,7 @@ KINDS = (
     ("TIE", "logic"),
 )
 OUTPUT_PINS = ("Y", "GCLK", "QN", "Q")
+HOLD_BUFFER = re.compile(r"hold[0-9]+$")
 CLOCK_PINS = {"register": "CLK", "macro": "clk"}
 HEADING = "{:<28} {:>7} {:>9} {:>9} {:>9} {:>9} {:>6}"
 LINE = "{:<28} {:>7d} {:>9.3f} {:>9.3f} {:>9.3f} {:>9.3f} {:>5.1f}%"
@@ -288,23 +290,31 @@ def main():
             category = "clock gates"
         elif role == "tree":
             category = "tree buffers and inverters"
+        elif kind == "buffer" and HOLD_BUFFER.match(name):
+            category = "hold buffers"
         else:
             category = {"macro": "macros", "register": "registers", "buffer": "buffers", "inverter": "inverters",
                         "logic": "other logic", "physical": "fillers, taps, decaps"}[kind]
         add(categories, category, powers)
 
-    # Sums against the table
-    total = sum(powers[3] for _, powers in rows.values()) * 1e3
-    summed = sum(entry[4] for entry in categories.values())
-    if abs(summed - total) > 0.01:
-        print(f"FAIL power split: the categories sum to {summed:.3f} mW and the table to {total:.3f} mW")
+    # Sums against the table, cells and every column
+    columns = [sum(powers[i] for _, powers in rows.values()) * 1e3 for i in range(4)]
+    total = columns[3]
+    summed = [sum(values) for values in zip(*categories.values())]
+    if summed[0] != len(rows):
+        print(f"FAIL power split: the categories hold {summed[0]} cells and the table {len(rows)}")
         return 1
+    for title, category_sum, table_sum in zip(("internal", "switching", "leakage", "total"), summed[1:], columns):
+        if abs(category_sum - table_sum) > 0.01:
+            print(f"FAIL power split: the categories sum to {category_sum:.3f} mW {title} and the table to {table_sum:.3f} mW")
+            return 1
 
     groups = (
         ("macros", ["macros"]),
         ("clock network", ["test muxes", "tree buffers and inverters", "clock gates"]),
         ("registers", ["registers"]),
         ("combinational logic", ["buffers", "inverters", "other logic"]),
+        ("hold buffers", ["hold buffers"]),
         ("fillers, taps, decaps", ["fillers, taps, decaps"]),
     )
     print(HEADING.format("category", "cells", "internal", "switching", "leakage", "total", "share"))
@@ -316,7 +326,6 @@ def main():
         if len(members) > 1:
             for member, entry in zip(members, entries):
                 print(LINE.format("  " + member, *entry, 100.0 * entry[4] / total))
-    columns = [sum(powers[i] for _, powers in rows.values()) * 1e3 for i in range(4)]
     print(LINE.format("total", len(rows), *columns, 100.0))
 
     # Wide beat registers

@@ -5,6 +5,7 @@
 #   make power-split    workload power by category, from the power table of sign-off
 #   make gate-enables   enable slack and clock advance of the local clock gates
 #   make receive-buffers  buffers before and after the framing branch of the receive pins
+#   make hold-buffers   hold buffers of the final layout by kind, against their limit
 #   make register-groups  register groups of the synthesized netlist, for the plan
 #   make scan-shift     every scan chain of the placed netlist shifted through
 #   make xcheck         no control output unknown after reset
@@ -47,7 +48,7 @@ clock-report:
 GATE_ENABLES_DB ?= $(CHECK_BUILD)/flow/4_cts.odb
 GATE_ENABLES_CLOCKS ?= $(if $(findstring 3_place,$(GATE_ENABLES_DB)),ideal,propagated)
 
-.PHONY: gate-enables receive-buffers register-groups
+.PHONY: gate-enables receive-buffers hold-buffers register-groups
 gate-enables:
 	set -o pipefail; cd $(CHECK_ROOT) && MRU_DB=$(GATE_ENABLES_DB) MRU_CLOCKS=$(GATE_ENABLES_CLOCKS) \
 		$(OPENROAD_EXE) -threads $(CHECK_THREADS) -exit scripts/gate_enables.tcl | sed -n '/^Local gate enables/,$$p'
@@ -57,6 +58,18 @@ RECEIVE_BUFFERS_DB ?= $(CHECK_BUILD)/flow/6_final.odb
 receive-buffers:
 	set -o pipefail; cd $(CHECK_ROOT) && MRU_DB=$(RECEIVE_BUFFERS_DB) $(OPENROAD_EXE) -exit scripts/receive_buffers.tcl \
 		| sed -n '/^Receive data buffers/,$$p;/^FAIL/p'
+
+# Hold buffers by the paths they pad, with the specification's limit
+HOLD_BUFFERS_DB ?= $(CHECK_BUILD)/flow/6_final.odb
+HOLD_BUFFERS_LIMIT ?= 11000
+
+hold-buffers:
+	mkdir -p $(CHECK_BUILD)/checks
+	cd $(CHECK_ROOT) && MRU_DB=$(HOLD_BUFFERS_DB) MRU_HOLD_LIMIT=$(HOLD_BUFFERS_LIMIT) \
+		$(OPENROAD_EXE) -exit scripts/hold_buffers.tcl > $(CHECK_BUILD)/checks/hold_buffers.log 2>&1; \
+		status=$$?; awk '/^Hold buffers of/ { table = 1 } table || /^FAIL/' $(CHECK_BUILD)/checks/hold_buffers.log; \
+		[ $$status -eq 0 ] || grep -q '^FAIL' $(CHECK_BUILD)/checks/hold_buffers.log || tail -3 $(CHECK_BUILD)/checks/hold_buffers.log; \
+		exit $$status
 
 register-groups:
 	python3 $(CHECK_ROOT)/scripts/register_groups.py $(CHECK_BUILD)/synth
@@ -216,7 +229,8 @@ HANDOFF_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,handoff_liberty_no_pin.mk
 	handoff_odb_cut.mk)
 CHECK_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,clock_report_no_tree.mk clock_report_tight.mk \
 	clock_report_local_chain.mk clock_report_sram_local_gate.mk clock_report_sram_counted.mk vt_mix_slvt.mk \
-	xcheck_no_reset.mk floorplan_stage_moved.mk power_split_unknown_instance.mk) $(HANDOFF_CASES)
+	xcheck_no_reset.mk floorplan_stage_moved.mk power_split_unknown_instance.mk hold_buffers_over_limit.mk) \
+	$(HANDOFF_CASES)
 
 define run_cases
 mkdir -p $(CHECK_BUILD)/checks; \

@@ -91,8 +91,9 @@ Its configuration has no release 1.2 goals, and its testbench is the one the loc
 | `make model` | the protocol models (outside CI) |
 | `make proofs` | the sequential miter proofs of single RTL changes in `tests/formal` (outside CI, about 35 minutes with four at a time; it ends non-zero while survivors 13 and 29 stay undecided) |
 | `make clock-report` | the clock tree figures of a database, two levels of gating included |
-| `make power-split` | the sign-off power check's per-instance table by category |
+| `make power-split` | the sign-off power check's per-instance table by category, hold buffers on a line of their own |
 | `make gate-enables`, `make receive-buffers`, `make register-groups` | the local gates' enable slack and clock advance, the buffers on each side of the receive pins' framing branch, the register groups of the synthesized netlist |
+| `make hold-buffers` | the hold buffers of the final layout by the paths they pad, failing above their limit |
 
 Results go to `build/`. A stage of the flow is redone when the content of its inputs changes, not
 their dates. The whole flow from RTL to GDS takes about four minutes on 8 threads; a full sign-off
