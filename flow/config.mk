@@ -42,6 +42,11 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
+# The reorder heads and the release unit's selects meet in the middle of
+# the channel, and global route overflowed there by up to 157 tracks on M2,
+# M4 and M6 with the placer's default aim of routing demand at capacity.
+# Aimed at 80%, the placer spreads that logic until the middle routes.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export PRE_GLOBAL_PLACE_TCL = $(MRU_ROOT)/flow/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(MRU_ROOT)/flow/post_global_place.tcl
 export SKIP_REPORT_METRICS = 1
@@ -53,13 +58,23 @@ export POST_CTS_TCL = $(MRU_ROOT)/flow/cts_post.tcl
 
 # Routing: clock nets from M5 up, where the tree was estimated
 export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(MRU_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MRU_ROOT)/flow/post_global_route.tcl
 
-# Repair margins in ps: sign-off times each corner alone with extracted
-# parasitics, so the flow keeps a little ahead of it. Setup repair at
-# global route starts only below its margin, and with 10 ps the outcome
-# swung between +25 and +80 ps with the placement; at 50 ps it runs on
-# every placement.
-export HOLD_SLACK_MARGIN = 25
+# Repair margins in ps. Setup repair at global route starts only below its
+# margin, and with 10 ps the outcome swung between +25 and +80 ps with the
+# placement; at 50 ps it runs on every placement.
 export SETUP_SLACK_MARGIN = 50
 export TNS_END_PERCENT = 100
+
+# Hold margins by kind of path, beyond the 10 ps uncertainty: the worst
+# amount by which the flow's estimate exceeded sign-off's hold slack for the
+# kind on a trial layout, plus 2 ps (doc/plan.rst, Hold repair and chain
+# order). After the tree on placement estimates, at global route on its
+# own. The flow's own repair at global route pads every kind to the smallest
+# margin first.
+export MRU_HOLD_MARGINS_CTS = scan_within 10 scan_across 17 scan_head 28 receive_pin 25 input_port 25 \
+	passthrough_in 9 flop_to_flop 21 sram 13 output_port 11 default 21
+export MRU_HOLD_MARGINS_GRT = scan_within 8 scan_across 11 scan_head 32 receive_pin 23 input_port 24 \
+	passthrough_in 7 flop_to_flop 18 sram 14 output_port 8 default 18
+export HOLD_SLACK_MARGIN = 7

@@ -1,73 +1,13 @@
-# After the clock tree: SRAM clocks, the trunk's rule, constraints again, repair
+# After the clock tree: SRAM clocks, the trunk's rule, constraints again, chains, repair
 
 set block [ord::get_db_block]
 
-# Leaf buffers of a branch, those that drive flops
-proc leaf_buffers {net} {
-    set leaves {}
-    set driver ""
-    set flops 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} {
-            lappend leaves {*}[leaf_buffers [[$inst findITerm Y] getNet]]
-        } elseif {[string match SDF* $master] || [string match DFF* $master]} {
-            incr flops
-        }
-    }
-    if {$flops && [string match BUF* [[$driver getMaster] getName]]} {
-        lappend leaves $driver
-    }
-    return $leaves
-}
 proc input_net {inst} {
     [$inst findITerm A] getNet
 }
-proc microns {value} {
-    expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}
-}
 
-# Each SRAM clock pin is driven like the flops nearest to it: a copy of
-# their leaf buffer beside the pin, fed by a copy of the buffer above it
-# beside that one, from the same net. The SRAM then sees as many stages as
-# its registers, loads no leaf, and its wire hangs on no shared net.
-foreach {name gate} $::mru_sram_clocks {
-    set pin [[$block findInst $name] findITerm clk]
-    set branch [[[$block findInst $gate] findITerm GCLK] getNet]
-    lassign [$pin getAvgXY] - pin_x pin_y
-    set leaf ""
-    foreach buffer [leaf_buffers $branch] {
-        lassign [[$buffer findITerm Y] getAvgXY] - x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$leaf eq "" || $distance < $best} {
-            set leaf $buffer
-            set best $distance
-        }
-    }
-    set parent ""
-    foreach iterm [[input_net $leaf] getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set parent [$iterm getInst]
-        }
-    }
-    if {$parent eq ""} {
-        error "clock tree: leaf buffer [$leaf getName] of [$gate] has no buffer above it"
-    }
-    lassign [[$parent findITerm Y] getAvgXY] - parent_x parent_y
-    $pin connect [input_net $parent]
-    insert_buffer -buffer_cell [[$parent getMaster] getName] -load_pins [list $name/clk] \
-        -location [list [microns $parent_x] [microns $parent_y]] \
-        -buffer_name clock_sram -net_name clock_sram
-    insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [list $name/clk] \
-        -location [list [microns $pin_x] [microns $pin_y]] \
-        -buffer_name clock_sram -net_name clock_sram
-    puts [format "Clock tree: %s/clk fed like %s, %.1f um away" $name [$leaf getName] [microns $best]]
-}
+set flow_dir [file dirname [info script]]
+source $flow_dir/sram_clocks.tcl
 
 # The trunk from the test mux to the tap, at twice the width and spacing
 set trunk {}
@@ -152,6 +92,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "Receive data: $receive_buffers buffers after the framing branch"
 
-repair_timing_helper
+# Chains along the tree, then repair: setup first, hold by kind of path
+source $flow_dir/scan_restitch.tcl
+estimate_parasitics -placement
+repair_timing_helper -setup
+source $flow_dir/hold_kinds.tcl
+repair_hold_by_kind $::env(MRU_HOLD_MARGINS_CTS) $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -17,8 +17,8 @@ MRU_SDC = $(wildcard $(MRU_ROOT)/constraints/*.sdc)
 # script in flow/ belongs to placement.
 MRU_SYNTH_INPUTS = $(MRU_FILE_LIST) $(wildcard $(dir $(MRU_FILE_LIST))*.sv) $(MRU_SDC) $(SYNTH_SCRIPT_TCL)
 MRU_FLOORPLAN_HOOKS = $(addprefix $(MRU_ROOT)/flow/, outline.tcl scan_swap.tcl floorplan.tcl pdn.tcl pins.tcl)
-MRU_CTS_HOOKS = $(addprefix $(MRU_ROOT)/flow/, cts.tcl cts_post.tcl)
-MRU_GRT_HOOKS = $(MRU_ROOT)/flow/post_global_route.tcl
+MRU_CTS_HOOKS = $(addprefix $(MRU_ROOT)/flow/, cts.tcl cts_post.tcl sram_clocks.tcl scan_restitch.tcl hold_kinds.tcl)
+MRU_GRT_HOOKS = $(addprefix $(MRU_ROOT)/flow/, pre_global_route.tcl post_global_route.tcl hold_kinds.tcl)
 MRU_PLACE_HOOKS = $(filter-out $(MRU_FLOORPLAN_HOOKS) $(MRU_CTS_HOOKS) $(MRU_GRT_HOOKS), $(wildcard $(MRU_ROOT)/flow/*.tcl))
 MRU_FLOORPLAN_INPUTS = $(MRU_ROOT)/flow/config.mk $(MRU_SDC) $(MRU_FLOORPLAN_HOOKS)
 

@@ -92,7 +92,7 @@ power-split: $(POWER_SPLIT_CASE_INPUTS)
 # Scan shift on the placed netlist, with the chain list that stitching wrote.
 # The kit's cell models are RVT only; LVT and SLVT copies are made from them
 # by name, since the flavours differ in timing alone.
-SCAN_DB ?= $(CHECK_BUILD)/flow/3_place.odb
+SCAN_DB ?= $(CHECK_BUILD)/flow/6_final.odb
 SCAN_CHAINS ?= $(CHECK_BUILD)/flow/results/asap7/mru/base/scan_chains.txt
 SCAN_BUILD = $(CHECK_BUILD)/scan
 SCAN_CELLS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)

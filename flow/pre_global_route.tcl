@@ -1,0 +1,37 @@
+# Before global route: room on M6 over the memory columns, and no wires
+# through the gaps between stacked memories
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# The SRAMs block M1 to M4, so the ingress, egress and pass-through buses
+# cross the west memory column on M6 alone, the only horizontal layer above
+# them; in the ingress band they need about 11 tracks a micron there. The
+# platform holds back a quarter of every layer for detailed routing, which
+# leaves M6 about 10 over the memories. M6 has no cell pins to reach, so it
+# holds back 10%.
+set_global_routing_layer_adjustment M6 0.10
+
+# The gap between two stacked memories is the only place where M2 and M4
+# cross a memory column, and the gcells at both of its mouths overflowed
+# with the wires funnelled into it. Closed on M2 to M4, those wires climb to
+# M6 and cross over the memories instead.
+set memories {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+        lappend memories $inst
+    }
+}
+foreach upper $memories {
+    foreach lower $memories {
+        set top [$upper getBBox]
+        set bottom [$lower getBBox]
+        if {[$top xMin] != [$bottom xMin] || [$top yMin] <= [$bottom yMax]} continue
+        set gap [list [expr {double([$top xMin]) / $dbu}] [expr {double([$bottom yMax]) / $dbu}] \
+            [expr {double([$top xMax]) / $dbu}] [expr {double([$top yMin]) / $dbu}]]
+        foreach layer {M2 M3 M4} {
+            set_global_routing_region_adjustment $gap -layer $layer -adjustment 1.0
+        }
+        puts "Global route: gap from [$lower getName] to [$upper getName] closed on M2 to M4"
+    }
+}
