@@ -92,14 +92,23 @@ foreach bterm [$block getBTerms] {
         }
         set net [[$flop findITerm QN] getNet]
     }
-    # The tail is scan_out or the input of its port buffer
+    # The tail is the input of a port buffer that drives scan_out alone.
+    # Where placement's repair left a buffer that drives logic as well, or
+    # scan_out hangs on a flop's output net, the port itself moves.
     set out [$block findBTerm "scan_out\[$index\]"]
     set out_net [$out getNet]
     set end $out
+    set loads 0
+    set port_buffer ""
     foreach iterm [$out_net getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set end [[$iterm getInst] findITerm A]
+        if {[$iterm isOutputSignal]} {
+            set port_buffer [$iterm getInst]
+        } else {
+            incr loads
         }
+    }
+    if {$port_buffer ne "" && $loads == 0 && [string match BUF* [[$port_buffer getMaster] getName]]} {
+        set end [$port_buffer findITerm A]
     }
     set regions [lsort -unique [lmap flop $flops { clock_region [[$flop findITerm CLK] getNet] }]]
     if {[llength $regions] != 1} {
@@ -113,13 +122,19 @@ if {[llength $chains] != 20} {
     error "scan restitch: found [llength $chains] chains, not 20"
 }
 
-# Each flop's scan input leaves its old net
+# Each flop's scan input leaves its old net, and so does each chain end. A
+# net that keeps logic after losing its port must not keep the port's name,
+# or a written netlist would make it that port again.
 foreach chain $chains {
     foreach flop [lindex $chain 4] {
         [$flop findITerm SI] disconnect
     }
     set end [lindex $chain 3]
+    set old [$end getNet]
     $end disconnect
+    if {[$old getName] eq "scan_out\[[lindex $chain 0]\]"} {
+        $old rename "scan_tail_[lindex $chain 0]"
+    }
 }
 
 # New order within each region
