@@ -42,11 +42,12 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
-# The reorder heads and the release unit's selects meet in the middle of
-# the channel, and global route overflowed there by up to 157 tracks on M2,
-# M4 and M6 with the placer's default aim of routing demand at capacity.
-# Aimed at 80%, the placer spreads that logic until the middle routes.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
+# With the middle of the channel under its density cap (channel_density.tcl),
+# global route still overflowed by a few tracks at the memory edges with the
+# placer aiming demand at capacity; aimed at 90% it routes. At 80% without
+# the cap the placer spread all the logic, and placement's repair put in
+# 2,628 buffers in place of 740, for about 1 mW more in the workload.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export PRE_GLOBAL_PLACE_TCL = $(MRU_ROOT)/flow/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(MRU_ROOT)/flow/post_global_place.tcl
 export SKIP_REPORT_METRICS = 1
@@ -63,8 +64,10 @@ export POST_GLOBAL_ROUTE_TCL = $(MRU_ROOT)/flow/post_global_route.tcl
 
 # Repair margins in ps. Setup repair at global route starts only below its
 # margin, and with 10 ps the outcome swung between +25 and +80 ps with the
-# placement; at 50 ps it runs on every placement.
-export SETUP_SLACK_MARGIN = 50
+# placement. At 50 ps it ended 74 ps ahead of sign-off's slow corner and
+# sized cells up for slack that nothing needed; at 30 ps it ends 46 ps ahead
+# and the workload takes about 0.3 mW less.
+export SETUP_SLACK_MARGIN = 30
 export TNS_END_PERCENT = 100
 
 # Hold margins by kind of path, beyond the 10 ps uncertainty: the worst
@@ -78,3 +81,10 @@ export MRU_HOLD_MARGINS_CTS = scan_within 10 scan_across 17 scan_head 28 receive
 export MRU_HOLD_MARGINS_GRT = scan_within 8 scan_across 11 scan_head 32 receive_pin 23 input_port 24 \
 	passthrough_in 7 flop_to_flop 18 sram 14 output_port 8 default 18
 export HOLD_SLACK_MARGIN = 7
+
+# Hold buffers that extraction shows unneeded after routing: the last
+# buffer of a string at register or SRAM data pins goes where every mode
+# and corner keeps this much hold slack without it, one per string a round
+export PRE_FILLCELL_TCL = $(MRU_ROOT)/flow/hold_trim.tcl
+export MRU_HOLD_TRIM_ROUNDS = 5
+export MRU_HOLD_TRIM_MARGIN = 5

@@ -19,7 +19,9 @@ MRU_SYNTH_INPUTS = $(MRU_FILE_LIST) $(wildcard $(dir $(MRU_FILE_LIST))*.sv) $(MR
 MRU_FLOORPLAN_HOOKS = $(addprefix $(MRU_ROOT)/flow/, outline.tcl scan_swap.tcl floorplan.tcl pdn.tcl pins.tcl)
 MRU_CTS_HOOKS = $(addprefix $(MRU_ROOT)/flow/, cts.tcl cts_post.tcl sram_clocks.tcl scan_restitch.tcl hold_kinds.tcl)
 MRU_GRT_HOOKS = $(addprefix $(MRU_ROOT)/flow/, pre_global_route.tcl post_global_route.tcl hold_kinds.tcl)
-MRU_PLACE_HOOKS = $(filter-out $(MRU_FLOORPLAN_HOOKS) $(MRU_CTS_HOOKS) $(MRU_GRT_HOOKS), $(wildcard $(MRU_ROOT)/flow/*.tcl))
+MRU_ROUTE_HOOKS = $(addprefix $(MRU_ROOT)/flow/, hold_trim.tcl hold_trim_view.tcl) $(MRU_SDC)
+MRU_PLACE_HOOKS = $(filter-out $(MRU_FLOORPLAN_HOOKS) $(MRU_CTS_HOOKS) $(MRU_GRT_HOOKS) $(MRU_ROUTE_HOOKS), \
+	$(wildcard $(MRU_ROOT)/flow/*.tcl))
 MRU_FLOORPLAN_INPUTS = $(MRU_ROOT)/flow/config.mk $(MRU_SDC) $(MRU_FLOORPLAN_HOOKS)
 
 # A stage is redone when the content of its inputs changes, not their dates:
@@ -48,6 +50,9 @@ $(MRU_STAMPS)/cts.md5: stamps-forced
 
 $(MRU_STAMPS)/grt.md5: stamps-forced
 	$(call stamp_inputs,$@,$(MRU_GRT_HOOKS))
+
+$(MRU_STAMPS)/route.md5: stamps-forced
+	$(call stamp_inputs,$@,$(MRU_ROUTE_HOOKS))
 
 # Synthesis at the slow corner
 synth: $(MRU_SYNTH)/mru.v
@@ -103,7 +108,7 @@ $(MRU_FLOW)/5_1_grt.odb: $(MRU_FLOW)/4_cts.def $(MRU_STAMPS)/grt.md5
 	$(MRU_ORFS) do-grt
 	cp $(MRU_RESULTS)/5_1_grt.odb $@
 
-$(MRU_FLOW)/5_route.def: $(MRU_FLOW)/5_1_grt.odb
+$(MRU_FLOW)/5_route.def: $(MRU_FLOW)/5_1_grt.odb $(MRU_STAMPS)/route.md5
 	$(MRU_ORFS) do-route
 	$(MRU_ORFS) 5_route.odb.def
 	cp $(MRU_RESULTS)/5_route.odb $(MRU_FLOW)/5_route.odb

@@ -6,6 +6,13 @@ foreach name $::mru_port_registers {
     [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
 }
 
+# The density cap over the channel's middle has done its work
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 source $flow_dir/local_gates.tcl
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/place_checks.tcl

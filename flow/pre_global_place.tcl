@@ -3,3 +3,4 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/clock_gates.tcl
 source $flow_dir/port_registers.tcl
 source $flow_dir/passthrough_place.tcl
+source $flow_dir/channel_density.tcl
