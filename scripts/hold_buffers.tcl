@@ -230,6 +230,17 @@ foreach name [array names hold] {
     }
 }
 
+# Each buffer with its kind and the kind of its string, for the power split
+set list_file [setting MRU_HOLD_LIST ""]
+if {$list_file ne ""} {
+    set handle [open $list_file w]
+    puts $handle "instance\tkind\tstring"
+    foreach name [lsort [array names hold]] {
+        puts $handle "$name\t$kind($name)\t$kind($string_of($name))"
+    }
+    close $handle
+}
+
 # Table by kind
 set kinds {sram receive scan_within scan_across functional continuation}
 set titles {

@@ -62,3 +62,14 @@ max = 52500
 [[goal]]
 figure = "power_mw"
 max = 97.1
+
+# Release 1.3 targets of the hold repair: the workload's power at TT at most
+# 93.0 mW and the cell area at most 11,300 um2, release 1.2's 94.8 mW and
+# 12,194 um2 less the share of half its hold buffers
+[[goal]]
+figure = "power_mw"
+max = 93.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11300
