@@ -195,3 +195,64 @@ shown against the released RTL. The plan was changed for each, and none eases a 
 
 Open risk, not a finding: ``core_clk`` insertion is estimated at 320 to 360 ps against a limit of
 350 ps. The first clock tree run measures it.
+
+Review of the hold repair and clock sinks
+-----------------------------------------
+
+Release 1.3 changes the flow only (plan, Hold repair and chain order). Its plan was reviewed against
+release 1.2's layout and records, and three faults were found. The plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - H1
+     - high
+     - An SRAM clocked from the nearest leaf found through the local gates. Beside reorder memory 0
+       that leaf sits under a ring-entry gate of plane 0, which is closed while the plane is idle.
+       The arbiter's beat-0 read in c3 then sees no edge in c3 or c4, the read multiplexer passes
+       the previous word, and in c6 the egress bus carries another cell's data and mask; a lone
+       arriving cell also loses its beat-1 write. Timing, equivalence before the tree and shift
+       (local gates held open) would all pass.
+     - Each SRAM clock pin has a leaf of its own beside the pin, fed from its regional branch above
+       every local gate and padded to its region's mean arrival. The clock report fails if an SRAM
+       clock path passes any gate but its regional gate.
+     - The clock report's SRAM path check, and its case ``clock_report_sram_local_gate.mk``, which
+       fails; sign-off ``gatesim`` on the routed netlist, whose runs release cells from idle planes
+   * - H2
+     - high
+     - One new margin taken from release 1.2's worst shift hold (+16.6 ps, a scan input whose
+       neighbours split at a gate, where the 5% derate applies to tens of picoseconds of unshared
+       clock path) is at least 8.4 ps plus an allowance. Neighbours on one leaf have 5 to 20 ps of
+       estimated slack, so a 13.4 ps margin would still pad about 61% of them (some 7,600 scan
+       inputs) and leave about 3,400 buffers of the 11,000 for group boundaries and the 3,254
+       functional ones.
+     - The margins are set by kind of path from a trial layout with the new chain order, each the
+       worst excess of the flow's estimate over sign-off's slack plus an allowance, and the
+       expected buffers of each kind are tabled against the target before the full run. Within a
+       leaf group the chain runs from the latest clock arrival to the earliest, so the capturing
+       flop is clocked no later than the launching one.
+     - The correlation table by kind (after the tree, at global route, sign-off extraction) and the
+       hold buffers by kind before and after (plan, Hold repair and chain order; run record, hold
+       repair)
+   * - H3
+     - medium
+     - Hold buffers removed from the routed database on one timing view. The kit's scan flop
+       conditions its SI hold arcs on SE high and its D hold arcs on SE low, each with a default
+       arc beside it, so a view with ``scan_en`` held low can find the 12,388 scan-input buffers
+       unneeded and shift then fails at every group boundary; the shift view can do the same to
+       the receive-pin buffers. On a +15 ps path with a string of three 11 ps buffers, each
+       removal alone leaves +4 ps and all three together -18 ps.
+     - The trim stage after detailed routing removes only the last buffer of a string whose loads
+       are all register or SRAM data pins, so no path loses two in one round, and only where each
+       mode at each corner, timed in a run of its own on extracted parasitics with the sign-off
+       constraints and derates, keeps 5 ps without it. Each round is rerouted, extracted and timed
+       again.
+     - The trim stage checks every remaining hold buffer in all four views after its last round
+       and stops the flow on a miss; sign-off ``slack`` (hold in both modes at every corner) on the
+       trimmed layout

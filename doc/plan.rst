@@ -267,8 +267,12 @@ The tree uses SLVT buffers. With LVT buffers the first tree ended 366 ps from th
 slow corner on a placed design, against the limit of 350 ps, and with SLVT 315 ps. A dedicated tap
 buffer drives the four gates and the root of the ungated branch and nothing else, because the tree
 builder otherwise padded some gate clock pins and spread them by about 20 ps. The SRAM clock pins
-are taken off the tree while it is built and hung on branches of the same depth afterwards. Clock
-nets route on M5 to M7.
+are taken off the tree while it is built. Afterwards each gets a leaf buffer of its own beside the
+pin, fed from the nearest buffer-driven net of its regional branch above every local gate, with a
+repeater every 80 um on a long way, and padded in front of the leaf toward its region's mean
+arrival. An SRAM must never be clocked from below a local gate: the ring-entry gates of a plane are
+closed while the plane is idle, and a read issued then would return the previous word. Clock nets
+route on M5 to M7.
 
 ``lnk_clk`` runs from its west pin along the pass-through. Stage 1 stands at the west pins, stage 2
 just east of the second memory column and stage 3 against the group table, so the tree spans the
@@ -574,7 +578,139 @@ Scan
 
 Sixteen core chains and four link chains, none crossing a domain, are stitched by location within
 each region after the first global placement, so no lockup latches are needed. Flops are swapped for
-the scan flop ``SDFH`` after the floorplan. Chains are about 700 flops long and shift at 100 MHz.
+the scan flop ``SDFH`` after the floorplan. Chains are 432 to 957 flops long and shift at 100 MHz.
+After the clock tree the chains are stitched again along the tree (see below), with the same
+regions, scan pins and lengths.
+
+Hold repair and chain order
+---------------------------
+
+Release 1.2's layout holds 22,011 hold buffers beside 45,456 logic cells. ``make hold-buffers`` on
+that layout sorts them by the path they pad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.2
+   * - scan input, within a leaf group
+     - 2,773
+   * - scan input, across groups
+     - 9,518
+   * - string continuation
+     - 6,370
+   * - functional
+     - 1,472
+   * - receive pin
+     - 1,011
+   * - SRAM
+     - 867
+
+They drew 3.88 mW of the workload's 94.8 mW and covered 1,833 um2, 15% of the cell area. There
+were three causes.
+
+- Chain order. The chains were stitched before the tree, in bands by place, so neighbours in a
+  chain sat under different leaf buffers and often under different local gates. Within a region
+  the flops end between 285 and 330 ps at the slow corner, and the 5% derate applies to the part of
+  two clock paths that they do not share.
+- Repair margin. Hold repair padded every path to 25 ps beyond the 10 ps uncertainty, on estimates.
+  Two scan neighbours on one leaf have 5 to 20 ps of estimated slack, so nearly all were padded,
+  although nobody had measured how far the estimates lie from extraction.
+- SRAM clock pins. The clock report counted flops only, while the group table's clock pin arrived
+  at 349.5 ps at the slow corner, 0.5 ps inside the insertion limit, from a copy of the nearest
+  leaf of its branch 171 um away.
+
+Release 1.3 changes the flow only. After the tree, ``flow/scan_restitch.tcl`` stitches each
+region's chains again: the flops are grouped by the net that clocks them at the last level of the
+tree, the groups are put in bands from north to south by their centroids and run east along a
+band's northern half and back west along its southern half, and within a group the chain runs from
+the latest clock arrival to the earliest, so that a capturing flop is clocked no later than the flop
+that launches to it. The cuts between chains fall where the old chain lengths put them, so the
+longest chain stays at 957 flops and the scan pins keep their chains' ends. About 96% of the scan
+inputs then follow a flop on the same leaf net.
+
+The flow already reads the sign-off derates (its constraints source the functional mode's), and the
+timer removes the common clock path. What stays between the flow's view and sign-off's is not only
+parasitics, though. The flow times one union of the modes with the flops on ``core_clk`` and
+``lnk_clk``, whereas sign-off's shift mode clocks every flop from ``scan_clk`` and puts every port's
+budget at the mean arrival of all of them, the ``lnk_clk`` flops included. For a receive pin that
+makes sign-off's hold about 14 ps worse than the flow's. Each kind of path therefore gets a margin
+of its own, taken from a trial layout with the new chain order (run record, hold repair): the hold
+slack at the fast corner of every endpoint whose estimate lay under 45 ps was read three ways, the
+flow's view on placement estimates (as after the tree), on global routes, and sign-off's with
+extraction, the worse of its two modes. The margin is the worst excess of the estimate over
+sign-off's slack for the kind, plus an allowance of 2 ps, rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - endpoints
+     - after the tree: mean / worst excess, margin (ps)
+     - at global route: mean / worst excess, margin (ps)
+   * - scan input within a group
+     - 14,992
+     - 0.5 / 7.7, 10
+     - 0.6 / 5.7, 8
+   * - scan input across groups
+     - 557
+     - 0.4 / 14.8, 17
+     - 0.1 / 8.4, 11
+   * - scan input from a scan pin
+     - 13
+     - 15.5 / 25.3, 28
+     - 14.1 / 29.1, 32
+   * - receive pin
+     - 3,101
+     - 14.4 / 23.0, 25
+     - 12.8 / 20.8, 23
+   * - other input pin
+     - 282
+     - 13.4 / 22.5, 25
+     - 14.1 / 21.3, 24
+   * - pass-through input
+     - 576
+     - 3.7 / 6.3, 9
+     - 1.0 / 4.1, 7
+   * - flop to flop
+     - 3,626
+     - 1.4 / 18.8, 21
+     - 1.3 / 15.6, 18
+   * - flop to SRAM pin
+     - 1,197
+     - 0.7 / 10.6, 13
+     - 2.7 / 11.7, 14
+   * - flop to output pin
+     - 510
+     - 0.8 / 8.9, 11
+     - -0.5 / 5.1, 8
+
+Hold repair after the tree and at global route (``flow/hold_kinds.tcl``) runs one pass for each
+kind with its margin, the endpoints of every other kind held out of that pass by a hold-only false
+path that is removed again after it. These false paths live only inside the repair and never reach
+a written constraint. The flow's own repair at global route pads every kind to the smallest margin
+(7 ps) first. The trial layout came out at 6,249 hold buffers against the target of 11,000 (SRAM
+860, receive pins 1,083, scan inputs 308, functional 1,160, continuations 2,838), so the full run
+went ahead with these margins.
+
+The margins cover the worst endpoint of each kind, so most endpoints end padded beyond their need.
+After detailed routing ``flow/hold_trim.tcl`` takes that back: the layout is extracted, each mode
+at each corner is timed in a run of its own with sign-off's constraints, and the last buffer of a
+string whose loads are all register or SRAM data pins comes out where every view keeps at least
+5 ps of hold slack without it. Only the buffer next to the endpoints can go, so a path loses at most
+one buffer a round. Each round is rerouted, extracted and timed again, and after the last one every
+remaining hold buffer is checked in all four views. Hold buffers and power of the release layout
+are in the run record (hold repair).
+
+Global route must end without overflow, and the flow stops if it does not. Release 1.2 overflowed
+by 124 tracks in two places. The middle of the channel, where the four reorder units' heads meet
+the release unit's selects, is placed under a density cap of 45% (``flow/channel_density.tcl``),
+and the placer aims routing demand at 90% of capacity. West of the channel, the ingress, egress and
+pass-through buses cross the west memory column on M6 alone, since the SRAMs block M1 to M4, and in
+the ingress band they need about 11 tracks a micron. M6 keeps 90% of its tracks for global route
+instead of the platform's 75%, the gaps between stacked memories are closed on M2 to M4 so that
+wires do not funnel into them, and where the incremental updates after repair leave an edge over
+capacity the repaired netlist is routed again in full.
 
 RTL freeze
 ----------
