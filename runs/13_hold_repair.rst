@@ -4,7 +4,10 @@ Release 1.3: hold repair, chain order and the SRAM clock pins
 Release 1.3 changes the flow only (plan, Hold repair and chain order). The layout of record is built
 by ``make final`` at commit 48d7c1f. The commits after it change checks, documents and the sign-off
 configuration's goals, not the layout. A full run of the sign-off command with ``--record`` on that
-layout (run B below) ended ``SIGNOFF PASS mru: @B_COUNT@``.
+layout ended ``SIGNOFF PASS mru: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record`` and renewed ``runs/signoff.csv`` (commit fd61101). That run is called run B here
+and in the integration notes; the goals passed: 45,973 cells after synthesis (at most 52,500),
+92.8 mW (at most 93.0, and 97.1 of release 1.2) and a cell area of 10,599 um2 (at most 11,300).
 
 Trial and first runs
 --------------------
@@ -168,13 +171,13 @@ Power, area and wire
      - 45,973
    * - cell area
      - 12,194 um2
-     - @AREA@
+     - 10,599 um2
    * - wire length
      - 854,353 um
-     - @WIRE@
+     - 850,206 um
    * - workload power at TT (``power_mw``)
      - 94.8 mW
-     - @POWER@
+     - 92.8 mW
 
 .. list-table:: Workload power at TT by category, ``make power-split`` on the check's table (mW)
    :header-rows: 1
@@ -313,7 +316,31 @@ is 996,106 um.
 Timing
 ------
 
-@TIMING@
+.. list-table:: Worst slack per mode and corner, sign-off ``slack`` (run B; release 1.2's record run)
+   :header-rows: 1
+
+   * - check
+     - release 1.2
+     - release 1.3
+   * - setup, func, SS / TT / FF
+     - +78.2 / +167.4 / +200.1 ps
+     - +45.6 / +163.3 / +206.0 ps
+   * - setup, shift, SS / TT / FF
+     - +6.521 / +6.656 / +6.731 ns
+     - +6.523 / +6.651 / +6.721 ns
+   * - hold, func, SS / TT / FF
+     - +55.1 / +35.7 / +18.3 ps
+     - +27.3 / +12.1 / +3.6 ps
+   * - hold, shift, SS / TT / FF
+     - +51.4 / +32.8 / +16.6 ps
+     - +27.3 / +15.6 / +6.3 ps
+
+The worst setup path at SS runs from ``pl2_rx_last`` to ``u_rx2.entry_cut[0]`` (+45.6 ps, setup
+repair aimed at 30 ps) and passes a hold buffer (``hold34308``) in the middle of the framing logic,
+after two OR gates and before an inverter with seven loads. Hold repair put it there for the
+shorter paths from the same pins through that net, at the receive pins' margin, and the trim takes
+only buffers next to register or SRAM pins, so it stays. The worst hold path at FF (+3.6 ps, func)
+runs between two ingress beat registers.
 
 Chains
 ------
@@ -331,5 +358,6 @@ Not done
 - The flow's view of the shift mode's port budgets is not modelled; the margins of the receive and
   input pins carry that difference instead, and the trim then takes back what sign-off shows
   unneeded.
-- Hold at the fast corner is @HOLD_MIN@ ps at its worst, on port paths that the trim left with the
-  5 ps of its own extraction.
+- Hold at the fast corner is +3.6 ps at its worst (func) and +6.3 ps (shift), against +18.3 and
+  +16.6 ps in release 1.2: the trim keeps 5 ps on its own extraction, and sign-off reads up to
+  about 2 ps less. There is little hold margin left for a top that times the block flat.

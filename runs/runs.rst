@@ -188,3 +188,23 @@ Commits are those of the RTL and scripts that the run used.
      - 0 (router), drc pass
      - 12,194
      - `release note <../doc/release.rst>`_
+   * - release 1.3 trial: chains along the tree, hold margins by kind
+     - working tree before 3c14a6a
+     - GDS, sign-off slack
+     - +91.4 / 0 (sign-off, SS)
+     -
+     - +8.7 (FF, shift)
+     - 16 at global route
+     - 0 (router)
+     -
+     - `release 1.3 <13_hold_repair.rst>`_
+   * - release 1.3 layout, sign-off with --record
+     - 48d7c1f
+     - GDS, sign-off
+     - +45.6 / 0 (sign-off, SS)
+     - +113.1
+     - +3.6 (FF, func)
+     - 0 at global route
+     - 0 (router), drc pass
+     - 10,599
+     - `release 1.3 <13_hold_repair.rst>`_
