@@ -579,8 +579,8 @@ Scan
 Sixteen core chains and four link chains, none crossing a domain, are stitched by location within
 each region after the first global placement, so no lockup latches are needed. Flops are swapped for
 the scan flop ``SDFH`` after the floorplan. Chains are 432 to 957 flops long and shift at 100 MHz.
-After the clock tree the chains are stitched again along the tree (see below), with the same
-regions, scan pins and lengths.
+After the clock tree the chains are stitched again along the tree (see below), each keeping the
+region, scan pins and length that the first stitch gave it.
 
 Hold repair and chain order
 ---------------------------

@@ -340,6 +340,7 @@ repair aimed at 30 ps) and passes a hold buffer (``hold34308``) in the middle of
 after two OR gates and before an inverter with seven loads. Hold repair put it there for the
 shorter paths from the same pins through that net, at the receive pins' margin, and the trim takes
 only buffers next to register or SRAM pins, so it stays. The worst hold path at FF (+3.6 ps, func)
+runs from ``pt_in[196]`` to its stage-1 register; on ``core_clk`` the worst (+6.3 ps, both modes)
 runs between two ingress beat registers.
 
 Chains
