@@ -313,6 +313,14 @@ Routing
 Detailed routing left no violation, and sign-off's ``drc`` passed. Wire length after global route
 is 996,106 um.
 
+The stop before detailed routing was seen to fail once on a bad input, the case
+``grt_overflow.mk`` of ``make check-cases``: the flow's global route stage, run again from the
+clock-tree database of the release checkout with M2 to M7 closed over a 10 x 10 um window of 240
+cells and every full route allowed to end congested, printed ``Global route: 397 gcell edges over
+capacity after the repairs, routed again in full`` and then stopped with ``global route: 392 gcell
+edges over capacity before detailed routing`` (about a minute, 4 threads). Without the allowance
+the router itself stops on such overflow before the flow's check is reached.
+
 Timing
 ------
 

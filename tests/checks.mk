@@ -10,6 +10,7 @@
 #   make scan-shift     every scan chain of the placed netlist shifted through
 #   make xcheck         no control output unknown after reset
 #   make check-floorplan-edited  the floorplan check on a placed DEF changed by a script
+#   make flow-grt-edited  the flow's global route stage with a script before it, for a bad input
 #   make handoff-check  the hand-off views in build/handoff, each read as its user would
 #   make check-cases    each check on its bad input from tests/cases, which it must fail
 
@@ -27,7 +28,7 @@ ifdef CHECK_CASE
 include $(CHECK_CASE)
 endif
 
-.PHONY: clock-report vt-mix scan-shift xcheck check-floorplan-edited check-cases handoff-check-cases
+.PHONY: clock-report vt-mix scan-shift xcheck check-floorplan-edited flow-grt-edited check-cases handoff-check-cases
 
 # Clock tree: insertion, skew, gate spread and gated share at both corners
 CLOCK_REPORT_DB ?= $(CHECK_BUILD)/flow/4_cts.odb
@@ -139,6 +140,24 @@ check-floorplan-edited:
 		MRU_NETLIST=$(CHECK_BUILD)/synth/mru.v FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit $(CHECK_ROOT)/scripts/check_floorplan.tcl
 
+# The flow's global route stage, run again from the build's clock-tree
+# database in a folder of its own, with a script (GRT_EDIT) in place of the
+# hook before global route. The stage must stop before detailed routing if
+# global route ends with overflow.
+GRT_EDIT ?=
+GRT_CHECK_DIR = $(CHECK_BUILD)/checks/grt
+GRT_CHECK_RESULTS = $(GRT_CHECK_DIR)/results/asap7/mru/base
+
+flow-grt-edited:
+	test -n "$(GRT_EDIT)"
+	rm -rf $(GRT_CHECK_DIR)
+	mkdir -p $(GRT_CHECK_RESULTS)
+	cp $(CHECK_BUILD)/flow/results/asap7/mru/base/4_cts.odb $(CHECK_BUILD)/flow/results/asap7/mru/base/4_cts.sdc \
+		$(GRT_CHECK_RESULTS)/
+	$(MAKE) --no-print-directory -C $(CHECK_ROOT) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHECK_ROOT)/flow/config.mk \
+		FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(GRT_CHECK_DIR) NUM_CORES=$(CHECK_THREADS) \
+		PRE_GLOBAL_ROUTE_TCL=$(GRT_EDIT) do-grt
+
 # Hand-off views. LEF and Liberty go into a top of their own, one mode and
 # corner per session, slow before fast, which the fast session compares
 # against. The SDC and SPEF are read against the hand-off netlist, the GDS
@@ -229,7 +248,8 @@ HANDOFF_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,handoff_liberty_no_pin.mk
 	handoff_odb_cut.mk)
 CHECK_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,clock_report_no_tree.mk clock_report_tight.mk \
 	clock_report_local_chain.mk clock_report_sram_local_gate.mk clock_report_sram_counted.mk vt_mix_slvt.mk \
-	xcheck_no_reset.mk floorplan_stage_moved.mk power_split_unknown_instance.mk hold_buffers_over_limit.mk) \
+	xcheck_no_reset.mk floorplan_stage_moved.mk power_split_unknown_instance.mk hold_buffers_over_limit.mk \
+	grt_overflow.mk) \
 	$(HANDOFF_CASES)
 
 define run_cases
