@@ -7,26 +7,36 @@ its north edge and 2 and 3 on its south edge, and carries the 576-bit link-layer
 its west edge to its east edge in three ``lnk_clk`` stages. The top sees a block that uses every
 layer up to M7, offers its supplies as M7 straps, and leaves M8 and M9 to the top's grid.
 
-Release 1.2 gives each wide register group a clock gate of its own (plan, Local clock gates).
-That changes the clock tree, the power and the timing at the ports, while the outline, the pins,
-the supply straps and the constraints stay those of release 1.1. Every figure below comes from the
-release 1.2 layout and names the run that made it (A to F, listed under Runs). The layout was built
-by ``make final`` at commit bb16f19 (run A). The later commits change documents, run records, a
-testbench patch and proof scripts only, so the sign-off inputs are still those of bb16f19. Run B
-signed off that layout with ``--record`` and ended SIGNOFF PASS with 28 checks passed and six not
-applicable. Run C wrote the hand-off views from the layout with run B's parasitics, and run D read
-them back with the hand-off checks.
+Release 1.3 changes the flow only (plan, Hold repair and chain order). The RTL, the constraints,
+the outline, the pins, the supply straps and the clock structure are those of release 1.2, and the
+LEF and both SDC files of run C are byte for byte release 1.2's hand-off files. Each SRAM clock pin
+now has a leaf buffer of its own beside the pin, the scan chains are stitched again along the clock
+tree, hold repair pads each kind of path by a margin of its own, and a trim after routing takes out
+the hold buffers that sign-off's constraints show to be unneeded. ``make hold-buffers`` counts
+3,182 hold buffers on the layout, against 22,011 in release 1.2. The cell area falls from 12,194 to
+10,599 um2 and the workload power from 94.8 to 92.8 mW (run B). For the top this moves the clock
+arrivals, the port timing of the models and the scan chain order, so the netlist, DEF, GDS, SPEF
+and models must all be taken again.
 
-The release runs were made in a clean checkout of 56ba5d5, whose sign-off inputs are those of
-bb16f19. Its ``make signoff`` (run E) rebuilt the layout of run A byte for byte, final DEF and
-synthesized netlist alike, and ended SIGNOFF PASS with 29 checks passed. Its ``make handoff`` views
-are those of run C apart from the date line of the SPEF files and the paths named in the reports'
-first lines, and the release run (F) ended SIGNOFF PASS too. The release note quotes both verdicts.
+Every figure below comes from the release 1.3 layout and names the run that made it (A to H,
+listed under Runs). The layout was built by ``make final`` at commit 48d7c1f (run A). The later
+commits change checks, documents and the sign-off goals only, so the layout is still that of
+48d7c1f. Run B signed off that layout with ``--record`` and ended SIGNOFF PASS with 28 checks
+passed and six not applicable. Run C wrote draft hand-off views from it, which are not of record
+(see Manifest).
+
+The release runs were made in a clean checkout of 7c4731f. Its ``make signoff`` (run E) rebuilt
+the layout from RTL, and its final DEF and synthesized netlist are byte for byte those of a
+separate ``make final`` at 48d7c1f. Run E ended ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and the release run (F) ended
+``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. In the same checkout ``make handoff`` (run G) wrote the views of record with
+run E's parasitics, and ``make handoff-check`` (run H) read them back. Every figure below that
+names run G or H was read from those views and their checks; the figures of the hand-off files,
+the clock tree and the pass-through that run C gave on the draft views are the same.
 
 Outline and pins
 ----------------
 
-.. list-table:: Outline (LEF of run C)
+.. list-table:: Outline (LEF of run G)
    :header-rows: 1
 
    * - item
@@ -43,7 +53,7 @@ Outline and pins
 Positions are measured from the south edge for west and east pins and from the west edge for
 north and south pins.
 
-.. list-table:: Pins per edge (LEF of run C)
+.. list-table:: Pins per edge (LEF of run G)
    :header-rows: 1
    :widths: 8 10 10 72
 
@@ -74,7 +84,7 @@ north and south pins.
 
 The clock, reset and test pins sit together on the west edge:
 
-.. list-table:: Clock, reset and test pins (LEF of run C)
+.. list-table:: Clock, reset and test pins (LEF of run G)
    :header-rows: 1
 
    * - pin
@@ -107,14 +117,14 @@ Supplies
 
 The supply pins ``VDD`` and ``VSS`` are the block's vertical M7 straps, 0.544 um wide, running from
 y = 1.071 um to 170.379 um. There are 25 of each. ``VDD`` straps start at x = 7.104 um and repeat
-every 10.8 um, and each ``VSS`` strap lies 0.896 um west of a ``VDD`` strap (LEF of run C). The top
+every 10.8 um, and each ``VSS`` strap lies 0.896 um west of a ``VDD`` strap (LEF of run G). The top
 joins them from its M8 straps. Below M7 the block has M5 straps every 5.4 um, M1 rails with copies
 on M2, M5 straps across the SRAMs' M4 supply stripes, and straps every 1.08 um over the four queue
 tables.
 
 Sign-off judged the grid with ideal supplies on the 25 pin shapes of each net and found a static
-drop of 1.27% (8.88 mV) on ``VDD`` at the queue table of plane 2 and 1.11% (7.74 mV) on ``VSS`` at
-the queue table of plane 3, against a limit of 2% (run B, 94.8 mW on the workload at the typical
+drop of 1.27% (8.88 mV) on ``VDD`` at the queue table of plane 2 and 1.11% (7.75 mV) on ``VSS`` at
+the queue table of plane 3, against a limit of 2% (run B, 92.8 mW on the workload at the typical
 corner). Any drop in the top's grid down to these straps comes on top of the block's own.
 
 .. list-table:: Workload power at the typical corner (run B)
@@ -126,14 +136,16 @@ corner). Any drop in the top's grid down to these straps comes on top of the blo
      - 55.1
    * - registers
      - 13.2
-   * - combinational logic
-     - 20.3
+   * - combinational logic, hold buffers included
+     - 18.5
    * - clock network (tree buffers, test muxes, clock gates)
-     - 6.2
+     - 6.0
    * - total, of which 1.2 mW leakage
-     - 94.8
+     - 92.8
 
 The activity comes from the workload simulation without cell delays, so glitch power is left out.
+Split by ``make power-split`` from run B's table of instances, the hold buffers draw 1.6 mW of the
+combinational logic's share (3.9 mW in release 1.2).
 
 Constraints
 -----------
@@ -202,12 +214,12 @@ The SDC names as reference pin the register whose arrival lies nearest that mean
 ``at_mean_arrival`` of the sign-off command's ``sdc.tcl``, which both files source, so they read
 only where that command is installed. It does so only when ``::clock_tree_built`` is set. Without
 it the delays count from the ideal clock. The resolved files name the chosen register directly
-(for example ``u_egress.egr_data[239]`` for ``core_clk`` in the functional mode and
-``u_rx0.entry_data[277]`` for ``scan_clk`` in the shift mode, both at the slow corner) and need
+(for example ``u_egress.entry_data1[105]`` for ``core_clk`` in the functional mode and
+``u_reorder0.head_seq[12][3]`` for ``scan_clk`` in the shift mode, both at the slow corner) and need
 nothing else. The means of this layout are given below. A top that times the block by its Liberty
 models gets the same reference, because the models carry the clock tree's delay in their arcs.
 
-.. list-table:: Mean register clock arrival (run C)
+.. list-table:: Mean register clock arrival (run G)
    :header-rows: 1
 
    * - clock
@@ -216,17 +228,17 @@ models gets the same reference, because the models carry the clock tree's delay 
      - fast (ps)
    * - ``core_clk``
      - 14,152
-     - 315.8
-     - 210.1
+     - 313.6
+     - 207.4
    * - ``lnk_clk``
      - 1,730
-     - 233.0
-     - 160.8
+     - 216.7
+     - 148.4
 
 The ``core_clk`` mean is the register-weighted mean of the branch means in the clock report. Run B's
-clock check puts the means at 315.9 ps and 210.1 ps for ``core_clk`` and at 232.9 ps and 160.8 ps
-for ``lnk_clk``. At the slow corner the ``core_clk`` mean is 12.2 ps later than in release 1.1
-(303.6 ps), and the ``lnk_clk`` mean 9.6 ps earlier (242.6 ps).
+clock check puts the means at 313.6 ps and 207.4 ps for ``core_clk`` and at 216.5 ps and 148.4 ps
+for ``lnk_clk``. At the slow corner the ``core_clk`` mean is 2.2 ps earlier than in release 1.2
+(315.8 ps), and the ``lnk_clk`` mean 16.3 ps earlier (233.0 ps).
 
 Clocks
 ------
@@ -235,7 +247,7 @@ Clocks
 (``u_clocks.u_core_mux``) next to its pin, and runs as a trunk to one tap buffer at the die centre.
 The tap drives the four regional gates and the root of the ungated branch and nothing else. The
 flow centred the tap point on the four gates at (137.16, 85.59) um, 0.13 um south of the die centre
-(run A, clock tree step), and the tap buffer (``clock_tap23155``) stands just west of them. Clock
+(run A, clock tree step), and the tap buffer (``clock_tap22283``) stands just west of them. Clock
 nets route on M5 to M7.
 
 Below this first level of gating, 41 local gates clock the register groups of 32 bits or more that
@@ -246,12 +258,14 @@ flow put each local gate at the centroid of its flops (``flow/local_gates.tcl``)
 was built, it swapped each for ``ICGx5_ASAP7_75t_SL``, in the tree's threshold flavour, so that the
 gate drives its subtree as strongly as a tree buffer would. The tree builder then built every
 gate's subtree and balanced it against the rest of its branch (``flow/cts.tcl``). In the final DEF
-of run A, 40 of the local gates stand within 17 um of the centroid of their flops. The clock tree
-step moved the configuration request gate, which now stands 56 um west of its flops' centroid. The
-hand-off netlist therefore holds ``ICGx5_ASAP7_75t_SL`` at the local gates, although the RTL
-wrapper ``mru_clock_gate`` names ``ICGx1_ASAP7_75t_L``. The regional gates stay ``ICGx1``.
+of run A, 38 of the local gates stand within 17.3 um (along x and y) of the centroid of their flops.
+The clock tree step moved three receive ring entry gates of planes 2 and 3, which now stand 25.5 to
+31.2 um from their flops' centroids (``u_rx2.g_entry[0]``, ``u_rx2.g_entry[2]`` and
+``u_rx3.g_entry[3]``). The hand-off netlist therefore holds ``ICGx5_ASAP7_75t_SL`` at the local
+gates, although the RTL wrapper ``mru_clock_gate`` names ``ICGx1_ASAP7_75t_L``. The regional gates
+stay ``ICGx1``.
 
-.. list-table:: core_clk tap, gates and leaves (run C, ps)
+.. list-table:: core_clk tap, gates and leaves (run G, ps)
    :header-rows: 1
 
    * - point
@@ -260,76 +274,164 @@ wrapper ``mru_clock_gate`` names ``ICGx1_ASAP7_75t_L``. The regional gates stay 
      - fast min / mean / max
    * - tap buffer output
      - 1
-     - 140.4
-     - 94.6
+     - 132.8
+     - 87.3
    * - regional gates' clock pins
      - 4
-     - 141.2 / 141.4 / 141.5
-     - 95.6 / 95.8 / 95.9
+     - 133.5 / 133.7 / 133.8
+     - 88.2 / 88.4 / 88.6
    * - local gates' clock pins
      - 41
-     - 217.3 / 236.3 / 272.8
-     - 147.1 / 158.2 / 183.4
+     - 213.1 / 234.9 / 270.3
+     - 141.1 / 155.5 / 173.8
    * - sprayer and transmit leaves
      - 5,742
-     - 310.7 / 323.7 / 337.8
-     - 205.2 / 214.4 / 227.2
+     - 306.1 / 324.9 / 334.5
+     - 199.0 / 215.2 / 224.8
    * - north receive and reorder leaves
      - 2,762
-     - 307.0 / 312.3 / 320.6
-     - 203.4 / 207.6 / 213.9
+     - 304.5 / 308.3 / 312.3
+     - 200.0 / 203.8 / 208.1
    * - south receive and reorder leaves
      - 2,762
-     - 301.9 / 308.4 / 316.3
-     - 198.5 / 204.7 / 212.7
+     - 301.9 / 308.3 / 314.3
+     - 194.9 / 202.0 / 209.1
    * - release and egress leaves
      - 1,685
-     - 309.3 / 317.8 / 329.3
-     - 204.8 / 210.6 / 221.7
+     - 293.2 / 312.4 / 318.1
+     - 188.9 / 202.6 / 207.4
    * - ungated branch leaves
      - 1,201
-     - 285.0 / 300.3 / 315.2
-     - 197.1 / 207.4 / 217.8
+     - 277.7 / 285.4 / 301.5
+     - 187.8 / 197.0 / 209.5
    * - leaves behind a local gate, all branches
      - 10,742
-     - 296.1 / 317.5 / 337.8
-     - 198.5 / 210.6 / 227.2
+     - 280.5 / 317.6 / 334.5
+     - 187.8 / 209.4 / 224.8
    * - other leaves, all branches
      - 3,410
-     - 285.0 / 310.5 / 324.6
-     - 197.1 / 208.7 / 219.4
-   * - SRAM clock pins, north
-     - 4
-     - 317.8 / 324.2 / 331.4
-     - 211.1 / 216.7 / 223.2
-   * - SRAM clock pins, south
-     - 4
-     - 307.7 / 311.9 / 316.3
-     - 204.3 / 207.7 / 211.4
-   * - group table clock pin (release)
-     - 1
-     - 349.5
-     - 239.1
+     - 277.7 / 300.9 / 315.7
+     - 188.9 / 201.1 / 211.7
+   * - SRAM clock pins, see below
+     - 9
+     - 303.7 / 308.7 / 317.7
+     - 193.2 / 197.3 / 202.2
 
 The leaves of each branch include the flops behind its local gates. The regional gates' clock pins
-lie within 0.2 ps of each other at the slow corner and 0.3 ps at the fast one (limit 20). Over all
-14,152 flops, insertion is at most 337.8 ps slow and 227.2 ps fast (limit 350), through up to eight
-buffers from the root, and skew is 52.7 ps and 30.1 ps (limit 80). The latest flops sit behind local
-gates of the sprayer branch and the earliest on the ungated branch. The group table's clock pin is
-fed like the nearest leaf buffer of the release branch, whose output lies 171 um from the pin along
-x and y (run A, clock tree step), and arrives later than any flop. The clock report counts only
-flops for insertion, so this pin is not held to the 350 ps limit there.
+lie within 0.3 ps of each other at the slow corner and 0.4 ps at the fast one (limit 20). The clock
+report counts the nine SRAM clock pins as sinks beside the 14,152 flops. Over all of them,
+insertion is at most 334.5 ps slow and 224.8 ps fast (limit 350), through up to nine buffers from
+the root, and skew is 56.8 ps and 37.0 ps (limit 80). The latest sinks are flops behind local
+gates of the sprayer branch (``u_tx2.second_beat``) and the earliest are flops on the ungated
+branch, so no SRAM pin sets either end.
 
 Of the 14,152 flops, 12,951 (91.5%) sit behind a regional gate, against at least 75%. Of these,
 2,358 hang on a regional gate directly and 10,593 behind a local gate under one. The 1,201 flops of
 the ungated branch do not count, whether they hang on it directly (1,052) or behind one of its three
 local gates (149).
 
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+The SRAM clock pins are held off the tree while it is built. Afterwards each pin gets a leaf buffer
+of its own beside it (``flow/sram_clocks.tcl``). The leaf is fed from the nearest
+buffer-driven net of its regional branch above every local gate, with a repeater every 80 um on a
+long way, and buffers in front of the leaf pad its arrival toward the mean of its region's flops.
+An SRAM must never be clocked from below a local gate, because the ring-entry gates of a plane are
+closed while the plane is idle, and a read issued then would return the previous word. The clock
+report checks that each SRAM clock path passes its regional gate and no other gate, and it passed
+in run G. The feeding buffers stand 24.5 to 100.7 um from the pins of the eight plane memories
+along x and y, with one repeater on the longest way, and 183.3 um from the group table's pin, with
+two repeaters (run A, clock tree step).
+
+.. list-table:: SRAM clock pins against their region's flops (run G, ps)
+   :header-rows: 1
+
+   * - SRAM
+     - clock pin
+     - region
+     - slow
+     - region's flops, slow mean
+     - fast
+     - region's flops, fast mean
+   * - group table
+     - ``u_egress.u_group.u_ram/clk``
+     - release
+     - 303.8
+     - 312.4
+     - 194.3
+     - 202.6
+   * - reorder memory 0
+     - ``u_reorder0.u_mem.u_ram/clk``
+     - north
+     - 313.3
+     - 308.3
+     - 202.2
+     - 203.8
+   * - queue table 0
+     - ``u_reorder0.u_table.u_ram/clk``
+     - north
+     - 303.7
+     - 308.3
+     - 196.0
+     - 203.8
+   * - reorder memory 1
+     - ``u_reorder1.u_mem.u_ram/clk``
+     - north
+     - 310.1
+     - 308.3
+     - 198.7
+     - 203.8
+   * - queue table 1
+     - ``u_reorder1.u_table.u_ram/clk``
+     - north
+     - 310.0
+     - 308.3
+     - 194.2
+     - 203.8
+   * - reorder memory 2
+     - ``u_reorder2.u_mem.u_ram/clk``
+     - south
+     - 306.2
+     - 308.3
+     - 198.7
+     - 202.0
+   * - queue table 2
+     - ``u_reorder2.u_table.u_ram/clk``
+     - south
+     - 309.1
+     - 308.3
+     - 198.1
+     - 202.0
+   * - reorder memory 3
+     - ``u_reorder3.u_mem.u_ram/clk``
+     - south
+     - 304.8
+     - 308.3
+     - 193.2
+     - 202.0
+   * - queue table 3
+     - ``u_reorder3.u_table.u_ram/clk``
+     - south
+     - 317.7
+     - 308.3
+     - 200.3
+     - 202.0
+
+Every SRAM clock pin lies within 9.6 ps of its region's flop mean at both corners. The farthest
+are the queue table of plane 3, 9.4 ps late at the slow corner, and the queue table of plane 1,
+9.6 ps early at the fast one. At the fast corner all nine arrive ahead of their region's mean. In
+release 1.2 the group table's clock pin was fed like the nearest leaf buffer of its branch, 171 um
+away, and arrived at 349.5 ps at the slow corner, later than any flop.
+
+Local gates
+~~~~~~~~~~~
+
 A local gate's clock pin runs ahead of the mean arrival at its flops by the delay of its own
 subtree, which leaves its enable that much less of the cycle. The enables come from flops inside
-the block through the groups' own load logic, and no port drives one (run C).
+the block through the groups' own load logic, and no port drives one (run G).
 
-.. list-table:: Local gates by kind (run C, ps)
+.. list-table:: Local gates by kind (run G, ps)
    :header-rows: 1
 
    * - kind
@@ -343,97 +445,97 @@ the block through the groups' own load logic, and no port drives one (run C).
      - 16
      - 256
      - north, south
-     - 225.6 to 234.2
-     - 76.1 to 80.7
-     - 49.5 to 52.7
+     - 221.3 to 231.2
+     - 78.0 to 88.7
+     - 50.6 to 57.4
    * - transmit output beat
      - 4
      - 256
      - sprayer
-     - 247.7 to 250.8
-     - 75.6 to 86.5
-     - 49.4 to 59.1
+     - 250.9 to 253.9
+     - 70.6 to 78.1
+     - 46.3 to 52.6
    * - transmit held beat 1
      - 4
      - 256
      - sprayer
-     - 246.5 to 247.8
-     - 82.5 to 84.3
-     - 53.6 to 55.2
+     - 247.2 to 249.8
+     - 81.1 to 82.0
+     - 51.2 to 54.5
    * - transmit waiting cell
      - 4
      - 512
      - sprayer
-     - 223.3 to 224.2
-     - 94.7 to 95.4
-     - 62.1 to 62.3
+     - 226.2 to 228.4
+     - 98.5 to 99.1
+     - 64.5 to 65.1
    * - ingress framing register
      - 1
      - 255
      - sprayer
-     - 222.1
-     - 98.6
-     - 64.2
+     - 235.1
+     - 85.8
+     - 56.0
    * - ingress queue entry
      - 2
      - 512
      - sprayer
-     - 222.0 to 222.2
-     - 102.8 to 103.1
-     - 67.1 to 67.4
+     - 217.2 to 217.3
+     - 102.7 to 103.6
+     - 65.9 to 66.9
    * - egress skid beat 0
      - 2
      - 256
      - release
-     - 231.9 to 232.0
-     - 83.6 to 84.9
-     - 53.0 to 55.8
+     - 235.1 to 235.2
+     - 78.6 to 80.0
+     - 51.4 to 52.1
    * - egress skid beat 1
      - 2
      - 256
      - release
-     - 231.1 to 231.9
-     - 86.6 to 88.0
-     - 53.7 to 56.6
+     - 235.2
+     - 79.1 to 79.2
+     - 51.6 to 51.7
    * - egress skid mask
      - 2
      - 32
      - release
-     - 270.0 to 272.8
-     - 45.4 to 56.1
-     - 28.5 to 35.1
+     - 269.9
+     - 43.8 to 44.2
+     - 28.1 to 28.4
    * - egress table read data
      - 1
      - 34
      - release
-     - 269.9
-     - 39.9
-     - 25.3
+     - 270.3
+     - 42.3
+     - 26.6
    * - configuration request
      - 1
      - 53
      - ungated
-     - 217.3
-     - 89.7
-     - 57.4
+     - 213.1
+     - 82.7
+     - 56.4
    * - configuration response
      - 1
      - 64
      - ungated
-     - 245.2
-     - 68.0
-     - 44.4
+     - 216.0
+     - 79.6
+     - 53.1
    * - configuration flip data
      - 1
      - 32
      - ungated
-     - 251.5
-     - 45.6
-     - 29.9
+     - 233.0
+     - 48.1
+     - 30.0
 
-Over the 41 gates the lead is 39.9 to 103.1 ps at the slow corner and 25.3 to 67.4 ps at the fast
-one. The three ingress gates and the four transmit waiting cell gates lead most, by 94.7 to
-103.1 ps at the slow corner.
+Over the 41 gates the lead is 42.3 to 103.6 ps at the slow corner and 26.6 to 66.9 ps at the fast
+one. The two ingress queue entry gates and the four transmit waiting cell gates lead most, by 98.5
+to 103.6 ps at the slow corner.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -448,9 +550,9 @@ from it. Two groups of port registers are clocked through local gates:
 
 Every other functional port register hangs on a regional gate directly or on the ungated branch.
 The scan ports, which the functional mode times as well, also reach local gates: the first flop of
-12 of the 16 core chains and the last flop of 12 of them sit behind one. These counts come from a
-trace of the connections in run A's final DEF. A gate decides only in which cycles its flops see an
-edge, so a gated port register is clocked at the same time in every cycle in which it loads.
+12 of the 16 core chains and the last flop of 11 of them sit behind one. These counts come from a
+trace of the connections in run A's final netlist. A gate decides only in which cycles its flops
+see an edge, so a gated port register is clocked at the same time in every cycle in which it loads.
 
 .. list-table:: Port register farthest from the mean clock arrival (run B, ps)
    :header-rows: 1
@@ -464,82 +566,85 @@ edge, so a gated port register is clocked at the same time in every cycle in whi
      - limit
    * - func, ``core_clk``
      - slow
-     - ``u_ingress.capture_data[238]``
-     - 285.1
-     - 315.9
-     - 30.8
+     - ``u_rx2.early``
+     - 279.0
+     - 313.6
+     - 34.6
      - 47.05
    * - func, ``core_clk``
      - typical
-     - ``u_ingress.capture_data[238]``
-     - 227.3
-     - 246.7
-     - 19.4
+     - ``u_rx2.early``
+     - 221.3
+     - 244.0
+     - 22.7
      - 47.05
    * - func, ``core_clk``
      - fast
-     - ``u_tx1.tx_data[167]``
-     - 227.2
-     - 210.1
-     - 17.1
+     - ``u_release.credit_ok``
+     - 189.1
+     - 207.4
+     - 18.2
      - 47.05
    * - func, ``lnk_clk``
      - slow
-     - ``u_passthrough.stage3[287]``
-     - 228.1
-     - 232.9
-     - 4.8
+     - ``u_passthrough.stage1[256]``
+     - 221.7
+     - 216.5
+     - 5.2
      - 40
    * - func, ``lnk_clk``
      - typical
-     - ``u_passthrough.stage3[287]``
-     - 180.1
-     - 185.4
-     - 5.3
+     - ``u_passthrough.stage1[256]``
+     - 176.8
+     - 171.8
+     - 5.0
      - 40
    * - func, ``lnk_clk``
      - fast
-     - ``u_passthrough.stage3[317]``
-     - 155.1
-     - 160.8
-     - 5.7
+     - ``u_passthrough.stage1[256]``
+     - 153.6
+     - 148.4
+     - 5.2
      - 40
    * - shift, ``scan_clk``
      - slow
-     - ``u_passthrough.stage3[287]``
-     - 280.6
-     - 320.0
-     - 39.4
+     - ``u_passthrough.stage3[385]``
+     - 265.6
+     - 315.3
+     - 49.7
      - 500
    * - shift, ``scan_clk``
      - typical
-     - ``u_passthrough.stage3[287]``
-     - 218.7
-     - 248.7
+     - ``u_passthrough.stage3[161]``
+     - 207.2
+     - 244.2
+     - 37.0
+     - 500
+   * - shift, ``scan_clk``
+     - fast
+     - ``u_passthrough.stage3[161]``
+     - 176.3
+     - 206.3
      - 30.0
-     - 500
-   * - shift, ``scan_clk``
-     - fast
-     - ``u_passthrough.stage3[317]``
-     - 185.9
-     - 210.5
-     - 24.6
      - 500
 
 Sign-off's clock check covers 5,834 ``core_clk``, 1,153 ``lnk_clk`` and 6,987 ``scan_clk`` port
-registers, and none lies beyond its limit. At the slow corner the farthest ``core_clk`` port
-register is an ingress capture flop on the ungated branch, 30.8 ps early, because the flops behind
-local gates pull the mean later. At the fast corner it is a transmit output beat, 17.1 ps late. In
-release 1.1 the farthest ``core_clk`` port register lay 8.8 ps from the mean at the slow corner.
+registers, and none lies beyond its limit. At the slow and typical corners the farthest
+``core_clk`` port register is the early-valid capture flop of plane 2 on the ungated branch, 34.6 ps
+early at the slow corner, because the flops behind local gates pull the mean later. At the fast
+corner it is a release flop on its regional gate, 18.2 ps early. In release 1.2 the farthest
+``core_clk`` port register lay 30.8 ps from the mean at the slow corner
+(``u_ingress.capture_data[238]``). The farthest ``lnk_clk`` port register is now a first-stage
+flop, 5.2 ps late, where release 1.2's was a third-stage flop 4.8 ps early.
 
 lnk_clk
 ~~~~~~~
 
-``lnk_clk`` enters on M4 at the west edge and passes its own input buffer and test mux, which stand
-a micron from the pin with no buffer between them. It has no gate. It reaches the 1,728 pass-through
-flops and the two flops of the link reset through up to six buffers from the root. Insertion is
-228.2 to 237.8 ps slow and 155.1 to 164.8 ps fast, a skew of 9.6 ps and 9.7 ps (run C). In the
-shift mode ``scan_clk`` takes both trees through the test muxes.
+``lnk_clk`` enters on M4 at the west edge and passes its test mux (``u_clocks.u_lnk_mux``) and the
+first buffer of its tree, both within 3 um of the pin (run A, final DEF). It has no gate. It reaches
+the 1,728 pass-through flops and the two flops of the link reset through up to six buffers from the
+root. Insertion is 213.4 to 221.9 ps slow and 144.9 to 153.6 ps fast, a skew of 8.5 ps and 8.7 ps
+(run G). In the shift mode ``scan_clk`` takes both trees through the test muxes.
 
 Pass-through stage timing
 -------------------------
@@ -548,12 +653,12 @@ Pass-through stage timing
 flops in the bit order of their pins. Stage 1 is at the ``pt_in`` pins, stage 2 just east of the
 second memory column, following the ``pt_in`` pins in two columns per half, and stage 3 against the
 group table's west halo, following the ``pt_out`` pins. The table gives each stage's place and clock
-and the worst slack of the four segments, with the functional SDC and run B's parasitics
-(run C, ``scripts/passthrough_timing.tcl``). The pin segments already include the 360 ps outside
+and the worst slack of the four segments, with the functional SDC and run E's parasitics
+(run G, ``scripts/passthrough_timing.tcl``). The pin segments already include the 360 ps outside
 the block, measured from the mean ``lnk_clk`` arrival. For example, a neighbour that launches
-``pt_in`` 360 ps after that mean still leaves 194.5 ps of setup slack at the slow corner.
+``pt_in`` 360 ps after that mean still leaves 215.1 ps of setup slack at the slow corner.
 
-.. list-table:: Stage places and lnk_clk arrival (run C)
+.. list-table:: Stage places and lnk_clk arrival (run G)
    :header-rows: 1
 
    * - stage
@@ -564,24 +669,24 @@ the block, measured from the mean ``lnk_clk`` arrival. For example, a neighbour 
      - fast min / mean / max (ps)
    * - 1
      - 576
-     - 3.6
-     - 1.9 to 7.1
-     - 229.7 / 235.3 / 237.2
-     - 157.4 / 161.6 / 163.9
+     - 3.5
+     - 1.9 to 7.0
+     - 215.1 / 218.4 / 221.9
+     - 146.8 / 150.1 / 153.6
    * - 2
      - 576
      - 185.0
      - 184.3 to 185.7
-     - 230.8 / 232.6 / 234.5
-     - 159.6 / 161.6 / 163.9
+     - 213.4 / 215.6 / 216.9
+     - 144.9 / 147.5 / 149.9
    * - 3
      - 576
      - 247.1
      - 247.1
-     - 228.2 / 231.1 / 234.7
-     - 155.1 / 159.2 / 163.2
+     - 214.3 / 216.1 / 218.3
+     - 146.0 / 147.8 / 150.1
 
-.. list-table:: Worst slack per segment (run C, ps)
+.. list-table:: Worst slack per segment (run G, ps)
    :header-rows: 1
 
    * - segment
@@ -590,25 +695,34 @@ the block, measured from the mean ``lnk_clk`` arrival. For example, a neighbour 
      - hold slow
      - hold fast
    * - ``pt_in`` to stage 1
-     - 194.5
-     - 299.7
-     - 74.7
-     - 21.7
+     - 215.1
+     - 312.3
+     - 31.9
+     - 3.8
    * - stage 1 to stage 2
-     - 209.6
-     - 500.5
-     - 200.4
-     - 90.4
+     - 216.0
+     - 499.4
+     - 207.3
+     - 95.2
    * - stage 2 to stage 3
-     - 421.9
-     - 605.0
-     - 118.3
-     - 54.9
+     - 400.1
+     - 602.2
+     - 117.3
+     - 53.2
    * - stage 3 to ``pt_out``
-     - 214.1
-     - 314.6
-     - 96.4
-     - 37.8
+     - 212.0
+     - 317.4
+     - 94.9
+     - 36.2
+
+Note that ``pt_in`` keeps only 3.8 ps of hold slack at the fast corner (21.7 ps in release 1.2),
+with the minimum budget of 0 ps after the mean ``lnk_clk`` arrival. Sign-off puts the same path at
+3.6 ps (``pt_in[196]`` to stage 1, run B), the least hold slack in the block. Release 1.3 pads the
+pass-through inputs by a margin of their own and trims the padding after routing (plan, Hold repair
+and chain order). In run A's final netlist 547 of the 576 paths carry one hold buffer, 7 carry two
+and 22 none, where release 1.2 had two on every path. The neighbour must therefore hold ``pt_in``
+at least until the mean ``lnk_clk`` arrival at the block's registers, as the budget says, and has
+no margin beyond it.
 
 Every one of the 576 endpoints of each segment was timed. The layout tool's timer made the table. On
 the layout of the second sign-off (commit f989633), OpenROAD's own timer, which sign-off uses, gave
@@ -642,14 +756,62 @@ Software must likewise restart a flow only after it has been idle for longer tha
 stay in the planes. These rules come from the interface specification (Resets, Receive and reorder,
 Configuration).
 
+Scan chains
+-----------
+
+With ``test_mode`` and ``scan_en`` high, the flops shift from ``scan_in[k]`` to ``scan_out[k]``
+through 20 chains at 100 MHz. Chains 0 to 15 hold ``core_clk`` flops and chains 16 to 19
+``lnk_clk`` flops, and each stays inside one region, so no lockup latch is needed.
+
+.. list-table:: Scan chains (run A)
+   :header-rows: 1
+
+   * - chains
+     - region
+     - flops
+   * - 13, 14, 15
+     - north receive and reorder
+     - 921, 921, 920
+   * - 0, 1, 9
+     - south receive and reorder
+     - 921, 921, 920
+   * - 2, 3, 5, 7, 10, 11
+     - sprayer and transmit
+     - 957 each
+   * - 4, 8
+     - release and egress
+     - 843, 842
+   * - 6, 12
+     - ungated branch
+     - 601, 600
+   * - 16, 17, 18, 19
+     - pass-through and link reset (``lnk_clk``)
+     - 433, 432, 433, 432
+
+After the clock tree the flow stitches each region's chains again along the tree
+(``flow/scan_restitch.tcl``). The flops are grouped by the leaf net that clocks them, and within a
+group a chain runs from the latest clock arrival to the earliest, so that a capturing flop is
+clocked no later than the flop that launches to it (plan, Hold repair and chain order). The cuts
+between a region's chains keep the lengths that placement's stitching gave them, and each scan pin
+keeps its region. The clock tree step counts 15,267 scan inputs fed from a flop on the same leaf
+net and 595 fed from another leaf net or a scan pin (run A).
+
+The lengths per region are those of release 1.2, but seven scan pins now lead to a chain of another
+region: 4, 6, 7, 8, 9, 11 and 12. For example, chain 4 was a south chain of 920 flops and is now a
+release chain of 843. Test patterns written for release 1.2 therefore do not apply. The flow lists
+every chain flop by flop in ``scan_chains.txt`` among the layout's results
+(``build/flow/results/asap7/mru/base/``), which is not one of the hand-off views. The list gives the
+order only. Each flop shifts out through its inverting output, and the way from one flop to the
+next may pass inverters, so the test tool must take a chain's inversion from the netlist.
+
 SRAM models
 -----------
 
 The nine SRAMs (four ``fakeram7_256x256``, four ``fakeram_32x46`` and one ``fakeram7_2048x39``) have
 typical timing views only, which serve both corners with their cell delays derated by 10%. Every
 figure that rests on them, such as the SRAM clock-pin arrivals above, the macro power (55.1 of the
-94.8 mW) and every internal path to or from an SRAM, is an estimate. A trace of the connections in
-run A's final DEF, forward through combinational cells up to the first flop, clock gate or SRAM,
+92.8 mW) and every internal path to or from an SRAM, is an estimate. A trace of the connections in
+run A's final netlist, forward through combinational cells up to the first flop, clock gate or SRAM,
 found no path from an input port to an SRAM pin and none from an SRAM output to an output port, so
 the port arcs of the Liberty models do not pass through an SRAM view. A timing query found the same
 on the layout of the second sign-off (commit f989633), but it was not repeated on this layout.
@@ -673,7 +835,7 @@ models are written from each mode's SDC without its ``set_driving_cell`` line, b
 delay would otherwise be added to every arc from an input. The library is named after its file
 (``mru_func_slow`` and so on), and the cell is ``mru`` in all four.
 
-.. list-table:: Hand-off views (run C) and their checks (run D)
+.. list-table:: Hand-off views (run G) and their checks (run H)
    :header-rows: 1
    :widths: 18 16 20 12 34
 
@@ -697,7 +859,7 @@ delay would otherwise be added to every arc from an input. The library is named 
      - routed database
      - copy of the flow's final database
      -
-     - read by the layout tool, block ``mru`` with the DEF's die, 192,116 instances and 89,834 nets:
+     - read by the layout tool, block ``mru`` with the DEF's die, 177,033 instances and 70,404 nets:
        pass
    * - ``mru.v``
      - final netlist without physical-only cells
@@ -716,9 +878,9 @@ delay would otherwise be added to every arc from an input. The library is named 
      - as above: pass
    * - ``mru_slow.spef``, ``mru_fast.spef``
      - parasitics
-     - sign-off run B
+     - sign-off run E
      - slow, fast
-     - no warning, every driver with a load annotated: pass (135 drivers without a load have none)
+     - no warning, every driver with a load annotated: pass (132 drivers without a load have none)
    * - ``mru.lef``
      - abstract, M1 to M7 blocked over the die
      - ``scripts/handoff_views.tcl``
@@ -748,9 +910,9 @@ propagated as after the top's own tree. Every output carries 4 fF. It fails if a
 either view, if a clock pin is not a clock in the model, or if an input lacks a setup or a hold check
 or an output lacks a clock-to-output arc at max or min. The fast session also fails unless every
 output's clock-to-output delay lies below the slow model's. Only ``test_mode``, ``scan_en`` and the
-other mode's clocks may carry no arc, and in run D none of them carried one.
+other mode's clocks may carry no arc, and in run H none of them carried one.
 
-.. list-table:: Port timing at the block pins, from the clock pin (run D, ps)
+.. list-table:: Port timing at the block pins, from the clock pin (run H, ps)
    :header-rows: 1
 
    * - ports
@@ -759,22 +921,22 @@ other mode's clocks may carry no arc, and in run D none of them carried one.
      - fast setup / hold
    * - ``ing_data``
      - func
-     - -65.4 / 173.7
-     - -94.3 / 155.4
+     - -107.0 / 208.2
+     - -104.9 / 162.5
    * - plane receive data
      - func
-     - 5.3 / 213.7
-     - -37.7 / 166.0
+     - 14.0 / 230.1
+     - -30.9 / 173.0
    * - ``pt_in``
      - func
-     - -37.6 / 133.1
-     - -63.5 / 120.6
+     - -40.8 / 160.7
+     - -62.1 / 126.4
    * - ``scan_in``
      - shift
-     - 57.5 / 245.6
-     - -27.7 / 178.6
+     - 10.0 / 265.7
+     - -42.8 / 183.8
 
-.. list-table:: Clock-to-output at 4 fF (run D, ps)
+.. list-table:: Clock-to-output at 4 fF (run H, ps)
    :header-rows: 1
 
    * - ports
@@ -783,27 +945,31 @@ other mode's clocks may carry no arc, and in run D none of them carried one.
      - fast max / min
    * - ``egr_data``
      - func
-     - 643.7 / 405.7
-     - 369.3 / 254.1
+     - 644.5 / 394.0
+     - 364.0 / 241.3
    * - plane transmit data
      - func
-     - 618.6 / 404.3
-     - 363.1 / 251.0
+     - 607.8 / 387.6
+     - 361.8 / 243.8
    * - ``pt_out``
      - func
-     - 412.4 / 321.5
-     - 250.7 / 198.0
+     - 398.6 / 307.0
+     - 235.5 / 189.2
    * - ``scan_out``
      - shift
-     - 719.1 / 400.1
-     - 409.0 / 245.9
+     - 742.3 / 372.4
+     - 431.5 / 229.9
 
 Each row is the worst over the bus and the four planes. A negative setup time means that the data may
 arrive after the clock edge at the pin, because the block's own clock tree delays the capturing
-register. The plane ports moved most against release 1.1. The plane receive data need 34.9 ps less
-setup at the slow corner (40.2 ps before), and the plane transmit data leave up to 79.1 ps later
-(539.5 ps before). Against its 470 ps budget the worst transmit data output still keeps 137.0 ps
-of setup slack at the slow corner (``u_tx1.tx_data[220]`` to ``pl1_tx_data[220]``, run B).
+register. Against release 1.2 the hold side moved most. At the slow corner the four inputs above
+need 16.4 to 34.5 ps more hold than before (``ing_data`` 173.7 ps, plane receive data 213.7 ps,
+``pt_in`` 133.1 ps and ``scan_in`` 245.6 ps in release 1.2), and the minimum clock-to-output delays
+of the four outputs fell by 11.7 to 27.7 ps. A top that met hold against release 1.2's models must
+therefore be timed again. On the setup side ``ing_data`` needs 41.6 ps less than before and
+``scan_out`` leaves up to 23.2 ps later. Against its 470 ps budget the worst transmit data output
+still keeps 145.4 ps of setup slack at the slow corner (``u_tx0.tx_data[126]`` to
+``pl0_tx_data[126]``, run B).
 
 The models hold the block's clock tree as clock tree path arcs, and their setup and hold arcs carry
 the block's 5% derate, but their clock-to-output arcs carry none. The top must therefore derate cell
@@ -811,9 +977,9 @@ delays by 5% early and late, as the block's SDC does, and the check does the sam
 layout of release 1.0's RTL, seven ports of the functional mode and five of the shift mode were
 compared at the slow corner with the flat timing of the layout under the same SDC and parasitics.
 With the derate the models agreed within 0.7 ps, and without it the clock-to-output delay of
-``pt_out[5]`` was 22 ps short. That comparison was not repeated on the release 1.2 layout, whose
-netlist differs. A top that
-still has ideal clocks sees the arcs without the block's clock tree.
+``pt_out[5]`` was 22 ps short. That comparison was not repeated on the layouts of releases 1.2 and
+1.3, whose netlists differ. A top that still has ideal clocks sees the arcs without the block's clock
+tree.
 
 Chip integration times scan shift on its own scan clock, which the functional models cannot serve,
 since ``scan_clk`` carries no arc in them. The shift models time every port against ``scan_clk``
@@ -832,8 +998,8 @@ database check reads ``mru.odb`` with the layout tool, because its schema is new
 that OpenROAD reads.
 
 ``make handoff-check-cases`` runs each check on a bad input from ``tests/cases/``, and each must fail
-with the expected line. All seven were seen to fail when the check was written, on an earlier layout.
-They were not run again on the views of run C.
+with the expected line. All seven were seen to fail when the check was written, on an earlier layout,
+and again on the views of run G, each with the line below (2 minutes, 4 threads).
 
 .. list-table:: Bad inputs
    :header-rows: 1
@@ -885,35 +1051,44 @@ any view and again when it writes the manifest, after make has brought the layou
 Each refusal was seen once when the manifest was written, on an earlier layout: ``make handoff``
 refused a dirty working tree, and ``scripts/handoff_manifest.py check``, run by hand, refused a
 database newer than the report, a copy of the report with one input's hash changed and a cut copy.
-Run C wrote no manifest. Its folder holds the views and the logs of their sessions only, and the logs
-of the parasitics name run B's SS and FF files as their source. Nothing in the folder names a
-commit, so its views are not a release.
+The manifest of run G, written in the clean checkout of 7c4731f after run E, says
+``working tree clean`` and names that commit and run E's report (``SIGNOFF PASS mru: 5 n/a, 29
+pass``, with the record check among the checks run). It states that the report's 31 committed
+inputs are the same at every commit from 808c2ef to 7c4731f. By its list, run E judged
+``mru.gds``, ``mru.def`` and both source SDC files as handed over, and the two SPEF files are run
+E's own parasitics. The slow and the fast SPEF have the same SHA-256, as the platform's single set
+of extraction rules gives.
 
-.. list-table:: Hand-off views, run C (4 threads)
+Run C, earlier, was written with ``HANDOFF_ALLOW_DIRTY=1`` at commit fd61101 while the working tree
+held the draft run record of release 1.3 as an untracked file. Its manifest therefore says NOT CLEAN
+and that the views are not a release, and it is not of record.
+
+.. list-table:: Hand-off views, run G (4 threads, 1 minute)
    :header-rows: 1
 
    * - file
      - size (MB)
    * - ``mru.gds``
-     - 106.1
+     - 94.9
    * - ``mru.def``
-     - 94.5
+     - 84.4
    * - ``mru.odb``
-     - 175.6
+     - 157.7
    * - ``mru.v``
-     - 9.8
+     - 8.2
    * - ``mru_slow.spef``, ``mru_fast.spef``
-     - 131.4 each
+     - 117.3 each
    * - ``mru_func_resolved.sdc``, ``mru_shift_resolved.sdc``
-     - 1.8 and 1.7
+     - 1.8 each
    * - ``mru.lef``
      - 0.6
    * - each of the four models
-     - 9.8 to 10.0
+     - 9.9 to 10.1
 
 Not run: models of the typical corner, any check of ``passthrough_timing.txt`` and
-``clock_tree.txt`` beyond their own PASS lines, the bad inputs on the views of run C, a manifest for
-them, and a comparison of the models with the flat layout. Capture mode has no model.
+``clock_tree.txt`` beyond their own PASS lines, a byte comparison of run G's LEF and SDC files with
+run C's or release 1.2's (run C's views were not kept), and a comparison of the models with the
+flat layout. Capture mode has no model.
 
 Runs
 ----
@@ -926,28 +1101,35 @@ Runs
      - what was run
      - commit
    * - A
-     - ``make final``, synthesis through routing, fill and GDS
-     - bb16f19
+     - ``make final``, synthesis through routing, the hold trim, fill and GDS
+     - 48d7c1f
    * - B
      - ``signoff run signoff/mru.toml --record`` on layout A, both modes, extracted parasitics at SS,
        TT and FF: ``SIGNOFF PASS mru: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
        faults, record``
-     - sign-off inputs of bb16f19
+     - sign-off inputs of 48d7c1f, with the release 1.3 goals of 09aad53
    * - C
-     - hand-off views of layout A, written by the recipes of ``flow/handoff.mk`` with run B's SS and
-       FF parasitics, ``passthrough_timing.txt`` and ``clock_tree.txt`` among them. No manifest was
-       written.
-     - layout of bb16f19
+     - hand-off views of layout A, written by ``make handoff HANDOFF_ALLOW_DIRTY=1`` with run B's SS
+       and FF parasitics, ``passthrough_timing.txt`` and ``clock_tree.txt`` among them. Its manifest
+       says NOT CLEAN and is not of record.
+     - fd61101 with an untracked file, layout of 48d7c1f
    * - D
-     - ``make handoff-check`` on a copy of the views of run C: 5 passed, 0 failed
-     - checks of 0fecb80
+     - ``make handoff-check`` on the views of run C: 5 passed, 0 failed
+     - checks of fd61101
    * - E
-     - ``make signoff`` in a clean checkout: the flow from RTL to GDS, then the sign-off command,
-       ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``,
-       and the own checks, 6 passed; then ``make handoff`` and ``make handoff-check``, 5 passed
-     - 56ba5d5
+     - ``make signoff`` in a clean checkout, 49 minutes: the flow from RTL to GDS (final DEF and
+       netlist byte for byte those of layout A), then the sign-off command, ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and the
+       project's own checks on the same layout: ``7 passed, 0 failed``
+     - 7c4731f
    * - F
-     - ``signoff run signoff/mru.toml --release`` on the build of run E, in an output folder of its
-       own: ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-       faults``
-     - 56ba5d5
+     - ``signoff run signoff/mru.toml --release`` on run E's build, in an output folder of its own:
+       ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+     - 7c4731f
+   * - G
+     - ``make handoff`` in run E's checkout after it, with run E's SS and FF parasitics; its
+       manifest says ``working tree clean`` and names run E's report
+     - 7c4731f
+   * - H
+     - ``make handoff-check`` on the views of run G: 5 passed, 0 failed; ``make
+       handoff-check-cases``: each of the seven bad inputs failed with its line
+     - 7c4731f

@@ -1,3 +1,114 @@
+Release 1.3
+===========
+
+Release 1.3 changes the flow only, for hold buffers, area and power (plan, Hold repair and chain
+order). The RTL, the constraints' budgets, the outline, the floorplan, the pins and the clock
+structure are release 1.2's. Each SRAM clock pin has a leaf of its own above the local gates,
+padded to its region's mean arrival; the scan chains are stitched again along the clock tree; hold
+repair works with a margin for each kind of path, set from the measured difference between the
+flow's estimates and sign-off's extraction; hold buffers that extraction shows unneeded come out
+after routing; and global route ends without overflow. The layout of record is built from commit
+48d7c1f, and the release runs are made at 7c4731f, whose sign-off inputs are those of 48d7c1f
+with the release 1.3 goals. The testbench is the one the lock holds, with the idle stale-return
+case in its ``stale`` run.
+
+Sign-off
+--------
+
+Both runs were made in one clean checkout of 7c4731f, one after the other, on the same build;
+the release run wrote to an output folder of its own so that the hand-off manifest keeps the report
+of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - verdict, as printed
+   * - ``make signoff``
+     - ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``signoff run signoff/mru.toml --release``
+     - ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+
+``make signoff`` took 49 minutes and the release run 40 minutes. The own checks of ``make signoff`` on
+the same layout (the clock report with the SRAM clock pins, the hold buffers by kind, the Vt mix,
+scan shift through all 20 chains, the four-state reset check and the floorplan check) and the
+sign-off verdict printed ``7 passed, 0 failed``. The clean rebuild's final DEF and synthesized
+netlist are byte for byte those of a separate ``make final`` at 48d7c1f, the layout that run B
+signed off with ``--record``; the two GDS files differ only in the date stamps of their library and structure
+records. The record check passed against the figures of ``runs/signoff.csv`` in both runs above.
+While the release run ran, ``make handoff`` wrote the views from the clean checkout (1 minute),
+and its manifest says ``working tree clean`` and names commit 7c4731f and the report of that ``make
+signoff`` run; ``make handoff-check`` passed all five checks (4 minutes), and ``make
+handoff-check-cases`` saw each of its seven checks fail on its bad input on these views. The views
+are those listed under release 1.0, with the SRAM clock leaves and the restitched chains in the
+netlist and DEF. CI (``make ci`` in a fresh clone with an empty HOME) printed ``5 passed, 0
+failed`` in 7 minutes 44 seconds with 4 threads, on commit 7c4731f itself.
+
+Targets of the release
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.2
+     - release 1.3
+   * - hold buffers in the layout, at most 11,000 (``make hold-buffers``)
+     - 22,011
+     - 3,182
+   * - workload power at TT, at most 93.0 mW
+     - 94.8 mW
+     - 92.8 mW
+   * - cell area, at most 11,300 um2
+     - 12,194 um2
+     - 10,599 um2
+   * - ``core_clk`` insertion with the SRAM clock pins, at most 350 ps, slow / fast
+     - 349.5 / 239.1 ps
+     - 334.5 / 224.8 ps
+   * - ``core_clk`` skew with the SRAM clock pins, at most 80 ps, slow / fast
+     - 64.5 / 41.9 ps
+     - 56.8 / 37.0 ps
+   * - overflow at global route, none
+     - 124 tracks
+     - none
+   * - cells after synthesis, at most 52,500
+     - 45,973
+     - 45,973
+
+Power and area are goals of the project's sign-off configuration, beside release 1.2's, and passed
+in every run above. Every limit that release 1.2 met is met, the outline and the gated share
+(91.5%) are unchanged, and the floorplan check passes. The hold margins are thinner: +3.6 ps in
+func and +6.3 ps in shift at the fast corner (+18.3 and +16.6 ps), since the trim after routing
+keeps 5 ps on its own extraction. The run record (release 1.3) tables the hold buffers by kind,
+the correlation by kind, power by category, the SRAM arrivals and the worst slack of each mode and
+corner, before and after.
+
+Mutant bar
+----------
+
+The draw moved with the testbench: 27 of 30 caught, and 20 of 20 in control logic. Survivor 109 of
+release 1.2 is caught by the ``stale`` run. Survivors 11 and 20 are those that ``make proofs``
+proves equivalent; 29 stays undecided; 13 was set aside by the command's rule and redrawn.
+
+Known limits
+------------
+
+Those of release 1.2 that still hold, and:
+
+* Hold at the fast corner is +3.6 ps at its worst, from ``pt_in`` to the pass-through's first
+  stage (+21.7 ps in release 1.2); a top that times the block flat has little margin there for the
+  wire from its own pass-through source.
+* The worst setup path at the slow corner (+45.6 ps) passes a hold buffer inside the receive
+  framing logic of plane 2, which the trim cannot take, since it takes only buffers next to
+  register or SRAM pins.
+* The group table's leaf is fed 183 um from the release branch's root through two repeaters.
+* Every chain has a new order, and chains 4, 6, 7, 8, 9, 11 and 12 now belong to other regions
+  than in release 1.2, since the first stitch assigns the scan pins by the position of each chain's
+  head and the placement moved. Release 1.2's scan patterns do not apply.
+* The flow does not model the shift mode's port budgets; the receive and input pins carry that
+  difference in their hold margins, and the trim takes back what sign-off shows unneeded.
+
 Release 1.2
 ===========
 
@@ -69,9 +180,8 @@ Survivors 11 and 20 (release 1.1's survivors 10 and 7, at their new places) are 
 by ``make proofs``, which now follows two levels of gating, and 13 and 29 stay undecided.
 Survivor 109 of the control draw, a return count left out of the release gate's enable, shows at
 the pins only when a dropped cell's window return is the one thing left to do; the locked
-testbench passes it. ``tests/cases/tb_idle_stale_returns.patch`` adds that case to the ``stale``
-run and catches it on a copy, with every run still passing; it is kept outside the locked
-testbench until the lock is renewed.
+testbench passes it. A patch added that case to the ``stale`` run and caught it on a copy, with
+every run still passing; the lock now holds the testbench with it, and release 1.3 runs it.
 
 Known limits
 ------------

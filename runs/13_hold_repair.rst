@@ -359,6 +359,21 @@ ungated) and four on ``lnk_clk``, 432 to 957 flops long, the longest as long as 
 15,862 scan inputs, 15,267 follow a flop on the same leaf net and 595 come from another leaf or a
 scan pin. ``make scan-shift`` shifts all 20 chains through the netlist of the layout of record.
 
+Release runs
+------------
+
+In a clean checkout of 7c4731f (the lock beside it, build folder empty), ``make signoff`` rebuilt
+the layout from RTL in 4 minutes and ran the sign-off command and the project's own checks: 49
+minutes in all, ending ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`` and ``7 passed, 0 failed``. Its final DEF and synthesized netlist have the same
+MD5 sums as those of a separate ``make final`` at 48d7c1f (``559c1ca8...`` and ``63ac00d8...``);
+the GDS files differ only in the date stamps of their library and structure records. Every figure
+of the sign-off report equals run B's (the record check passed 17 of 17). Then, on the same build,
+``signoff run signoff/mru.toml --release`` in an output folder of its own ended ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+(40 minutes). While it ran, ``make handoff`` wrote the views (manifest: ``working tree clean``, commit
+7c4731f, that ``make signoff`` run's report), ``make handoff-check`` printed ``5 passed, 0 failed``
+and ``make handoff-check-cases`` saw all seven checks fail on their bad inputs.
+
 Not done
 --------
 

@@ -208,3 +208,13 @@ Commits are those of the RTL and scripts that the run used.
      - 0 (router), drc pass
      - 10,599
      - `release 1.3 <13_hold_repair.rst>`_
+   * - release 1.3: make signoff and the release run
+     - 7c4731f
+     - GDS, sign-off
+     - +45.6 / 0 (sign-off, SS)
+     - +113.1
+     - +3.6 (FF, func)
+     - 0 at global route
+     - 0 (router), drc pass
+     - 10,599
+     - `release note <../doc/release.rst>`_
