@@ -457,6 +457,11 @@ for an unlisted register address is answered with status 3 and changes nothing.
      - rw, 6:0
      - 0
      - XORed into the check bits of every group table write
+   * - 0x006
+     - ``plane_disable``
+     - rw, 3:0
+     - 0
+     - bit ``P`` keeps data cells off plane ``P``
    * - 0x010
      - ``cnt_sprayed``
      - r, 15:0
@@ -532,6 +537,47 @@ plane sequence four on, which the receiver reads as no gap. Software must restar
 it has been idle for longer than a cell, credit or window return can stay in the planes. A restart
 changes nothing on the receive side.
 
+Setting bit ``P`` of ``plane_disable`` keeps plane ``P`` out of the spray without stopping the
+block, for example after the plane has failed. While the bit is set, plane ``P`` is not eligible for
+a data cell, on top of the three conditions of the plane choice (room in the transmit port, a credit
+and a window count below 4). The round robin still starts after the plane used last by any cell and
+passes over a disabled plane like any other plane that is not eligible. For example, with plane 2
+disabled and the other planes eligible, the cell after one sent to plane 1 goes to plane 3. A cell
+already chosen for plane ``P`` is sent in full. Credits, window returns and the receive side of
+plane ``P`` carry on as before, so cells still in flight on ``P`` are released in order, or skipped
+on timeout if the plane has lost them. The register is new in release 1.5. Release 1.4 answers a
+request for 0x006 with status 3 and changes nothing, as for any unlisted address.
+
+A write to ``plane_disable`` is applied in the cycle after its request is taken from the ingress
+queue. If the request is taken in cycle ``t``, the register holds the new value from edge ``t`` + 2,
+and the first plane choice that sees it is the one in cycle ``t`` + 2. A choice in cycle ``t`` + 1,
+the write's own cycle, uses the old value. Only the data cell right behind the request in the
+ingress queue can be at the head in that cycle, so at most that one cell can still go to a plane
+that the write disables. With the configuration unit idle, a request whose beat 1 moves at edge
+``m`` and that has nothing ahead of it in the queue is taken in cycle ``m`` + 1, and the new value
+is used from cycle ``m`` + 3. The response comes later, with its beat 0 on ``egr_data`` in cycle
+``t`` + 4 at the earliest, so every choice made while the response is offered or after it uses the
+new value.
+
+With all four bits set, no plane is eligible. A data cell at the head of the ingress queue then
+waits, is dropped after ``ingress_limit`` + 1 cycles and is counted in ``cnt_ingress_drop``, as a
+cell whose windows are closed would be. Configuration requests behind it are taken and answered once
+the data cells ahead of them have been dropped, a write that clears the bits included. A plane whose
+bit is cleared is eligible again from cycle ``t`` + 2 of that write.
+
+With one plane disabled, the block still takes one data cell every two cycles with the testbench's
+plane model at its default settings, so the rate stays at 2.0 cycles per cell. The model delivers a
+cell's beat 0 on ``plP_rx_data`` 6 cycles after its beat 1 left on ``plP_tx_data`` and returns a
+credit 2 cycles after delivering the beat 1. A credit taken by a choice in cycle ``k`` then goes
+round as follows: beat 1 leaves in cycle ``k`` + 3, the plane delivers beat 0 in cycle ``k`` + 9 and
+beat 1 in cycle ``k`` + 10, ``plP_tx_credit`` is high in cycle ``k`` + 12, and the credit counts
+again from cycle ``k`` + 14. Each plane can therefore take 4 cells in every 14 cycles, and three
+planes take 12, or one cell every 1.17 cycles. That is faster than the ingress port, which accepts
+one cell every two cycles, so the ingress port sets the rate. The credit loop is the limit only for
+a plane delay ``D`` above 16 cycles, where the round trip of ``D`` + 8 cycles exceeds the 24 cycles
+that 12 cells take at the ingress rate. Three planes then take one cell every (``D`` + 8) / 12
+cycles.
+
 Where requests meet
 -------------------
 
@@ -554,6 +600,8 @@ Where requests meet
      - both take effect, the send judged on the count before the return
    * - a credit pulse and a send on one plane
      - both take effect
+   * - a ``plane_disable`` write and a plane choice in the write's own cycle
+     - the choice uses the old value, and choices from the next cycle use the new one
 
 Resets
 ------
