@@ -52,6 +52,12 @@ read_sdc -read_dir /opt/signoff $sdc
 # The regional clock gates are instantiated and stay as they are
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# Patch points of metal-only changes keep their names and get no buffers:
+# each plane's transmit room net, and the configuration unit's register
+# read terms
+set_dont_touch [get_nets {tx_room[0] tx_room[1] tx_room[2] tx_room[3]}]
+set_dont_touch [get_nets -hierarchical {u_config.register_known u_config.register_data[0] u_config.register_data[1] u_config.register_data[2] u_config.register_data[3]}]
+
 synthesize -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
