@@ -57,7 +57,8 @@ foreach bterm [$block getBTerms] {
             set port_buffer [$iterm getInst]
         }
     }
-    if {$port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+    # Placement's repair may have put an inverter pair in place of the buffer
+    if {$port_buffer eq "" || ![regexp {^(BUF|INV)} [[$port_buffer getMaster] getName]]} {
         error "receive data: [$bterm getName] has no port buffer"
     }
     set kept {}

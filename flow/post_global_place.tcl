@@ -13,6 +13,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 
+source $flow_dir/spares.tcl
 source $flow_dir/local_gates.tcl
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/place_checks.tcl

@@ -6,10 +6,6 @@ set block [ord::get_db_block]
 # (19:16). A chain keeps to one clock domain and, on core_clk, to one regional
 # gate or the ungated branch, so shift needs no lockup latch. SDFH has only
 # QN, so each flop passes the scan data on inverted.
-set chain_count(core_clk) 16
-set chain_count(lnk_clk) 4
-set first_chain(core_clk) 0
-set first_chain(lnk_clk) 16
 
 # Clock port and regional gate behind a clock net, traced back through
 # buffers, gates and the test mux
@@ -50,23 +46,11 @@ proc clock_root {net {depth 0}} {
     return $::clock_root($net)
 }
 
-# Chains shared out over regions, one each and then one at a time to the
-# region whose chains are longest, so that the longest chain is as short as it
-# can be
-proc share_chains {counts total} {
-    set shares [dict map {region count} $counts { expr {1} }]
-    for {set given [dict size $shares]} {$given < $total} {incr given} {
-        set longest ""
-        dict for {region count} $counts {
-            set length [expr {double($count) / [dict get $shares $region]}]
-            if {$longest eq "" || $length > $most} {
-                set longest $region
-                set most $length
-            }
-        }
-        dict incr shares $longest
-    }
-    return $shares
+# Scan pins by region, fixed as release 1.3 had them, so that a region's
+# chains keep their pins from one layout to the next
+set chain_pins {
+    core_clk {south {0 1 9} spray {2 3 5 7 10 11} release {4 8} ungated {6 12} north {13 14 15}}
+    lnk_clk {ungated {16 17 18 19}}
 }
 
 # Orders flops into chains: bands from north to south of equal count, each
@@ -114,23 +98,26 @@ foreach inst [$block getInsts] {
 
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 foreach domain {core_clk lnk_clk} {
-    set counts {}
-    foreach key [lsort [array names flops_of $domain,*]] {
-        dict set counts [lindex [split $key ,] 1] [llength $flops_of($key)]
+    set found [lsort [lmap key [array names flops_of $domain,*] { lindex [split $key ,] 1 }]]
+    if {$found ne [lsort [dict keys [dict get $chain_pins $domain]]]} {
+        error "scan stitch: $domain has flops in regions $found, the scan pins serve [dict keys [dict get $chain_pins $domain]]"
     }
-    set shares [share_chains $counts $chain_count($domain)]
 
-    # Chains of the domain, numbered north to south by their first flop
+    # A region's chains, north to south by their first flop, take its pins
+    # from the highest down
     set chains {}
-    dict for {region count} $counts {
-        foreach chain [order_chains $flops_of($domain,$region) [dict get $shares $region]] {
+    dict for {region pins} [dict get $chain_pins $domain] {
+        set ordered {}
+        foreach chain [order_chains $flops_of($domain,$region) [llength $pins]] {
             set head [[lindex $chain 0] getBBox]
-            lappend chains [list [$head yMin] $region $chain]
+            lappend ordered [list [$head yMin] $chain]
+        }
+        foreach entry [lsort -integer -decreasing -index 0 $ordered] index [lsort -integer -decreasing $pins] {
+            lappend chains [list $index $region [lindex $entry 1]]
         }
     }
-    set index [expr {$first_chain($domain) + $chain_count($domain) - 1}]
     foreach entry [lsort -integer -decreasing -index 0 $chains] {
-        lassign $entry - region chain
+        lassign $entry index region chain
 
         # Head: scan_in, or the port buffer behind it
         set port [$block findBTerm "scan_in\[$index\]"]
@@ -185,7 +172,6 @@ foreach domain {core_clk lnk_clk} {
             puts $record "$index\t$domain\t$region\t$position\t[$flop getName]"
             incr position
         }
-        incr index -1
     }
 }
 close $record

@@ -6,6 +6,7 @@
 #   make gate-enables   enable slack and clock advance of the local clock gates
 #   make receive-buffers  buffers before and after the framing branch of the receive pins
 #   make hold-buffers   hold buffers of the final layout by kind, against their limit
+#   make spare-report   spare cells by type, area and clock branch, none in a keep-out
 #   make register-groups  register groups of the synthesized netlist, for the plan
 #   make scan-shift     every scan chain of the placed netlist shifted through
 #   make xcheck         no control output unknown after reset
@@ -74,6 +75,18 @@ hold-buffers:
 
 register-groups:
 	python3 $(CHECK_ROOT)/scripts/register_groups.py $(CHECK_BUILD)/synth
+
+# Spare cells by type, area and clock branch, and the ones in use
+SPARE_REPORT_DB ?= $(CHECK_BUILD)/flow/6_final.odb
+
+.PHONY: spare-report
+spare-report:
+	mkdir -p $(CHECK_BUILD)/checks
+	cd $(CHECK_ROOT) && MRU_DB=$(SPARE_REPORT_DB) $(OPENROAD_EXE) -exit scripts/spare_report.tcl \
+		> $(CHECK_BUILD)/checks/spare_report.log 2>&1; \
+		status=$$?; sed -n '/^Spare cells of/,$$p' $(CHECK_BUILD)/checks/spare_report.log; \
+		[ $$status -eq 0 ] || grep -q '^FAIL' $(CHECK_BUILD)/checks/spare_report.log || tail -3 $(CHECK_BUILD)/checks/spare_report.log; \
+		exit $$status
 
 # Threshold voltage mix of the cells
 VT_MIX_DEF ?= $(CHECK_BUILD)/flow/6_final.def
@@ -249,7 +262,7 @@ HANDOFF_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,handoff_liberty_no_pin.mk
 CHECK_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,clock_report_no_tree.mk clock_report_tight.mk \
 	clock_report_local_chain.mk clock_report_sram_local_gate.mk clock_report_sram_counted.mk vt_mix_slvt.mk \
 	xcheck_no_reset.mk floorplan_stage_moved.mk power_split_unknown_instance.mk hold_buffers_over_limit.mk \
-	grt_overflow.mk) \
+	grt_overflow.mk spare_report_in_column.mk spare_report_local_gate.mk) \
 	$(HANDOFF_CASES)
 
 define run_cases
