@@ -82,6 +82,10 @@ export MRU_HOLD_MARGINS_GRT = scan_within 8 scan_across 11 scan_head 32 receive_
 	passthrough_in 7 flop_to_flop 18 sram 14 output_port 8 default 18
 export HOLD_SLACK_MARGIN = 7
 
+# Hold buffers come off the setup paths within this many ps of the worst
+# slack (plan, Hold repair and chain order)
+export MRU_HOLD_BRANCH_WINDOW = 40
+
 # Hold buffers that extraction shows unneeded after routing: the last
 # buffer of a string at register or SRAM data pins goes where every mode
 # and corner keeps this much hold slack without it, one per string a round

@@ -92,11 +92,14 @@ foreach bterm [$block getBTerms] {
 }
 puts "Receive data: $receive_buffers buffers after the framing branch"
 
-# Chains along the tree, then repair: setup first, hold by kind of path
+# Chains along the tree, then repair: setup first, hold by kind of path,
+# hold buffers off the setup-critical paths
 source $flow_dir/scan_restitch.tcl
 estimate_parasitics -placement
 repair_timing_helper -setup
 source $flow_dir/hold_kinds.tcl
 repair_hold_by_kind $::env(MRU_HOLD_MARGINS_CTS) $::env(SETUP_SLACK_MARGIN)
+source $flow_dir/hold_branches.tcl
+move_hold_buffers_off_setup $::env(MRU_HOLD_MARGINS_CTS) cts
 detailed_placement
 check_placement -verbose

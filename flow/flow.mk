@@ -17,8 +17,10 @@ MRU_SDC = $(wildcard $(MRU_ROOT)/constraints/*.sdc)
 # script in flow/ belongs to placement.
 MRU_SYNTH_INPUTS = $(MRU_FILE_LIST) $(wildcard $(dir $(MRU_FILE_LIST))*.sv) $(MRU_SDC) $(SYNTH_SCRIPT_TCL)
 MRU_FLOORPLAN_HOOKS = $(addprefix $(MRU_ROOT)/flow/, outline.tcl scan_swap.tcl floorplan.tcl pdn.tcl pins.tcl)
-MRU_CTS_HOOKS = $(addprefix $(MRU_ROOT)/flow/, cts.tcl cts_post.tcl sram_clocks.tcl scan_restitch.tcl hold_kinds.tcl)
-MRU_GRT_HOOKS = $(addprefix $(MRU_ROOT)/flow/, pre_global_route.tcl post_global_route.tcl hold_kinds.tcl)
+MRU_CTS_HOOKS = $(addprefix $(MRU_ROOT)/flow/, cts.tcl cts_post.tcl sram_clocks.tcl scan_restitch.tcl hold_kinds.tcl \
+	hold_branches.tcl)
+MRU_GRT_HOOKS = $(addprefix $(MRU_ROOT)/flow/, pre_global_route.tcl post_global_route.tcl hold_kinds.tcl \
+	hold_branches.tcl)
 MRU_ROUTE_HOOKS = $(addprefix $(MRU_ROOT)/flow/, hold_trim.tcl hold_trim_view.tcl) $(MRU_SDC)
 MRU_PLACE_HOOKS = $(filter-out $(MRU_FLOORPLAN_HOOKS) $(MRU_CTS_HOOKS) $(MRU_GRT_HOOKS) $(MRU_ROUTE_HOOKS), \
 	$(wildcard $(MRU_ROOT)/flow/*.tcl))

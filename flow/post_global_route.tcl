@@ -1,14 +1,18 @@
-# After timing repair at global route: hold by kind of path, then slew and
-# capacitance once more, and no overflow
+# After timing repair at global route: hold by kind of path, hold buffers off
+# the setup-critical paths, then slew and capacitance once more, and no
+# overflow
 
 source [file join [file dirname [info script]] hold_kinds.tcl]
+source [file join [file dirname [info script]] hold_branches.tcl]
 set block [ord::get_db_block]
 
 # The flow's repair before this hook pads every endpoint to the smallest
 # margin; the kinds that need more get it here, on global-route estimates.
+# Then the hold buffers of both go off the setup-critical paths.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_hold_by_kind $::env(MRU_HOLD_MARGINS_GRT) $::env(SETUP_SLACK_MARGIN)
+move_hold_buffers_off_setup $::env(MRU_HOLD_MARGINS_GRT) grt
 
 # Timing repair rebuffers nets after the flow's design repair, and three pins
 # of one such net came out at 185 ps against the 150 ps slew limit once
