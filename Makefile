@@ -59,7 +59,7 @@ ci-floorplan: check-floorplan
 # own checks on the same layout; every step runs and the last line counts them.
 # The sign-off command counts as passed only with SIGNOFF PASS, since it exits
 # 0 for an OPEN verdict too.
-SIGNOFF_CHECKS = clock-report hold-buffers vt-mix scan-shift xcheck check-floorplan
+SIGNOFF_CHECKS = clock-report hold-buffers setup-path-holds vt-mix scan-shift xcheck check-floorplan
 
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow

@@ -6,6 +6,7 @@
 #   make gate-enables   enable slack and clock advance of the local clock gates
 #   make receive-buffers  buffers before and after the framing branch of the receive pins
 #   make hold-buffers   hold buffers of the final layout by kind, against their limit
+#   make setup-path-holds  no hold buffer on sign-off's worst setup path at SS
 #   make register-groups  register groups of the synthesized netlist, for the plan
 #   make scan-shift     every scan chain of the placed netlist shifted through
 #   make xcheck         no control output unknown after reset
@@ -74,6 +75,15 @@ hold-buffers:
 
 register-groups:
 	python3 $(CHECK_ROOT)/scripts/register_groups.py $(CHECK_BUILD)/synth
+
+# The worst setup path of sign-off's slow corner, over both modes, with
+# no hold buffer on it
+SETUP_PATH_TIMING ?= $(CHECK_BUILD)/signoff/mru/timing
+SETUP_PATH_REPORTS ?= $(foreach mode,func shift,$(SETUP_PATH_TIMING)/$(mode)/SS/setup.rpt)
+
+.PHONY: setup-path-holds
+setup-path-holds:
+	python3 $(CHECK_ROOT)/scripts/setup_path_holds.py $(SETUP_PATH_REPORTS)
 
 # Threshold voltage mix of the cells
 VT_MIX_DEF ?= $(CHECK_BUILD)/flow/6_final.def
@@ -249,7 +259,7 @@ HANDOFF_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,handoff_liberty_no_pin.mk
 CHECK_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,clock_report_no_tree.mk clock_report_tight.mk \
 	clock_report_local_chain.mk clock_report_sram_local_gate.mk clock_report_sram_counted.mk vt_mix_slvt.mk \
 	xcheck_no_reset.mk floorplan_stage_moved.mk power_split_unknown_instance.mk hold_buffers_over_limit.mk \
-	grt_overflow.mk) \
+	grt_overflow.mk setup_path_hold.mk) \
 	$(HANDOFF_CASES)
 
 define run_cases
