@@ -702,6 +702,25 @@ one buffer a round. Each round is rerouted, extracted and timed again, and after
 remaining hold buffer is checked in all four views. Hold buffers and power of the release layout
 are in the run record (hold repair).
 
+A hold buffer must not sit on the worst setup path at the slow corner. Repair buffers a net for
+the short paths through it, and a long path that shares the net pays the buffer's delay as well.
+In release 1.3 that set the worst path: a buffer in the framing logic of receive plane 2 padded the
+paths from ``pl2_rx_data[0]`` and delayed those from ``pl2_rx_last`` by 33 ps (run record, hold
+buffers off the setup path). After the hold repair of each stage, ``flow/hold_branches.tcl`` takes
+every hold buffer off the paths within 40 ps of the worst setup slack. The buffer's loads on those
+paths go back to its input net, and an endpoint that this leaves below the margin of its kind, or
+below its old slack if that was less, gets a buffer of its own. That buffer goes on the pin of the
+endpoint's hold path with the most setup slack, as long as its paths stay outside the window. If
+the hold path has no such pin, the buffer stays where it was and the stage's record
+(``hold_branches_cts.txt``, ``hold_branches_grt.txt`` among the reports) names the endpoints.
+
+The window of 40 ps comes from release 1.3's layout. On the paths near the worst, the flow's setup
+slack at global route was up to 6.7 ps above sign-off's at SS, and on register paths it was up to
+33.6 ps below (``u_release.returns_pending`` read 45.9 ps in the flow and 79.5 ps at sign-off). A
+path that sign-off ranks worst therefore lies within about 40 ps of the flow's worst.
+``make setup-path-holds`` reads sign-off's SS setup reports of both modes and fails if the worst
+path passes a hold buffer.
+
 Global route must end without overflow, and the flow stops if it does not. Release 1.2 overflowed
 by 124 tracks in two places. The middle of the channel, where the four reorder units' heads meet
 the release unit's selects, is placed under a density cap of 45% (``flow/channel_density.tcl``),

@@ -218,3 +218,13 @@ Commits are those of the RTL and scripts that the run used.
      - 0 (router), drc pass
      - 10,599
      - `release note <../doc/release.rst>`_
+   * - release 1.4: hold buffers off the worst setup path
+     - 818dc0e
+     - GDS, sign-off slack only
+     - +73.1 / 0 (sign-off, SS)
+     - +145.8
+     - +3.5 (FF, func)
+     - 0 at global route
+     - 0 (router), sign-off drc not run
+     - not measured
+     - `hold buffers off the setup path <14_hold_branches.rst>`_
