@@ -10,24 +10,27 @@ import sys
 import time
 
 VIEWS = [
-    ("mru.gds", "copy of build/flow/6_final.gds", "build/flow/6_final.gds"),
-    ("mru.def", "copy of build/flow/6_final.def", "build/flow/6_final.def"),
-    ("mru.odb", "copy of build/flow/6_final.odb", "build/flow/6_final.odb"),
-    ("mru.v", "copy of the flow's final netlist", None),
-    ("mru_func.sdc", "copy of constraints/mru_func.sdc", "constraints/mru_func.sdc"),
-    ("mru_shift.sdc", "copy of constraints/mru_shift.sdc", "constraints/mru_shift.sdc"),
-    ("mru_func_resolved.sdc", "scripts/handoff_views.tcl, func SDC as the timer holds it, mru_slow.spef, SS", None),
-    ("mru_shift_resolved.sdc", "scripts/handoff_views.tcl, shift SDC as the timer holds it, mru_slow.spef, SS", None),
-    ("mru_slow.spef", None, None),
-    ("mru_fast.spef", None, None),
-    ("mru.lef", "scripts/handoff_views.tcl, from build/flow/6_final.odb", None),
-    ("mru_func_slow.lib", "scripts/handoff_views.tcl, func SDC without driving cell, mru_slow.spef, SS", None),
-    ("mru_func_fast.lib", "scripts/handoff_views.tcl, func SDC without driving cell, mru_fast.spef, FF", None),
-    ("mru_shift_slow.lib", "scripts/handoff_views.tcl, shift SDC without driving cell, mru_slow.spef, SS", None),
-    ("mru_shift_fast.lib", "scripts/handoff_views.tcl, shift SDC without driving cell, mru_fast.spef, FF", None),
-    ("passthrough_timing.txt", "scripts/passthrough_timing.tcl with mru_slow.spef and mru_fast.spef", None),
-    ("clock_tree.txt", "scripts/clock_report.tcl with mru_slow.spef and mru_fast.spef", None),
+    ("mru.gds", "copy of {gds}"),
+    ("mru.def", "copy of {def}"),
+    ("mru.odb", "{odb}"),
+    ("mru.v", "{netlist}"),
+    ("mru_func.sdc", "copy of constraints/mru_func.sdc"),
+    ("mru_shift.sdc", "copy of constraints/mru_shift.sdc"),
+    ("mru_func_resolved.sdc", "scripts/handoff_views.tcl, func SDC as the timer holds it, mru_slow.spef, SS"),
+    ("mru_shift_resolved.sdc", "scripts/handoff_views.tcl, shift SDC as the timer holds it, mru_slow.spef, SS"),
+    ("mru_slow.spef", None),
+    ("mru_fast.spef", None),
+    ("mru.lef", "scripts/handoff_views.tcl, from mru.odb"),
+    ("mru_func_slow.lib", "scripts/handoff_views.tcl, func SDC without driving cell, mru_slow.spef, SS"),
+    ("mru_func_fast.lib", "scripts/handoff_views.tcl, func SDC without driving cell, mru_fast.spef, FF"),
+    ("mru_shift_slow.lib", "scripts/handoff_views.tcl, shift SDC without driving cell, mru_slow.spef, SS"),
+    ("mru_shift_fast.lib", "scripts/handoff_views.tcl, shift SDC without driving cell, mru_fast.spef, FF"),
+    ("passthrough_timing.txt", "scripts/passthrough_timing.tcl with mru_slow.spef and mru_fast.spef"),
+    ("clock_tree.txt", "scripts/clock_report.tcl with mru_slow.spef and mru_fast.spef"),
+    ("scan_chains.txt", "scripts/handoff_scan_chains.tcl, traced in mru.odb"),
+    ("model_vs_flat.txt", "scripts/handoff_model_flat.py, the four models against flat timing of mru.v"),
 ]
+BASELINE_VIEW = ("baseline_diff.txt", "scripts/handoff_diff.py, LEF and SDC against {baseline}")
 
 
 def git(root, *args):
@@ -64,7 +67,7 @@ def working_tree(root, allow_dirty):
     return commit, changes
 
 
-def signoff_run(root, signoff_dir, database, commit):
+def signoff_run(root, signoff_dir, layout_def, commit):
     """The run's identity, or None when the folder holds no report."""
     report_path = os.path.join(signoff_dir, "report.json")
     if not os.path.exists(report_path):
@@ -78,22 +81,28 @@ def signoff_run(root, signoff_dir, database, commit):
     except (OSError, ValueError, KeyError) as error:
         refuse(f"{report_path} cannot be read as a sign-off report ({error})")
 
-    # A report older than the database judged an earlier layout
+    # A report older than the layout judged an earlier one
     report_time = os.path.getmtime(report_path)
-    database_time = os.path.getmtime(database)
-    if report_time < database_time:
+    layout_time = os.path.getmtime(layout_def)
+    if report_time < layout_time:
         refuse(f"the sign-off report {report_path} ({utc(report_time)}) is older than "
-               f"the final database {database} ({utc(database_time)}); run sign-off on this layout, "
+               f"the layout {layout_def} ({utc(layout_time)}); run sign-off on this layout, "
                "or point HANDOFF_SIGNOFF at an empty folder for views without a sign-off run")
 
-    # Its inputs must be the files of this commit and this build
+    # Its inputs must be the files of this commit and of the build that the
+    # run belongs to (the folder two above its own, build/ for
+    # build/signoff/mru), and its DEF the layout handed over
+    build = os.path.dirname(os.path.dirname(os.path.abspath(signoff_dir)))
     tracked = set(git(root, "ls-tree", "-r", "--name-only", commit).splitlines())
     differ = []
     for path, digest in sorted(inputs.items()):
+        built = os.path.join(build, path[len("build/"):]) if path.startswith("build/") else None
         if path in tracked:
             content = subprocess.run(["git", "-C", root, "show", f"{commit}:{path}"],
                                      check=True, capture_output=True).stdout
             actual = hashlib.sha256(content).hexdigest()
+        elif built and os.path.exists(built):
+            actual = sha256_file(built)
         elif os.path.exists(os.path.join(root, path)):
             actual = sha256_file(os.path.join(root, path))
         else:
@@ -102,7 +111,12 @@ def signoff_run(root, signoff_dir, database, commit):
             differ.append(path)
     if differ:
         refuse(f"the sign-off run in {signoff_dir} judged other files than commit {commit[:7]} "
-               f"and this build hold: {', '.join(differ)}")
+               f"and its build {build} hold: {', '.join(differ)}")
+    layout_digest = sha256_file(layout_def)
+    judged = [path for path in inputs if path.endswith(".def")]
+    if not any(inputs[path] == layout_digest for path in judged):
+        refuse(f"the sign-off run in {signoff_dir} judged {', '.join(judged) or 'no DEF'}, not the layout "
+               f"{layout_def}; point HANDOFF_SIGNOFF at the run that judged it, or at an empty folder")
 
     # The report holds no commit: name the commits whose tracked inputs are
     # the ones it read, back from this one
@@ -133,8 +147,29 @@ def signoff_run(root, signoff_dir, database, commit):
     }
 
 
+def shown(path, root):
+    """A path inside the project relative to it, any other in full."""
+    path = os.path.abspath(path)
+    inside = os.path.relpath(path, root)
+    return path if inside.startswith("..") else inside
+
+
 def write_manifest(args, commit, changes, run):
     root = args.root
+    work = os.path.join(os.path.abspath(args.handoff), "work")
+    written_here = {
+        "odb": f"scripts/handoff_views.tcl, from {shown(args.layout_def, root)}",
+        "netlist": f"scripts/handoff_views.tcl, from {shown(args.layout_odb, root)}",
+    }
+    sources = {
+        "gds": shown(args.layout_gds, root),
+        "def": shown(args.layout_def, root),
+        "odb": written_here["odb"] if os.path.abspath(args.layout_odb).startswith(work)
+        else f"copy of {shown(args.layout_odb, root)}",
+        "netlist": written_here["netlist"] if os.path.abspath(args.layout_netlist).startswith(work)
+        else f"copy of {shown(args.layout_netlist, root)}",
+        "baseline": shown(args.baseline, root) if args.baseline else "",
+    }
     lines = ["mru hand-off views", ""]
     lines.append(f"written by   make handoff (flow/handoff.mk), {utc(time.time())}")
     if changes:
@@ -143,12 +178,12 @@ def write_manifest(args, commit, changes, run):
         lines += [f"             {line.strip()}" for line in changes]
     else:
         lines.append(f"commit       {commit}, working tree clean")
-    lines.append(f"layout       build/flow/6_final.odb, {utc(os.path.getmtime(args.database))}")
+    lines.append(f"layout       {shown(args.layout_def, root)}, {utc(os.path.getmtime(args.layout_def))}")
     if run is None:
-        lines.append(f"sign-off run none: {os.path.relpath(os.path.join(args.signoff, 'report.json'), root)} "
+        lines.append(f"sign-off run none: {shown(os.path.join(args.signoff, 'report.json'), root)} "
                      "does not exist, so no sign-off run covers these views")
     else:
-        lines.append(f"sign-off run {os.path.relpath(run['report'], root)}, {run['time']}, "
+        lines.append(f"sign-off run {shown(run['report'], root)}, {run['time']}, "
                      f"sha256 {run['sha256'][:16]}")
         lines.append(f"             verdict {run['verdict']}")
         lines.append(f"             checks run: {run['checks']}")
@@ -161,22 +196,25 @@ def write_manifest(args, commit, changes, run):
             lines.append("             its inputs hold no committed file, so its commit is not known")
     lines += ["", f"{'view':<24}{'bytes':>11}  {'sha256':<18}{'sign-off run':<22}written by"]
 
-    for name, written_by, source in VIEWS:
+    judged = set(run["inputs"].values()) if run else set()
+    for name, written_by in VIEWS + ([BASELINE_VIEW] if args.baseline else []):
         path = os.path.join(args.handoff, name)
         if not os.path.exists(path):
             refuse(f"{path} is missing")
         if written_by is None:
             with open(os.path.join(args.handoff, "work", f"spef_{name[4:-5]}.source")) as file:
                 written_by = file.read().split(": ", 1)[1].strip()
+        written_by = written_by.format(**sources)
+        digest = sha256_file(path)
         if run is None:
             relation = "no run"
-        elif source in run["inputs"]:
+        elif digest in judged:
             relation = "judged this file"
         elif "sign-off run" in written_by:
             relation = "its parasitics"
         else:
             relation = "not an input"
-        lines.append(f"{name:<24}{os.path.getsize(path):>11}  {sha256_file(path)[:16]:<18}"
+        lines.append(f"{name:<24}{os.path.getsize(path):>11}  {digest[:16]:<18}"
                      f"{relation:<22}{written_by}")
 
     with open(os.path.join(args.handoff, "MANIFEST.txt"), "w") as file:
@@ -188,13 +226,22 @@ def main():
     parser.add_argument("action", choices=["check", "write"])
     parser.add_argument("--root", required=True)
     parser.add_argument("--handoff", required=True)
-    parser.add_argument("--database", required=True)
+    parser.add_argument("--layout-def", required=True)
+    parser.add_argument("--layout-odb", required=True)
+    parser.add_argument("--layout-gds", required=True)
+    parser.add_argument("--layout-netlist", required=True)
     parser.add_argument("--signoff", required=True)
+    parser.add_argument("--baseline")
     parser.add_argument("--allow-dirty", action="store_true")
     args = parser.parse_args()
 
     commit, changes = working_tree(args.root, args.allow_dirty)
-    run = signoff_run(args.root, args.signoff, args.database, commit)
+    if not os.path.exists(args.layout_def):
+        # Before make has built the layout there is nothing to check it against
+        if args.action == "write":
+            refuse(f"no layout DEF at {args.layout_def}")
+        return
+    run = signoff_run(args.root, args.signoff, args.layout_def, commit)
     if args.action == "write":
         write_manifest(args, commit, changes, run)
 

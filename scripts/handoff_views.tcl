@@ -1,5 +1,6 @@
 # One hand-off view of the final mru layout per session (make handoff): the
-# parasitics, the LEF abstract, or the Liberty model of one mode and corner
+# database or netlist of a layout given as a DEF, the parasitics, the LEF
+# abstract, or the Liberty model of one mode and corner
 
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -17,7 +18,38 @@ set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set view [setting MRU_VIEW]
 set output [setting MRU_OUT]
 
+# Database of a layout that has a DEF only
+if {$view eq "odb"} {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro {fakeram7_256x256 fakeram_32x46 fakeram7_2048x39} {
+        read_lef $platform/lef/$macro.lef
+    }
+    read_def [setting MRU_DEF]
+    write_db $output
+    exit 0
+}
+
 read_db [setting MRU_DB $root/build/flow/6_final.odb]
+
+# Netlist without the cells that have no function (taps, fillers, decaps),
+# as the flow writes its final netlist
+if {$view eq "netlist"} {
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set signals [lmap mterm [$master getMTerms] { expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : 1} }]
+            if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* [$master getType]]
+                || ![llength $signals]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $output
+    exit 0
+}
 
 # Parasitics with the platform's extraction rules. One set of rules serves
 # the slow and the fast corner.
@@ -36,7 +68,7 @@ if {$view eq "lef"} {
 }
 
 if {$view ni {lib sdc}} {
-    puts "Error: MRU_VIEW is spef, lef, lib or sdc, not $view"
+    puts "Error: MRU_VIEW is odb, netlist, spef, lef, lib or sdc, not $view"
     exit 1
 }
 

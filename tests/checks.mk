@@ -12,6 +12,7 @@
 #   make check-floorplan-edited  the floorplan check on a placed DEF changed by a script
 #   make flow-grt-edited  the flow's global route stage with a script before it, for a bad input
 #   make handoff-check  the hand-off views in build/handoff, each read as its user would
+#   make handoff-check-baseline  the hand-off's LEF and SDC the same as a baseline hand-off's
 #   make check-cases    each check on its bad input from tests/cases, which it must fail
 
 CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -179,6 +180,9 @@ $(foreach mode,func shift,$(foreach corner,slow fast,\
 $(foreach mode,func shift,$(eval HANDOFF_SDC_$(mode) ?= $(HANDOFF_VIEWS_DIR)/mru_$(mode).sdc))
 $(foreach mode,func shift,$(eval HANDOFF_SDC_$(mode)_resolved ?= $(HANDOFF_VIEWS_DIR)/mru_$(mode)_resolved.sdc))
 $(foreach corner,slow fast,$(eval HANDOFF_SPEF_$(corner) ?= $(HANDOFF_VIEWS_DIR)/mru_$(corner).spef))
+HANDOFF_SCAN_DEF ?= $(HANDOFF_DEF)
+HANDOFF_SCAN_CHAINS ?= $(HANDOFF_VIEWS_DIR)/scan_chains.txt
+HANDOFF_MODEL_FLAT ?= $(HANDOFF_VIEWS_DIR)/model_vs_flat.txt
 
 # The timing views are read by OpenROAD, as chip integration reads them. The
 # database is the layout tool's own and only that tool reads it.
@@ -190,7 +194,8 @@ HANDOFF_SCRIPT = -threads $(CHECK_THREADS) -exit $(CHECK_ROOT)/scripts/handoff_c
 # A session's own lines, and the end of its log if it stopped without a FAIL line
 handoff_result = grep -E '^(PASS|FAIL|NOTE)|^  \|' $(1); [ $(2) -eq 0 ] || grep -q '^FAIL' $(1) || tail -3 $(1)
 
-HANDOFF_CHECKS = handoff-check-liberty handoff-check-sdc handoff-check-spef handoff-check-gds handoff-check-odb
+HANDOFF_CHECKS = handoff-check-liberty handoff-check-sdc handoff-check-spef handoff-check-gds handoff-check-odb \
+	handoff-check-scan handoff-check-model
 .PHONY: handoff-check $(HANDOFF_CHECKS)
 
 handoff-check:
@@ -241,11 +246,60 @@ handoff-check-odb: $(HANDOFF_CASE_INPUTS)
 	  $(OPENROAD_EXE) $(HANDOFF_SCRIPT) > $(HANDOFF_CHECK_DIR)/odb.log 2>&1; \
 	  status=$$?; $(call handoff_result,$(HANDOFF_CHECK_DIR)/odb.log,$$status); exit $$status
 
+# Scan chains traced again, in the DEF by OpenROAD, must give the list that
+# was handed over (its first line names the file it was traced in)
+handoff-check-scan: $(HANDOFF_CASE_INPUTS)
+	@mkdir -p $(HANDOFF_CHECK_DIR); log=$(HANDOFF_CHECK_DIR)/scan_chains.log; traced=$(HANDOFF_CHECK_DIR)/scan_chains.txt; \
+	rm -f $$traced; MRU_DB=$(HANDOFF_SCAN_DEF) MRU_OUT=$$traced FLOW_HOME=$(FLOW_HOME) \
+	  $(HANDOFF_STA) -exit $(CHECK_ROOT)/scripts/handoff_scan_chains.tcl > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  if [ ! -s $(HANDOFF_SCAN_CHAINS) ]; then \
+	    echo "FAIL scan chains: no list $(HANDOFF_SCAN_CHAINS)" >> $$log; status=1; \
+	  elif cmp -s <(tail -n +2 $$traced) <(tail -n +2 $(HANDOFF_SCAN_CHAINS)); then \
+	    echo "PASS scan chains: $$(sed -n 's/^scan chains: //p' $$log); $(notdir $(HANDOFF_SCAN_CHAINS)) lists the same" >> $$log; \
+	  else \
+	    echo "FAIL scan chains: $(notdir $(HANDOFF_SCAN_CHAINS)) differs from the trace of $(notdir $(HANDOFF_SCAN_DEF)):\
+	      $$(diff <(tail -n +2 $$traced) <(tail -n +2 $(HANDOFF_SCAN_CHAINS)) | sed -n 2p)" >> $$log; status=1; \
+	  fi; \
+	fi; $(call handoff_result,$$log,$$status); exit $$status
+
+# Models against the flat figures that were handed over: each model is timed
+# again in a top of its own, one mode and corner per session
+handoff-check-model: $(HANDOFF_CASE_INPUTS)
+	@mkdir -p $(HANDOFF_CHECK_DIR); status=0; views=; \
+	for view in $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner):$(HANDOFF_LIBERTY_$(mode)_$(corner)):$(HANDOFF_SDC_$(mode)))); do \
+	  IFS=: read mode corner lib sdc <<< "$$view"; stem=$(HANDOFF_CHECK_DIR)/timing_$${mode}_$$corner; \
+	  $(HANDOFF_SESSION) MRU_SIDE=model MRU_MODE=$$mode MRU_CORNER=$$corner MRU_LEF=$(HANDOFF_LEF) MRU_LIB=$$lib MRU_SDC=$$sdc \
+	    MRU_OUT=$${stem}_model.txt $(HANDOFF_STA) -threads $(CHECK_THREADS) -exit $(CHECK_ROOT)/scripts/handoff_port_timing.tcl \
+	    > $${stem}_model.log 2>&1; code=$$?; [ $$code -eq 0 ] || { status=1; $(call handoff_result,$${stem}_model.log,$$code); }; \
+	  views="$$views $$mode:$$corner:$$lib:$$stem"; \
+	done; [ $$status -eq 0 ] || exit 1; \
+	log=$(HANDOFF_CHECK_DIR)/model_vs_flat.log; \
+	python3 $(CHECK_ROOT)/scripts/handoff_model_flat.py --recorded $(HANDOFF_MODEL_FLAT) \
+	  --out $(HANDOFF_CHECK_DIR)/model_vs_flat.txt $$views > $$log 2>&1; status=$$?; \
+	$(call handoff_result,$$log,$$status); exit $$status
+
+# LEF and SDC of the hand-off against a baseline hand-off, for views that
+# must not have changed (make handoff-check-baseline HANDOFF_BASELINE=FOLDER)
+HANDOFF_BASELINE ?=
+HANDOFF_BASELINE_VIEWS ?= $(HANDOFF_VIEWS_DIR)
+
+.PHONY: handoff-check-baseline
+handoff-check-baseline: $(HANDOFF_CASE_INPUTS)
+	@mkdir -p $(HANDOFF_CHECK_DIR); log=$(HANDOFF_CHECK_DIR)/baseline.log; \
+	if [ -z "$(HANDOFF_BASELINE)" ]; then \
+	  echo "FAIL baseline: HANDOFF_BASELINE names no folder" > $$log; status=1; \
+	else \
+	  python3 $(CHECK_ROOT)/scripts/handoff_diff.py --fail-on-difference $(HANDOFF_BASELINE) $(HANDOFF_BASELINE_VIEWS) \
+	    $(HANDOFF_CHECK_DIR)/baseline_diff.txt > $$log 2>&1; status=$$?; \
+	fi; $(call handoff_result,$$log,$$status); exit $$status
+
 # Bad inputs: each case names its check (CASE_TARGET), which must fail on it
 # with the line that the case expects (CASE_EXPECT)
 HANDOFF_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,handoff_liberty_no_pin.mk handoff_liberty_no_arcs.mk \
 	handoff_liberty_fast_is_slow.mk handoff_sdc_unknown_port.mk handoff_spef_unknown_net.mk handoff_gds_small.mk \
-	handoff_odb_cut.mk)
+	handoff_odb_cut.mk handoff_scan_nand.mk handoff_scan_fork.mk handoff_scan_break.mk handoff_model_arc_moved.mk \
+	handoff_baseline_pin_moved.mk)
 CHECK_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,clock_report_no_tree.mk clock_report_tight.mk \
 	clock_report_local_chain.mk clock_report_sram_local_gate.mk clock_report_sram_counted.mk vt_mix_slvt.mk \
 	xcheck_no_reset.mk floorplan_stage_moved.mk power_split_unknown_instance.mk hold_buffers_over_limit.mk \
