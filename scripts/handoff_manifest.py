@@ -91,20 +91,20 @@ def signoff_run(root, signoff_dir, layout_def, commit):
 
     # Its inputs must be the files of this commit and of the build that the
     # run belongs to (the folder two above its own, build/ for
-    # build/signoff/mru), and its DEF the layout handed over
+    # build/signoff/mru, or else the project's build), and its DEF the
+    # layout handed over
     build = os.path.dirname(os.path.dirname(os.path.abspath(signoff_dir)))
     tracked = set(git(root, "ls-tree", "-r", "--name-only", commit).splitlines())
     differ = []
     for path, digest in sorted(inputs.items()):
-        built = os.path.join(build, path[len("build/"):]) if path.startswith("build/") else None
+        places = [os.path.join(build, path[len("build/"):])] if path.startswith("build/") else []
+        places = [place for place in places + [os.path.join(root, path)] if os.path.exists(place)]
         if path in tracked:
             content = subprocess.run(["git", "-C", root, "show", f"{commit}:{path}"],
                                      check=True, capture_output=True).stdout
             actual = hashlib.sha256(content).hexdigest()
-        elif built and os.path.exists(built):
-            actual = sha256_file(built)
-        elif os.path.exists(os.path.join(root, path)):
-            actual = sha256_file(os.path.join(root, path))
+        elif places:
+            actual = sha256_file(places[0])
         else:
             actual = None
         if actual != digest:
