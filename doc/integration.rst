@@ -18,7 +18,7 @@ the hold buffers that sign-off's constraints show to be unneeded. ``make hold-bu
 arrivals, the port timing of the models and the scan chain order, so the netlist, DEF, GDS, SPEF
 and models must all be taken again.
 
-Every figure below comes from the release 1.3 layout and names the run that made it (A to H,
+Every figure below comes from the release 1.3 layout and names the run that made it (A to M,
 listed under Runs). The layout was built by ``make final`` at commit 48d7c1f (run A). The later
 commits change checks, documents and the sign-off goals only, so the layout is still that of
 48d7c1f. Run B signed off that layout with ``--record`` and ended SIGNOFF PASS with 28 checks
@@ -32,6 +32,12 @@ separate ``make final`` at 48d7c1f. Run E ended ``SIGNOFF PASS mru: 29 passed; n
 run E's parasitics, and ``make handoff-check`` (run H) read them back. Every figure below that
 names run G or H was read from those views and their checks; the figures of the hand-off files,
 the clock tree and the pass-through that run C gave on the draft views are the same.
+
+Runs I to M were made later, at commit e4af645, to develop the hand-off targets for release 1.5.
+They read run E's layout and parasitics in place and wrote to a build folder of their own. Run I
+wrote release 1.3's views again with the scan chain list, the comparison of the models with flat
+timing and the comparison with run G's views; its models, LEF and SDC files are byte for byte those
+of run G, so its figures hold for the views of record too.
 
 Outline and pins
 ----------------
@@ -798,11 +804,128 @@ net and 595 fed from another leaf net or a scan pin (run A).
 
 The lengths per region are those of release 1.2, but seven scan pins now lead to a chain of another
 region: 4, 6, 7, 8, 9, 11 and 12. For example, chain 4 was a south chain of 920 flops and is now a
-release chain of 843. Test patterns written for release 1.2 therefore do not apply. The flow lists
-every chain flop by flop in ``scan_chains.txt`` among the layout's results
-(``build/flow/results/asap7/mru/base/``), which is not one of the hand-off views. The list gives the
-order only. Each flop shifts out through its inverting output, and the way from one flop to the
-next may pass inverters, so the test tool must take a chain's inversion from the netlist.
+release chain of 843. Test patterns written for release 1.2 therefore do not apply.
+
+The hand-off lists every chain flop by flop in ``scan_chains.txt``, with each flop's clock,
+region, place and the value it holds, in the columns that the interface specification gives (Test
+mode and scan). The list is traced in ``mru.odb`` from each ``scan_out`` back to its ``scan_in``,
+and the trace fails if a chain breaks, forks, passes a cell that is not a buffer, inverter or scan
+flop, or leaves a scan flop out. For release 1.3 its order, clocks and regions are those of the list
+that the flow wrote when it stitched the chains, flop for flop (run I's list, compared by hand). Each flop shifts out through
+its inverting output, and every chain also passes 2 to 130 inverters on the way, so a chain's
+inversion does not follow from its length.
+
+.. list-table:: Scan chain inversion (run I)
+   :header-rows: 1
+
+   * - chain
+     - clock, region
+     - flops
+     - inverting cells, flops included
+     - ``scan_out`` returns
+   * - 0
+     - ``core_clk``, south
+     - 921
+     - 925
+     - ``~scan_in``
+   * - 1
+     - ``core_clk``, south
+     - 921
+     - 923
+     - ``~scan_in``
+   * - 2
+     - ``core_clk``, spray
+     - 957
+     - 1,021
+     - ``~scan_in``
+   * - 3
+     - ``core_clk``, spray
+     - 957
+     - 1,055
+     - ``~scan_in``
+   * - 4
+     - ``core_clk``, release
+     - 843
+     - 905
+     - ``~scan_in``
+   * - 5
+     - ``core_clk``, spray
+     - 957
+     - 1,017
+     - ``~scan_in``
+   * - 6
+     - ``core_clk``, ungated
+     - 601
+     - 685
+     - ``~scan_in``
+   * - 7
+     - ``core_clk``, spray
+     - 957
+     - 1,061
+     - ``~scan_in``
+   * - 8
+     - ``core_clk``, release
+     - 842
+     - 904
+     - ``scan_in``
+   * - 9
+     - ``core_clk``, south
+     - 920
+     - 1,050
+     - ``scan_in``
+   * - 10
+     - ``core_clk``, spray
+     - 957
+     - 1,017
+     - ``~scan_in``
+   * - 11
+     - ``core_clk``, spray
+     - 957
+     - 1,007
+     - ``~scan_in``
+   * - 12
+     - ``core_clk``, ungated
+     - 600
+     - 666
+     - ``scan_in``
+   * - 13
+     - ``core_clk``, north
+     - 921
+     - 1,003
+     - ``~scan_in``
+   * - 14
+     - ``core_clk``, north
+     - 921
+     - 965
+     - ``~scan_in``
+   * - 15
+     - ``core_clk``, north
+     - 920
+     - 924
+     - ``scan_in``
+   * - 16
+     - ``lnk_clk``, ungated
+     - 433
+     - 449
+     - ``~scan_in``
+   * - 17
+     - ``lnk_clk``, ungated
+     - 432
+     - 452
+     - ``scan_in``
+   * - 18
+     - ``lnk_clk``, ungated
+     - 433
+     - 441
+     - ``~scan_in``
+   * - 19
+     - ``lnk_clk``, ungated
+     - 432
+     - 442
+     - ``scan_in``
+
+Six chains (8, 9, 12, 15, 17 and 19) return the bits as they were shifted in, and the other
+fourteen return them inverted.
 
 SRAM models
 -----------
@@ -829,13 +952,52 @@ inputs have changed. The parasitics are the SS and FF files of the sign-off run 
 otherwise they are extracted from the final database with the platform's rules. The platform has one
 set of rules, so the slow and the fast SPEF are the same file either way.
 
+The layout is the flow's own (``build/flow``) unless another is named. ``HANDOFF_LAYOUT`` names a
+folder that holds ``6_final.def``, ``6_final.gds`` and, if it has them, ``6_final.odb`` and the
+final netlist (``6_final.v`` there or under ``results/asap7/mru/base/``), and each file can also be
+named alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - if the file is missing
+   * - ``HANDOFF_LAYOUT_DEF``
+     - ``$(HANDOFF_LAYOUT)/6_final.def``
+     - make stops
+   * - ``HANDOFF_LAYOUT_GDS``
+     - ``$(HANDOFF_LAYOUT)/6_final.gds``
+     - make stops
+   * - ``HANDOFF_LAYOUT_ODB``
+     - ``$(HANDOFF_LAYOUT)/6_final.odb``
+     - written from the DEF by the layout tool (``read_def``, ``write_db``)
+   * - ``HANDOFF_LAYOUT_NETLIST``
+     - ``6_final.v`` as above
+     - written from the database without taps, fillers and decaps, as the flow writes it
+
+For example, the views of an ECO database and its sign-off run are written by
+
+.. code-block:: sh
+
+   make handoff HANDOFF_LAYOUT=build/eco/flow HANDOFF_SIGNOFF=build/eco/signoff/mru \
+       HANDOFF_BASELINE=$REL13_VIEWS
+
+where ``REL13_VIEWS`` holds a copy of release 1.3's views. The sign-off run must be the one that
+judged that layout's DEF (see Manifest). Run M wrote release 1.3's views from its DEF alone, with
+the database and the netlist made here. Every view came out byte for byte the same as in run I,
+apart from four. The database differs as a file. The netlist holds the same lines in another order
+and without the layout tool's header line. The LEF lists the supply pins first, with the same pins,
+shapes and obstructions (no difference by ``scripts/handoff_diff.py``). The first line of the
+pass-through report names the database that it read.
+
 Each timing model is written in a session of its own with one corner loaded. With both corners
 loaded the fast model would take the slow clock-to-output delays and hide hold at the top. The
 models are written from each mode's SDC without its ``set_driving_cell`` line, because the driver's
 delay would otherwise be added to every arc from an input. The library is named after its file
 (``mru_func_slow`` and so on), and the cell is ``mru`` in all four.
 
-.. list-table:: Hand-off views (run G) and their checks (run H)
+.. list-table:: Hand-off views (runs G and I) and their checks (runs H and J)
    :header-rows: 1
    :widths: 18 16 20 12 34
 
@@ -901,6 +1063,21 @@ delay would otherwise be added to every arc from an input. The library is named 
      - ``scripts/passthrough_timing.tcl``, ``scripts/clock_report.tcl``
      - slow, fast
      - not checked
+   * - ``scan_chains.txt``
+     - every scan chain flop by flop, with clock, region, place and inversion
+     - ``scripts/handoff_scan_chains.tcl``, traced in ``mru.odb``
+     - shift
+     - traced again in ``mru.def`` by OpenROAD, the same list: pass (run J)
+   * - ``model_vs_flat.txt``
+     - each model's arcs against flat timing of the layout, arc by arc
+     - ``scripts/handoff_model_flat.py``
+     - func, shift at SS, FF
+     - each model timed again and held to the flat figures of the file: pass (run J)
+   * - ``baseline_diff.txt``
+     - LEF and SDC differences against a baseline hand-off, written only with ``HANDOFF_BASELINE``
+     - ``scripts/handoff_diff.py``
+     -
+     - not checked; ``make handoff-check-baseline`` fails on any difference
 
 The LEF and Liberty check (``scripts/handoff_check.tcl``) reads the platform's technology and cell
 LEF, ``mru.lef``, the cell models of one corner and one ``mru`` model into a fresh OpenROAD session.
@@ -971,15 +1148,98 @@ therefore be timed again. On the setup side ``ing_data`` needs 41.6 ps less than
 still keeps 145.4 ps of setup slack at the slow corner (``u_tx0.tx_data[126]`` to
 ``pl0_tx_data[126]``, run B).
 
-The models hold the block's clock tree as clock tree path arcs, and their setup and hold arcs carry
-the block's 5% derate, but their clock-to-output arcs carry none. The top must therefore derate cell
-delays by 5% early and late, as the block's SDC does, and the check does the same. On an earlier
-layout of release 1.0's RTL, seven ports of the functional mode and five of the shift mode were
-compared at the slow corner with the flat timing of the layout under the same SDC and parasitics.
-With the derate the models agreed within 0.7 ps, and without it the clock-to-output delay of
-``pt_out[5]`` was 22 ps short. That comparison was not repeated on the layouts of releases 1.2 and
-1.3, whose netlists differ. A top that still has ideal clocks sees the arcs without the block's clock
-tree.
+The models hold the block's clock tree in their arcs. A setup or hold arc is the data path from the
+pin less the clock's insertion at the capturing register, plus that register's own check, and a
+clock-to-output arc runs from the clock pin through the tree. None of them carries the clock
+uncertainty, which the top adds itself. The setup and hold arcs carry the block's 5% derate, but the
+clock-to-output arcs carry none, so the top must derate cell delays by 5% early and late, as the
+block's SDC does, and the check does the same. A top that still has ideal clocks sees the arcs
+without the block's clock tree.
+
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model_vs_flat.txt`` compares every arc of the four models with the same figure from flat timing of
+the layout (``scripts/handoff_port_timing.tcl`` and ``scripts/handoff_model_flat.py``). The flat
+side reads ``mru.v``, the corner's SPEF and the mode's SDC without ``set_driving_cell``, as the
+models were written, and also without the port delays and the clock uncertainty. It then puts an
+input delay of 0 on every input and an output delay of 0 on every output against each clock in
+turn, with the clocks kept apart, and reads each port's slacks for rising and falling data:
+
+* an input's setup is the period less its setup slack, and its hold is its hold slack negated
+* an output's clock-to-output delay is the period less its setup slack at max, and its hold slack
+  at min
+
+The model side puts one model as a macro into a top of its own, with the same clocks propagated
+from the top's ports, the block's derates and 4 fF on every output, and reads the same figures.
+Inputs and clocks have no driver on either side, so every slew at a port is 0, which is where the
+models' setup and hold tables start. One more pass against a virtual clock finds any path from port
+to port, for combinational arcs, of which these models have none. The ports that the SDC holds by
+case analysis (``test_mode``, ``scan_en``) are left out on both sides, since OpenROAD still times
+the checks at their loads.
+
+Every arc of a model, by pin, clock, kind and transition, must have a flat figure, and every flat
+figure an arc, and no difference may exceed 2 ps. The tables are rounded to 0.01 ps and read at the
+SDC's slews and load, and only the clock-to-output tables are interpolated (at 4 fF, between their
+load points), so against the timer that wrote them the models should agree to a fraction of a
+picosecond. The 2 ps bound is a fifth of the 10 ps hold uncertainty that the top adds, so a model
+error within it leaves most of that margin. The flat side runs twice, in the layout tool, which
+wrote the models and is held to the bound, and in OpenROAD, which sign-off times the layout with.
+Against OpenROAD the file gives how far the model is optimistic (a setup, hold or maximum delay
+below flat, or a minimum delay above) and pessimistic. An optimistic arc may also be 2 ps off at
+most, and a pessimistic one is listed but does not fail.
+
+.. list-table:: Models against flat timing (run I, ps, model less flat)
+   :header-rows: 1
+
+   * - mode, corner
+     - arcs
+     - largest difference
+     - mean / mean of magnitudes
+     - against OpenROAD: most optimistic, most pessimistic
+   * - func, slow
+     - 15,460
+     - +1.09, ``scan_out[2]`` clock-to-output max, rising
+     - -0.02 / 0.09
+     - 0.56 (``pl3_tx_data[11]`` max, falling), 14.00 (``egr_ready`` hold, falling)
+   * - func, fast
+     - 15,460
+     - +0.55, ``pl0_tx_data[73]`` clock-to-output max, falling
+     - +0.04 / 0.09
+     - 0.23 (``ing_valid`` setup, rising), 6.99 (``egr_ready`` hold, falling)
+   * - shift, slow
+     - 15,460
+     - -0.74, ``scan_out[11]`` clock-to-output min, falling
+     - -0.05 / 0.11
+     - 0.57 (``scan_out[16]`` max, falling), 0.51 (``pt_out[324]`` min, falling)
+   * - shift, fast
+     - 15,460
+     - +0.50, ``pl3_tx_data[245]`` clock-to-output max, falling
+     - +0.03 / 0.09
+     - 0.19 (``ing_valid`` setup, rising), 0.34 (``pt_out[0]`` max, falling)
+
+Each model has 15,460 arcs: setup and hold of 1,921 inputs and the late and early clock-to-output
+delay of 1,944 outputs, each for rising and falling data. Against OpenROAD the functional models are
+pessimistic by up to 14.0 ps at ``egr_ready`` and up to 4.9 ps at the receive inputs of the planes,
+and within 1.2 ps elsewhere. On the path of the rising ``egr_ready`` hold arc, the AO32 cell
+``_062663_`` takes 28.6 ps from its falling B2 input in the layout tool and 34.3 ps in OpenROAD, at
+the same slew and load, which makes most of that arc's 6.2 ps. The timers differ there, not the
+model, and on that arc the model is the more pessimistic of the two. The falling arc's 14.0 ps was
+not traced.
+
+In the shift mode OpenROAD leaves 1,047 inputs and 1,361 outputs untimed, 9,632 arcs of each shift
+model, which were therefore compared with the layout tool alone. Among them are all the plane
+receive inputs. For example, ``pl0_rx_data[0]`` reaches the data pin of ``u_rx0.entry_cut[0]``,
+which OpenROAD leaves unconstrained with ``scan_en`` held at 1, while the layout tool times its
+setup and hold checks. A flop ignores its data pin while it shifts, so these arcs of the shift
+models are pessimistic. Why OpenROAD drops them, and why the 1,361 outputs go untimed, was not
+traced.
+
+The clock pins' clock tree path, minimum pulse width and minimum period arcs are not compared (six
+of each over the four models). The layout tool does not say how it measures the clock tree path
+arcs, and they match no simple figure of the flat tree. For ``core_clk`` at the slow corner the
+functional model gives 244.8 ps and 318.7 ps (rising, slew 0), while a query in the layout tool on
+the same layout put the derated clock arrival at the registers between 232.5 ps and 334.7 ps.
 
 Chip integration times scan shift on its own scan clock, which the functional models cannot serve,
 since ``scan_clk`` carries no arc in them. The shift models time every port against ``scan_clk``
@@ -997,9 +1257,16 @@ of the ``fakeram_32x46`` tables). The GDS check opens ``mru.gds`` with KLayout's
 database check reads ``mru.odb`` with the layout tool, because its schema is newer than the one
 that OpenROAD reads.
 
-``make handoff-check-cases`` runs each check on a bad input from ``tests/cases/``, and each must fail
-with the expected line. All seven were seen to fail when the check was written, on an earlier layout,
-and again on the views of run G, each with the line below (2 minutes, 4 threads).
+The scan check traces the chains again, in ``mru.def`` and with OpenROAD, and fails unless the
+trace passes and gives ``scan_chains.txt`` line for line after its first. The model check times
+each model again in a top of its own, as ``make handoff`` did, and holds it to the flat figures
+listed in ``model_vs_flat.txt`` by the same rules, so a model that was changed after the comparison
+fails.
+
+``make handoff-check-cases`` runs each check on a bad input from ``tests/cases/``, and each must
+fail with the expected line. The first seven were seen to fail when their checks were written, on an
+earlier layout, and again on the views of run G. In run K all twelve failed on the views of run I,
+each with the line below (3 minutes, 4 threads).
 
 .. list-table:: Bad inputs
    :header-rows: 1
@@ -1028,6 +1295,47 @@ and again on the views of run G, each with the line below (2 minutes, 4 threads)
    * - ``handoff_odb_cut.mk``
      - first 4 MB of the database
      - ``FAIL odb``, not read
+   * - ``handoff_scan_nand.mk``
+     - a DEF in which a NAND2, both inputs on the chain's net, drives a flop's scan input
+     - ``FAIL scan chains: chain 6 passes scan_case_nand/Y``
+   * - ``handoff_scan_fork.mk``
+     - a DEF in which a flop's scan input sits on the net of the flop two places before it
+     - ``FAIL scan chains: chain 6 forks at net _015803_``
+   * - ``handoff_scan_break.mk``
+     - a DEF in which one flop's scan input is left open
+     - ``FAIL scan chains: chain 6 breaks``, and 601 flops on no chain
+   * - ``handoff_model_arc_moved.mk``
+     - functional slow model with the setup arc of ``ing_data[3]`` 50 ps later
+     - ``FAIL model func slow: largest difference +50.00 ps at ing_data[3] setup fall``
+   * - ``handoff_baseline_pin_moved.mk``
+     - the hand-off against itself with the ``core_clk`` pin of the LEF 8 nm further north
+     - ``FAIL baseline: 2 differences (mru.lef 2)``, the old and the new shape
+
+Baseline comparison
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff-diff HANDOFF_BASELINE=FOLDER`` lists every difference of the hand-off's LEF and SDC
+files against those of a baseline hand-off, such as a kept copy of release 1.3's views
+(``scripts/handoff_diff.py``). ``HANDOFF_DIFF_VIEWS`` names another folder to compare in place of
+``build/handoff``, and ``HANDOFF_DIFF_OUT`` the list. With ``HANDOFF_BASELINE`` set, ``make
+handoff`` also writes the list as ``baseline_diff.txt`` among the views. The comparison covers:
+
+* the LEF's header, and the macro's class, size, origin, symmetry, site and foreign statements
+* every pin, supply pins apart, with its direction, use, antenna figures and each of its shapes by
+  layer
+* the obstructions, shape by shape and layer by layer
+* ``mru_func.sdc``, ``mru_shift.sdc`` and both resolved files, line by line, with runs of spaces
+  taken as one
+
+Each difference is one line with the file, the item (a pin, a supply, an obstruction layer or an
+SDC line number), what differs, and the baseline's and the hand-off's value. The list is written
+whatever it holds, and the script fails only on a file that it cannot read.
+``make handoff-check-baseline`` runs the same comparison and fails on any difference, for views
+that must not have changed.
+
+In run L, release 1.3's views of run G compared with themselves gave no difference, and so did the
+views of run I against those of run G. The LEF, both SDC files and both resolved SDC files of run I
+are also byte for byte those of run G.
 
 Manifest
 ~~~~~~~~
@@ -1044,13 +1352,18 @@ any view and again when it writes the manifest, after make has brought the layou
 * The working tree has uncommitted or untracked files, because such views can never be rebuilt or
   traced. ``HANDOFF_ALLOW_DIRTY=1`` writes them anyway, and the manifest lists the changes and says
   that the views are not a release.
-* The sign-off report is older than the final database, so it judged an earlier layout.
-* A file among the report's inputs differs from the same file at the commit or in the build.
+* The sign-off report is older than the layout's DEF, so it judged an earlier layout.
+* A file among the report's inputs differs from the same file at the commit or in the run's own
+  build. That is the folder two above the run's folder (``build/`` for ``build/signoff/mru``) where
+  it holds the file, and otherwise the project's ``build/``.
+* The DEF that the report judged is not the layout's DEF.
 * The report cannot be read.
 
 Each refusal was seen once when the manifest was written, on an earlier layout: ``make handoff``
 refused a dirty working tree, and ``scripts/handoff_manifest.py check``, run by hand, refused a
 database newer than the report, a copy of the report with one input's hash changed and a cut copy.
+Run by hand with release 1.3's clock tree DEF (``4_cts.def``) as the layout and run E's report, it
+refused the report as one that judged ``build/flow/6_final.def``.
 The manifest of run G, written in the clean checkout of 7c4731f after run E, says
 ``working tree clean`` and names that commit and run E's report (``SIGNOFF PASS mru: 5 n/a, 29
 pass``, with the record check among the checks run). It states that the report's 31 committed
@@ -1086,9 +1399,9 @@ and that the views are not a release, and it is not of record.
      - 9.9 to 10.1
 
 Not run: models of the typical corner, any check of ``passthrough_timing.txt`` and
-``clock_tree.txt`` beyond their own PASS lines, a byte comparison of run G's LEF and SDC files with
-run C's or release 1.2's (run C's views were not kept), and a comparison of the models with the
-flat layout. Capture mode has no model.
+``clock_tree.txt`` beyond their own PASS lines, a comparison of run G's LEF and SDC files with run
+C's or release 1.2's (run C's views were not kept), and a comparison of the clock pins' clock tree
+path, pulse width and period arcs with the flat layout. Capture mode has no model.
 
 Runs
 ----
@@ -1133,3 +1446,25 @@ Runs
      - ``make handoff-check`` on the views of run G: 5 passed, 0 failed; ``make
        handoff-check-cases``: each of the seven bad inputs failed with its line
      - 7c4731f
+   * - I
+     - ``make handoff HANDOFF_LAYOUT=... HANDOFF_SIGNOFF=... HANDOFF_BASELINE=...`` on run E's
+       layout, sign-off report and parasitics, with run G's views as the baseline, 6.5 minutes on 4
+       threads; its manifest says ``working tree clean``, names run E's report and lists
+       ``scan_chains.txt``, ``model_vs_flat.txt`` (every arc within 2 ps) and ``baseline_diff.txt``
+       (no difference)
+     - e4af645
+   * - J
+     - ``make handoff-check`` on the views of run I: 7 passed, 0 failed
+     - e4af645
+   * - K
+     - ``make handoff-check-cases`` on the views of run I: each of the twelve bad inputs failed with
+       its line
+     - e4af645
+   * - L
+     - ``make handoff-diff`` of run G's views against themselves and of run I's against run G's,
+       then ``make handoff-check-baseline`` of run I's against run G's: no difference in any
+     - e4af645
+   * - M
+     - ``make handoff`` as run I but from run E's DEF alone (``HANDOFF_LAYOUT_ODB`` and
+       ``HANDOFF_LAYOUT_NETLIST`` empty), into a folder of its own, 6 minutes
+     - e4af645

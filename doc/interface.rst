@@ -599,4 +599,40 @@ traffic can go on across the change. ``scan_en`` must be low in functional mode.
 With ``scan_en`` high, every regional clock gate is open and the flops shift from ``scan_in`` to
 ``scan_out`` through 16 core chains and 4 link chains. ASAP7's scan flop has an inverting output,
 so a chain may invert the shifted data. The chains are stitched by the flow and their order and
-inversion are listed by it.
+inversion are listed by it. The list is ``scan_chains.txt`` among the hand-off views, traced in
+the final layout from each ``scan_out`` back to its ``scan_in``. Its first line states the format,
+and every other line is one flop of a chain in shift order, with the chain's ``scan_out`` as its
+last line. The columns are separated by tabs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - column
+     - contents
+   * - chain
+     - chain number ``k``, 0 to 19, the index of its ``scan_in`` and ``scan_out``
+   * - position
+     - 0 for the flop next to ``scan_in[k]``, then counting up; the ``scan_out[k]`` line holds the
+       chain's length
+   * - flop
+     - instance name of the flop, or ``scan_out[k]``
+   * - clock
+     - the flop's functional clock, ``core_clk`` or ``lnk_clk`` (``-`` for ``scan_out``)
+   * - region
+     - the regional gate above the flop (``north``, ``south``, ``spray``, ``release``) or
+       ``ungated`` (``-`` for ``scan_out``)
+   * - x, y
+     - centre of the flop, or of the port's pin, in um from the die's lower left corner
+   * - inverting
+     - inverting cells between ``scan_in[k]`` and the flop's scan input: each earlier flop's
+       output and every inverter on the way; buffers and hold buffers do not count
+   * - value
+     - ``scan_in`` if the flop holds the bit shifted in at ``scan_in[k]``, ``~scan_in`` if it holds
+       its complement (an odd count of inverting cells)
+
+For example, in release 1.3 the line
+``0  1  u_rx2.entry_data\[238\]$_DFF_P_  core_clk  south  54.621  17.955  1  ~scan_in``
+says that the second flop of chain 0 holds the complement of the bit that was shifted in, because
+the first flop's inverting output lies between them. A chain whose ``scan_out`` line says
+``~scan_in`` returns every bit inverted.

@@ -101,8 +101,9 @@ Its configuration has no release 1.2 or 1.3 goals, and its testbench is older th
 | `make place` | synthesis, floorplan, scan swap, global placement with scan stitching, detailed placement |
 | `make final` | clock tree, global and detailed routing, the final database and the GDS |
 | `make signoff` | a clean rebuild to GDS, then the sign-off command and the project's own checks |
-| `make handoff` | the hand-off views in `build/handoff/` and their manifest, refused for a dirty working tree or a sign-off report older than the layout |
-| `make handoff-check` | each hand-off view read as its user would (`make handoff-check-cases` shows each check failing on a bad input) |
+| `make handoff` | the hand-off views in `build/handoff/` and their manifest, refused for a dirty working tree or a sign-off report older than the layout; `HANDOFF_LAYOUT=FOLDER` hands off another layout, such as an ECO's (integration notes, Hand-off views) |
+| `make handoff-check` | each hand-off view read as its user would, the scan chains traced again and the models held to flat timing (`make handoff-check-cases` shows each check failing on a bad input) |
+| `make handoff-diff HANDOFF_BASELINE=FOLDER` | every difference of the hand-off's LEF and SDC files against an earlier hand-off |
 | `make model` | the protocol models (outside CI) |
 | `make proofs` | the sequential miter proofs of single RTL changes in `tests/formal` (outside CI, about 35 minutes with four at a time; it ends non-zero while survivors 13 and 29 stay undecided) |
 | `make clock-report` | the clock tree figures of a database, two levels of gating and the SRAM clock pins included |
