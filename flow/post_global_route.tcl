@@ -38,11 +38,13 @@ clear_overflow
 global_route -end_incremental
 
 # An incremental route moves only the nets that changed. Where that leaves
-# an edge over capacity, the repaired netlist is routed again in full.
+# an edge over capacity, the repaired netlist is routed again in full. With
+# 30 rounds the full route still took the last edges off in its final
+# rounds (2, 2, 1, 1 over capacity), so it gets 100.
 if {[overflow_edges] > 0} {
     puts "Global route: [overflow_edges] gcell edges over capacity after the repairs, routed again in full"
     clear_overflow
-    global_route -congestion_iterations 30 -verbose
+    global_route -congestion_iterations 100 -verbose
 }
 estimate_parasitics -global_routing
 

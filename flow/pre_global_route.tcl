@@ -8,18 +8,24 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # cross the west memory column on M6 alone, the only horizontal layer above
 # them; in the ingress band they need about 11 tracks a micron there. The
 # platform holds back a quarter of every layer for detailed routing, which
-# leaves M6 about 10 over the memories. M6 has no cell pins to reach, so it
-# holds back 5%.
-set_global_routing_layer_adjustment M6 0.05
+# leaves M6 about 10 over the memories, less than the crossing needs where
+# the band is densest. M6 has no cell pins to reach, and over the memories
+# its wires run straight from edge to edge, so global route may use every
+# M6 track; at 10% and 5% the edge beside the west column's gap still
+# overflowed by a track.
+set_global_routing_layer_adjustment M6 0.0
 
-# The other horizontal layers hold back a fifth. With a quarter, after hold
-# repair one to five gcell edges stayed a track over capacity on M2, M4 or
-# M6 by turns, at two places: the west memory column's pin edge beside its
-# gap, where the ingress band crosses, and the south end of the pass-through
-# stage-2 column, whose reset gates stand east of it, so that each bit
-# crosses the column three times. M2 and M4 average 19% and 41% use.
-set_global_routing_layer_adjustment M2 0.20
-set_global_routing_layer_adjustment M4 0.20
+# M2 and M4 hold back 15%. With a quarter, after hold repair one to five
+# gcell edges stayed a track over capacity on M2, M4 or M6 by turns, at two
+# places: the west memory column's pin edge beside its gap, where the
+# ingress band crosses, and the south end of the pass-through stage-2
+# column, where the link reset's buffer chain ends beside some hundred
+# reset gates and buffers, east of the column, so that each of those bits
+# crosses the column three times. At a fifth the south end still
+# overflowed by a track once hold repair kept its buffers off the setup
+# paths. M2 and M4 average 17% and 40% use.
+set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M4 0.15
 
 # The gap between two stacked memories is the only place where M2 and M4
 # cross a memory column, and the gcells at both of its mouths overflowed

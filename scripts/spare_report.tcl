@@ -141,6 +141,7 @@ proc spare_used {inst} {
 set spares 0
 set spare_area 0.0
 set used {}
+set holds {}
 set types {}
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
@@ -171,6 +172,17 @@ foreach inst [$block getInsts] {
     }
     if {[spare_used $inst]} {
         lappend used [$inst getName]
+    }
+
+    # Hold buffers that pad a spare's own pins
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            if {$other ne $iterm && [string match hold* [[$other getInst] getName]]} {
+                lappend holds "[$inst getName]/[[$iterm getMTerm] getName] beside [[$other getInst] getName]"
+            }
+        }
     }
 }
 if {$spares == 0} {
@@ -209,6 +221,11 @@ puts ""
 puts "Spares in use: [llength $used]"
 foreach name [lsort $used] {
     puts "  $name"
+}
+
+puts "Hold buffers at spare pins: [llength $holds]"
+foreach hold [lsort $holds] {
+    puts "  $hold"
 }
 
 foreach fault $faults {
