@@ -7,6 +7,7 @@
 # make ci         what CI runs on every landing
 # make model      the protocol models (outside CI)
 # make proofs     the sequential miter proofs of tests/formal (outside CI)
+# make eco        the changed nets of a metal-only ECO routed alone and spliced in
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
@@ -19,6 +20,7 @@ THREADS ?= 8
 -include tb/bench.mk
 -include model/model.mk
 -include flow/flow.mk
+-include eco/eco_route.mk
 -include tests/checks.mk
 -include flow/handoff.mk
 -include tests/formal/formal.mk

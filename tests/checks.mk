@@ -12,6 +12,7 @@
 #   make check-floorplan-edited  the floorplan check on a placed DEF changed by a script
 #   make flow-grt-edited  the flow's global route stage with a script before it, for a bad input
 #   make handoff-check  the hand-off views in build/handoff, each read as its user would
+#   make eco-capacity   free M6 tracks over the east memory column (eco/eco_route.mk)
 #   make check-cases    each check on its bad input from tests/cases, which it must fail
 
 CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -26,6 +27,10 @@ CHECK_BUILD = $(CHECK_ROOT)/build
 # A case file sets the inputs of one check (make CHECK_CASE=FILE TARGET)
 ifdef CHECK_CASE
 include $(CHECK_CASE)
+endif
+
+ifndef ECO_ROOT
+include $(CHECK_ROOT)/eco/eco_route.mk
 endif
 
 .PHONY: clock-report vt-mix scan-shift xcheck check-floorplan-edited flow-grt-edited check-cases handoff-check-cases
@@ -249,7 +254,8 @@ HANDOFF_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,handoff_liberty_no_pin.mk
 CHECK_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,clock_report_no_tree.mk clock_report_tight.mk \
 	clock_report_local_chain.mk clock_report_sram_local_gate.mk clock_report_sram_counted.mk vt_mix_slvt.mk \
 	xcheck_no_reset.mk floorplan_stage_moved.mk power_split_unknown_instance.mk hold_buffers_over_limit.mk \
-	grt_overflow.mk) \
+	grt_overflow.mk eco_capacity_filled.mk eco_splice_unrouted.mk eco_splice_m7.mk eco_gds_flow_lyt.mk \
+	eco_route_short.mk) \
 	$(HANDOFF_CASES)
 
 define run_cases
