@@ -712,6 +712,76 @@ instead of the platform's 75%, the gaps between stacked memories are closed on M
 wires do not funnel into them, and where the incremental updates after repair leave an edge over
 capacity the repaired netlist is routed again in full.
 
+Metal-only ECO
+--------------
+
+A metal-only ECO changes connections and nothing else. A patch script reconnects spare cells in the
+routed layout and writes a patched DEF in which only connectivity has changed, with a list of the
+changed nets, whose old wiring it drops. No cell is added, removed, moved or resized, fill included,
+and every other wire, the clock tree's too, must stay exactly as signed off.
+
+The router cannot simply be run again on the routed database: it moves neighbouring wires and clock
+trunks to make room for new ones, whatever their wire type or dont_touch. We therefore route the
+changed nets in a scratch session of their own, read from the patched DEF. In that session every
+other net is made special and its wiring becomes special wires, which the router keeps as they
+are. Only the changed nets are routed, globally and
+then in detail, and their entries are spliced into the patched DEF, whose other bytes all stay as
+they were.
+
+The changed nets may use M1 to M6 and the vias between them, and nothing on M7. A net from the
+configuration unit in the channel to the sprayer region has to cross the east memory column. The
+memories block M1 to M4 and M5 runs north to south, so such a net crosses on M6. The flow closes
+the gap between two stacked memories to global route only, and the detailed router still runs wires
+through it (release 1.3 has M2 and M4 wires there), so the scratch session closes the gaps on M2 to
+M4 with obstructions of its own, which it removes again before the router's last count. Before the
+route we count the M6 tracks that are free across the whole column, 1 um beyond it on either side,
+within its height. Each net that crosses takes one track, so by default at least as many tracks must
+be free as nets are listed.
+
+``make eco`` runs the steps below in order and stops at the first that fails. It takes the signed-off
+layout from ``ECO_START`` (``build/flow``, its ``6_final.def`` and ``6_final.gds``), the patch from
+``ECO_PATCHED_DEF`` and the list from ``ECO_NETS``, and writes to ``ECO_DIR`` (``build/eco``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - fails when
+   * - ``eco-capacity``
+     - ``eco/m6_capacity.tcl``
+     - fewer M6 tracks are free over the column than ``ECO_CAPACITY_MIN``
+   * - ``eco-route``
+     - ``eco/scratch_route.tcl``
+     - the held layout has a router marker other than the changed nets' opens, any marker is left
+       after routing, a changed net stays unrouted, or an M2 to M4 wire runs through a gap
+   * - ``eco-splice``
+     - ``eco/splice_nets.py``
+     - a changed net is missing, unrouted, connected otherwise than in the patch, or uses a layer
+       or via outside M1 to M6 and V1 to V5
+   * - ``eco-compare``
+     - ``eco/strip_nets.py``
+     - the final DEF differs from the patched DEF anywhere but in the changed nets' wiring
+   * - ``eco-gds``
+     - the flow's ``def2stream.py``
+     - the merge fails
+   * - ``eco-vias``
+     - ``eco/gds_vias.py``
+     - a via of a changed net lacks a cut in the GDS, or a cut layer's count is not the start GDS's
+       less the old wiring's cuts plus the new wiring's
+
+The GDS is merged as the flow merges its own, with a technology file made for the ECO's folder. The
+flow's technology file names the LEFs relative to the DEF's folder, so a DEF streamed with it from
+another folder loses every via of the technology LEF, with warnings only. ``make eco-standin``
+builds a stand-in change on the start layout: the signal nets of the configuration unit that cross
+the east column, their wiring stripped as a patch would leave them, then ``make eco`` on them. The
+bad inputs of these checks are the ``eco_*`` cases of ``make check-cases``.
+
+Sign-off's layout-freeze check compares the final layout with the signed-off DEF. Its ``keep`` list
+for this ECO is ports, netlist, clock_tree, placement, base_layers, pins, pin_order and outline. Its
+``layers`` are the layers that must not change, written as in the technology LEF (``V6``, ``M7`` and
+up), not the layers that the ECO uses: each of those fails on the changed nets.
+
 RTL freeze
 ----------
 

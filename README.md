@@ -109,6 +109,8 @@ Its configuration has no release 1.2 or 1.3 goals, and its testbench is older th
 | `make power-split` | the sign-off power check's per-instance table by category, hold buffers on a line of their own |
 | `make gate-enables`, `make receive-buffers`, `make register-groups` | the local gates' enable slack and clock advance, the buffers on each side of the receive pins' framing branch, the register groups of the synthesized netlist |
 | `make hold-buffers` | the hold buffers of the final layout by the paths they pad, failing above their limit |
+| `make eco` | a metal-only ECO: the M6 capacity over the east memory column, the changed nets routed alone, spliced into the patched DEF, streamed to GDS and checked (implementation plan, Metal-only ECO) |
+| `make eco-standin` | the same on a stand-in change of the start layout: the configuration unit's nets across the east memory column |
 
 Results go to `build/`. A stage of the flow is redone when the content of its inputs changes, not
 their dates. The whole flow from RTL to GDS takes about four minutes on 8 threads; a full sign-off
