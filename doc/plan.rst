@@ -723,24 +723,26 @@ and every other wire, the clock tree's too, must stay exactly as signed off.
 The router cannot simply be run again on the routed database: it moves neighbouring wires and clock
 trunks to make room for new ones, whatever their wire type or dont_touch. We therefore route the
 changed nets in a scratch session of their own, read from the patched DEF. In that session every
-other net is made special and its wiring becomes special wires, which the router keeps as they
-are. Only the changed nets are routed, globally and
-then in detail, and their entries are spliced into the patched DEF, whose other bytes all stay as
-they were.
+other net is made special and its wiring becomes special wires, which the router keeps as they are.
+Only the changed nets are routed, globally and then in detail, and their entries are spliced into
+the patched DEF, whose other bytes all stay as they were.
 
 The changed nets may use M1 to M6 and the vias between them, and nothing on M7. A net from the
-configuration unit in the channel to the sprayer region has to cross the east memory column. The
-memories block M1 to M4 and M5 runs north to south, so such a net crosses on M6. The flow closes
-the gap between two stacked memories to global route only, and the detailed router still runs wires
-through it (release 1.3 has M2 and M4 wires there), so the scratch session closes the gaps on M2 to
-M4 with obstructions of its own, which it removes again before the router's last count. Before the
-route we count the M6 tracks that are free across the whole column, 1 um beyond it on either side,
-within its height. Each net that crosses takes one track, so by default at least as many tracks must
-be free as nets are listed.
+configuration unit in the channel to the sprayer region has to cross the east memory column. With M1
+to M4 blocked by the memories and M5 running north to south, such a net crosses on M6. The flow
+closes the gap between two stacked memories to global route only, and the detailed router still runs
+wires through it (release 1.3 has M2 and M4 wires there). The scratch session therefore closes the
+gaps on M2 to M4 with obstructions of its own, which it removes again before the router's last
+count. Before the route we count the M6 tracks that are free across the whole column, 1 um beyond it
+on either side, within its height. Each net that crosses takes one track, and by default at least as
+many tracks must be free as nets are listed. Note that the column is no wall at its ends: with M6
+taken away, the stand-in's nets ran on M2 above the memories, outside the core (run record: metal-
+only ECO stand-in).
 
-``make eco`` runs the steps below in order and stops at the first that fails. It takes the signed-off
-layout from ``ECO_START`` (``build/flow``, its ``6_final.def`` and ``6_final.gds``), the patch from
-``ECO_PATCHED_DEF`` and the list from ``ECO_NETS``, and writes to ``ECO_DIR`` (``build/eco``).
+``make eco`` runs the steps below in order and stops at the first that fails. It takes the
+signed-off layout from ``ECO_START`` (``build/flow``, its ``6_final.def`` and ``6_final.gds``), the
+patch from ``ECO_PATCHED_DEF`` and the list from ``ECO_NETS``, and writes to ``ECO_DIR``
+(``build/eco``).
 
 .. list-table::
    :header-rows: 1

@@ -218,3 +218,13 @@ Commits are those of the RTL and scripts that the run used.
      - 0 (router), drc pass
      - 10,599
      - `release note <../doc/release.rst>`_
+   * - metal-only ECO stand-in on release 1.3: ten nets rerouted alone
+     - 4da19b9 on release 1.3's layout
+     - scratch route, splice, GDS; sign-off frozen, drc, routing, lvs
+     - not timed
+     -
+     -
+     - none (ten nets)
+     - 0 (router), drc pass (101 windows)
+     - 10,599 (no cell changed)
+     - `ECO stand-in <14_eco_standin.rst>`_
