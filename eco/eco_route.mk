@@ -34,7 +34,7 @@ ECO_FINAL_DEF ?= $(ECO_DIR)/final/mru.def
 ECO_FINAL_GDS ?= $(ECO_DIR)/final/mru.gds
 
 # Layers of the change: the east memory column blocks M1 to M4, M5 runs
-# north to south, so every wire across it runs on M6, and nothing may go on M7
+# north to south, so a wire across it runs on M6, and nothing may go on M7
 ECO_BOTTOM_LAYER = M1
 ECO_TOP_LAYER = M6
 ECO_LAYERS = M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
