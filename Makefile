@@ -20,6 +20,7 @@ THREADS ?= 8
 -include tb/bench.mk
 -include model/model.mk
 -include flow/flow.mk
+-include eco/eco.mk
 -include eco/eco_route.mk
 -include tests/checks.mk
 -include flow/handoff.mk
@@ -61,7 +62,7 @@ ci-floorplan: check-floorplan
 # own checks on the same layout; every step runs and the last line counts them.
 # The sign-off command counts as passed only with SIGNOFF PASS, since it exits
 # 0 for an OPEN verdict too.
-SIGNOFF_CHECKS = clock-report hold-buffers setup-path-holds vt-mix scan-shift xcheck check-floorplan
+SIGNOFF_CHECKS = clock-report hold-buffers setup-path-holds vt-mix scan-shift xcheck check-floorplan spare-report
 
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow

@@ -74,11 +74,13 @@ def extent(rects):
             max(rect[2] for rect in rects), max(rect[3] for rect in rects))
 
 
-def net_vias(def_text, names):
+def net_vias(def_text, names, new_nets_allowed=False):
     entries = net_entries(def_text)
     vias = []
     for name in names:
         if name not in entries:
+            if new_nets_allowed:
+                continue
             sys.exit(f"FAIL gds vias: net {name} is not in the DEF")
         vias += wiring_items(split_entry(def_text[slice(*entries[name])])[1])[1]
     return vias
@@ -117,7 +119,8 @@ def main():
     cuts = via_cuts(final_def, args.lef)
     cuts.update(via_cuts(start_def, []))
     new_vias = net_vias(final_def, names)
-    old_vias = net_vias(start_def, names)
+    # A net that the change made has no wiring in the start layout
+    old_vias = net_vias(start_def, names, new_nets_allowed=True)
     unknown = sorted({via for via, _, _ in new_vias + old_vias if via not in cuts})
     if unknown:
         sys.exit(f"FAIL gds vias: no definition of {' '.join(unknown)}")
