@@ -490,7 +490,10 @@ proc clock_port {net {depth 0}} {
     }
     set ::clock_port($net) $found
 }
-# Scan inputs and scan_out ports reached from a net, through repeaters
+# Scan inputs and scan_out ports reached from a net, through repeaters. On
+# a routed layout the chain that passes the link reset register goes on
+# through that reset's buffer tree, which repair makes more than eight
+# levels deep.
 proc scan_loads {net {depth 0}} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -498,7 +501,7 @@ proc scan_loads {net {depth 0}} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
             lappend found $inst
-        } elseif {[is_repeater $inst] && $depth < 8} {
+        } elseif {[is_repeater $inst] && $depth < 32} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[scan_loads [$output getNet] [expr {$depth + 1}]]
