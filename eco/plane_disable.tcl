@@ -77,8 +77,10 @@ proc centre {objects} {
     return [list [expr {$sum_x / [llength $objects]}] [expr {$sum_y / [llength $objects]}]]
 }
 
-# Nearest unused spare of a kind (nand2, nor2, or2, and2, inv, oa22,
-# flop_ungated and so on) to a point; ties go by name
+# Nearest unused spare of a kind (nand2, nor2, or2, and2, inv, buf, the
+# strong buffer buf6, oa22, flop_ungated and so on) to a point; ties go by
+# name. Every net that crosses the east memory column starts at a strong
+# buffer.
 proc take_spare {kind point} {
     global used
     lassign $point x y
@@ -101,7 +103,8 @@ proc take_spare {kind point} {
 }
 
 # A spare gate on the given input nets, by pin name (A B, or A1 A2 B1 B2),
-# driving a new net
+# driving a new net. An input given as tie stays on the cluster's tie-low
+# net, so that AO22 with its B pair tied is an AND of its A pair.
 proc spare_gate {kind point output inputs} {
     global block
     set inst [take_spare $kind $point]
@@ -116,71 +119,73 @@ proc spare_gate {kind point output inputs} {
         error "plane disable: [$inst getName] has [llength $pins] inputs, not [llength $inputs]"
     }
     foreach iterm $pins net $inputs {
-        move_pin $iterm $net
+        if {$net ne "tie"} {
+            move_pin $iterm $net
+        }
     }
     set output_net [odb::dbNet_create $block $output]
     move_pin [$inst findITerm Y] $output_net
-    puts [format "  %-24s %-22s %s" $output [$inst getName] [lmap input $inputs { $input getName }]]
+    puts [format "  %-24s %-22s %s" $output [$inst getName] \
+        [lmap input $inputs { expr {$input eq "tie" ? "tie" : [$input getName]} }]]
     return $output_net
 }
 
 # Named points: the configuration unit's request registers and reset, the
-# register read terms, and each plane's transmit room net
+# response register, and each plane's transmit room net
 for {set bit 0} {$bit <= 10} {incr bit} {
     set address_n($bit) [output_net "u_config.request_address\\\[$bit\\\]\$_DFF_P_"]
 }
 for {set bit 0} {$bit < 4} {incr bit} {
     set data_n($bit) [output_net "u_config.request_data\\\[$bit\\\]\$_DFF_P_"]
-    set read_data($bit) [find_net "u_config.register_data\[$bit\]"]
     set room($bit) [find_net "tx_room\[$bit\]"]
 }
 set pending_n [output_net {u_config.register_pending$_DFF_P_}]
 set write_n [output_net {u_config.request_write$_DFF_P_}]
 set reset_n [output_net {u_resets.reset_config$_DFF_P_}]
-set known [find_net u_config.register_known]
 
-# The decode and write terms go beside the request registers, which
-# placement split between the channel and the sprayer; most of them stand in
-# the sprayer, east of the east memory column
-set request_registers [list [find_inst {u_config.request_write$_DFF_P_}]]
-for {set bit 0} {$bit <= 10} {incr bit} {
-    lappend request_registers [find_inst "u_config.request_address\\\[$bit\\\]\$_DFF_P_"]
+# Loads of the room nets, before they move
+proc input_pins {net} {
+    lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
 }
 for {set bit 0} {$bit < 4} {incr bit} {
-    lappend request_registers [find_inst "u_config.request_data\\\[$bit\\\]\$_DFF_P_"]
+    set loads(room$bit) [input_pins $room($bit)]
+    if {![llength $loads(room$bit)]} {
+        error "plane disable: tx_room\[$bit\] has no load"
+    }
 }
+
+# Placement split the request registers between the channel and the
+# sprayer, east of the east memory column. Each side decodes its own
+# address bits, and every net that crosses the column starts at a buffer.
 set column_east 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
         set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
     }
 }
-set east {}
-set west {}
-foreach inst $request_registers {
-    if {[[$inst getBBox] xMin] > $column_east} {
-        lappend east $inst
-    } else {
-        lappend west $inst
-    }
+proc east_of_column {inst} {
+    upvar column_east column_east
+    expr {[[$inst getBBox] xMin] > $column_east}
 }
-set config_point [centre [expr {[llength $east] >= [llength $west] ? $east : $west}]]
-
-# Loads of the room nets and the read terms, before they move
-foreach name {known} {
-    set loads($name) [lmap iterm [$known getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+for {set bit 0} {$bit <= 10} {incr bit} {
+    set register [find_inst "u_config.request_address\\\[$bit\\\]\$_DFF_P_"]
+    lappend address_registers([east_of_column $register]) $register
+    set side($bit) [east_of_column $register]
 }
-for {set bit 0} {$bit < 4} {incr bit} {
-    set loads(read$bit) [lmap iterm [$read_data($bit) getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    set loads(room$bit) [lmap iterm [$room($bit) getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {![llength $loads(room$bit)]} {
-        error "plane disable: tx_room\[$bit\] has no load"
-    }
+if {![info exists address_registers(1)] || ![info exists address_registers(0)]} {
+    error "plane disable: the request address registers are not split across the east column"
+}
+set west_point [centre [concat $address_registers(0) [list [find_inst {u_config.register_pending$_DFF_P_}]]]]
+set east_point [centre [concat $address_registers(1) [list [find_inst {u_config.request_write$_DFF_P_}]]]]
+set response_registers {}
+foreach bit {16 17 32 33 34 35} {
+    lappend response_registers [find_inst "u_config.cfg_resp_word\\\[$bit\\\]\$_DFF_P_"]
 }
 
 # Register bits on spare flops of the ungated branch, each beside its
 # plane's eligible term
 puts "Plane disable register"
+set flops {}
 for {set bit 0} {$bit < 4} {incr bit} {
     set flop($bit) [take_spare flop_ungated [centre $loads(room$bit)]]
     set flop_n($bit) [[$flop($bit) findITerm QN] getNet]
@@ -188,50 +193,95 @@ for {set bit 0} {$bit < 4} {incr bit} {
         error "plane disable: [$flop($bit) getName]/QN is not in a scan chain"
     }
     note_changed $flop_n($bit)
+    lappend flops $flop($bit)
     puts "  bit $bit: [$flop($bit) getName], output [$flop_n($bit) getName]"
 }
+set register_point [centre $flops]
 
-# Address 0x006, from the inverted register outputs
+# Address 0x006 from the inverted register outputs: bits 1 and 2 set, the
+# others clear. Each side of the column matches its own bits, and the nets
+# that cross it start at a buffer.
 puts "Address decode"
-set low_zero [spare_gate nand2 $config_point eco_pd_nand_a0a3 [list $address_n(0) $address_n(3)]]
-set low_ones [spare_gate or2 $config_point eco_pd_or_a1a2 [list $address_n(1) $address_n(2)]]
-set low [spare_gate nor2 $config_point eco_pd_low [list $low_zero $low_ones]]
-set mid_a [spare_gate nand2 $config_point eco_pd_nand_a4a5 [list $address_n(4) $address_n(5)]]
-set mid_b [spare_gate nand2 $config_point eco_pd_nand_a6a7 [list $address_n(6) $address_n(7)]]
-set mid [spare_gate nor2 $config_point eco_pd_mid [list $mid_a $mid_b]]
-set high_a [spare_gate nand2 $config_point eco_pd_nand_a8a9 [list $address_n(8) $address_n(9)]]
-set high_b [spare_gate inv $config_point eco_pd_a10 [list $address_n(10)]]
-set high [spare_gate nor2 $config_point eco_pd_high [list $high_a $high_b]]
-set low_mid [spare_gate and2 $config_point eco_pd_low_mid [list $low $mid]]
-set select_n [spare_gate nand2 $config_point eco_pd_select_n [list $low_mid $high]]
-set select [spare_gate inv $config_point eco_pd_select [list $select_n]]
+set east_terms {}
+set west_terms {}
+for {set bit 0} {$bit <= 10} {incr bit} {
+    if {$bit in {1 2}} {
+        if {$side($bit)} {
+            error "plane disable: address bit $bit is east of the column"
+        }
+        continue
+    }
+    if {$side($bit)} {
+        lappend east_terms $address_n($bit)
+    } else {
+        lappend west_terms $address_n($bit)
+    }
+}
+if {[llength $east_terms] != 8 || [llength $west_terms] != 1} {
+    error "plane disable: expected address bits 3 to 10 east of the column and 0 to 2 west of it"
+}
+set pairs {}
+foreach {first second} $east_terms {
+    lappend pairs [spare_gate nand2 $east_point eco_pd_east_[llength $pairs] [list $first $second]]
+}
+set east_low [spare_gate nor2 $east_point eco_pd_east_low [lrange $pairs 0 1]]
+set east_high [spare_gate nor2 $east_point eco_pd_east_high [lrange $pairs 2 3]]
+set east_match [spare_gate ao22 $east_point eco_pd_east_match [list $east_low $east_high tie tie]]
+set west_ones [spare_gate nor2 $west_point eco_pd_west_ones [list $address_n(1) $address_n(2)]]
+set west_match_n [spare_gate nand2 $west_point eco_pd_west_match_n [list [lindex $west_terms 0] $west_ones]]
 
 # Write: hold in reset, load on a pending write to 0x006, keep otherwise
 puts "Write terms"
-set pending_write [spare_gate nor2 $config_point eco_pd_pending_write [list $pending_n $write_n]]
-set write [spare_gate and2 $config_point eco_pd_write [list $select $pending_write]]
-set reset [spare_gate inv $config_point eco_pd_reset [list $reset_n]]
-set load_n [spare_gate nand2 $config_point eco_pd_load_n [list $write $reset_n]]
-set keep_n [spare_gate or2 $config_point eco_pd_keep_n [list $write $reset]]
+set west_match_east_n [spare_gate buf6 $west_point eco_pd_west_match_east_n [list $west_match_n]]
+set pending_east_n [spare_gate buf6 $west_point eco_pd_pending_east_n [list $pending_n]]
+set reset_east_n [spare_gate buf6 [centre [list [find_inst {u_resets.reset_config$_DFF_P_}]]] eco_pd_reset_east_n [list $reset_n]]
+set west_match_east [spare_gate inv $east_point eco_pd_west_match_east [list $west_match_east_n]]
+set pending_write [spare_gate nor2 $east_point eco_pd_pending_write [list $pending_east_n $write_n]]
+set east_write [spare_gate and2 $east_point eco_pd_east_write [list $east_match $pending_write]]
+set register_write_n [spare_gate nand2 $east_point eco_pd_write_n [list $east_write $west_match_east]]
+set write [spare_gate inv $register_point eco_pd_write [list $register_write_n]]
+set reset [spare_gate inv $register_point eco_pd_reset [list $reset_east_n]]
+set load_n [spare_gate or2 $register_point eco_pd_load_n [list $register_write_n $reset]]
+set keep_n [spare_gate or2 $register_point eco_pd_keep_n [list $write $reset]]
 for {set bit 0} {$bit < 4} {incr bit} {
+    set source [find_inst "u_config.request_data\\\[$bit\\\]\$_DFF_P_"]
+    set data_east_n [spare_gate buf [centre [list $source]] eco_pd_data_east_n$bit [list $data_n($bit)]]
     set point [centre [list $flop($bit)]]
-    set next_n [spare_gate oa22 $point eco_pd_next_n$bit [list $load_n $data_n($bit) $keep_n $flop_n($bit)]]
+    set next_n [spare_gate oa22 $point eco_pd_next_n$bit [list $load_n $data_east_n $keep_n $flop_n($bit)]]
     set next [spare_gate inv $point eco_pd_next$bit [list $next_n]]
     move_pin [$flop($bit) findITerm D] $next
 }
 
-# Read: known at 0x006, and the register's bits on read data 3:0
-puts "Read terms"
-set known_new [spare_gate or2 [centre $loads(known)] eco_pd_known [list $known $select]]
-foreach iterm $loads(known) {
-    move_pin $iterm $known_new
+# Read: the response register takes status 0 for any request to 0x006, and
+# on a read the register's bits as data 3:0. The terms go on the response
+# register's data pins rather than on the read terms ahead of them, since
+# the response logic after those takes a quarter of the cycle.
+puts "Response terms"
+set response_point [centre $response_registers]
+set east_match_west [spare_gate buf6 $east_point eco_pd_east_match_west [list $east_match]]
+set write_west_n [spare_gate buf6 $east_point eco_pd_write_west_n [list $write_n]]
+set pending_match [spare_gate nor2 $response_point eco_pd_pending_match [list $west_match_n $pending_n]]
+set read_match [spare_gate and2 $response_point eco_pd_read_match [list $pending_match $write_west_n]]
+set answer_n [spare_gate nand2 $response_point eco_pd_answer_n [list $east_match_west $pending_match]]
+set read_n [spare_gate nand2 $response_point eco_pd_read_n [list $east_match_west $read_match]]
+foreach bit {16 17} {
+    set register [find_inst "u_config.cfg_resp_word\\\[$bit\\\]\$_DFF_P_"]
+    set status [[$register findITerm D] getNet]
+    set pins [input_pins $status]
+    set status_new [spare_gate and2 [centre [list $register]] eco_pd_status$bit [list $status $answer_n]]
+    foreach iterm $pins {
+        move_pin $iterm $status_new
+    }
 }
 for {set bit 0} {$bit < 4} {incr bit} {
-    set point [centre $loads(read$bit)]
-    set value [spare_gate nor2 $point eco_pd_read$bit [list $select_n $flop_n($bit)]]
-    set read_new [spare_gate or2 $point eco_pd_read_data$bit [list $read_data($bit) $value]]
-    foreach iterm $loads(read$bit) {
-        move_pin $iterm $read_new
+    set register [find_inst "u_config.cfg_resp_word\\\[[expr {32 + $bit}]\\\]\$_DFF_P_"]
+    set data [[$register findITerm D] getNet]
+    set pins [input_pins $data]
+    set bit_west_n [spare_gate buf6 [centre [list $flop($bit)]] eco_pd_bit_west_n$bit [list $flop_n($bit)]]
+    set value [spare_gate nor2 [centre [list $register]] eco_pd_value$bit [list $read_n $bit_west_n]]
+    set data_new [spare_gate or2 [centre [list $register]] eco_pd_data$bit [list $data $value]]
+    foreach iterm $pins {
+        move_pin $iterm $data_new
     }
 }
 
@@ -244,10 +294,9 @@ for {set bit 0} {$bit < 4} {incr bit} {
     }
 }
 
-# Patch points and spare ties stay as the base had them: kept from repair
-foreach name {tx_room[0] tx_room[1] tx_room[2] tx_room[3] u_config.register_known
-              u_config.register_data[0] u_config.register_data[1] u_config.register_data[2] u_config.register_data[3]} {
-    [$block findNet $name] setDoNotTouch 1
+# The room nets stay kept from repair, as the base had them
+for {set bit 0} {$bit < 4} {incr bit} {
+    $room($bit) setDoNotTouch 1
 }
 foreach name $used {
     [$block findInst $name] setDoNotTouch [expr {![string match *_flop_* $name]}]

@@ -143,10 +143,14 @@ set window_x [expr {$pitch_x / 2}]
 set window_y [expr {$pitch_y / 2}]
 set min_leaves 8
 
-# The mix of a cluster: two inputs per term on the complex gates
+# The mix of a cluster: two inputs per term on the complex gates, and a
+# strong buffer for a wire across a memory column. With only two-drive
+# buffers, a 70 to 110 um crossing of the east column ended at 0.16 to
+# 0.29 ns of slew at the slow corner, against 0.15 ns allowed.
 set gate_mix {
-    inv   INVx2_ASAP7_75t_R   2
-    buf   BUFx2_ASAP7_75t_R   1
+    inv   INVx2_ASAP7_75t_R   1
+    buf   BUFx2_ASAP7_75t_R   2
+    buf6  BUFx6f_ASAP7_75t_R  1
     nand2 NAND2x1_ASAP7_75t_R 2
     nor2  NOR2x1_ASAP7_75t_R  2
     and2  AND2x2_ASAP7_75t_R  1
