@@ -163,6 +163,20 @@ foreach inst [$block getInsts] {
         set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
     }
 }
+set column_west [[$block getCoreArea] xMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x256" && [[$inst getBBox] xMax] == $column_east} {
+        set column_west [expr {min($column_west, [[$inst getBBox] xMin])}]
+    }
+}
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "plane disable: [$net getName] has no driver"
+}
 proc east_of_column {inst} {
     upvar column_east column_east
     expr {[[$inst getBBox] xMin] > $column_east}
@@ -233,12 +247,12 @@ set west_match_n [spare_gate nand2 $west_point eco_pd_west_match_n [list [lindex
 # Write: hold in reset, load on a pending write to 0x006, keep otherwise
 puts "Write terms"
 set west_match_east_n [spare_gate buf6 $west_point eco_pd_west_match_east_n [list $west_match_n]]
-set pending_east_n [spare_gate buf6 $west_point eco_pd_pending_east_n [list $pending_n]]
+set pending_east_n [spare_gate buf6 [centre [list [find_inst {u_config.register_pending$_DFF_P_}]]] eco_pd_pending_east_n [list $pending_n]]
 set reset_east_n [spare_gate buf6 [centre [list [find_inst {u_resets.reset_config$_DFF_P_}]]] eco_pd_reset_east_n [list $reset_n]]
 set west_match_east [spare_gate inv $east_point eco_pd_west_match_east [list $west_match_east_n]]
 set pending_write [spare_gate nor2 $east_point eco_pd_pending_write [list $pending_east_n $write_n]]
 set east_write [spare_gate and2 $east_point eco_pd_east_write [list $east_match $pending_write]]
-set register_write_n [spare_gate nand2 $east_point eco_pd_write_n [list $east_write $west_match_east]]
+set register_write_n [spare_gate nand2 $register_point eco_pd_write_n [list $east_write $west_match_east]]
 set write [spare_gate inv $register_point eco_pd_write [list $register_write_n]]
 set reset [spare_gate inv $register_point eco_pd_reset [list $reset_east_n]]
 set load_n [spare_gate or2 $register_point eco_pd_load_n [list $register_write_n $reset]]
@@ -260,15 +274,16 @@ puts "Response terms"
 set response_point [centre $response_registers]
 set east_match_west [spare_gate buf6 $east_point eco_pd_east_match_west [list $east_match]]
 set write_west_n [spare_gate buf6 $east_point eco_pd_write_west_n [list $write_n]]
-set pending_match [spare_gate nor2 $response_point eco_pd_pending_match [list $west_match_n $pending_n]]
+set pending_match [spare_gate nor2 $response_point eco_pd_pending_match [list $west_match_n $pending_east_n]]
 set read_match [spare_gate and2 $response_point eco_pd_read_match [list $pending_match $write_west_n]]
 set answer_n [spare_gate nand2 $response_point eco_pd_answer_n [list $east_match_west $pending_match]]
 set read_n [spare_gate nand2 $response_point eco_pd_read_n [list $east_match_west $read_match]]
+set read_n_buffered [spare_gate buf $response_point eco_pd_read_n_buffered [list $read_n]]
 foreach bit {16 17} {
     set register [find_inst "u_config.cfg_resp_word\\\[$bit\\\]\$_DFF_P_"]
     set status [[$register findITerm D] getNet]
     set pins [input_pins $status]
-    set status_new [spare_gate and2 [centre [list $register]] eco_pd_status$bit [list $status $answer_n]]
+    set status_new [spare_gate and2 [centre [list [driver $status]]] eco_pd_status$bit [list $status $answer_n]]
     foreach iterm $pins {
         move_pin $iterm $status_new
     }
@@ -278,8 +293,9 @@ for {set bit 0} {$bit < 4} {incr bit} {
     set data [[$register findITerm D] getNet]
     set pins [input_pins $data]
     set bit_west_n [spare_gate buf6 [centre [list $flop($bit)]] eco_pd_bit_west_n$bit [list $flop_n($bit)]]
-    set value [spare_gate nor2 [centre [list $register]] eco_pd_value$bit [list $read_n $bit_west_n]]
-    set data_new [spare_gate or2 [centre [list $register]] eco_pd_data$bit [list $data $value]]
+    lassign [centre [list $register]] x y
+    set value [spare_gate nor2 [list [expr {($x + $column_west) / 2}] $y] eco_pd_value$bit [list $read_n_buffered $bit_west_n]]
+    set data_new [spare_gate or2 [centre [list [driver $data]]] eco_pd_data$bit [list $data $value]]
     foreach iterm $pins {
         move_pin $iterm $data_new
     }

@@ -92,3 +92,7 @@ export MRU_HOLD_BRANCH_WINDOW = 40
 export PRE_FILLCELL_TCL = $(MRU_ROOT)/flow/hold_trim.tcl
 export MRU_HOLD_TRIM_ROUNDS = 5
 export MRU_HOLD_TRIM_MARGIN = 5
+# Strings fed from an input port keep 10 ps: at 5 ps sign-off read the
+# ingress data paths up to 6.5 ps lower than the trim's own views
+# (ing_data[150] at -1.0 ps in func and -3.6 ps in shift at FF).
+export MRU_HOLD_TRIM_MARGIN_PORT = 10

@@ -4,7 +4,8 @@
 # each kind of path. Here each string of hold buffers that ends at register
 # or SRAM data pins may lose its last buffer, one per string and round,
 # where in both modes at both corners the extracted hold slack through it
-# less its own delay still leaves the trim margin. Each round is routed,
+# less its own delay still leaves the trim margin (a larger one for strings
+# fed from an input port). Each round is routed,
 # extracted and timed again, so a path never loses two buffers on one
 # timing. The view of each mode and corner is timed in a run of its own
 # (flow/hold_trim_view.tcl), as sign-off times it.
@@ -18,6 +19,7 @@ set trim_dir $::mru_trim_dir
 set views $::mru_trim_views
 set rounds $::env(MRU_HOLD_TRIM_ROUNDS)
 set keep $::env(MRU_HOLD_TRIM_MARGIN)
+set keep_port $::env(MRU_HOLD_TRIM_MARGIN_PORT)
 
 # Via resistances of the platform's RC settings, in ohms, for extraction
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
@@ -62,6 +64,29 @@ proc hold_buffer {inst} {
     regexp {^hold[0-9]+$} [$inst getName]
 }
 
+# A string fed from an input port, through its port buffer and hold buffers
+proc from_port {inst} {
+    set net [[$inst findITerm A] getNet]
+    for {set hops 0} {$hops < 8 && $net ne "NULL"} {incr hops} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 # Last buffer of each string whose loads are all register or SRAM data pins
 proc string_tails {} {
     set tails {}
@@ -97,9 +122,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set name [$inst getName]
         if {![dict exists $timing $name]} continue
         set spare 1
+        set margin [expr {[from_port $inst] ? $keep_port : $keep}]
         foreach view $views {
             lassign [dict get $timing $name $view] slack delay
-            if {![string is double -strict $slack] || ![string is double -strict $delay] || $slack - $delay < $keep} {
+            if {![string is double -strict $slack] || ![string is double -strict $delay] || $slack - $delay < $margin} {
                 set spare 0
             }
         }

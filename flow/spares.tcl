@@ -64,8 +64,11 @@ proc cluster_free {x y} {
 
 # Cluster points: a base grid over the whole core, and one more cluster in
 # each tile between base points where the sprayer, the release stage and the
-# configuration unit own a quarter or more of the flops, at the centroid of
-# their flops. Only registers keep their module's name after synthesis.
+# configuration unit own a quarter or more of the flops, or forty of them, at
+# the centroid of their flops. Only registers keep their module's name after
+# synthesis. By share alone, the configuration unit's request registers,
+# which placement put among the sprayer's datapath east of the east memory
+# column, had no cluster within 20 um.
 set pitch_x [microns 27.0]
 set pitch_y [microns 28.0]
 set columns [expr {([$core dx]) / $pitch_x}]
@@ -80,6 +83,7 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 set control_share 0.25
+set control_count 40
 foreach inst [$block getInsts] {
     if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
@@ -94,7 +98,7 @@ foreach inst [$block getInsts] {
 foreach key [lsort [dict keys $flops_in]] {
     set flops [dict get $flops_in $key]
     set control [expr {[dict exists $control_in $key] ? [dict get $control_in $key] : 0}]
-    if {$control < $control_share * $flops} continue
+    if {$control < $control_share * $flops && $control < $control_count} continue
     set x [expr {[tcl::mathop::+ {*}[dict get $control_x $key]] / $control}]
     set y [expr {[tcl::mathop::+ {*}[dict get $control_y $key]] / $control}]
     lappend points [list $x $y [format "control logic, %.0f%% of the flops" [expr {100.0 * $control / $flops}]]]
