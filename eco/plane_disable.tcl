@@ -105,9 +105,11 @@ proc take_spare {kind point} {
 # A spare gate on the given input nets, by pin name (A B, or A1 A2 B1 B2),
 # driving a new net. An input given as tie stays on the cluster's tie-low
 # net, so that AO22 with its B pair tied is an AND of its A pair.
-proc spare_gate {kind point output inputs} {
+proc spare_gate {kind point output inputs {inst ""}} {
     global block
-    set inst [take_spare $kind $point]
+    if {$inst eq ""} {
+        set inst [take_spare $kind $point]
+    }
     set pins {}
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
@@ -212,6 +214,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 set register_point [centre $flops]
 
+
 # Address 0x006 from the inverted register outputs: bits 1 and 2 set, the
 # others clear. Each side of the column matches its own bits, and the nets
 # that cross it start at a buffer.
@@ -243,6 +246,21 @@ set east_high [spare_gate nor2 $east_point eco_pd_east_high [lrange $pairs 2 3]]
 set east_match [spare_gate ao22 $east_point eco_pd_east_match [list $east_low $east_high tie tie]]
 set west_ones [spare_gate nor2 $west_point eco_pd_west_ones [list $address_n(1) $address_n(2)]]
 set west_match_n [spare_gate nand2 $west_point eco_pd_west_match_n [list [lindex $west_terms 0] $west_ones]]
+
+# Gates on the response register's inputs go beside the inputs' drivers,
+# whose cells are small, and the gates that take the register's bits west
+# of the column go nearest the column, since those wires are the longest of
+# the change. They are taken before the rest.
+foreach bit {16 17} {
+    set register [find_inst "u_config.cfg_resp_word\\\[$bit\\\]\$_DFF_P_"]
+    set status_gate($bit) [take_spare and2 [centre [list [driver [[$register findITerm D] getNet]]]]]
+}
+foreach bit {0 1 2 3} {
+    set register [find_inst "u_config.cfg_resp_word\\\[[expr {32 + $bit}]\\\]\$_DFF_P_"]
+    set data_gate($bit) [take_spare or2 [centre [list [driver [[$register findITerm D] getNet]]]]]
+    lassign [centre [list $register]] x y
+    set value_gate($bit) [take_spare nor2 [list [expr {$column_west - 5 * $dbu}] $y]]
+}
 
 # Write: hold in reset, load on a pending write to 0x006, keep otherwise
 puts "Write terms"
@@ -283,7 +301,7 @@ foreach bit {16 17} {
     set register [find_inst "u_config.cfg_resp_word\\\[$bit\\\]\$_DFF_P_"]
     set status [[$register findITerm D] getNet]
     set pins [input_pins $status]
-    set status_new [spare_gate and2 [centre [list [driver $status]]] eco_pd_status$bit [list $status $answer_n]]
+    set status_new [spare_gate and2 {} eco_pd_status$bit [list $status $answer_n] $status_gate($bit)]
     foreach iterm $pins {
         move_pin $iterm $status_new
     }
@@ -293,9 +311,8 @@ for {set bit 0} {$bit < 4} {incr bit} {
     set data [[$register findITerm D] getNet]
     set pins [input_pins $data]
     set bit_west_n [spare_gate buf6 [centre [list $flop($bit)]] eco_pd_bit_west_n$bit [list $flop_n($bit)]]
-    lassign [centre [list $register]] x y
-    set value [spare_gate nor2 [list [expr {($x + $column_west) / 2}] $y] eco_pd_value$bit [list $read_n_buffered $bit_west_n]]
-    set data_new [spare_gate or2 [centre [list [driver $data]]] eco_pd_data$bit [list $data $value]]
+    set value [spare_gate nor2 {} eco_pd_value$bit [list $read_n_buffered $bit_west_n] $value_gate($bit)]
+    set data_new [spare_gate or2 {} eco_pd_data$bit [list $data $value] $data_gate($bit)]
     foreach iterm $pins {
         move_pin $iterm $data_new
     }
