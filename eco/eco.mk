@@ -6,6 +6,7 @@
 #   make eco-bench     the testbench on the patched copy
 #   make eco           the change on the spares, routed alone and spliced (eco/eco_route.mk)
 #   make eco-checks    the project's own checks on the change's layout
+#   make handoff-eco   the hand-off views of release 1.5
 
 ECO_BUILD = $(MRU_ROOT)/build/eco
 ECO_SRC = $(ECO_BUILD)/src
@@ -90,3 +91,13 @@ eco-checks: $(ECO_LAYOUT)/mru.odb
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Hand-off views of release 1.5, from the change's database and its sign-off
+# run (make handoff writes release 1.4's)
+ECO_HANDOFF = HANDOFF_LAYOUT=$(ECO_LAYOUT) HANDOFF_LAYOUT_DEF=$(ECO_LAYOUT)/mru.def \
+	HANDOFF_LAYOUT_GDS=$(ECO_LAYOUT)/mru.gds HANDOFF_LAYOUT_ODB=$(ECO_LAYOUT)/mru.odb \
+	HANDOFF_SIGNOFF=$(MRU_ROOT)/build/signoff/mru_eco
+
+.PHONY: handoff-eco
+handoff-eco: $(ECO_LAYOUT)/mru.odb
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
