@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Picture of a placed or routed DEF: cells coloured by unit, macros hatched.
+"""Picture of a placed or routed DEF: cells coloured by unit, macros hatched,
+spare cells white, and the spares that a change uses (a list of their names,
+one a line, as make eco writes it) magenta.
 
-    python3 scripts/layout_picture.py build/flow/6_final.def runs/layout.png
+    python3 scripts/layout_picture.py build/flow/6_final.def runs/layout.png [spares_used.txt]
 """
 import re
 import struct
@@ -21,6 +23,9 @@ UNITS = [
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*(?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)")
 
 def_file, out = sys.argv[1:3]
+used = set()
+if len(sys.argv) > 3:
+    used = {line.split()[0] for line in open(sys.argv[3]) if line.strip()}
 text = open(def_file).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [int(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
@@ -28,8 +33,9 @@ width = int((die[2] - die[0]) * SCALE) + 1
 height = int((die[3] - die[1]) * SCALE) + 1
 image = [[(0, 0, 0)] * width for _ in range(height)]
 
-# Cells by unit, macros afterwards
+# Cells by unit, macros and spares afterwards
 macros = []
+spares = []
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 for line in components.splitlines():
     match = COMPONENT.match(line)
@@ -42,6 +48,9 @@ for line in components.splitlines():
         continue
     if master.startswith(("TAP", "FILL", "DECAP")):
         continue
+    if name.startswith("spare_"):
+        spares.append((x, y, name in used))
+        continue
     colour = next(colour for pattern, colour in UNITS if re.search(pattern, name))
     column, row = int(x * SCALE), height - 1 - int(y * SCALE)
     if 0 <= column < width and 0 <= row < height:
@@ -53,6 +62,16 @@ for x, y, master in macros:
     for row in range(height - 1 - int((y + size_y) * SCALE), height - 1 - int(y * SCALE)):
         for column in range(int(x * SCALE), int((x + size_x) * SCALE)):
             image[row][column] = (200, 200, 200) if (row + column) % 5 == 0 else (40, 40, 40)
+
+# Spares as small squares, the used ones larger, over everything else
+for x, y, in_use in sorted(spares, key=lambda spare: spare[2]):
+    size = 2 if in_use else 1
+    colour = (255, 0, 255) if in_use else (255, 255, 255)
+    column, row = int(x * SCALE), height - 1 - int(y * SCALE)
+    for delta_row in range(-size, size + 1):
+        for delta_column in range(-size, size + 1):
+            if 0 <= row + delta_row < height and 0 <= column + delta_column < width:
+                image[row + delta_row][column + delta_column] = colour
 
 raw = b"".join(b"\x00" + bytes(value for pixel in line for value in pixel) for line in image)
 
