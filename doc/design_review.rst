@@ -256,3 +256,66 @@ release 1.2's layout and records, and three faults were found. The plan was chan
      - The trim stage checks every remaining hold buffer in all four views after its last round
        and stops the flow on a miss; sign-off ``slack`` (hold in both modes at every corner) on the
        trimmed layout
+
+Review of the spare cells and the plane disable ECO (releases 1.4 and 1.5)
+--------------------------------------------------------------------------
+
+Release 1.4 adds spare cells to the base layers and release 1.5 makes the ``plane_disable``
+register in metal alone on them (plan, Spare cells and metal-only changes). The plan was reviewed
+against the RTL, the floorplan and release 1.3's layout, and four faults were found. The plan was
+changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - E1
+     - high
+     - Every spare flop clocked from its area's regional branch, and the new flops beside the plane
+       choice in the sprayer region, while the RTL puts them on the configuration unit's
+       free-running clock. With the block idle, a write of 0x2 to 0x006 is taken, is pending at the
+       fourth edge, and in that cycle no sprayer enable term is high, so the edge that makes the
+       write never reaches the flop. The response says status 0 and plane 1 keeps getting cells.
+       Equivalence fails too, since the gate is read as the register's enable.
+     - Each area gets spare flops on every branch that clocks flops there, the ungated branch
+       included. An ECO register uses a spare on its RTL clock's branch.
+     - The testbench case that writes the register with the block idle and then sends traffic;
+       equivalence of the ECO netlist with the patched RTL (``signoff/mru_eco.toml``);
+       ``make spare-report`` on both layouts
+   * - E2
+     - high
+     - The ECO aimed at M1 to M5. The configuration unit's read logic lies west of the east memory
+       column and the plane choice east of it. The column blocks M1 to M4, its gap is closed on M2
+       to M4, M5 runs north to south, and every wire across the column runs on M6, so a route on
+       M1 to M5 fails for the nets that must cross.
+     - The change uses M1 to M6 and their vias, M6's free tracks over the east column are counted
+       before the route, and the layers are named before it.
+     - The ``[frozen]`` layer list of the ECO's sign-off; the capacity check over the column in
+       the run record
+   * - E3
+     - high
+     - The changed nets routed on the routed database. The router there also moves neighbouring
+       wires and clock trunks, whatever their wire type or ``dont_touch``, so the ``[frozen]``
+       layer list fails and the clock tree is no longer the one signed off.
+     - The changed nets are routed in a session of their own from the DEF, every other net held as
+       special wiring, and their wiring is spliced into the patched DEF. The clock tree is kept in
+       the ``[frozen]`` table.
+     - The ECO's ``[frozen]`` check (base layers, clock tree, layers), ``nets_rerouted`` among its
+       figures, and the comparison of the final DEF with the patched one outside the changed nets
+   * - E4
+     - high
+     - The patch found by resynthesizing the new RTL and copying the logic that differs. One more
+       term in each eligible signal changes the next state of about 277 registers (192 window
+       count bits, 12 credit bits, 35 choice and stamp bits, 32 ingress queue bits, 6 response
+       bits), whose fan-in covers the whole plane choice, far more than the spares of the block.
+     - The netlist patch is written by hand: each plane's transmit room net feeds only its eligible
+       term, so one spare gate on each room net with the inverted disable bit gives the patched
+       function, beside the decode and the read and write terms. Release 1.4 keeps the four room
+       nets, and the read terms, under their RTL names.
+     - Equivalence of the ECO netlist with the patched RTL; the ECO's ``[frozen]`` figures (no cell
+       added, removed, moved or resized)

@@ -39,6 +39,64 @@ wrote release 1.3's views again with the scan chain list, the comparison of the 
 timing and the comparison with run G's views; its models, LEF and SDC files are byte for byte those
 of run G, so its figures hold for the views of record too.
 
+Releases 1.4 and 1.5
+--------------------
+
+Release 1.4 keeps release 1.3's RTL, constraints, outline, pins, floorplan and clock structure,
+and adds 702 spare cells to the base layers (plan, Spare cells and metal-only changes). Release
+1.5 adds one configuration register, ``plane_disable`` at 0x006 (interface specification,
+Configuration), as a metal-only change on release 1.4's layout: no cell is added, removed, moved or
+resized, and only M1 to M6 and the vias V1 to V5 change. The views of release 1.5 are written from
+the change's database. For the top, release 1.4 moves the clock arrivals, the port timing and the
+scan chains (the spare flops join them), so every view must be taken again; release 1.5 changes
+only wiring and connections, so its LEF is release 1.4's and its models differ in the timing of
+the configuration response.
+
+.. list-table:: Spare cells of release 1.4
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area um2
+     - use
+   * - ``INVx2``, ``BUFx2``, ``BUFx6f``
+     - 39, 78, 39
+     - 13.65
+     - inversion, buffering, wires across a memory column
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``
+     - 78, 78, 39, 78, 39
+     - 30.69
+     - two-input functions
+   * - ``AO22x1``, ``OA22x2``
+     - 39, 39
+     - 10.81
+     - a mux or a clear term in one cell
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 39, 39
+     - 3.42
+     - constants; the tie-low cell holds every input of its cluster
+   * - ``SDFHx1``
+     - 78
+     - 28.43
+     - registers: 22 on the ungated branch, 20 on the spray, 14 on the north, 13 on the release and
+       9 on the south branch, each in its branch's chain
+   * - all
+     - 702
+     - 87.00
+     -
+
+The spares stand in 39 clusters: 28 on a grid of 27 x 28 um over the core and 11 where the
+sprayer, the release stage and the configuration unit hold their flops, 22 in the channel and 17 in
+the sprayer area, none in the port strip, the pass-through columns or the macro halos. Spare flops
+are sinks of the clock tree like any other. ``make spare-report`` lists them by type, area and
+branch, and the ones in use. Release 1.5 uses 61 of them: 57 gates and four flops of the ungated
+branch beside the sprayer's plane choice (9 ``BUFx6f``, 9 NOR2, 8 AND2, 8 NAND2, 7 INV, 6 OR2,
+5 ``BUFx2``, 4 OA22, one AO22). It changes 101 nets: 57 that it makes, the four transmit room
+nets and the six inputs of the response register that it splits, 18 register outputs that it taps,
+the tie nets of the 12 clusters whose spares it uses, and the outputs of the four flops. The
+changed nets run on M1 to M6, and those across the east memory column on M6 over it; 975 of its
+2,645 M6 tracks were free there before the change.
+
 Outline and pins
 ----------------
 

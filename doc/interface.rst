@@ -684,3 +684,31 @@ For example, in release 1.3 the line
 says that the second flop of chain 0 holds the complement of the bit that was shifted in, because
 the first flop's inverting output lies between them. A chain whose ``scan_out`` line says
 ``~scan_in`` returns every bit inverted.
+
+Each scan pin pair serves one clock region, the same in every layout since release 1.3, and a
+chain holds that region's flops, spare flops included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains (``scan_in[i]`` to ``scan_out[i]``)
+     - clock
+     - region
+   * - 0, 1, 9
+     - ``core_clk``
+     - south receive and reorder (planes 2 and 3)
+   * - 2, 3, 5, 7, 10, 11
+     - ``core_clk``
+     - sprayer and transmit
+   * - 4, 8
+     - ``core_clk``
+     - release and egress
+   * - 6, 12
+     - ``core_clk``
+     - ungated branch
+   * - 13, 14, 15
+     - ``core_clk``
+     - north receive and reorder (planes 0 and 1)
+   * - 16 to 19
+     - ``lnk_clk``
+     - pass-through

@@ -726,13 +726,201 @@ by 124 tracks in two places. The middle of the channel, where the four reorder u
 the release unit's selects, is placed under a density cap of 45% (``flow/channel_density.tcl``),
 and the placer aims routing demand at 90% of capacity. West of the channel, the ingress, egress and
 pass-through buses cross the west memory column on M6 alone, since the SRAMs block M1 to M4, and in
-the ingress band they need about 11 tracks a micron. M6 keeps 90% of its tracks for global route
+the ingress band they need about 11 tracks a micron. M6 keeps 95% of its tracks for global route
 instead of the platform's 75%, the gaps between stacked memories are closed on M2 to M4 so that
 wires do not funnel into them, and where the incremental updates after repair leave an edge over
 capacity the repaired netlist is routed again in full.
 
-Metal-only ECO
---------------
+With the spare cells of release 1.4 (and a netlist that synthesis built anew around the kept patch
+points), one to five edges stayed a single track over capacity after hold repair, on M2, M4 or M6
+by turns. They sat at two places: the west column's pin edge beside its gap, where the ingress band
+crosses, and the south end of the pass-through stage-2 column, whose reset gates stand east of the
+column, so that each of those bits crosses it three times. Neither place holds a spare, and a run
+without the spares overflowed there too. M2 and M4 now keep 80% of their tracks for global route
+(their average use is 19% and 41%), and M6 95%. Run record 15 lists the tries.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.3 has no spare cells, so any fix after it would cost a new placement and every mask.
+Release 1.4 puts spare cells into the base layers, and release 1.5 uses them for the first
+functional change after the freeze, the ``plane_disable`` register, made in metal alone on release
+1.4's routed layout.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/spares.tcl`` runs after global placement, before the scan chains are stitched. It places
+clusters of spare cells on a grid of 27 x 28 um over the core, so that no point of the core is
+more than about 28 um (Manhattan) from a cluster, and adds one cluster in each tile between grid
+points where the sprayer, the release stage and the configuration unit own a quarter or more of
+the flops, or forty of them, at the centroid of their flops (only registers keep their module's
+name after synthesis, so flops are what can be counted). The count rule catches the configuration
+unit's request registers, which placement put among the sprayer's datapath east of the east memory
+column. A cluster whose 12 x 5 um box would touch a macro's halo or a pass-through stage's column
+is left out. On release 1.4's placement that gives 28 clusters on the grid and 11 in the control
+logic.
+
+Each cluster holds the gates below, with every input tied to the cluster's own tie-low cell and
+every output open. Spare gates and ties are ``dont_touch``, so repair and restructuring leave them
+alone. The mix covers small control fixes: inversion, buffering, every two-input function, and
+the two-input AND-OR and OR-AND that make a mux or a clear term in one cell. The strong buffer is
+there for a wire across a memory column: with two-drive cells alone, crossings of 70 to 115 um
+ended at 0.16 to 0.29 ns of slew at the slow corner, against the 0.15 ns allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - in release 1.4
+     - area um2
+   * - ``INVx2``
+     - 1
+     - 39
+     - 2.27
+   * - ``BUFx2``
+     - 2
+     - 78
+     - 5.69
+   * - ``BUFx6f``
+     - 1
+     - 39
+     - 5.69
+   * - ``NAND2x1``
+     - 2
+     - 78
+     - 6.82
+   * - ``NOR2x1``
+     - 2
+     - 78
+     - 6.82
+   * - ``AND2x2``
+     - 1
+     - 39
+     - 3.41
+   * - ``OR2x2``
+     - 2
+     - 78
+     - 6.82
+   * - ``AO22x1``
+     - 1
+     - 39
+     - 5.12
+   * - ``OA22x2``
+     - 1
+     - 39
+     - 5.69
+   * - ``XOR2x1``
+     - 1
+     - 39
+     - 6.82
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 78
+     - 3.42
+   * - ``SDFHx1`` (scan flop)
+     - one per branch
+     - 78
+     - 28.43
+   * - all
+     -
+     - 702
+     - 87.00
+
+That is 1.5% of the logic cells and 0.8% of the cell area. Spare cells count in the cell area, the
+power, the scan chains and the hold-buffer report, not in the cell count after synthesis. Of the
+78 spare flops, 22 hang on the ungated branch, 20 on the spray branch, 14 on the north, 13 on the
+release and 9 on the south branch.
+
+Spare flops are ordinary sinks of the clock tree, so the tree is built and balanced with them and
+an ECO that uses one changes no clock net. A cluster gets a spare flop on each branch that has at
+least eight flops within half a grid pitch of it: the ungated branch (the core clock root net at
+the regional gates' clock pins) and the regional branches, each connected to its regional gate's
+output above every local gate, as the SRAM clock pins are. A register added by an ECO must use a
+spare on its RTL clock's branch. A register of the configuration unit on a regional branch would
+miss a write made while that region is gated off (review E1). Each spare flop takes its data from
+the tie-low cell and sits in its branch's region's scan chain, so a used spare stays in the chain.
+The lnk_clk domain has no spares, since its flops are the pass-through stages, whose columns keep
+spares out. ``make spare-report`` lists the spares by type, area and clock branch and fails if a
+spare lies in a keep-out or a pass-through column, or if a spare flop is clocked below a local
+gate.
+
+The scan pins keep release 1.3's regions, fixed in ``flow/scan_stitch.tcl`` rather than taken from
+where a chain's head falls, and listed in the interface specification. The spare flops lengthen
+the spray chains from 957 to 961 flops.
+
+Patch points
+~~~~~~~~~~~~
+
+An ECO needs named nets to attach to, and synthesis renames or merges most combinational nets.
+Synthesis and the flow therefore keep, with no buffers and under their RTL names, each plane's
+transmit room net ``tx_room[P]``, which feeds only that plane's eligible term in the sprayer, and
+the configuration unit's register read terms ``u_config.register_known`` and
+``u_config.register_data[3:0]``. Registers keep their names anyway, so the request registers, the
+pending flag and the core reset register serve as they are.
+
+The plane disable ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+Resynthesizing the patched RTL changes the next state of about 280 registers behind the plane
+choice, far more than the spares can hold (review E4), and no tool computes a functional patch.
+The netlist change is therefore written by hand in ``eco/plane_disable.tcl``. It reconnects spare
+cells only. In the terms below ``~x`` is a register's inverted output, which is what the scan flop
+gives, and ``sel`` means that the request address is 0x006.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare cells
+   * - ``sel``, east part: address bits 3 to 10 clear, from their eight inverted outputs
+     - 4 NAND2, 2 NOR2, AO22 (as an AND)
+   * - ``sel``, west part: bits 1 and 2 set and bit 0 clear
+     - NOR2, NAND2
+   * - write strobe: ``sel`` and ``register_pending`` and ``request_write``
+     - NOR2, AO22 or AND2, NAND2, INV
+   * - next state of bit P: 0 in reset, ``request_data[P]`` on the write, kept otherwise
+     - two OR2 and two INV shared; OA22 and INV at each bit, and a buffer on each data bit
+   * - the register, bits 3:0
+     - four spare flops of the ungated branch, each beside its plane's eligible term
+   * - response status: 0 for any register request to 0x006
+     - NOR2, NAND2, and an AND2 on each status bit of the response register
+   * - response data 3:0: bit P on a read of 0x006
+     - AND2, NAND2 and a buffer shared; NOR2 and OR2 on each data bit of the response register
+   * - eligible room of plane P: ``tx_room[P]`` and not bit P
+     - AND2 for each plane, beside the plane's eligible term
+   * - every net across the east memory column (seven of them, and one for each bit)
+     - a strong buffer (``BUFx6f``) at its start
+
+Placement split the request registers between the channel (address bits 0 to 2, the pending flag)
+and the sprayer side of the east memory column (bits 3 to 10, the write flag, the data), so each
+side matches its own bits. The read terms go on the data pins of the response register
+(``cfg_resp_word`` bits 16, 17 and 32 to 35) rather than on ``register_known`` and
+``register_data``, which release 1.4 keeps as well: the response logic after those takes a
+quarter of the cycle, and the first trial that patched them missed setup by 0.16 ns. Each gate is
+the nearest unused spare of its kind to the registers or pins it serves. The new flops take their
+data over a whole cycle and are on the ungated branch, as the RTL's ``clk_free`` is.
+
+Every net whose connections change loses its wiring and is routed again in a session of its own:
+the router run on a routed database also moves neighbouring wires and clock trunks (review E3), so
+the scratch session reads the patched DEF, holds every other net as special wiring, routes only the
+changed nets, and their wiring is spliced into the patched DEF. The configuration unit's read logic
+lies west of the east memory column and the plane choice east of it. The column blocks M1 to M4,
+its gap is closed on M2 to M4 and M5 runs north to south, so every wire across it runs on M6 (review
+E2). The change uses M1 to M6 and the vias V1 to V5, nothing on M7, and M6's free tracks over the
+east column are counted before the route. No cell is added, removed, moved or resized, fill
+included, and the clock tree, pins and outline stay.
+
+``signoff/mru_eco.toml`` signs the change off: the locked limits, the patched copy's sources and
+synthesized netlist, a ``[frozen]`` table whose start is release 1.4's routed DEF with ports,
+placement, base layers, clock tree, pins, pin order and outline kept and V6 to M9 unchanged (M1 to
+M6 and V1 to V5 are the layers of the change), goals of no cell added, removed, moved or resized,
+and release 1.3's goals. Equivalence is with the patched RTL. The project's own checks run on the
+ECO's database too (``make eco-checks``).
+
+Routing the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 A metal-only ECO changes connections and nothing else. A patch script reconnects spare cells in the
 routed layout and writes a patched DEF in which only connectivity has changed, with a list of the
@@ -798,10 +986,11 @@ builds a stand-in change on the start layout: the signal nets of the configurati
 the east column, their wiring stripped as a patch would leave them, then ``make eco`` on them. The
 bad inputs of these checks are the ``eco_*`` cases of ``make check-cases``.
 
-Sign-off's layout-freeze check compares the final layout with the signed-off DEF. Its ``keep`` list
-for this ECO is ports, netlist, clock_tree, placement, base_layers, pins, pin_order and outline. Its
-``layers`` are the layers that must not change, written as in the technology LEF (``V6``, ``M7`` and
-up), not the layers that the ECO uses: each of those fails on the changed nets.
+Sign-off's layout-freeze check compares the final layout with the signed-off DEF. For the stand-in,
+whose connections do not change, its ``keep`` list is ports, netlist, clock_tree, placement,
+base_layers, pins, pin_order and outline; for a real change the netlist is left out. Its ``layers``
+are the layers that must not change, written as in the technology LEF (``V6``, ``M7`` and up), not
+the layers that the ECO uses: each of those fails on the changed nets.
 
 RTL freeze
 ----------
