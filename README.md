@@ -10,74 +10,85 @@ three `lnk_clk` stages. The block is one flat level, `mru`, in ASAP7 at the slow
 
 ![layout](runs/layout.png)
 
-Routed layout of release 1.3, cells coloured by unit: receive and reorder red, release and egress
+Routed layout of release 1.5, cells coloured by unit: receive and reorder red, release and egress
 orange, sprayer, ingress and configuration light blue, transmit dark blue, pass-through green (the
-two columns are stages 2 and 3); SRAMs hatched. From the final DEF of commit 48d7c1f, which the
-release 1.3 runs rebuilt byte for byte (`runs/13_hold_repair.rst`).
+two columns are stages 2 and 3); SRAMs hatched; spare cells white, and the 61 spares that release
+1.5 uses magenta. From the final DEF of `make eco` at commit 840f132 (`runs/16_spares_eco.rst`).
 
-**Status: signed off, release 1.3.** `make signoff` from a clean checkout of commit 7c4731f
-ends `SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and
-the project's own checks on the same layout (the clock report with the SRAM clock pins, the hold
-buffers by kind, the Vt mix, scan shift through all 20 chains, the four-state reset check and the
-floorplan check) all pass. The release run (`signoff run signoff/mru.toml --release` on the same
-build) ends `SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults`. `make handoff` wrote the views from that checkout with a clean manifest naming that run,
-and `make handoff-check` passed all five checks. The goals are met: 45,973 cells after synthesis
-(at most 52,500), 92.8 mW in the workload (at most 93.0) and 10,599 um2 of cells (at most 11,300).
-Still open, though no check fails on them: mutant survivor 29 is neither caught nor proved, and the
-worst hold slack at the fast corner is down to +3.6 ps. See `doc/release.rst`, Known limits.
+**Status: releases 1.4 and 1.5 signed off by their runs of record.** In a clean checkout of commit
+02e64c1, `signoff run signoff/mru.toml --record` on release 1.4's layout ended `SIGNOFF PASS mru: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; on the change made from
+that layout at 4374c11, `signoff run signoff/mru_eco.toml --record` ended `SIGNOFF PASS mru_eco: 29
+passed; not applicable: antenna, rebuilt, levels, faults, record`, the layout freeze included (no
+cell added, removed, moved or resized; 101 nets rerouted; nothing changed from V6 up). Their figures
+are in `runs/signoff.csv` (commit 840f132). The release runs, `make signoff` from a clean checkout
+and `make handoff-eco` are listed with their verdicts in `doc/release.rst`. Open, though no check
+fails on them: the worst hold slack at the fast corner is +2.8 ps (release 1.4) and +3.1 ps (release
+1.5), one hold buffer pads a spare flop's scan input, the spares are 1.5% of the logic cells rather
+than 1%, and mutant survivor 29 stays undecided. See `doc/release.rst`, Known limits.
 
-Release 1.3 changes the flow only. Each SRAM clock pin gets a leaf of its own above the local
-gates, the scan chains are stitched again along the clock tree, hold repair works with a margin for
-each kind of path from measured correlation, and hold buffers that extraction shows unneeded come
-out after routing: 3,182 hold buffers against release 1.2's 22,011 (`doc/plan.rst`, Hold repair and
-chain order). Releases 1.2 and 1.1 stay buildable from their commits (see below).
+Release 1.4 adds 702 spare cells to release 1.3's layout (inverters, buffers, two-input gates,
+AND-OR and OR-AND, XOR, ties and 78 scan flops on the clock tree), so that a later fix can be made
+in metal alone. Release 1.5 is the first such fix: the `plane_disable` register at 0x006, which
+keeps a failed fabric plane out of the spray (`doc/interface.rst`, Configuration), made on release
+1.4's routed layout by reconnecting 61 spares and routing 101 nets again on M1 to M6, with no cell
+added, removed, moved or resized. Its sources are a patch (`eco/plane_disable.patch`) that `make`
+applies to a copy, so `rtl/` and `tb/` stay release 1.4's (`doc/plan.rst`, Spare cells and
+metal-only changes).
 
 ## Targets and results
 
-Figures of release 1.3 from the sign-off run with `--record` on the layout of commit 48d7c1f
-(`runs/13_hold_repair.rst`), whose final DEF the release runs rebuilt byte for byte, and from the
-project's own checks on that layout, unless the last column says otherwise. Release 1.2's figure
-(commit bb16f19) stands in brackets where it moved. The SRAM views are typical only, so every
-figure that involves an SRAM is an estimate.
+Figures of release 1.4 from the sign-off run with `--record` on the layout of commit 02e64c1 (in a
+clean checkout, `runs/16_spares_eco.rst`) and of release 1.5 from the run with `--record` on the
+change made from it at commit 4374c11 (on the layout of 02e64c1), and from the project's own checks on those layouts, unless
+the last column says otherwise. Release 1.3's figure (commit 48d7c1f) stands in brackets where it
+moved. The SRAM views are typical only, so every figure that involves an SRAM is an estimate.
 
-| target | limit | result | source |
-|---|---|---|---|
-| setup slack, func, SS / FF | >= 0 | +45.6 ps / +206.0 ps (+78.2 / +200.1) | sign-off `slack` |
-| hold slack, func / shift, FF | >= 0 | +3.6 ps / +6.3 ps (+18.3 / +16.6) | sign-off `slack` |
-| shift mode setup, SS | >= 0 | +6.52 ns | sign-off `slack` |
-| uncertainty, port budgets, derates | as specified | met | sign-off `sdc` |
-| port registers near the mean clock arrival | within 47.05 ps (core_clk), 40 ps (lnk_clk) | within 34.6 ps and 5.2 ps, slow (30.8 and 4.8) | sign-off `clocks` |
-| core_clk insertion with the SRAM clock pins, slow / fast | <= 350 ps | 334.5 / 224.8 ps (349.5 / 239.1, set by the group table) | clock report with the run's parasitics |
-| core_clk skew with the SRAM clock pins, slow / fast | <= 80 ps | 56.8 / 37.0 ps (64.5 / 41.9) | same |
-| SRAM clock paths | regional gate only | all nine | same |
-| lnk_clk insertion / skew, slow | <= 350 / 80 ps | 221.9 / 8.5 ps (237.8 / 9.6) | same |
-| regional gate clock pins | within 20 ps | 0.3 ps slow, 0.4 ps fast (0.2, 0.3) | same |
-| core flops behind a regional gate | >= 75% | 91.5%, 10,593 of them behind a local gate | same |
-| hold buffers | <= 11,000 | 3,182 (22,011) | `make hold-buffers` |
-| global route overflow | none | none (124 tracks) | the flow stops on any |
-| SLVT share of cells | <= 28% | 3.8% (2.6%) | `make vt-mix` |
-| outline | 1.6:1 from 52% | die 274.32 x 171.45 um, netlist 48.6% of the core | `make check-floorplan`, sign-off `goals` |
-| pin edges and layers, pass-through stage columns | as planned | met | `make check-floorplan` |
-| signal layers | M1-M7 | M2-M7, nothing above M7 | sign-off `routing` |
-| static IR drop per rail | <= 2% | 1.27% VDD, 1.11% VSS | sign-off `ir` |
-| ingress / egress cycles per cell | <= 2.0 | 2.00 / 2.00 | bench `workload` |
-| release latency | <= 8 cycles | 6 | bench `latency` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 20 of 20 (26 / 19); survivors 11 and 20 proved equivalent, 29 undecided | sign-off `mutants`, `make proofs` |
-| coverage, lines and branches | >= 90% | 99.8% / 99.7% | sign-off `coverage` |
-| cells after synthesis | <= 52,500 (goal); bar 96,000 | 45,973 | sign-off `size`, `goals` |
-| power, workload at TT | <= 93.0 mW (goal) | 92.8 mW (94.8), an estimate (SRAMs at the specification's figures) | sign-off `power`, `goals` |
-| cell area | <= 11,300 um2 (goal) | 10,599 um2 (12,194) | sign-off `goals` |
-| DRC, LVS | clean | pass | sign-off `drc`, `lvs` |
+| target | limit | release 1.4 | release 1.5 | source |
+|---|---|---|---|---|
+| setup slack, func, SS / FF | >= 0 | +64.4 / +212.1 ps (+45.6 / +206.0) | +63.6 / +212.3 ps | sign-off `slack` |
+| hold slack, func / shift, FF | >= 0 | +2.8 / +4.3 ps (+3.6 / +6.3) | +3.1 / +4.1 ps | sign-off `slack` |
+| shift mode setup, SS | >= 0 | +6.55 ns (+6.52) | +6.54 ns | sign-off `slack` |
+| hold buffers on the worst setup path at SS | none | none (one, `hold34308`) | none | `make setup-path-holds` |
+| uncertainty, port budgets, derates | as specified | met | met | sign-off `sdc` |
+| core_clk insertion with the SRAM clock pins, slow / fast | <= 350 ps | 333.7 / 222.3 ps (334.5 / 224.8) | the same tree | clock report with the run's parasitics |
+| core_clk skew with the SRAM clock pins, slow / fast | <= 80 ps | 46.9 / 26.5 ps (56.8 / 37.0) | the same tree | same |
+| SRAM clock paths | regional gate only | all nine | all nine | same |
+| lnk_clk insertion / skew, slow | <= 350 / 80 ps | 236.6 / 9.5 ps (221.9 / 8.5) | the same tree | same |
+| core flops behind a regional gate | >= 75% | 91.4% | 91.4% | same |
+| hold buffers | <= 11,000 | 3,356 (3,182) | 3,356 | `make hold-buffers` |
+| global route overflow | none | none (none) | no global route | the flow stops on any |
+| spare cells | about 1% of the logic cells | 702, 1.5%, 87.0 um2 | 61 in use | `make spare-report` |
+| cells added, removed, moved or resized by the change | none | | none (0, 0, 0, 0), 101 nets rerouted | sign-off `frozen`, `goals` |
+| layers of the change | M1 to M6 and V1 to V5 | | M1 to M6 and V1 to V5; V6 to M9 unchanged | sign-off `frozen` |
+| longest scan chain | may grow by its spare flops | 961 flops (957) | 961 | `make scan-shift` |
+| SLVT share of cells | <= 28% | 3.9% (3.8%) | 3.9% | `make vt-mix` |
+| outline | 1.6:1 from 52% | die 274.32 x 171.45 um, netlist 48.6% of the core | the same | `make check-floorplan`, sign-off `goals` |
+| signal layers | M1-M7 | M2-M7, nothing above M7 | the same | sign-off `routing` |
+| static IR drop per rail | <= 2% | 1.27% | 1.27% | sign-off `ir` |
+| ingress / egress cycles per cell | <= 2.0 | 2.00 / 2.00 | 2.00 / 2.00, also with one plane disabled | bench `workload`, `plane_disable` |
+| release latency | <= 8 cycles | 6 | 6 | bench `latency` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (27 / 20) | 26 of 30 / 20 of 20 | sign-off `mutants` |
+| coverage, lines and branches | >= 90% | 99.8% / 99.7% | 99.8% / 99.7% | sign-off `coverage` |
+| cells after synthesis | <= 52,500 (goal); bar 96,000 | 46,010 (45,973) | 45,929 | sign-off `size`, `goals` |
+| power, workload at TT | <= 93.0 mW (goal) | 92.65 mW (92.8), an estimate (SRAMs at the specification's figures) | 92.60 mW | sign-off `power`, `goals` |
+| cell area | <= 11,300 um2 (goal) | 10,794 um2 (10,599) | 10,794 um2 | sign-off `goals` |
+| DRC, LVS | clean | pass | pass | sign-off `drc`, `lvs` |
 
-The power split by category, before and after, with the hold buffers on a line of their own, is in
-the run record of release 1.3: the hold buffers fell from 3.88 to 1.64 mW and the clock network
-from 6.23 to 6.03 mW, while combinational logic rose from 16.43 to 16.81 mW with the new placement.
-The block is one flat level, so no hierarchy is timed across.
+The power split by category (sign-off's power table of the record run, `make power-split`): macros
+24.03 mW, clock network 6.12, registers 13.30 (the spare flops among them), combinational logic
+16.36, hold buffers 1.85, of a table total of 61.65 mW (release 1.3: 24.08, 6.03, 13.21, 16.81,
+1.64, 61.78). The block is one flat level, so no hierarchy is timed across.
 
 The outline of 274.32 x 171.45 um is frozen and is also a goal of the locked limits. The RTL was
 frozen at 61946f5 for releases 1.0 and 1.1; release 1.2 changed it at 80e38ec and bb16f19 and froze
-it again at 56ba5d5, where release 1.3 keeps it.
+it again at 56ba5d5, where releases 1.3 and 1.4 keep it. Release 1.5 changes it by its patch only.
+
+### Rebuilding release 1.3
+
+Release 1.3 is commit 7c4731f. In a clean checkout of it, with the sign-off command installed,
+`make signoff` rebuilds its layout and runs its sign-off, and `make handoff` writes its views. Its
+layout has no spare cells, and its lock is the one of today.
 
 ### Rebuilding release 1.2
 
@@ -96,11 +107,15 @@ Its configuration has no release 1.2 or 1.3 goals, and its testbench is older th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: the sign-off command on the lock, design, bench, coverage and mutants; the flow through placement with its stop checks; equivalence of the placed netlist; the early sign-off on the placed layout; the floorplan check |
+| `make ci` | the test command that CI runs: the sign-off command on the lock, design, bench, coverage and mutants; release 1.5's design and bench checks on the patched copy; the flow through placement with its stop checks; equivalence of the placed netlist; the early sign-off on the placed layout; the floorplan check |
 | `make bench` | the twelve testbench runs on the RTL in Verilator (`make bench-sim` in the four-state simulator) |
 | `make place` | synthesis, floorplan, scan swap, global placement with scan stitching, detailed placement |
 | `make final` | clock tree, global and detailed routing, the final database and the GDS |
-| `make signoff` | a clean rebuild to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | a clean rebuild of release 1.4 to GDS, the sign-off command and the project's own checks on it, then release 1.5's change on that layout, its sign-off (`signoff/mru_eco.toml`) and the same checks on the change |
+| `make eco-src`, `make eco-synth`, `make eco-bench` | release 1.5's sources (the patch applied to a copy in `build/eco/src`), their synthesis, and the testbench on them |
+| `make eco` | release 1.5's change on release 1.4's routed layout: the netlist change on the spares, the M6 capacity over the east memory column, the changed nets routed alone and spliced into the patched DEF, the GDS and its vias (plan, Spare cells and metal-only changes) |
+| `make eco-checks`, `make handoff-eco` | the project's own checks on the change's layout, and release 1.5's hand-off views |
+| `make spare-report` | the spare cells by type, area and clock branch and those in use, failing on a spare in a keep-out or below a local gate |
 | `make handoff` | the hand-off views in `build/handoff/` and their manifest, refused for a dirty working tree or a sign-off report older than the layout; `HANDOFF_LAYOUT=FOLDER` hands off another layout, such as an ECO's (integration notes, Hand-off views) |
 | `make handoff-check` | each hand-off view read as its user would, the scan chains traced again and the models held to flat timing (`make handoff-check-cases` shows each check failing on a bad input) |
 | `make handoff-diff HANDOFF_BASELINE=FOLDER` | every difference of the hand-off's LEF and SDC files against an earlier hand-off |
@@ -111,8 +126,7 @@ Its configuration has no release 1.2 or 1.3 goals, and its testbench is older th
 | `make gate-enables`, `make receive-buffers`, `make register-groups` | the local gates' enable slack and clock advance, the buffers on each side of the receive pins' framing branch, the register groups of the synthesized netlist |
 | `make hold-buffers` | the hold buffers of the final layout by the paths they pad, failing above their limit |
 | `make setup-path-holds` | the worst setup path at SS in sign-off's timing reports, failing if it passes a hold buffer |
-| `make eco` | a metal-only ECO: the M6 capacity over the east memory column, the changed nets routed alone, spliced into the patched DEF, streamed to GDS and checked (implementation plan, Metal-only ECO) |
-| `make eco-standin` | the same on a stand-in change of the start layout: the configuration unit's nets across the east memory column |
+| `make eco-standin` | the routing half of `make eco` on a stand-in change of a layout: the configuration unit's nets across the east memory column, stripped and routed again |
 
 Results go to `build/`. A stage of the flow is redone when the content of its inputs changes, not
 their dates. The whole flow from RTL to GDS takes about four minutes on 8 threads; a full sign-off
@@ -133,7 +147,7 @@ ABC (`yosys-abc`) and `yosys-witness`.
 - `doc/plan.rst`: units, clocks, floorplan, pins and timing budgets
 - `doc/integration.rst`: what chip integration needs: outline, constraints, trunk plan, pass-through
   stage timing, reset rules, hand-off views
-- `doc/release.rst`: releases 1.3, 1.2, 1.1 and 1.0, their sign-off verdicts, hand-off views and known limits
+- `doc/release.rst`: releases 1.5 to 1.0, their sign-off verdicts, hand-off views and known limits
 - `tests/formal/README.rst`: the mutant proofs, their model and methods
 - `doc/design_review.rst`: the review findings and the test or run for each
 - `doc/models.rst`: the protocol models
