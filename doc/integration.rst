@@ -97,6 +97,28 @@ the tie nets of the 12 clusters whose spares it uses, and the outputs of the fou
 changed nets run on M1 to M6, and those across the east memory column on M6 over it; 975 of its
 2,645 M6 tracks were free there before the change.
 
+Hand-off of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-eco`` writes the views from the change's database (``build/eco/final``) and the
+parasitics of its sign-off run; ``make handoff`` still writes release 1.4's. Three gaps of release
+1.3's hand-off are closed in them:
+
+* ``scan_chains.txt`` gives each flop's inversion as well as its order, traced in the database
+  (Scan chains, below). Ten chains return ``scan_in`` at ``scan_out`` (0, 1, 3, 5, 6, 10, 11, 13, 17,
+  19) and ten its complement, which ``make scan-shift`` finds by shifting the netlist as well.
+* ``model_vs_flat.txt`` compares every arc of the four models with flat timing of the released
+  layout under the same SDC and parasitics (Models against flat timing, below). The largest
+  difference is +1.32 ps (func, slow, ``scan_out[5]``), against a bound of 2 ps; func fast +0.57,
+  shift slow -0.71 and shift fast +0.51 ps.
+* ``baseline_diff.txt`` lists every difference of the LEF and SDC files against release 1.3's
+  hand-off (run G's views, from commit 7c4731f). The LEF (size, pins and their shapes, supplies,
+  obstructions) and the two SDC sources are the same as release 1.3's. All 15,460 differences lie
+  in the two resolved SDC files, 7,730 each, and each is the reference pin of one port budget: the
+  budgets count from the flop at the tree's mean arrival, which is another flop in the new layout
+  (for core_clk in func, ``u_egress.entry_data1[292]`` in place of ``[105]``). The delays and
+  ports are the same.
+
 Outline and pins
 ----------------
 
