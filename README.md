@@ -51,10 +51,10 @@ moved. The SRAM views are typical only, so every figure that involves an SRAM is
 | shift mode setup, SS | >= 0 | +6.55 ns (+6.52) | +6.54 ns | sign-off `slack` |
 | hold buffers on the worst setup path at SS | none | none (one, `hold34308`) | none | `make setup-path-holds` |
 | uncertainty, port budgets, derates | as specified | met | met | sign-off `sdc` |
-| core_clk insertion with the SRAM clock pins, slow / fast | <= 350 ps | 333.7 / 222.3 ps (334.5 / 224.8) | the same tree | clock report with the run's parasitics |
-| core_clk skew with the SRAM clock pins, slow / fast | <= 80 ps | 46.9 / 26.5 ps (56.8 / 37.0) | the same tree | same |
+| core_clk insertion with the SRAM clock pins, slow / fast | <= 350 ps | 333.7 / 222.3 ps (334.5 / 224.8) | 336.7 / 224.5 ps, the same tree with the change's parasitics | clock report with the run's parasitics |
+| core_clk skew with the SRAM clock pins, slow / fast | <= 80 ps | 46.9 / 26.5 ps (56.8 / 37.0) | 49.9 / 28.7 ps | same |
 | SRAM clock paths | regional gate only | all nine | all nine | same |
-| lnk_clk insertion / skew, slow | <= 350 / 80 ps | 236.6 / 9.5 ps (221.9 / 8.5) | the same tree | same |
+| lnk_clk insertion / skew, slow | <= 350 / 80 ps | 236.6 / 9.5 ps (221.9 / 8.5) | 236.6 / 9.5 ps | same |
 | core flops behind a regional gate | >= 75% | 91.4% | 91.4% | same |
 | hold buffers | <= 11,000 | 3,356 (3,182) | 3,356 | `make hold-buffers` |
 | global route overflow | none | none (none) | no global route | the flow stops on any |
