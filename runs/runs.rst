@@ -238,3 +238,23 @@ Commits are those of the RTL and scripts that the run used.
      - 0 (router), drc pass (101 windows)
      - 10,599 (no cell changed)
      - `ECO stand-in <15_eco_standin.rst>`_
+   * - release 1.4: spare cells, sign-off with ``--record`` and release run
+     - 02e64c1
+     - GDS, full sign-off
+     - +64.4 / 0 (sign-off, SS)
+     - see sign-off
+     - +2.8 (FF, func)
+     - 0 at global route
+     - 0 (router), drc pass
+     - 10,794
+     - `spares and the change <16_spares_eco.rst>`_
+   * - release 1.5: the plane disable register in metal, sign-off with ``--record``
+     - 4374c11 on the layout of 02e64c1
+     - GDS, full sign-off with the layout freeze
+     - +63.6 / 0 (sign-off, SS)
+     - see sign-off
+     - +3.1 (FF, func)
+     - none (101 nets routed alone)
+     - 0 (router), drc pass
+     - 10,794 (no cell changed)
+     - `spares and the change <16_spares_eco.rst>`_
