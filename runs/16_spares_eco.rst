@@ -150,9 +150,45 @@ reason that changed the next:
    * - the layout of 02e64c1, gates beside the drivers they load
      - 61, 101
      - setup +64.4 ps; one pin at 0.156 ns
-   * - the gates on the longest wires taken first
+   * - the gates beside small drivers and on the longest wires taken first
      - 61, 101
-     - see below
+     - setup +63.6 ps, hold +3.1 ps at FF, no pin over the slew limit (``build/signoff-eco-q8``)
 
 Each version ran ``signoff run signoff/mru_eco.toml --only`` with ``slack``, ``electrical``,
 ``equiv`` and ``frozen``: equivalence with the patched RTL and the freeze passed in every one.
+
+The change, from ``make eco`` (``build/eco/patch.log`` and the route's log):
+
+::
+
+   Plane disable: 61 spares used, 101 nets changed
+   PASS capacity: M6 free 975 of 2645 over the column, at least 101 needed
+   PASS eco route: 101 nets routed on M1 to M6, no router marker
+   PASS compare: the final DEF equals the patched DEF but for the wiring of the changed nets
+   PASS gds vias: every via of the changed nets is in the GDS, and the cut counts add up
+
+Runs of record and release runs
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - run
+     - verdict, as printed
+   * - clean checkout of 02e64c1: ``signoff run signoff/mru.toml --record`` (50 min)
+     - ``SIGNOFF PASS mru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+       record``
+   * - the change made at 4374c11 from that layout: ``signoff run signoff/mru_eco.toml --record``
+       (52 min)
+     - ``SIGNOFF PASS mru_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults,
+       record``
+   * - the same checkout of 02e64c1 with the record it wrote: ``signoff run signoff/mru.toml
+       --release`` in its own ``--out`` (51 min)
+     - ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+RUNS16_MORE
+
+The record's figures are in ``runs/signoff.csv`` (commit 840f132). The final DEF of release 1.4 has
+the same MD5 sum (``1977168a...``) in every build of 02e64c1 and later (the working checkout, the
+clean checkouts of the record and release runs and of ``make signoff``), and the change's final DEF
+the same (``ee722407...``) in each build of it.
