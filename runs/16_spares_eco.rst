@@ -186,7 +186,6 @@ Runs of record and release runs
    * - the same checkout of 02e64c1 with the record it wrote: ``signoff run signoff/mru.toml
        --release`` in its own ``--out`` (51 min)
      - ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
-RUNS16_MORE
 
 The record's figures are in ``runs/signoff.csv`` (commit 840f132). The final DEF of release 1.4 has
 the same MD5 sum (``1977168a...``) in every build of 02e64c1 and later (the working checkout, the
