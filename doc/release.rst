@@ -1,3 +1,125 @@
+Release 1.5
+===========
+
+Release 1.5 adds the ``plane_disable`` register at 0x006 (interface specification,
+Configuration): a set bit keeps its plane out of the spray without stopping the block. It is made
+as a metal-only change on release 1.4's routed layout (plan, Spare cells and metal-only changes):
+61 spare cells are reconnected and 101 nets routed again on M1 to M6, and no cell is added,
+removed, moved or resized. The change's sources are ``eco/plane_disable.patch`` (RTL, reference
+model and testbench), which ``make eco-src`` applies to a copy, so ``rtl/`` and ``tb/`` stay release
+1.4's and the lock still holds. Its sign-off configuration is ``signoff/mru_eco.toml``, whose
+``[frozen]`` table starts from release 1.4's final DEF.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - verdict, as printed
+   * - ``signoff run signoff/mru_eco.toml --record``, on the change made at 4374c11 from the layout
+       of 02e64c1
+     - ``SIGNOFF PASS mru_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``
+
+The ``[frozen]`` figures of the record run: ``cells_added=0 cells_removed=0 cells_resized=0
+cells_moved=0 nets_rerouted=101``, with ports, placement, base layers, clock tree, pins, pin order
+and outline kept and the layers V6 to M9 unchanged. Equivalence (``equiv``) is with the patched RTL
+synthesized, and ``rtl`` with the patched RTL itself. The change uses 61 spares and routes 101 nets
+on M1 to M6; 975 of the 2,645 M6 tracks over the east memory column were free before it. The
+bench of the patched copy runs twelve runs, one of them the seven ``plane_disable`` cases, and
+measures 2.00 cycles per cell with one plane disabled, as the specification gives for the plane
+model's defaults (2.333 at a plane delay of 20).
+
+Known limits
+------------
+
+Those of release 1.4, and:
+
+* The change's decode, write and read terms stand up to 30 um from the registers they serve, and
+  every net across the east memory column needs a strong buffer; the column limits how far a
+  metal-only change can reach without one.
+* ``register_known`` and ``register_data`` were kept as patch points but are not used: the change
+  patches the response register's inputs, since the logic between those terms and the register
+  took a quarter of the cycle.
+* The hand-off's models of release 1.5 differ from release 1.4's only in the configuration response
+  paths; see the integration notes.
+
+
+Release 1.4
+===========
+
+Release 1.4 keeps release 1.3's RTL, constraints, outline, pins, floorplan and clock structure and
+adds 702 spare cells in 39 clusters to the base layers: inverters, buffers (a strong one in each
+cluster), NAND2, NOR2, AND2, OR2, AO22, OA22, XOR2, tie cells and 78 scan flops on the clock tree,
+1.5% of the logic cells. Synthesis and the flow keep the four transmit room nets and the
+configuration unit's read terms under their RTL names, the scan pins keep release 1.3's regions,
+global route holds back less on M2, M4 and M6, the hold trim keeps 10 ps on strings from an input
+port, and hold buffers stay off the setup-critical paths. A request for 0x006 is answered with
+status 3, as any unlisted address.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - verdict, as printed
+   * - ``signoff run signoff/mru.toml --record``, clean checkout of 02e64c1
+     - ``SIGNOFF PASS mru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+   * - ``signoff run signoff/mru.toml --release``, own ``--out``, in the same checkout after the run
+       with ``--record``, on the record it wrote (the one committed in 840f132)
+     - ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+
+Targets of the release
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.3
+     - release 1.4
+   * - workload power at TT, at most 93.0 mW
+     - 92.8 mW
+     - 92.65 mW
+   * - cell area, at most 11,300 um2
+     - 10,599 um2
+     - 10,794 um2 (87 um2 of spares)
+   * - cells after synthesis, at most 52,500
+     - 45,973
+     - 46,010
+   * - hold buffers, at most 11,000
+     - 3,182
+     - 3,356
+   * - worst setup path at SS passes no hold buffer
+     - one (``hold34308``)
+     - none
+   * - global route overflow
+     - none
+     - none
+   * - longest scan chain
+     - 957
+     - 961 (the spare flops)
+
+Known limits
+------------
+
+Those of release 1.3, and:
+
+* Hold at the fast corner is +2.8 ps in ``func`` and +4.3 ps in ``shift``; the ingress data pins
+  needed the trim to keep 10 ps on strings from an input port.
+* One hold buffer pads a spare flop's scan input where its chain crosses leaf groups.
+* 702 spares are 1.5% of the logic cells, more than the 1% planned, since each cluster has a strong
+  buffer and the control units' tiles get clusters by count as well as by share.
+* Global route holds back only 15% on M2 and M4 and nothing on M6; detailed routing ended without a
+  violation, but the margin for later changes on those layers is smaller.
+* Release 1.3's scan patterns do not apply: the chains hold the spare flops.
+
+
 Release 1.3
 ===========
 
