@@ -22,6 +22,9 @@ Sign-off
    * - ``signoff run signoff/mru_eco.toml --record``, on the change made at 4374c11 from the layout
        of 02e64c1
      - ``SIGNOFF PASS mru_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``
+   * - ``signoff run signoff/mru_eco.toml --release``, own ``--out``, in the clean checkout of
+       02e64c1 brought to 4b87b9e (documents and the record only), with the change built there
+     - ``SIGNOFF PASS mru_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``
 
 The ``[frozen]`` figures of the record run: ``cells_added=0 cells_removed=0 cells_resized=0
 cells_moved=0 nets_rerouted=101``, with ports, placement, base layers, clock tree, pins, pin order
