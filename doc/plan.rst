@@ -726,8 +726,8 @@ by 124 tracks in two places. The middle of the channel, where the four reorder u
 the release unit's selects, is placed under a density cap of 45% (``flow/channel_density.tcl``),
 and the placer aims routing demand at 90% of capacity. West of the channel, the ingress, egress and
 pass-through buses cross the west memory column on M6 alone, since the SRAMs block M1 to M4, and in
-the ingress band they need about 11 tracks a micron. M6 keeps 95% of its tracks for global route
-instead of the platform's 75%, the gaps between stacked memories are closed on M2 to M4 so that
+the ingress band they need about 11 tracks a micron. M6 keeps all of its tracks for global route
+instead of the platform's 75% (see below), the gaps between stacked memories are closed on M2 to M4 so that
 wires do not funnel into them, and where the incremental updates after repair leave an edge over
 capacity the repaired netlist is routed again in full.
 
@@ -736,8 +736,10 @@ points), one to five edges stayed a single track over capacity after hold repair
 by turns. They sat at two places: the west column's pin edge beside its gap, where the ingress band
 crosses, and the south end of the pass-through stage-2 column, whose reset gates stand east of the
 column, so that each of those bits crosses it three times. Neither place holds a spare, and a run
-without the spares overflowed there too. M2 and M4 now keep 80% of their tracks for global route
-(their average use is 19% and 41%), and M6 95%. Run record 15 lists the tries.
+without the spares overflowed there too. M2 and M4 now keep 85% of their tracks for global route
+(their average use is 17% and 40%) and M6 all of them, since over the memories its wires run
+straight and reach no pin; detailed routing has ended without a violation on every layout since.
+The run record of releases 1.4 and 1.5 lists the tries.
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -80,8 +80,9 @@ the pass-through stage-2 column, the link reset's buffer chain runs down the eas
 and ends beside about a hundred reset gates and buffers, so that each of those bits crosses the
 column three times. At the west column's gap, the ingress band crosses the column on M6, the only
 horizontal layer above the memories, close to its capacity. A full reroute with 100 rounds in place
-of 30 stopped at the same count, and the stage-2 gates held from repair moved the congestion to the
-chain's buffers, so neither went into the flow. The settings kept hold back less for detailed
+of 30 stopped at the same count; it stays in the flow, since it costs seconds, but it does not end
+the overflow. Holding the stage-2 reset gates from repair moved the congestion to the chain's
+buffers, so that did not go into the flow. The settings kept hold back less for detailed
 routing; detailed routing of every layout since ended without a violation.
 
 Hold at the fast corner
