@@ -25,6 +25,15 @@ Sign-off
    * - ``signoff run signoff/mru_eco.toml --release``, own ``--out``, in the clean checkout of
        02e64c1 brought to 4b87b9e (documents and the record only), with the change built there
      - ``SIGNOFF PASS mru_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+   * - ``make signoff``, clean checkout of 840f132 (after release 1.4's part above)
+     - ``SIGNOFF PASS mru_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``, then
+       the own checks on the change's layout; the whole target printed ``12 passed, 0 failed``
+
+The change that ``make signoff`` made has the final DEF of the record and release runs byte for byte
+(MD5 ``ee722407...``), and the own checks on it (``make eco-checks``: the clock report, hold
+buffers, the worst setup path's hold buffers, the Vt mix, scan shift through all 20 chains, the
+four-state reset check of the patched RTL, the floorplan check and the spare report with 61
+spares in use) printed ``8 passed, 0 failed``.
 
 The ``[frozen]`` figures of the record run: ``cells_added=0 cells_removed=0 cells_resized=0
 cells_moved=0 nets_rerouted=101``, with ports, placement, base layers, clock tree, pins, pin order
@@ -76,6 +85,15 @@ Sign-off
    * - ``signoff run signoff/mru.toml --release``, own ``--out``, in the same checkout after the run
        with ``--record``, on the record it wrote (the one committed in 840f132)
      - ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``make signoff``, clean checkout of 840f132 with the lock beside it, empty build (95 min,
+       release 1.4 and then release 1.5)
+     - ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``,
+       then the own checks on release 1.4's layout
+
+The layout that ``make signoff`` rebuilt from RTL has the final DEF of the record and release runs
+byte for byte (MD5 ``1977168a...``). Its own checks on that layout (the clock report, hold buffers,
+the worst setup path's hold buffers, the Vt mix, scan shift through all 20 chains, the four-state
+reset check, the floorplan check and the spare report) all passed.
 
 Targets of the release
 ----------------------

@@ -190,6 +190,10 @@ Runs of record and release runs
    * - the same checkout brought to 4b87b9e, the change built there (its final DEF the same as at
        4374c11): ``signoff run signoff/mru_eco.toml --release`` in its own ``--out`` (45 min)
      - ``SIGNOFF PASS mru_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+   * - clean checkout of 840f132, empty build: ``make signoff`` (95 min)
+     - ``SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``,
+       ``SIGNOFF PASS mru_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``, own
+       checks ``12 passed, 0 failed``
 
 The record's figures are in ``runs/signoff.csv`` (commit 840f132). The final DEF of release 1.4 has
 the same MD5 sum (``1977168a...``) in every build of 02e64c1 and later (the working checkout, the
