@@ -15,17 +15,18 @@ orange, sprayer, ingress and configuration light blue, transmit dark blue, pass-
 two columns are stages 2 and 3); SRAMs hatched; spare cells white, and the 61 spares that release
 1.5 uses magenta. From the final DEF of `make eco` at commit 840f132 (`runs/16_spares_eco.rst`).
 
-**Status: releases 1.4 and 1.5 signed off by their runs of record.** In a clean checkout of commit
-02e64c1, `signoff run signoff/mru.toml --record` on release 1.4's layout ended `SIGNOFF PASS mru: 28
-passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; on the change made from
-that layout at 4374c11, `signoff run signoff/mru_eco.toml --record` ended `SIGNOFF PASS mru_eco: 29
-passed; not applicable: antenna, rebuilt, levels, faults, record`, the layout freeze included (no
-cell added, removed, moved or resized; 101 nets rerouted; nothing changed from V6 up). Their figures
-are in `runs/signoff.csv` (commit 840f132). The release runs, `make signoff` from a clean checkout
-and `make handoff-eco` are listed with their verdicts in `doc/release.rst`. Open, though no check
-fails on them: the worst hold slack at the fast corner is +2.8 ps (release 1.4) and +3.1 ps (release
-1.5), one hold buffer pads a spare flop's scan input, the spares are 1.5% of the logic cells rather
-than 1%, and mutant survivor 29 stays undecided. See `doc/release.rst`, Known limits.
+**Status: signed off, releases 1.4 and 1.5.** `make signoff` from a clean checkout of commit
+840f132 rebuilt release 1.4 and ended `SIGNOFF PASS mru: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`, made release 1.5's change on that layout and ended `SIGNOFF PASS
+mru_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, and the project's own checks
+on both layouts passed (`12 passed, 0 failed`). The release runs (`--release`, each in its own
+`--out`) ended `SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults` and `SIGNOFF PASS mru_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, on
+the figures of the runs with `--record` (commit 840f132). Release 1.5's layout freeze passed: no
+cell added, removed, moved or resized, 101 nets rerouted, nothing changed from V6 up. Open, though
+no check fails on them: the worst hold slack at the fast corner is +2.8 ps (release 1.4) and +3.1 ps
+(release 1.5), one hold buffer pads a spare flop's scan input, the spares are 1.5% of the logic
+cells rather than 1%, and mutant survivor 29 stays undecided. See `doc/release.rst`, Known limits.
 
 Release 1.4 adds 702 spare cells to release 1.3's layout (inverters, buffers, two-input gates,
 AND-OR and OR-AND, XOR, ties and 78 scan flops on the clock tree), so that a later fix can be made
