@@ -35,6 +35,18 @@ buffers, the worst setup path's hold buffers, the Vt mix, scan shift through all
 four-state reset check of the patched RTL, the floorplan check and the spare report with 61
 spares in use) printed ``8 passed, 0 failed``.
 
+In the same checkout after ``make signoff``, ``make handoff-eco`` wrote release 1.5's views from
+the change's database (6 minutes); the manifest says ``working tree clean``, names commit 840f132
+and the report of that ``make signoff`` run (``SIGNOFF PASS mru_eco: 4 n/a, 30 pass``).
+``make handoff-check`` passed all seven checks on them (5 minutes), the scan chains traced again
+and the models held to flat timing among them. The views add ``scan_chains.txt`` with each flop's
+inversion, ``model_vs_flat.txt`` (largest difference +1.32 ps, func slow) and
+``baseline_diff.txt`` against release 1.3's views: the LEF and the SDC sources are unchanged, and
+the 15,460 lines that differ in the resolved SDC files name another reference pin for a port
+budget (integration notes, Hand-off of release 1.5). CI (``make ci`` in a fresh clone of fac3a4d
+with an empty HOME) printed ``6 passed, 0 failed`` in 19 minutes 14 seconds, with two sign-off runs
+sharing the machine.
+
 The ``[frozen]`` figures of the record run: ``cells_added=0 cells_removed=0 cells_resized=0
 cells_moved=0 nets_rerouted=101``, with ports, placement, base layers, clock tree, pins, pin order
 and outline kept and the layers V6 to M9 unchanged. Equivalence (``equiv``) is with the patched RTL
