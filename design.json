@@ -75,8 +75,8 @@
       "+test=core_reset",
       "+test=link_reset",
       "+test=fullrate",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seeds=2",
+      "+test=plane_disable"
     ]
   },
   "spec": "doc/interface.rst",

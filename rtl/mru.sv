@@ -138,6 +138,7 @@ module mru
   logic [9:0]            ingress_limit;
   logic [31:0]           table_flip_data;
   logic [6:0]            table_flip_check;
+  logic [3:0]            plane_disable;
   logic                  restart_valid;
   logic [4:0]            restart_flow;
   logic                  cfg_table_req;
@@ -290,6 +291,7 @@ module mru
     .ingress_limit         (ingress_limit),
     .table_flip_data       (table_flip_data),
     .table_flip_check      (table_flip_check),
+    .plane_disable         (plane_disable),
     .restart_valid         (restart_valid),
     .restart_flow          (restart_flow),
     .cfg_table_req         (cfg_table_req),
@@ -335,6 +337,7 @@ module mru
     .tx_credit     ({pl3_tx_credit, pl2_tx_credit, pl1_tx_credit, pl0_tx_credit}),
     .win_in_valid  ({pl3_win_in_valid, pl2_win_in_valid, pl1_win_in_valid, pl0_win_in_valid}),
     .win_in_flow   ({pl3_win_in_flow, pl2_win_in_flow, pl1_win_in_flow, pl0_win_in_flow}),
+    .plane_disable (plane_disable),
     .restart_valid (restart_valid),
     .restart_flow  (restart_flow),
     .inc_sprayed   (inc_sprayed),

@@ -21,6 +21,7 @@ module mru_config
   output logic [9:0]  ingress_limit,
   output logic [31:0] table_flip_data,
   output logic [6:0]  table_flip_check,
+  output logic [3:0]  plane_disable,
   output logic        restart_valid,
   output logic [4:0]  restart_flow,
 
@@ -119,6 +120,7 @@ module mru_config
       REG_FLOW_RESTART: register_data = 32'd0;
       REG_TABLE_FLIP_DATA: register_data = table_flip_data;
       REG_TABLE_FLIP_CHECK: register_data = 32'(table_flip_check);
+      REG_PLANE_DISABLE: register_data = 32'(plane_disable);
       REG_CNT_SPRAYED: register_data = 32'(counter[0]);
       REG_CNT_RELEASED: register_data = 32'(counter[1]);
       REG_CNT_LOST: register_data = 32'(counter[2]);
@@ -200,6 +202,7 @@ module mru_config
       timeout_limit <= TIMEOUT_LIMIT_RESET;
       ingress_limit <= INGRESS_LIMIT_RESET;
       table_flip_check <= 7'd0;
+      plane_disable <= 4'd0;
       restart_valid <= 1'b0;
     end else begin
       restart_valid <= 1'b0;
@@ -210,6 +213,7 @@ module mru_config
           REG_INGRESS_LIMIT: ingress_limit <= request_data[9:0];
           REG_FLOW_RESTART: restart_valid <= 1'b1;
           REG_TABLE_FLIP_CHECK: table_flip_check <= request_data[6:0];
+          REG_PLANE_DISABLE: plane_disable <= request_data[3:0];
           default: ;
         endcase
       end

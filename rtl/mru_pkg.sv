@@ -48,6 +48,7 @@ package mru_pkg;
   localparam logic [10:0] REG_FLOW_RESTART = 11'h003;
   localparam logic [10:0] REG_TABLE_FLIP_DATA = 11'h004;
   localparam logic [10:0] REG_TABLE_FLIP_CHECK = 11'h005;
+  localparam logic [10:0] REG_PLANE_DISABLE = 11'h006;
   localparam logic [10:0] REG_CNT_SPRAYED = 11'h010;
   localparam logic [10:0] REG_CNT_RELEASED = 11'h011;
   localparam logic [10:0] REG_CNT_LOST = 11'h012;

@@ -2,11 +2,11 @@
 //
 // The cell at the head of the ingress queue is assigned to the first eligible plane after the
 // plane last used, where eligible means a window count below four for the cell's flow, a
-// transmit credit and room in the transmit port. Credits and window counts are updated at the
-// choice, and the cell is written into the transmit port in the next cycle, stamped with the
-// sequence and plane sequence registered at the choice. Credits, window counts and their pin
-// captures run on the ungated clock so that no return is missed while the sprayer region is
-// gated off.
+// transmit credit, room in the transmit port and a plane that is not disabled. Credits and window
+// counts are updated at the choice, and the cell is written into the transmit port in the next
+// cycle, stamped with the sequence and plane sequence registered at the choice. Credits, window
+// counts and their pin captures run on the ungated clock so that no return is missed while the
+// sprayer region is gated off.
 module mru_sprayer
   import mru_pkg::*;
 #(
@@ -37,6 +37,7 @@ module mru_sprayer
   input  logic [19:0]      win_in_flow,
 
   // configuration
+  input  logic [3:0]       plane_disable,
   input  logic             restart_valid,
   input  logic [4:0]       restart_flow,
   output logic             inc_sprayed,
@@ -77,7 +78,7 @@ module mru_sprayer
       end
     end
     for (int p = 0; p < PLANES; p++) begin
-      eligible[p] = ~closed[p] & (credit[p] != 3'd0) & tx_room[p];
+      eligible[p] = ~closed[p] & (credit[p] != 3'd0) & tx_room[p] & ~plane_disable[p];
     end
   end
 

@@ -3,7 +3,7 @@
 BENCH_BUILD := $(BUILD)/bench
 BENCH_PERIOD_NS := 0.941
 BENCH_RUNS := test=workload test=latency test=loss test=stale test=windows test=backpressure test=config \
-	test=core_reset test=link_reset test=fullrate test=random,seed=1 test=random,seed=2
+	test=core_reset test=link_reset test=fullrate test=random,seeds=2 test=plane_disable
 
 # The SRAM models stand outside files.f, because sign-off takes them from its macro models.
 BENCH_FILES := $(wildcard $(ROOT)/tb/models/fakeram*.v) \
@@ -21,6 +21,7 @@ endef
 define bench_report
 printf '%-24s %-5s %6.2f s  %s\n' $$run $$verdict $$(awk "BEGIN { print $$end - $$start }") \
 	"$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+grep -h '^case ' $$log | sed 's/^/    /'; \
 if [ $$verdict = FAIL ]; then grep -h '^ERROR\|^BENCH' $$log | head -5 | sed 's/^/    /'; fi
 endef
 
