@@ -1,6 +1,6 @@
 # mru layout flow: both modes in one session, in ps and fF
 
-source [file join $::env(MRU_CONSTRAINTS) mru_func.sdc]
+source [file join $::env(MRU_CONSTRAINTS) mru_fast_func.sdc]
 
 # scan_en is left free, so that repair sees the shift paths (hold above all)
 # and buffers scan_en. test_mode stays at 0: scan_clk reaches the flops through

@@ -62,7 +62,7 @@ synth: $(MRU_SYNTH)/mru.v
 $(MRU_SYNTH)/mru.v: $(MRU_STAMPS)/synth.md5
 	mkdir -p $(MRU_SYNTH)
 	FLOW_HOME=$(FLOW_HOME) $(SYNTHESIS) $(SYNTH_SCRIPT_TCL) $(MRU_ROOT) $(MRU_FILE_LIST) \
-		$(MRU_ROOT)/constraints/mru_func.sdc $(MRU_SYNTH) $(SYNTH_THREADS) > $(MRU_SYNTH)/synth.log 2>&1 \
+		$(MRU_ROOT)/constraints/mru_fast_func.sdc $(MRU_SYNTH) $(SYNTH_THREADS) > $(MRU_SYNTH)/synth.log 2>&1 \
 		|| (tail -20 $(MRU_SYNTH)/synth.log; false)
 	grep -h "FLOW-040" $(MRU_SYNTH)/synth.log
 

@@ -73,7 +73,7 @@ set block [ord::get_db_block]
 
 # Functional constraints with propagated clocks
 set ::clock_tree_built 1
-read_sdc $root/constraints/mru_func.sdc
+read_sdc $root/constraints/mru_fast_func.sdc
 
 # Parasitics: extracted, from the global routes, or estimated as the flow
 # does after the tree

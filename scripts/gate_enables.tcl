@@ -85,7 +85,7 @@ if {$spef_file ne ""} {
 # count from the mean arrival of the tree. Before the tree (MRU_CLOCKS=ideal)
 # a gated net drives hundreds of flops unbuffered, so clocks stay ideal there.
 set ::clock_tree_built [expr {[setting MRU_CLOCKS propagated] ne "ideal"}]
-read_sdc $root/constraints/mru_func.sdc
+read_sdc $root/constraints/mru_fast_func.sdc
 if {!$::clock_tree_built} {
     append parasitics ", ideal clocks"
 }

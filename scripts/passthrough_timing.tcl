@@ -84,7 +84,7 @@ if {$spef_file ne ""} {
 # Functional constraints with propagated clocks, read after the parasitics so
 # that the port budgets count from the mean arrival of the extracted tree
 set ::clock_tree_built 1
-read_sdc $root/constraints/mru_func.sdc
+read_sdc $root/constraints/mru_fast_func.sdc
 
 # Stage flops by name, with their clock and data pins and centres
 foreach stage {1 2 3} {

@@ -1,4 +1,4 @@
-# mru: sign-off configuration
+# mru at the mission grade, core_clk 1.0625 GHz, on release 2.0's layout
 include = "signoff/mru.limits.toml"
 design = "design.json"
 patience = 3
@@ -52,24 +52,17 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# Release 1.2 targets of the local clock gates: at most 52,500 cells after
-# synthesis (62,283 in release 1.1), and the workload's power at TT at least
-# 10% below release 1.1's 107.9 mW
-[[goal]]
-figure = "synth_cells"
-max = 52500
-
+# Release 2.0 targets at the mission grade: the workload's power at TT at
+# most 95.4 mW and the cell area at most 11,440 um2, 3% and 6% over release
+# 1.5, and at most 52,500 cells after synthesis
 [[goal]]
 figure = "power_mw"
-max = 97.1
-
-# Release 1.3 targets of the hold repair: the workload's power at TT at most
-# 93.0 mW and the cell area at most 11,300 um2, release 1.2's 94.8 mW and
-# 12,194 um2 less the share of half its hold buffers
-[[goal]]
-figure = "power_mw"
-max = 93.0
+max = 95.4
 
 [[goal]]
 figure = "cell_area_um2"
-max = 11300
+max = 11440
+
+[[goal]]
+figure = "synth_cells"
+max = 52500

@@ -1,7 +1,9 @@
 # Testbench runs: make bench (Verilator) and make bench-sim (the simulator)
 
 BENCH_BUILD := $(BUILD)/bench
-BENCH_PERIOD_NS := 0.941
+# Every run goes at both grades' core_clk periods, as the design descriptions give them
+bench_period = $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('$(ROOT)/$(1)'))['clocks'] if c['port'] == 'core_clk'))")
+BENCH_PERIODS_NS := $(call bench_period,design.json) $(call bench_period,design_fast.json)
 BENCH_RUNS := test=workload test=latency test=loss test=stale test=windows test=backpressure test=config \
 	test=core_reset test=link_reset test=fullrate test=random,seeds=2 test=plane_disable
 
@@ -33,14 +35,17 @@ $(BENCH_BUILD)/verilator/Vmru_tb: $(BENCH_FILES)
 
 bench: $(BENCH_BUILD)/verilator/Vmru_tb
 	@cd $(ROOT); failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_BUILD)/$$run.log; \
-	  start=$$(date +%s.%N); \
-	  $(BENCH_BUILD)/verilator/Vmru_tb +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  status=$$?; end=$$(date +%s.%N); \
-	  $(bench_verdict); $(bench_report); \
+	for period in $(BENCH_PERIODS_NS); do \
+	  echo "core_clk period $$period ns"; \
+	  for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_BUILD)/$$run.$$period.log; \
+	    start=$$(date +%s.%N); \
+	    $(BENCH_BUILD)/verilator/Vmru_tb +$$(echo $$run | sed 's/,/ +/g') +period_ns=$$period > $$log 2>&1; \
+	    status=$$?; end=$$(date +%s.%N); \
+	    $(bench_verdict); $(bench_report); \
+	  done; \
 	done; \
-	echo "$$failed of $(words $(BENCH_RUNS)) runs failed"; test $$failed -eq 0
+	echo "$$failed of $$(( $(words $(BENCH_RUNS)) * $(words $(BENCH_PERIODS_NS)) )) runs failed"; test $$failed -eq 0
 
 $(BENCH_BUILD)/sim.f: $(ROOT)/rtl/files.f $(ROOT)/tb/files.f
 	mkdir -p $(BENCH_BUILD)
@@ -48,12 +53,15 @@ $(BENCH_BUILD)/sim.f: $(ROOT)/rtl/files.f $(ROOT)/tb/files.f
 
 bench-sim: $(BENCH_BUILD)/sim.f
 	@cd $(ROOT); failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_BUILD)/sim.$$run.log; \
-	  start=$$(date +%s.%N); \
-	  $(call simulate,$(BENCH_BUILD)/sim.f,mru_tb,+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)) \
-	    > $$log 2>&1; \
-	  status=$$?; end=$$(date +%s.%N); \
-	  $(bench_verdict); $(bench_report); \
+	for period in $(BENCH_PERIODS_NS); do \
+	  echo "core_clk period $$period ns"; \
+	  for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_BUILD)/sim.$$run.$$period.log; \
+	    start=$$(date +%s.%N); \
+	    $(call simulate,$(BENCH_BUILD)/sim.f,mru_tb,+$$(echo $$run | sed 's/,/ +/g') +period_ns=$$period) \
+	      > $$log 2>&1; \
+	    status=$$?; end=$$(date +%s.%N); \
+	    $(bench_verdict); $(bench_report); \
+	  done; \
 	done; \
-	echo "$$failed of $(words $(BENCH_RUNS)) runs failed"; test $$failed -eq 0
+	echo "$$failed of $$(( $(words $(BENCH_RUNS)) * $(words $(BENCH_PERIODS_NS)) )) runs failed"; test $$failed -eq 0
