@@ -9,11 +9,12 @@ other part is the same at both grades. With --check nothing is written, and
 the script fails if a committed file differs from what it would write.
 """
 import json
+import os
 import re
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+ROOT = Path(os.environ.get("MRU_CONSTRAINTS_ROOT") or Path(__file__).resolve().parent.parent)
 PARTS = ROOT / "constraints" / "parts"
 
 FUNC = ["func_clocks", "func_ingress_egress", "func_planes", "func_passthrough", "func_scan"]

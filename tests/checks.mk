@@ -97,7 +97,7 @@ spare-report:
 
 # The worst setup path of sign-off's slow corner, over both modes, with
 # no hold buffer on it
-SETUP_PATH_TIMING ?= $(CHECK_BUILD)/signoff/mru/timing
+SETUP_PATH_TIMING ?= $(CHECK_BUILD)/signoff/mru_fast/timing
 SETUP_PATH_REPORTS ?= $(foreach mode,func shift,$(SETUP_PATH_TIMING)/$(mode)/SS/setup.rpt)
 
 .PHONY: setup-path-holds
@@ -322,6 +322,12 @@ handoff-check-baseline: $(HANDOFF_CASE_INPUTS)
 	    $(HANDOFF_CHECK_DIR)/baseline_diff.txt > $$log 2>&1; status=$$?; \
 	fi; $(call handoff_result,$$log,$$status); exit $$status
 
+# Generated constraints and design description agree with their parts
+CONSTRAINTS_ROOT ?= $(CHECK_ROOT)
+.PHONY: constraints-check
+constraints-check: $(CONSTRAINTS_SETUP)
+	MRU_CONSTRAINTS_ROOT=$(CONSTRAINTS_ROOT) python3 $(CHECK_ROOT)/scripts/constraints.py --check
+
 # Bad inputs: each case names its check (CASE_TARGET), which must fail on it
 # with the line that the case expects (CASE_EXPECT)
 HANDOFF_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,handoff_liberty_no_pin.mk handoff_liberty_no_arcs.mk \
@@ -332,8 +338,8 @@ CHECK_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,clock_report_no_tree.mk clo
 	clock_report_local_chain.mk clock_report_sram_local_gate.mk clock_report_sram_counted.mk vt_mix_slvt.mk \
 	xcheck_no_reset.mk floorplan_stage_moved.mk power_split_unknown_instance.mk hold_buffers_over_limit.mk \
 	grt_overflow.mk spare_report_in_column.mk spare_report_local_gate.mk setup_path_hold.mk \
-	eco_capacity_filled.mk eco_splice_unrouted.mk eco_splice_m7.mk eco_gds_flow_lyt.mk eco_route_short.mk) \
-	$(HANDOFF_CASES)
+	eco_capacity_filled.mk eco_splice_unrouted.mk eco_splice_m7.mk eco_gds_flow_lyt.mk eco_route_short.mk \
+	constraints_part_edited.mk) $(HANDOFF_CASES)
 
 define run_cases
 mkdir -p $(CHECK_BUILD)/checks; \
