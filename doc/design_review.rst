@@ -319,3 +319,49 @@ changed for each.
        nets, and the read terms, under their RTL names.
      - Equivalence of the ECO netlist with the patched RTL; the ECO's ``[frozen]`` figures (no cell
        added, removed, moved or resized)
+
+Review of the 1.25 GHz speed grade (release 2.0)
+------------------------------------------------
+
+Release 2.0 closes the block at ``core_clk`` 1.25 GHz in the same slot and signs the one layout
+off at both grades (plan, Release 2.0: the 1.25 GHz speed grade). The plan was reviewed on the
+requirements and the whole plan, against the budgets, at limits and at mode changes. Two faults
+were found, each checked against release 1.4's slow-corner setup report timed again at 800 ps, and
+the plan was changed. Neither eases a requirement. The review recomputed and found right the slack
+of the SRAM and group table paths at 800 ps, the gate enables after the gate advance (+53 ps
+worst), insertion and skew against the limits, the scaled SRAM powers, the area budget against the
+outline, and the skid with one retiming stage on the release side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix in the plan
+     - test or run
+   * - S1
+     - high
+     - The plan scaled the port budgets with the period (320 ps at ingress and egress, 400 ps at
+       plane ports and ``core_rst_n``), as if the neighbours kept the same share of the cycle. The
+       budgets stand for the neighbours' clock-to-output and wires, which a faster clock does not
+       shorten, and the link layer already works to 360 and 470 ps at 800 ps. The worst path,
+       ``pl2_rx_valid`` to ``u_rx2.entry_head[1]``, uses 376.6 ps, so with 470 ps outside it has
+       300 ps and misses by 76.6 ps, not the 6.6 ps planned. Ingress and egress paths lose 55 ps
+       more each. The block would sign off against budgets that the chip does not give.
+     - The fast grade keeps the specified budgets in picoseconds (375, 470 and 360 ps), so only the
+       period and the SRAM powers differ. The estimate is redone, and each port pin drives only the
+       last select in front of its capture flops, with both next values computed the cycle before.
+     - The fast grade's sign-off ``slack`` and ``sdc`` on the locked budgets; the worst plane input
+       and ``egr_ready`` paths before and after the change, in the run record of release 2.0
+   * - S2
+     - low
+     - The power targets were derived twice and disagree. A layout that meets 112.4 mW at 1.25 GHz
+       can draw 95.5 mW at 1.0625 GHz and miss that target, while one that meets 95.4 mW is always
+       below 112.2 mW, so the fast bound never binds. The ``lnk_clk`` part and leakage do not scale
+       with ``core_clk``.
+     - One bound, at the mission grade (95.4 mW, 3% over release 1.5). The power at 1.25 GHz is
+       recorded and tabled with its split between ``core_clk``, ``lnk_clk`` and leakage.
+     - Sign-off ``power`` and ``goals`` at both grades; the power split table in the run record of
+       release 2.0

@@ -12,6 +12,47 @@ This document is what the testbench is written from. Every number that verificat
 given here once. Where two requests can meet on one resource, the outcome is stated, or the order
 is stated to be free.
 
+Speed grades
+------------
+
+The block comes in two grades that differ only in the period of ``core_clk``. One layout serves
+both, so the ports, their cycles and every count below are the same at each. The mission grade runs
+the fabric PLL at 1.0625 GHz. The fast grade runs it at 1.25 GHz, the link layer's rate, for a
+faster part of the fabric element.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - mission grade
+     - fast grade
+   * - ``core_clk`` period
+     - 0.941 ns (1.0625 GHz)
+     - 0.800 ns (1.25 GHz)
+   * - ``lnk_clk`` period
+     - 0.800 ns
+     - 0.800 ns
+   * - cell rate on ingress and egress (one cell every two cycles)
+     - 531 million cells/s
+     - 625 million cells/s
+   * - release latency (at most 8 cycles)
+     - 7.5 ns
+     - 6.4 ns
+   * - outside budget at ingress and egress pins
+     - 375 ps
+     - 375 ps
+   * - outside budget at plane pins, early-valid and both resets
+     - 470 ps
+     - 470 ps
+   * - outside budget at each end of the pass-through
+     - 360 ps
+     - 360 ps
+
+The outside budgets are the neighbours' clock-to-output and wire delays, which a faster clock does
+not shorten, so they stay in picoseconds at both grades. A plane input thus has 300 ps inside the
+block at the fast grade (800 - 470 ps, less 30 ps of setup uncertainty).
+
 Ports
 -----
 
@@ -31,7 +72,7 @@ The level is ``mru``, with the parameter ``FLOWS`` (default 16). Port widths do 
      - in
      - 1
      -
-     - core clock, 0.941 ns
+     - core clock, 0.941 ns (mission grade) or 0.800 ns (fast grade)
    * - ``lnk_clk``
      - in
      - 1
@@ -545,8 +586,7 @@ passes over a disabled plane like any other plane that is not eligible. For exam
 disabled and the other planes eligible, the cell after one sent to plane 1 goes to plane 3. A cell
 already chosen for plane ``P`` is sent in full. Credits, window returns and the receive side of
 plane ``P`` carry on as before, so cells still in flight on ``P`` are released in order, or skipped
-on timeout if the plane has lost them. The register is new in release 1.5. Release 1.4 answers a
-request for 0x006 with status 3 and changes nothing, as for any unlisted address.
+on timeout if the plane has lost them.
 
 A write to ``plane_disable`` is applied in the cycle after its request is taken from the ingress
 queue. If the request is taken in cycle ``t``, the register holds the new value from edge ``t`` + 2,
