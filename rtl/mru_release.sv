@@ -111,6 +111,23 @@ module mru_release
   logic [FLOWS-1:0]     returns_nonzero [PLANES];
   logic [FLOWS-1:0]     emit [PLANES];
   logic                 returns_pending;
+  logic [FLOWS-1:0]     earlier [PLANES];
+  logic [FLOWS-1:0]     remain_nonzero [PLANES];
+  logic [RETURN_BITS-1:0] remain [PLANES][FLOWS];
+  logic [FLOWS-1:0]     count_bits [PLANES][RETURN_BITS];
+  logic [FLOWS-1:0]     remain_bits [PLANES][RETURN_BITS];
+  logic [FLOWS-1:0]     fetch_flow_hit;
+  logic [FLOWS-1:0]     drop_flow_hit [PLANES];
+  logic [RETURN_BITS-1:0] fetch_flow_count [PLANES];
+  logic [RETURN_BITS-1:0] fetch_less [PLANES];
+  logic [RETURN_BITS-1:0] drop_remain [PLANES];
+  logic [RETURN_BITS-1:0] drop_amount [PLANES];
+  logic [PLANES-1:0]    fetch_others;
+  logic [PLANES-1:0]    drop_others;
+  logic [PLANES-1:0]    fetch_emit;
+  logic [PLANES-1:0]    fetch_zero;
+  logic [PLANES-1:0]    drop_zero;
+  logic [PLANES-1:0]    plane_pending;
   logic [PLANES-1:0]    return_add;
   logic [FLOW_BITS-1:0] return_flow [PLANES];
   logic [RETURN_BITS-1:0] return_amount [PLANES];
@@ -327,6 +344,53 @@ module mru_release
     end
   end
 
+  // pending returns
+  // returns_pending tells whether any count is nonzero after this cycle's emit and add. The
+  // count that gets the add is taken apart from the others. A fetch adds gap + 1, where the
+  // gap is read from the reorder memory in this cycle, and a count r becomes zero only for
+  // r = 4 + (gap ^ 3), so the gap meets a two-bit compare. The fetched flow's zero test is
+  // made for both values of its emit bit, which comes from the priority chain and selects
+  // last. A drop return adds a registered amount, so its flow's count is taken after the emit.
+  always_comb begin
+    for (int f = 0; f < FLOWS; f++) begin
+      fetch_flow_hit[f] = fetch_flow == FLOW_BITS'(f);
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      earlier[p] = above_first(returns_nonzero[p]);
+      for (int f = 0; f < FLOWS; f++) begin
+        // a count of one stays nonzero only if an earlier flow takes the emit
+        remain_nonzero[p][f] = returns[p][f][2] | returns[p][f][1] | (returns[p][f][0] & earlier[p][f]);
+        remain[p][f] = returns[p][f] - RETURN_BITS'(emit[p][f]);
+        drop_flow_hit[p][f] = drop_return_flow[p*FLOW_BITS +: FLOW_BITS] == FLOW_BITS'(f);
+        for (int b = 0; b < RETURN_BITS; b++) begin
+          count_bits[p][b][f] = returns[p][f][b];
+          remain_bits[p][b][f] = remain[p][f][b];
+        end
+      end
+      for (int b = 0; b < RETURN_BITS; b++) begin
+        fetch_flow_count[p][b] = |(count_bits[p][b] & fetch_flow_hit);
+        drop_remain[p][b] = |(remain_bits[p][b] & drop_flow_hit[p]);
+      end
+      fetch_others[p] = |(remain_nonzero[p] & ~fetch_flow_hit);
+      drop_others[p] = |(remain_nonzero[p] & ~drop_flow_hit[p]);
+      fetch_emit[p] = |(emit[p] & fetch_flow_hit);
+
+      fetch_less[p] = fetch_flow_count[p] - RETURN_BITS'(1);
+      fetch_zero[p] = fetch_emit[p]
+                    ? fetch_less[p][2] & ((fetch_less[p][1:0] ^ plane_read_gap[p*2 +: 2]) == 2'b11)
+                    : fetch_flow_count[p][2] & ((fetch_flow_count[p][1:0] ^ plane_read_gap[p*2 +: 2]) == 2'b11);
+
+      drop_amount[p] = drop_return_valid[p] ? drop_return_count[p*3 +: 3] : '0;
+      drop_zero[p] = drop_remain[p] == RETURN_BITS'(0) - drop_amount[p];
+
+      if (fetch_valid & fetch_plane[p]) begin
+        plane_pending[p] = fetch_others[p] | ((|fetch_flow_hit) & ~fetch_zero[p]);
+      end else begin
+        plane_pending[p] = drop_others[p] | ((|drop_flow_hit[p]) & ~drop_zero[p]);
+      end
+    end
+  end
+
   always_ff @(posedge clk_release) begin
     if (reset) begin
       for (int p = 0; p < PLANES; p++) begin
@@ -337,13 +401,10 @@ module mru_release
       returns_pending <= 1'b0;
       win_out_valid <= '0;
     end else begin
-      returns_pending <= 1'b0;
+      returns_pending <= |plane_pending;
       for (int p = 0; p < PLANES; p++) begin
         for (int f = 0; f < FLOWS; f++) begin
           returns[p][f] <= returns_next[p][f];
-          if (returns_next[p][f] != '0) begin
-            returns_pending <= 1'b1;
-          end
         end
         win_out_valid[p] <= emit[p] != '0;
       end
