@@ -87,8 +87,12 @@ module mru_config
   logic [2:0]              add_flow_drop;
   logic [3:0]              amount [COUNTERS];
 
+  localparam int UPPER_BITS = COUNTER_BITS - 4;
+
   // event counters in register order
   logic [COUNTER_BITS-1:0] counter [COUNTERS];
+  logic [4:0]              low_sum [COUNTERS];
+  logic [COUNTER_BITS-1:0] counter_next [COUNTERS];
 
   assign request_ready = ~(register_pending | cfg_table_req | cfg_resp_valid);
   assign accept = request_valid & request_ready;
@@ -286,12 +290,33 @@ module mru_config
   assign amount[10] = 4'(add_flow_drop);
 
   // event counters
+  // An increment is added to the low four bits only. Their carry flips each of the upper
+  // twelve bits that has only ones below it in the upper part. Those terms come from the
+  // counter alone through a log-depth AND, so the late carry meets one AND and one XOR.
+  function automatic logic [UPPER_BITS-1:0] ones_below(input logic [UPPER_BITS-1:0] value);
+    logic [UPPER_BITS-1:0] prefix;
+    prefix = value;
+    for (int step = 1; step < UPPER_BITS; step = step * 2) begin
+      prefix = prefix & ~(~prefix << step);
+    end
+    return {prefix[UPPER_BITS-2:0], 1'b1};
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      low_sum[i] = 5'(counter[i][3:0]) + 5'(amount[i]);
+      counter_next[i][3:0] = low_sum[i][3:0];
+      counter_next[i][COUNTER_BITS-1:4] = counter[i][COUNTER_BITS-1:4]
+                                        ^ (ones_below(counter[i][COUNTER_BITS-1:4]) & {UPPER_BITS{low_sum[i][4]}});
+    end
+  end
+
   always_ff @(posedge clk_free) begin
     for (int i = 0; i < COUNTERS; i++) begin
       if (reset) begin
         counter[i] <= '0;
       end else begin
-        counter[i] <= counter[i] + COUNTER_BITS'(amount[i]);
+        counter[i] <= counter_next[i];
       end
     end
   end
