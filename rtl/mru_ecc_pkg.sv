@@ -51,14 +51,27 @@ package mru_ecc_pkg;
     return hamming_bits(data) ^ stored;
   endfunction
 
+  // data bits named by the syndrome
+  // Each half of the syndrome is decoded on its own, so a data bit waits for one AND of two
+  // decoded lines instead of a six-bit compare.
+  function automatic logic [DATA_BITS-1:0] ecc_flips(input logic [5:0] syndrome);
+    logic [7:0] high;
+    logic [7:0] low;
+    logic [DATA_BITS-1:0] flips;
+    for (int value = 0; value < 8; value++) begin
+      high[value] = syndrome[5:3] == 3'(value);
+      low[value] = syndrome[2:0] == 3'(value);
+    end
+    for (int i = 0; i < DATA_BITS; i++) begin
+      flips[i] = high[data_position(i) >> 3] & low[data_position(i) & 7];
+    end
+    return flips;
+  endfunction
+
   // data with the bit named by the syndrome flipped
   function automatic logic [DATA_BITS-1:0] ecc_correct(input logic [DATA_BITS-1:0] data,
                                                        input logic [5:0] syndrome);
-    logic [DATA_BITS-1:0] corrected;
-    for (int i = 0; i < DATA_BITS; i++) begin
-      corrected[i] = data[i] ^ (syndrome == 6'(data_position(i)));
-    end
-    return corrected;
+    return data ^ ecc_flips(syndrome);
   endfunction
 
 endpackage

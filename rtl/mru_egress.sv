@@ -18,7 +18,9 @@ module mru_egress
   // release unit
   input  logic                      fetch_valid,
   input  logic [PLANES-1:0]         fetch_plane,
-  output logic                      skid_pop,
+  output logic                      skid_pop_load,
+  output logic                      skid_pop_hold,
+  output logic                      egress_load,
   output logic                      response_wait,
 
   // egress pins
@@ -81,7 +83,10 @@ module mru_egress
   logic                  parity;
   logic                  single_error;
   logic                  uncorrectable;
+  logic [MASK_BITS-1:0]  mask_flips;
   logic [MASK_BITS-1:0]  corrected_mask;
+  logic [MASK_BITS-1:0]  read_single;
+  logic [MASK_BITS-1:0]  read_clean;
 
   logic [ENTRIES-1:0][BEAT_BITS-1:0] entry_data0;
   logic [ENTRIES-1:0][BEAT_BITS-1:0] entry_data1;
@@ -107,19 +112,31 @@ module mru_egress
   logic                  head_mask_ready;
   logic                  head_dropped;
   logic                  head_drop_now;
-  logic [MASK_BITS-1:0]  head_mask_now;
   logic                  out_free;
   logic                  beat0_ready;
   logic                  beat1_ready;
   logic                  start_ready;
   logic                  finish_ready;
-  logic                  send_beat1;
   logic                  drop_pop;
+  logic                  skid_pop;
   logic [BEAT_BITS-1:0]  next_data;
 
   response_state_t       response_state;
-  logic                  response_start;
-  logic                  response_finish;
+  response_state_t       response_load;
+  response_state_t       response_hold;
+  logic [ENTRIES-1:0]    valid_load;
+  logic [ENTRIES-1:0]    valid_hold;
+  logic                  pointer_load;
+  logic                  pointer_hold;
+  logic                  head_load;
+  logic                  head_hold;
+  logic                  taken_load;
+  logic [2:0]            port_load;
+  logic [2:0]            port_hold;
+  logic                  mask_bypass;
+  logic [MASK_BITS-1:0]  mask_held;
+  logic [MASK_BITS-1:0]  mask_kept;
+  logic [MASK_BITS-1:0]  mask_flipped;
   logic [MASK_BITS-1:0]  mask_next;
 
   // read mux
@@ -177,7 +194,14 @@ module mru_egress
   assign parity = ^table_read_data;
   assign single_error = parity & (syndrome <= LAST_POSITION_CODE);
   assign uncorrectable = parity ? (syndrome > LAST_POSITION_CODE) : (syndrome != 6'd0);
-  assign corrected_mask = ecc_correct(table_read_data[MASK_BITS-1:0], syndrome);
+  assign mask_flips = ecc_flips(syndrome);
+  assign corrected_mask = table_read_data[MASK_BITS-1:0] ^ mask_flips;
+
+  // A configuration read returns the corrected mask unless the word is uncorrectable. Written
+  // this way the uncorrectable test is not formed as one signal and spread over 32 gates: the
+  // parity only selects between the mask as one error leaves it and as a clean word leaves it.
+  assign read_single = (syndrome <= LAST_POSITION_CODE) ? corrected_mask : '0;
+  assign read_clean = (syndrome == 6'd0) ? table_read_data[MASK_BITS-1:0] : '0;
 
   // configuration table access
   always_ff @(posedge clk) begin
@@ -204,7 +228,7 @@ module mru_egress
   );
 
   always_ff @(posedge clk_table) begin
-    cfg_table_rdata <= (decode_config & ~uncorrectable) ? corrected_mask : '0;
+    cfg_table_rdata <= ~decode_config ? '0 : parity ? read_single : read_clean;
     if (~decode_config) begin
       cfg_table_status <= STATUS_OK;
     end else if (uncorrectable) begin
@@ -263,19 +287,12 @@ module mru_egress
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_valid <= '0;
       entry_beat1 <= '0;
       entry_mask_valid <= '0;
       entry_drop <= '0;
       write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
     end else begin
-      if (skid_pop) begin
-        entry_valid[read_pointer] <= 1'b0;
-        read_pointer <= ~read_pointer;
-      end
       if (fetch_valid) begin
-        entry_valid[fill_index] <= 1'b1;
         entry_beat1[fill_index] <= 1'b0;
         entry_mask_valid[fill_index] <= 1'b0;
       end
@@ -291,75 +308,121 @@ module mru_egress
   end
 
   // head of the skid
-  // The mask of a cell that reached the head before its lookup finished comes straight from
-  // the decoder.
   assign head_valid = entry_valid[read_pointer];
   assign head_dropped = entry_mask_valid[read_pointer] & entry_drop[read_pointer];
   assign head_mask_ready = entry_mask_valid[read_pointer] | (decode_lookup & (write_pointer == read_pointer));
   assign head_drop_now = entry_mask_valid[read_pointer] ? entry_drop[read_pointer] : uncorrectable;
-  assign head_mask_now = entry_mask_valid[read_pointer] ? entry_mask[read_pointer] : corrected_mask;
-
-  // The next contents of the egress register are formed without egr_ready, which only decides
-  // whether the register takes them, so the pin meets the last gate of every egress flop.
-  assign out_free = ~egr_valid | egr_ready;
 
   assign beat0_ready = head_valid & ~head_beat & head_mask_ready & ~head_dropped & (response_state != RESPONSE_BEAT1);
   assign beat1_ready = head_valid & head_beat & entry_beat1[read_pointer] & (response_state != RESPONSE_BEAT1);
-  assign send_beat1 = beat1_ready & out_free;
   assign drop_pop = head_valid & ~head_beat & head_dropped & entry_beat1[read_pointer];
-  assign skid_pop = send_beat1 | drop_pop;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      head_beat <= 1'b0;
-    end else if (out_free) begin
-      if (beat1_ready) begin
-        head_beat <= 1'b0;
-      end else if (beat0_ready & ~head_drop_now) begin
-        head_beat <= 1'b1;
-      end
-    end
-  end
-
-  // responses
   // A waiting response stops new picks and goes out once the cells picked before it have left.
   assign start_ready = (response_state == RESPONSE_WAIT) & (entry_valid == '0) & ~fetch_valid;
   assign finish_ready = response_state == RESPONSE_BEAT1;
-  assign response_start = start_ready & out_free;
-  assign response_finish = finish_ready & out_free;
   assign response_wait = response_state == RESPONSE_WAIT;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      response_state <= RESPONSE_IDLE;
-      cfg_resp_taken <= 1'b0;
+  // egress load
+  // egr_ready reaches every flop that depends on it through out_free alone, as the last select
+  // of two next values formed from registered state, reset included: one for a cycle in which
+  // the egress register loads and one for a cycle in which it holds. The release credits take
+  // the same select (egress_load).
+  assign out_free = ~egr_valid | egr_ready;
+  assign egress_load = out_free;
+
+  assign skid_pop_load = beat1_ready | drop_pop;
+  assign skid_pop_hold = drop_pop;
+  assign skid_pop = out_free ? skid_pop_load : skid_pop_hold;
+
+  // next state for a load and for a hold
+  always_comb begin
+    port_load = {(beat0_ready & ~head_drop_now) | beat1_ready | start_ready | finish_ready,
+                 beat1_ready | finish_ready,
+                 start_ready | finish_ready};
+    port_hold = {egr_valid, egr_last, egr_resp};
+
+    valid_load = entry_valid;
+    valid_hold = entry_valid;
+    if (skid_pop_load) begin
+      valid_load[read_pointer] = 1'b0;
+    end
+    if (skid_pop_hold) begin
+      valid_hold[read_pointer] = 1'b0;
+    end
+    if (fetch_valid) begin
+      valid_load[fill_index] = 1'b1;
+      valid_hold[fill_index] = 1'b1;
+    end
+    pointer_load = read_pointer ^ skid_pop_load;
+    pointer_hold = read_pointer ^ skid_pop_hold;
+
+    if (beat1_ready) begin
+      head_load = 1'b0;
+    end else if (beat0_ready & ~head_drop_now) begin
+      head_load = 1'b1;
     end else begin
-      case (response_state)
-        RESPONSE_IDLE: begin
-          if (cfg_resp_valid & ~cfg_resp_taken) begin
-            response_state <= RESPONSE_WAIT;
-          end
+      head_load = head_beat;
+    end
+    head_hold = head_beat;
+    taken_load = start_ready;
+
+    response_load = response_state;
+    response_hold = response_state;
+    case (response_state)
+      RESPONSE_IDLE: begin
+        if (cfg_resp_valid & ~cfg_resp_taken) begin
+          response_load = RESPONSE_WAIT;
+          response_hold = RESPONSE_WAIT;
         end
-        RESPONSE_WAIT: begin
-          if (response_start) begin
-            response_state <= RESPONSE_BEAT1;
-          end
+      end
+      RESPONSE_WAIT: begin
+        if (start_ready) begin
+          response_load = RESPONSE_BEAT1;
         end
-        default: begin
-          if (response_finish) begin
-            response_state <= RESPONSE_IDLE;
-          end
+      end
+      default: begin
+        if (finish_ready) begin
+          response_load = RESPONSE_IDLE;
         end
-      endcase
-      cfg_resp_taken <= response_start;
+      end
+    endcase
+
+    if (reset) begin
+      port_load = '0;
+      port_hold = '0;
+      valid_load = '0;
+      valid_hold = '0;
+      pointer_load = 1'b0;
+      pointer_hold = 1'b0;
+      head_load = 1'b0;
+      head_hold = 1'b0;
+      response_load = RESPONSE_IDLE;
+      response_hold = RESPONSE_IDLE;
+      taken_load = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      {egr_valid, egr_last, egr_resp} <= port_load;
+      entry_valid <= valid_load;
+      read_pointer <= pointer_load;
+      head_beat <= head_load;
+      response_state <= response_load;
+      cfg_resp_taken <= taken_load;
+    end else begin
+      {egr_valid, egr_last, egr_resp} <= port_hold;
+      entry_valid <= valid_hold;
+      read_pointer <= pointer_hold;
+      head_beat <= head_hold;
+      response_state <= response_hold;
+      cfg_resp_taken <= 1'b0;
     end
   end
 
   // egress register
-  // The source of the next beat depends on registered state only, so egr_ready reaches the
-  // data flops through their load enable alone. These flops keep their load multiplexer and
-  // get no clock gate, because a gate enabled by egr_ready would be clocked well ahead of the
-  // other port registers.
+  // The data flops keep their load multiplexer and get no clock gate, because a gate enabled
+  // by egr_ready would be clocked well ahead of the other port registers.
   always_comb begin
     if (response_state == RESPONSE_BEAT1) begin
       next_data = '0;
@@ -372,26 +435,27 @@ module mru_egress
     end
   end
 
+  // The group table word comes late. A mask still in decode is formed from the stored bits
+  // both as read and inverted, and each bit's syndrome match picks one of them, so the
+  // corrector's last gate is a select in front of the load select. Everything else is chosen
+  // from flops.
+  assign mask_bypass = ~(start_ready | finish_ready) & ~head_beat & ~entry_mask_valid[read_pointer];
+
   always_comb begin
-    if (start_ready | finish_ready) begin
-      mask_next = '0;
+    if (start_ready | finish_ready | mask_bypass) begin
+      mask_held = '0;
     end else if (~head_beat) begin
-      mask_next = head_mask_now;
+      mask_held = entry_mask[read_pointer];
     end else begin
-      mask_next = egr_mask;
+      mask_held = egr_mask;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      egr_valid <= 1'b0;
-      egr_last <= 1'b0;
-      egr_resp <= 1'b0;
-    end else if (out_free) begin
-      egr_valid <= (beat0_ready & ~head_drop_now) | beat1_ready | start_ready | finish_ready;
-      egr_last <= beat1_ready | finish_ready;
-      egr_resp <= start_ready | finish_ready;
-    end
+  assign mask_kept = (table_read_data[MASK_BITS-1:0] & {MASK_BITS{mask_bypass}}) | mask_held;
+  assign mask_flipped = (~table_read_data[MASK_BITS-1:0] & {MASK_BITS{mask_bypass}}) | mask_held;
+
+  for (genvar i = 0; i < MASK_BITS; i++) begin : g_mask
+    assign mask_next[i] = mask_flips[i] ? mask_flipped[i] : mask_kept[i];
   end
 
   always_ff @(posedge clk) begin
@@ -402,13 +466,15 @@ module mru_egress
   end
 
   // event pulses
+  // With egr_valid high the egress load equals egr_ready, so a transfer is the load of a
+  // valid register.
   always_ff @(posedge clk) begin
     if (reset) begin
       inc_released <= 1'b0;
       inc_corrected <= 1'b0;
       inc_uncorrected <= 1'b0;
     end else begin
-      inc_released <= egr_valid & egr_ready & egr_last & ~egr_resp;
+      inc_released <= out_free & egr_valid & egr_last & ~egr_resp;
       inc_corrected <= (decode_lookup | decode_config) & single_error;
       inc_uncorrected <= (decode_lookup | decode_config) & uncorrectable;
     end

@@ -44,7 +44,9 @@ module mru_release
   // egress
   output logic                        fetch_valid,
   output logic [PLANES-1:0]           fetch_plane,
-  input  logic                        skid_pop,
+  input  logic                        skid_pop_load,
+  input  logic                        skid_pop_hold,
+  input  logic                        egress_load,
   input  logic                        response_wait,
 
   // window return pins
@@ -78,7 +80,10 @@ module mru_release
   logic [FLOWS-1:0]     any_queued_flow;
   logic [FLOWS-1:0]     any_hold;
   logic [1:0]           credits;
-  logic [1:0]           credits_next;
+  logic [1:0]           credits_load;
+  logic [1:0]           credits_hold;
+  logic [2:0]           credit_load;
+  logic [2:0]           credit_hold;
   logic                 credit_ok;
   logic                 pick_enable;
   logic [FLOWS-1:0]     request;
@@ -207,16 +212,17 @@ module mru_release
   end
 
   // skid credits
-  assign credits_next = credits - 2'(picked) + 2'(skid_pop);
+  // The egress load picks the count for a skid head that leaves or one that stays, so
+  // egr_ready meets these flops at their last select. The credit_ok bit rides with each.
+  always_comb begin
+    credits_load = credits - 2'(picked) + 2'(skid_pop_load);
+    credits_hold = credits - 2'(picked) + 2'(skid_pop_hold);
+    credit_load = reset ? {2'(SKID_CELLS), 1'b1} : {credits_load, credits_load != 2'd0};
+    credit_hold = reset ? {2'(SKID_CELLS), 1'b1} : {credits_hold, credits_hold != 2'd0};
+  end
 
   always_ff @(posedge clk_release) begin
-    if (reset) begin
-      credits <= 2'(SKID_CELLS);
-      credit_ok <= 1'b1;
-    end else begin
-      credits <= credits_next;
-      credit_ok <= credits_next != 2'd0;
-    end
+    {credits, credit_ok} <= egress_load ? credit_load : credit_hold;
   end
 
   // expected sequences
