@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # eqcheck of a mru netlist against the RTL of rtl/files.f
 #   tools/eqcheck.sh --work DIR (--odb PLACED.odb | --netlist SYNTH.v) [--hints DIR] [--edit EDIT.tcl]
+#                    [--rtl ROOT]
+# --rtl takes the reference RTL from ROOT/rtl/files.f instead, such as another commit's.
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd -P)
@@ -16,6 +18,7 @@ odb=""
 netlist=""
 hints=$root/build/synth/stages
 edit=""
+rtl_root=$root
 while [ $# -gt 0 ]; do
     case $1 in
         --work) work=$2; shift 2 ;;
@@ -23,6 +26,7 @@ while [ $# -gt 0 ]; do
         --netlist) netlist=$2; shift 2 ;;
         --hints) hints=$2; shift 2 ;;
         --edit) edit=$2; shift 2 ;;
+        --rtl) rtl_root=$2; shift 2 ;;
         *) echo "eqcheck.sh: unknown argument $1" >&2; exit 2 ;;
     esac
 done
@@ -37,13 +41,14 @@ fi
 for tool in "$synthesis" "$place_route" "$equivalence"; do
     command -v "$tool" > /dev/null || { echo "eqcheck.sh: $tool not found" >&2; exit 2; }
 done
-for input in ${odb:+"$odb"} ${netlist:+"$netlist"} "$hints" ${edit:+"$edit"} "$root/rtl/files.f"; do
+for input in ${odb:+"$odb"} ${netlist:+"$netlist"} "$hints" ${edit:+"$edit"} "$rtl_root/rtl/files.f"; do
     [ -e "$input" ] || { echo "eqcheck.sh: $input is missing" >&2; exit 2; }
 done
 odb=${odb:+$(realpath "$odb")}
 netlist=${netlist:+$(realpath "$netlist")}
 hints=$(realpath "$hints")
 edit=${edit:+$(realpath "$edit")}
+rtl_root=$(realpath "$rtl_root")
 
 # eqcheck refuses any path through a symbolic link (build/ is one) and any
 # input in its own folder, so it runs in the real folder with inputs in in/.
@@ -68,10 +73,10 @@ while read -r line; do
     line=$(echo "$line" | xargs)
     [ -n "$line" ] || continue
     mkdir -p "in/$(dirname "$line")"
-    cp "$root/$line" "in/$line"
-    [ "$root/$line" -ot "$odb$netlist" ] || newer+=("$line")
+    cp "$rtl_root/$line" "in/$line"
+    [ "$rtl_root/$line" -ot "$odb$netlist" ] || newer+=("$line")
     sources+=("in/$line")
-done < "$root/rtl/files.f"
+done < "$rtl_root/rtl/files.f"
 
 # Slow-corner cells of every threshold the flow may use, and the SRAMs
 lib_dir=$(realpath "$flow_home/platforms/asap7/lib/NLDM")
