@@ -58,6 +58,14 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 set_dont_touch [get_nets {tx_room[0] tx_room[1] tx_room[2] tx_room[3]}]
 set_dont_touch [get_nets -hierarchical {u_config.register_known u_config.register_data[0] u_config.register_data[1] u_config.register_data[2] u_config.register_data[3]}]
 
+# The egress load enable keeps its name for the layout's buffer tree, and the
+# next values that it selects stay nets of their own, so that egr_ready meets
+# each of its flops at the last select alone
+set_dont_touch [get_nets -hierarchical {u_egress.out_free u_egress.port_load* u_egress.port_hold*
+    u_egress.valid_load* u_egress.valid_hold* u_egress.pointer_load u_egress.pointer_hold
+    u_egress.head_load u_egress.head_hold u_egress.response_load* u_egress.response_hold*
+    u_egress.taken_load u_release.credit_load* u_release.credit_hold*}]
+
 synthesize -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
