@@ -1,5 +1,6 @@
 # Before global placement: clock gates at the tap, port registers at their pins, pass-through stages in columns
 set flow_dir [file dirname [info script]]
+source $flow_dir/patch_points.tcl
 source $flow_dir/clock_gates.tcl
 source $flow_dir/port_registers.tcl
 source $flow_dir/passthrough_place.tcl

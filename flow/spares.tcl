@@ -242,13 +242,5 @@ puts "Spares: $spare_cells cells in $cluster clusters, $spare_flops of them flop
 # Supplies of the new cells
 global_connect
 
-# Patch points of metal-only changes: each plane's transmit room net and the
-# configuration unit's register read terms keep their names and get no buffers
-foreach name {tx_room[0] tx_room[1] tx_room[2] tx_room[3] u_config.register_known
-              u_config.register_data[0] u_config.register_data[1] u_config.register_data[2] u_config.register_data[3]} {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "spares: no net $name to keep as a patch point"
-    }
-    $net setDoNotTouch 1
-}
+# Patch points, marked again after the spares went in
+source [file join [file dirname [info script]] patch_points.tcl]
