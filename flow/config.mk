@@ -92,7 +92,9 @@ export MRU_HOLD_BRANCH_WINDOW = 40
 export PRE_FILLCELL_TCL = $(MRU_ROOT)/flow/hold_trim.tcl
 export MRU_HOLD_TRIM_ROUNDS = 5
 export MRU_HOLD_TRIM_MARGIN = 5
-# Strings fed from an input port keep 10 ps: at 5 ps sign-off read the
-# ingress data paths up to 6.5 ps lower than the trim's own views
-# (ing_data[150] at -1.0 ps in func and -3.6 ps in shift at FF).
-export MRU_HOLD_TRIM_MARGIN_PORT = 10
+# Strings fed from an input port keep 12 ps. At 5 ps sign-off read the
+# ingress data paths up to 6.5 ps lower than the trim's own views. On the
+# first layout at 0.800 ns, trimmed at 10 ps, sign-off read the port paths
+# down to +0.2 ps at FF (pl0_rx_valid to u_rx0.frame_state[1] in shift),
+# 9.8 ps below the trim's margin; 9.8 ps and 2 ps of allowance give 12 ps.
+export MRU_HOLD_TRIM_MARGIN_PORT = 12
