@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# eqcheck of a mru netlist against the RTL of rtl/files.f
+# eqcheck of a mru netlist against the RTL of rtl/files.f, or against the RTL of an earlier commit
 #   tools/eqcheck.sh --work DIR (--odb PLACED.odb | --netlist SYNTH.v) [--hints DIR] [--edit EDIT.tcl]
+#                    [--golden-rev REV [--golden-patch FILE.patch]]
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd -P)
@@ -16,6 +17,8 @@ odb=""
 netlist=""
 hints=$root/build/synth/stages
 edit=""
+golden_rev=""
+golden_patch=""
 while [ $# -gt 0 ]; do
     case $1 in
         --work) work=$2; shift 2 ;;
@@ -23,6 +26,8 @@ while [ $# -gt 0 ]; do
         --netlist) netlist=$2; shift 2 ;;
         --hints) hints=$2; shift 2 ;;
         --edit) edit=$2; shift 2 ;;
+        --golden-rev) golden_rev=$2; shift 2 ;;
+        --golden-patch) golden_patch=$2; shift 2 ;;
         *) echo "eqcheck.sh: unknown argument $1" >&2; exit 2 ;;
     esac
 done
@@ -34,16 +39,25 @@ if [ -n "$edit" ] && [ -z "$odb" ]; then
     echo "eqcheck.sh: --edit works on a placed database (--odb)" >&2
     exit 2
 fi
+if [ -n "$golden_patch" ] && [ -z "$golden_rev" ]; then
+    echo "eqcheck.sh: --golden-patch applies to the RTL of --golden-rev" >&2
+    exit 2
+fi
+if [ -n "$golden_rev" ] && ! git -C "$root" rev-parse --verify --quiet "$golden_rev^{commit}" > /dev/null; then
+    echo "eqcheck.sh: no commit $golden_rev" >&2
+    exit 2
+fi
 for tool in "$synthesis" "$place_route" "$equivalence"; do
     command -v "$tool" > /dev/null || { echo "eqcheck.sh: $tool not found" >&2; exit 2; }
 done
-for input in ${odb:+"$odb"} ${netlist:+"$netlist"} "$hints" ${edit:+"$edit"} "$root/rtl/files.f"; do
+for input in ${odb:+"$odb"} ${netlist:+"$netlist"} "$hints" ${edit:+"$edit"} ${golden_patch:+"$golden_patch"} "$root/rtl/files.f"; do
     [ -e "$input" ] || { echo "eqcheck.sh: $input is missing" >&2; exit 2; }
 done
 odb=${odb:+$(realpath "$odb")}
 netlist=${netlist:+$(realpath "$netlist")}
 hints=$(realpath "$hints")
 edit=${edit:+$(realpath "$edit")}
+golden_patch=${golden_patch:+$(realpath "$golden_patch")}
 
 # eqcheck refuses any path through a symbolic link (build/ is one) and any
 # input in its own folder, so it runs in the real folder with inputs in in/.
@@ -72,6 +86,27 @@ while read -r line; do
     [ "$root/$line" -ot "$odb$netlist" ] || newer+=("$line")
     sources+=("in/$line")
 done < "$root/rtl/files.f"
+
+# With --golden-rev the reference comes from that commit's RTL (and its file
+# list), so a restructured RTL is proved against the one it replaces. The
+# netlist must then come from synthesis of the current RTL.
+if [ -n "$golden_rev" ]; then
+    mkdir -p in/golden
+    git -C "$root" archive "$golden_rev" rtl | tar -x -C in/golden
+    if [ -n "$golden_patch" ]; then
+        patch -s -d in/golden -p1 < "$golden_patch" || { echo "eqcheck.sh: $golden_patch does not apply" >&2; exit 2; }
+    fi
+    sources=()
+    while read -r line; do
+        line=${line%%#*}
+        line=${line%%//*}
+        line=$(echo "$line" | xargs)
+        [ -n "$line" ] || continue
+        [ -f "in/golden/$line" ] || { echo "eqcheck.sh: $line is not in $golden_rev" >&2; exit 2; }
+        sources+=("in/golden/$line")
+    done < in/golden/rtl/files.f
+    echo "eqcheck.sh: reference from the RTL of $(git -C "$root" rev-parse --short "$golden_rev")${golden_patch:+ with $(basename "$golden_patch")}"
+fi
 
 # Slow-corner cells of every threshold the flow may use, and the SRAMs
 lib_dir=$(realpath "$flow_home/platforms/asap7/lib/NLDM")
