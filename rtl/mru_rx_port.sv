@@ -76,24 +76,56 @@ module mru_rx_port
   logic [1:0]           write_pointer;
   logic [1:0]           read_pointer;
 
-  logic                 beat0;
-  logic                 beat1;
-  logic                 keep_beat0;
-  logic                 keep_beat1;
-  logic                 cut_event;
-  logic                 orphan_event;
+  frame_state_t         frame_next;
+  logic                 frame_keep;
+  (* keep *) logic      start_due;
+  (* keep *) logic      pin_data0;
+  (* keep *) logic      pin_other0;
+  (* keep *) logic      pin_beat1;
+  (* keep *) logic      pin_rest;
+  logic [1:0]           write_pointer_next;
+  (* keep *) logic [1:0] pointer_if_data0;
+  (* keep *) logic [1:0] pointer_if_beat1;
+  (* keep *) logic [1:0] pointer_if_rest;
+  (* keep *) logic      orphan_if_beat1;
+  (* keep *) logic      orphan_if_other;
   logic [1:0]           open_index;
   logic [ENTRIES-1:0]   at_read;
   logic [ENTRIES-1:0]   at_write;
   logic [ENTRIES-1:0]   at_open;
-  logic [ENTRIES-1:0]   head_left;
+  logic [ENTRIES-1:0]   head_wait;
+  logic [ENTRIES-1:0]   head_start;
   logic [ENTRIES-1:0]   beat1_left;
+  logic [ENTRIES-1:0]   cut_kept;
+  (* keep *) logic [ENTRIES-1:0] head_if_data0_start;
+  (* keep *) logic [ENTRIES-1:0] head_if_data0_wait;
+  (* keep *) logic [ENTRIES-1:0] head_if_beat1_start;
+  (* keep *) logic [ENTRIES-1:0] head_if_beat1_wait;
+  (* keep *) logic [ENTRIES-1:0] head_if_rest_start;
+  (* keep *) logic [ENTRIES-1:0] head_if_rest_wait;
+  (* keep *) logic [ENTRIES-1:0] head_if_data0;
+  (* keep *) logic [ENTRIES-1:0] head_if_beat1;
+  (* keep *) logic [ENTRIES-1:0] head_if_rest;
+  (* keep *) logic [ENTRIES-1:0] beat1_if_data0;
+  (* keep *) logic [ENTRIES-1:0] beat1_if_beat1;
+  (* keep *) logic [ENTRIES-1:0] beat1_if_rest;
+  (* keep *) logic [ENTRIES-1:0] cut_if_data0;
+  (* keep *) logic [ENTRIES-1:0] cut_if_beat1;
+  (* keep *) logic [ENTRIES-1:0] cut_if_rest;
   logic [ENTRIES-1:0]   head_next;
   logic [ENTRIES-1:0]   beat1_next;
   logic [ENTRIES-1:0]   cut_next;
-  logic [ENTRIES-1:0]   heads_kept;
+  logic                 heads_none;
+  logic                 heads_one;
+  logic                 heads_two;
   logic                 none_waiting;
   logic                 one_waiting;
+  (* keep *) logic      free_if_data0_read;
+  (* keep *) logic      free_if_data0_idle;
+  (* keep *) logic      free_if_other_read;
+  (* keep *) logic      free_if_other_idle;
+  (* keep *) logic      free_if_data0;
+  (* keep *) logic      free_if_other;
 
   logic [BEAT_BITS-1:0] head_data;
   logic [1:0]           head_plane_seq;
@@ -102,7 +134,7 @@ module mru_rx_port
   logic                 complete;
   logic                 write_second;
   logic                 read_second;
-  logic                 slot_next;
+  logic                 slot_busy;
 
   logic                 flow_ok;
   logic [SEQ_BITS-1:0]  flow_expected;
@@ -130,26 +162,30 @@ module mru_rx_port
   // A beat 0 that comes with neither an early-valid nor a cell in progress is not loaded, so it
   // is ignored like a stray beat under a closed gate.
   assign beat_due = early | (frame_state != FRAME_IDLE);
-  assign beat0 = rx_valid & ~rx_last;
-  assign beat1 = rx_valid & rx_last;
-  assign keep_beat0 = beat0 & beat_due & (rx_data[KIND_LSB +: 2] == KIND_DATA);
-  assign keep_beat1 = beat1 & (frame_state == FRAME_KEEP);
-  assign cut_event = (frame_state == FRAME_KEEP) & ~beat1;
+  assign frame_keep = frame_state == FRAME_KEEP;
+  assign start_due = beat_due & ~reset;
   assign open_index = write_pointer - 2'd1;
+
+  // pin classes
+  // Every flop that the pins reach takes one next value per class, made from registered state
+  // with the reset folded in, and the class picks among them in the last gate (plP_rx_valid and
+  // plP_rx_last to u_rxP.entry_head, entry_cut, entry_beat1, write_pointer and frame_state). The
+  // classes and the values are kept nets, so that synthesis cannot fold a pin deeper.
+  assign pin_data0 = rx_valid & ~rx_last & (rx_data[KIND_LSB +: 2] == KIND_DATA);
+  assign pin_other0 = rx_valid & ~rx_last & (rx_data[KIND_LSB +: 2] != KIND_DATA);
+  assign pin_beat1 = rx_valid & rx_last;
+  assign pin_rest = ~(pin_data0 | pin_beat1);
+
+  assign frame_next = frame_state_t'({pin_other0 & start_due, pin_data0 & start_due});
+
+  always_ff @(posedge clk_region) begin
+    frame_state <= frame_next;
+  end
 
   // There is at most one event per cycle (a cut cell, an orphan beat or a non-data cell). A
   // non-data cell is counted in the cycle after its beat 0.
-  assign orphan_event = cut_event | (frame_state == FRAME_SKIP) | ((frame_state == FRAME_IDLE) & beat1);
-
-  always_ff @(posedge clk_region) begin
-    if (reset) begin
-      frame_state <= FRAME_IDLE;
-    end else if (beat0 & beat_due) begin
-      frame_state <= keep_beat0 ? FRAME_KEEP : FRAME_SKIP;
-    end else begin
-      frame_state <= FRAME_IDLE;
-    end
-  end
+  assign orphan_if_beat1 = ~reset & ((frame_state == FRAME_SKIP) | (frame_state == FRAME_IDLE));
+  assign orphan_if_other = ~reset & ((frame_state == FRAME_SKIP) | frame_keep);
 
   // capture ring
   // Every due beat is written at the write pointer, which only moves for kept beats. The slot
@@ -171,40 +207,61 @@ module mru_rx_port
     end
   end
 
+  assign pointer_if_data0 = reset ? 2'd0 : write_pointer + 2'(beat_due);
+  assign pointer_if_beat1 = reset ? 2'd0 : write_pointer + 2'(frame_keep);
+  assign pointer_if_rest = reset ? 2'd0 : write_pointer;
+  assign write_pointer_next = ({2{pin_data0}} & pointer_if_data0) | ({2{pin_beat1}} & pointer_if_beat1)
+                            | ({2{pin_rest}} & pointer_if_rest);
+
   always_ff @(posedge clk_region) begin
-    if (reset) begin
-      write_pointer <= 2'd0;
-    end else if (keep_beat0 | keep_beat1) begin
-      write_pointer <= write_pointer + 2'd1;
-    end
+    write_pointer <= write_pointer_next;
   end
 
   // entry flags
-  // The flags first take the read side, which comes from flops, and then the beat at the pins,
-  // so a pin meets two gates before its flop.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       at_read[i] = read_pointer == 2'(i);
       at_write[i] = write_pointer == 2'(i);
       at_open[i] = open_index == 2'(i);
-      head_left[i] = entry_head[i] & ~(at_read[i] & (discard | write_start));
+      head_wait[i] = entry_head[i] & ~(at_read[i] & discard);
+      head_start[i] = head_wait[i] & ~at_read[i];
       beat1_left[i] = entry_beat1[i] & ~(at_read[i] & complete);
-      head_next[i] = (at_write[i] & keep_beat0) | (head_left[i] & ~(at_write[i] & keep_beat1));
-      beat1_next[i] = (at_write[i] & keep_beat1) | (beat1_left[i] & ~(at_write[i] & keep_beat0));
-      cut_next[i] = (entry_cut[i] | (at_open[i] & cut_event)) & ~(at_write[i] & (keep_beat0 | keep_beat1));
+      cut_kept[i] = entry_cut[i] | (at_open[i] & frame_keep);
+
+      head_if_data0_start[i] = ~reset & (head_start[i] | (at_write[i] & beat_due));
+      head_if_data0_wait[i] = ~reset & (head_wait[i] | (at_write[i] & beat_due));
+      head_if_beat1_start[i] = ~reset & head_start[i] & ~(at_write[i] & frame_keep);
+      head_if_beat1_wait[i] = ~reset & head_wait[i] & ~(at_write[i] & frame_keep);
+      head_if_rest_start[i] = ~reset & head_start[i];
+      head_if_rest_wait[i] = ~reset & head_wait[i];
+
+      beat1_if_data0[i] = ~reset & beat1_left[i] & ~(at_write[i] & beat_due);
+      beat1_if_beat1[i] = ~reset & (beat1_left[i] | (at_write[i] & frame_keep));
+      beat1_if_rest[i] = ~reset & beat1_left[i];
+
+      cut_if_data0[i] = ~reset & cut_kept[i] & ~(at_write[i] & beat_due);
+      cut_if_beat1[i] = ~reset & entry_cut[i] & ~(at_write[i] & frame_keep);
+      cut_if_rest[i] = ~reset & cut_kept[i];
     end
   end
 
+  // The read side's write_start comes late from the arbiter through the reorder unit, so it picks
+  // between finished values just before the pin classes (u_rxP.release_free to u_rxP.entry_head).
+  assign head_if_data0 = write_start ? head_if_data0_start : head_if_data0_wait;
+  assign head_if_beat1 = write_start ? head_if_beat1_start : head_if_beat1_wait;
+  assign head_if_rest = write_start ? head_if_rest_start : head_if_rest_wait;
+
+  assign head_next = ({ENTRIES{pin_data0}} & head_if_data0) | ({ENTRIES{pin_beat1}} & head_if_beat1)
+                   | ({ENTRIES{pin_rest}} & head_if_rest);
+  assign beat1_next = ({ENTRIES{pin_data0}} & beat1_if_data0) | ({ENTRIES{pin_beat1}} & beat1_if_beat1)
+                    | ({ENTRIES{pin_rest}} & beat1_if_rest);
+  assign cut_next = ({ENTRIES{pin_data0}} & cut_if_data0) | ({ENTRIES{pin_beat1}} & cut_if_beat1)
+                  | ({ENTRIES{pin_rest}} & cut_if_rest);
+
   always_ff @(posedge clk_region) begin
-    if (reset) begin
-      entry_head <= '0;
-      entry_cut <= '0;
-      entry_beat1 <= '0;
-    end else begin
-      entry_head <= head_next;
-      entry_cut <= cut_next;
-      entry_beat1 <= beat1_next;
-    end
+    entry_head <= head_next;
+    entry_cut <= cut_next;
+    entry_beat1 <= beat1_next;
   end
 
   // ring head
@@ -233,25 +290,29 @@ module mru_rx_port
   // one captured cell waits. Both parts are folded into one flop, so the arbiter sees a single
   // plane enable. A slot starts at this edge whenever the memory is free and either side asks.
   // The cells still waiting after this edge are the heads left by a discard (a slot start does
-  // not count) plus a beat 0 kept now, which enters last so the pins meet one gate.
-  assign slot_next = ~(write_second | read_second) & (read_start | write_request);
+  // not count) plus a beat 0 kept now. A discard clears a head that is set, so it takes one off
+  // the count of the heads, and it picks between counts made from the flags alone
+  // (u_rxP.read_pointer to u_rxP.release_free).
+  assign heads_none = entry_head == 4'b0000;
+  assign heads_one = (entry_head == 4'b0001) | (entry_head == 4'b0010) | (entry_head == 4'b0100)
+                   | (entry_head == 4'b1000);
+  assign heads_two = (entry_head == 4'b0011) | (entry_head == 4'b0101) | (entry_head == 4'b0110)
+                   | (entry_head == 4'b1001) | (entry_head == 4'b1010) | (entry_head == 4'b1100);
+  assign none_waiting = discard ? heads_one : heads_none;
+  assign one_waiting = discard ? heads_two : heads_one;
 
-  always_comb begin
-    heads_kept = entry_head;
-    if (discard) begin
-      heads_kept[read_pointer] = 1'b0;
-    end
-  end
-
-  assign none_waiting = heads_kept == 4'b0000;
-  assign one_waiting = (heads_kept == 4'b0001) | (heads_kept == 4'b0010) | (heads_kept == 4'b0100) | (heads_kept == 4'b1000);
+  // read_start is as late as write_start and picks in the same place (u_rxP.release_free to
+  // u_rxP.release_free).
+  assign slot_busy = write_second | read_second;
+  assign free_if_data0_read = reset | (slot_busy & (none_waiting | (one_waiting & ~beat_due)));
+  assign free_if_data0_idle = reset | (~(~slot_busy & write_request) & (none_waiting | (one_waiting & ~beat_due)));
+  assign free_if_other_read = reset | (slot_busy & (none_waiting | one_waiting));
+  assign free_if_other_idle = reset | (~(~slot_busy & write_request) & (none_waiting | one_waiting));
+  assign free_if_data0 = read_start ? free_if_data0_read : free_if_data0_idle;
+  assign free_if_other = read_start ? free_if_other_read : free_if_other_idle;
 
   always_ff @(posedge clk_region) begin
-    if (reset) begin
-      release_free <= 1'b1;
-    end else begin
-      release_free <= ~slot_next & (none_waiting | (one_waiting & ~keep_beat0));
-    end
+    release_free <= pin_data0 ? free_if_data0 : free_if_other;
   end
 
   // header checks in the first cycle of the slot
@@ -312,17 +373,19 @@ module mru_rx_port
 
   // events and window returns of dropped cells
   always_ff @(posedge clk_region) begin
+    count_orphan <= pin_beat1 ? orphan_if_beat1 : orphan_if_other;
+  end
+
+  always_ff @(posedge clk_region) begin
     if (reset) begin
       count_stale <= 1'b0;
       count_full <= 1'b0;
-      count_orphan <= 1'b0;
       count_flow_drop <= 1'b0;
       count_gap <= 2'd0;
       drop_return_valid <= 1'b0;
     end else begin
       count_stale <= complete & slot_flow_ok & slot_stale;
       count_full <= complete & slot_flow_ok & ~slot_stale & slot_full;
-      count_orphan <= orphan_event;
       count_flow_drop <= complete & ~slot_flow_ok;
       count_gap <= (complete & slot_flow_ok) ? slot_gap : 2'd0;
       drop_return_valid <= complete & slot_flow_ok & (slot_stale | slot_full);
