@@ -56,6 +56,7 @@ module mru_rx_port
 );
 
   localparam int ENTRIES = 4;
+  localparam int LIVE_BITS = $clog2(LIVE_RANGE);
 
   typedef enum logic [1:0] {
     FRAME_IDLE,
@@ -138,7 +139,9 @@ module mru_rx_port
 
   logic                 flow_ok;
   logic [SEQ_BITS-1:0]  flow_expected;
-  logic [SEQ_BITS-1:0]  distance;
+  logic                 low_behind;
+  logic [SEQ_BITS-LIVE_BITS-1:0] high_step;
+  logic                 stale;
   logic [1:0]           plane_seq_expected [FLOWS];
   logic [1:0]           flow_plane_seq_expected;
   logic [1:0]           gap;
@@ -332,7 +335,13 @@ module mru_rx_port
     end
   end
 
-  assign distance = write_seq - flow_expected;
+  // A cell is stale when it is LIVE_RANGE or more ahead of the expected sequence, that is when the
+  // high bits of the difference are not zero. They are the difference of the high bits less the
+  // borrow of the low ones, so the low compare only picks between two finished results
+  // (u_rxP.read_pointer to u_rxP.slot_stale).
+  assign low_behind = write_seq[LIVE_BITS-1:0] < flow_expected[LIVE_BITS-1:0];
+  assign high_step = write_seq[SEQ_BITS-1:LIVE_BITS] - flow_expected[SEQ_BITS-1:LIVE_BITS];
+  assign stale = low_behind ? (high_step != 1) : (high_step != 0);
   assign gap = head_plane_seq - flow_plane_seq_expected;
 
   // Beat 0 is stored with the gap count in its plane-sequence field.
@@ -347,7 +356,7 @@ module mru_rx_port
     if (write_start) begin
       slot_flow <= write_flow;
       slot_flow_ok <= flow_ok;
-      slot_stale <= (distance >= SEQ_BITS'(LIVE_RANGE));
+      slot_stale <= stale;
       slot_full <= write_full;
       slot_gap <= gap;
       slot_plane_seq <= head_plane_seq;
