@@ -59,10 +59,18 @@ module mru_reorder
 
   logic                 write_flow_ok;
   logic [1:0]           write_tail;
-  logic [FLOWS-1:0]     read_select;
-  logic [FLOW_BITS-1:0] read_flow;
-  logic [1:0]           read_pointer;
+  (* keep *) logic [FLOWS-1:0] read_ready;
+  (* keep *) logic [FLOWS-1:0] read_select;
+  (* keep *) logic [FLOW_BITS-1:0] read_flow;
+  (* keep *) logic [1:0] read_pointer;
   logic                 write_memory;
+  logic                 write_first;
+  logic                 write_second_commit;
+  (* keep *) logic      memory_enable_idle;
+  (* keep *) logic      memory_write_idle;
+  (* keep *) logic [7:0] write_address;
+  (* keep *) logic      table_enable_idle;
+  (* keep *) logic [FLOW_BITS-1:0] write_table_address;
 
   logic                 memory_enable;
   logic                 memory_write;
@@ -101,8 +109,11 @@ module mru_reorder
   // release read
   // The arbiter's grant meets this plane's match flags and its release enable, which holds only
   // while the plane is not busy. The head row address then comes out of one AND-OR, and
-  // read_start is the last select everywhere below.
-  assign read_select = read_grant & head_match & {FLOWS{read_enable}};
+  // read_start is the last select everywhere below. Everything that does not wait for the grant
+  // is a kept net, so that synthesis leaves only the AND, the OR trees and the last select
+  // behind the grant (u_rxP.release_free to u_reorderP.u_mem.u_ram/addr_in).
+  assign read_ready = head_match & {FLOWS{read_enable}};
+  assign read_select = read_grant & read_ready;
   assign read_start = read_select != '0;
 
   always_comb begin
@@ -115,7 +126,9 @@ module mru_reorder
   end
 
   // slot ownership
-  assign write_start = write_request & ~busy & ~read_start;
+  assign write_first = write_request & ~busy;
+  assign write_second_commit = writing & write_commit;
+  assign write_start = write_first & ~read_start;
   assign write_memory = write_flow_ok & ~write_full;
 
   always_ff @(posedge clk) begin
@@ -139,17 +152,12 @@ module mru_reorder
   end
 
   // reorder memory, row {flow, slot, beat}
-  assign memory_enable = read_start | reading | (writing & write_commit) | (~busy & write_request);
-  assign memory_write = (writing & write_commit) | (write_start & write_memory);
-
-  always_comb begin
-    if (busy) begin
-      memory_address = {slot_flow, slot_pointer, 1'b1};
-    end else begin
-      memory_address = {write_flow, write_tail, 1'b0};
-    end
-    memory_address = {read_flow, read_pointer, 1'b0} | (memory_address & {8{~read_start}});
-  end
+  assign memory_enable_idle = reading | write_second_commit | write_first;
+  assign memory_write_idle = write_second_commit | (write_first & write_memory);
+  assign write_address = busy ? {slot_flow, slot_pointer, 1'b1} : {write_flow, write_tail, 1'b0};
+  assign memory_enable = read_start | memory_enable_idle;
+  assign memory_write = read_start ? write_second_commit : memory_write_idle;
+  assign memory_address = read_start ? {read_flow, read_pointer, 1'b0} : write_address;
 
   mru_ram_256x256 u_mem (
     .clk          (clk),
@@ -163,9 +171,11 @@ module mru_reorder
   assign read_gap = read_data[PLANE_SEQ_LSB +: 2];
 
   // queue table, row = flow
-  assign table_enable = read_start | (writing & write_commit) | (~busy & write_request);
-  assign table_write = writing & write_commit;
-  assign table_address = read_flow | ((busy ? slot_flow : write_flow) & {FLOW_BITS{~read_start}});
+  assign table_enable_idle = write_second_commit | write_first;
+  assign write_table_address = busy ? slot_flow : write_flow;
+  assign table_enable = read_start | table_enable_idle;
+  assign table_write = write_second_commit;
+  assign table_address = read_start ? read_flow : write_table_address;
 
   // Each slot takes a constant part-select. A variable one becomes a shift by a negative amount
   // in the synthesized netlist, which Verilator evaluates wrongly.
@@ -188,7 +198,7 @@ module mru_reorder
 
   // summary update in the second cycle of a slot
   assign pop = reading;
-  assign push = writing & write_commit;
+  assign push = write_second_commit;
 
   assign next_head_slot = slot_pointer + 2'd1;
   assign next_head_seq = table_read_data[next_head_slot * SEQ_BITS +: SEQ_BITS];
