@@ -7,8 +7,18 @@ set faults {}
 set report $::env(REPORTS_DIR)/3_place_checks.rpt
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock > $report
 set stream [open $report]
-set gaps [string trim [read $stream]]
+set gaps {}
+# A library message that the timer prints while it checks (such as STA-1122
+# on a cell's table) lands in the report too; it is shown, not counted.
+foreach line [split [read $stream] \n] {
+    if {[regexp {^\[(WARNING|INFO) [A-Z]+-[0-9]+\]} $line]} {
+        puts "Placement checks: not a constraint gap: $line"
+    } elseif {[string trim $line] ne ""} {
+        lappend gaps $line
+    }
+}
 close $stream
+set gaps [join $gaps \n]
 if {$gaps ne ""} {
     lappend faults "constraints: see $report"
     puts $gaps
