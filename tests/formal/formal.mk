@@ -41,3 +41,5 @@ scopes:
 	$(PYTHON) $(FORMAL_DIR)/make_scope.py reorder3 $(FORMAL_DIR)/scope_reorder3.sv u_reorder3
 	$(PYTHON) $(FORMAL_DIR)/make_scope.py south3 $(FORMAL_DIR)/scope_south3.sv \
 	  u_clocks u_resets u_reorder3 u_release u_egress
+	$(PYTHON) $(FORMAL_DIR)/make_scope.py south3rx $(FORMAL_DIR)/scope_south3rx.sv \
+	  u_clocks u_resets u_rx3 u_reorder3 u_release u_egress

@@ -296,7 +296,9 @@ def main():
         code, _ = run([sys.executable, os.path.join(HERE, "step_miter.py"), "mapped.json",
                        "step.json", entry["scope_top"], "formal_changed", "formal_step"]
                       + (["--separate"] + entry["separate"] if entry.get("separate") else [])
-                      + (["--free-reads"] + entry["free_reads"] if entry.get("free_reads") else []),
+                      + (["--free-reads"] + entry["free_reads"] if entry.get("free_reads") else [])
+                      + (["--stale-reads"] + entry["stale_reads"] if entry.get("stale_reads")
+                         else []),
                       os.path.join(work, "step.log"), cwd=work)
         if code == 0:
             with open(os.path.join(work, "step.ys"), "w") as f:

@@ -25,8 +25,16 @@ A memory cell named with --free-reads keeps a read register in each copy instead
 free word, the same for both copies, in each step in which that copy enables the memory, and where
 both copies read in one step their addresses are compared; the chip enables are then not compared.
 
+A memory cell named with --stale-reads keeps the original's read register alone, loaded as for
+--free-reads, and a stale flag. The flag clears in a step in which both copies read (their
+addresses are compared) and sets in a step in which only one of them reads. While it is set, the
+changed copy sees a new free word in every step in place of the original's read data. This
+covers whatever the changed copy's own read register could hold then, so a proof holds for the
+real pair of read registers too, and the invariant needs one flag rather than a relation between
+two words.
+
 Usage: step_miter.py IN.json OUT.json ORIGINAL CHANGED NEW_MODULE [--separate REGEX...]
-       [--free-reads CELL...]
+       [--free-reads CELL...] [--stale-reads CELL...]
 """
 
 import json
@@ -47,14 +55,16 @@ def binary(value, width=32):
 
 def main():
     src, dst, gold_name, changed_name, new_name = sys.argv[1:6]
-    separate, free_reads, key = [], [], None
+    separate, free_reads, stale_reads, key = [], [], [], None
     for arg in sys.argv[6:]:
-        if arg in ("--separate", "--free-reads"):
+        if arg in ("--separate", "--free-reads", "--stale-reads"):
             key = arg
         elif key == "--separate":
             separate.append(arg)
         elif key == "--free-reads":
             free_reads.append(arg)
+        elif key == "--stale-reads":
+            stale_reads.append(arg)
         else:
             raise SystemExit(f"argument not read: {arg}")
     design = json.load(open(src))
@@ -146,11 +156,15 @@ def main():
     changed_cut = {n: c for n, c in changed["cells"].items() if c["type"] in CUT}
     if set(gold_cut) != set(changed_cut):
         raise SystemExit("the copies' memory cells differ")
-    for name in free_reads:
-        if name not in gold_cut:
-            raise SystemExit(f"--free-reads {name}: no such memory cell")
+    for option, names in (("--free-reads", free_reads), ("--stale-reads", stale_reads)):
+        for name in names:
+            if name not in gold_cut:
+                raise SystemExit(f"{option} {name}: no such memory cell")
+    if set(free_reads) & set(stale_reads):
+        raise SystemExit("a memory cell is named with both --free-reads and --stale-reads")
+    own_reads = set(free_reads) | set(stale_reads)
     for name, cell in changed_cut.items():
-        if name in free_reads:
+        if name in own_reads:
             continue
         for cb, gb in zip(cell["connections"]["rd_out"], gold_cut[name]["connections"]["rd_out"]):
             mapping[cb] = gb
@@ -205,6 +219,13 @@ def main():
                                      "attributes": {}, "port_directions": ports,
                                      "connections": conn}
         return out
+
+    def dff(label, clk, d, q):
+        cells[f"$formal_{label}"] = {
+            "hide_name": 1, "type": "$dff",
+            "parameters": {"CLK_POLARITY": binary(1), "WIDTH": binary(len(q))},
+            "attributes": {}, "port_directions": {"CLK": "input", "D": "input", "Q": "output"},
+            "connections": {"CLK": clk, "D": d, "Q": q}}
 
     def logic(kind, a, b, label):
         return make(kind, {"A_SIGNED": binary(0), "B_SIGNED": binary(0), "A_WIDTH": binary(len(a)),
@@ -271,6 +292,34 @@ def main():
                     "attributes": {}, "port_directions": {"CLK": "input", "D": "input",
                                                           "Q": "output"},
                     "connections": {"CLK": gc["clk"], "D": d, "Q": q}}
+        if name in stale_reads:
+            word = [fresh() for _ in gc["rd_out"]]
+            d = make("$mux", {"WIDTH": binary(len(word))}, {"A": gc["rd_out"], "B": word, "S": ge},
+                     f"{name}.gold_read_next", len(word))
+            dff(f"{name}.gold_read", gc["clk"], d, gc["rd_out"])
+
+            # stale flag: cleared when both copies read, set when one reads alone
+            stale = [fresh()]
+            either = logic("$or", ge, ce, f"{name}.either_read")
+            both_now = logic("$and", ge, ce, f"{name}.both_read_now")
+            not_both = make("$not", {"A_SIGNED": binary(0), "A_WIDTH": binary(1),
+                                     "Y_WIDTH": binary(1)}, {"A": both_now},
+                            f"{name}.not_both_read", 1)
+            stale_next = make("$mux", {"WIDTH": binary(1)}, {"A": stale, "B": not_both,
+                                                              "S": either},
+                              f"{name}.stale_next", 1)
+            dff(f"{name}.stale", gc["clk"], stale_next, stale)
+            netnames_extra[f"formal_stale.{name}"] = {"hide_name": 0, "bits": stale,
+                                                      "attributes": {}}
+
+            # the changed copy sees the original's word, or any word while stale
+            other = [fresh() for _ in gc["rd_out"]]
+            cells[f"$formal_{name}.changed_read"] = {
+                "hide_name": 1, "type": "$mux", "parameters": {"WIDTH": binary(len(other))},
+                "attributes": {}, "port_directions": {"A": "input", "B": "input", "S": "input",
+                                                      "Y": "output"},
+                "connections": {"A": gc["rd_out"], "B": other, "S": stale, "Y": cc["rd_out"]}}
+        if name in own_reads:
             both = logic("$and", ge, ce, f"{name}.both_read")
             n = len(gc["addr_in"])
             compare(logic("$and", gc["addr_in"], both * n, f"{name}.gold_read_address"),
@@ -282,7 +331,7 @@ def main():
         cw = logic("$and", cc["we_in"], ce, f"{name}.changed_write")
         compare(gw, cw, f"{name}.write")
         n = len(gc["addr_in"])
-        if name in free_reads:
+        if name in own_reads:
             # reads were compared above; the address counts here only for a write
             ga_mask, ca_mask = gw, cw
         else:
