@@ -258,3 +258,13 @@ Commits are those of the RTL and scripts that the run used.
      - 0 (router), drc pass
      - 10,794 (no cell changed)
      - `spares and the change <16_spares_eco.rst>`_
+   * - mutant survivors of the fast grade, proofs
+     - f76c5f6
+     - proofs only
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants of the fast grade <17_mutants_fast.rst>`_
