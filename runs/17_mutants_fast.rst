@@ -4,8 +4,7 @@ Mutant survivors of the fast grade
 The sign-off command's mutant check at the fast grade (``signoff run signoff/mru_fast.toml --only
 lock,design,bench,coverage,mutants`` on commit fe5ef50) caught 26 of 30, with survivors 11, 13, 20
 and 29. Release 1.3's draw had 27 of 30 with survivors 11, 20 and 29. Survivor 13 was set aside by
-the command's own rule then (reads of a RAM that no output uses), and now it is not; why the
-command's analysis did not set it aside this time was not looked into. Neither the RTL nor the
+the command's own rule then, and now it is not; why was not looked into. Neither the RTL nor the
 testbench changed here, and the mutant check was not run again.
 
 Each survivor was taken to the sequential miter proofs of ``tests/formal`` (README there). The
@@ -26,7 +25,9 @@ the original reads too, at the same address: the pick raises ``read_start``, and
 the enable for the beat 1 read. A head that can be picked has a queued cell, so the south gate is
 open at both edges. Writes are the same in both designs, because the write enable only rises
 together with the chip enable. No pin sequence can therefore show the change, and no test was
-written for it.
+written for it. The one counterexample found before (release 1.2, proofs record) raised
+``scan_en``, which the interface specification keeps low in functional and capture mode. With it
+high the flops shift their chains, which the RTL does not hold, so the proofs hold it low.
 
 The proof in the ``south3`` scope (clocks, resets, reorder unit 3, release, egress) stopped at its
 time limit again, both with a read register in each copy and with a new stale-read model, in which
@@ -47,14 +48,15 @@ model is proved by PDR:
 The stale flag has its own check in both scopes. It is a change outside the draw that leaves
 ``reading`` out of the memory's chip enable, so the original reads beat 1 alone. Both checks end
 in a counterexample at ``u_egress.entry_data1``. On a copy of the RTL with the same change, built
-in Verilator as ``make bench`` builds it, the ``latency`` and ``workload`` runs fail at 0.800 ns (``ERROR cycle 117: egress flow 0
-sequence 0 beat 1 differs``, ``BENCH FAIL: 21 errors in latency``).
+in Verilator as ``make bench`` builds it, the ``latency`` and ``workload`` runs fail at 0.800 ns
+(``ERROR cycle 117: egress flow 0 sequence 0 beat 1 differs``, ``BENCH FAIL: 21 errors in
+latency``).
 
 Survivor 29
 -----------
 
 The change leaves flow 6's head pointer in reorder unit 3 as it was at a core reset, so its later
-cells use other rows of the memory and the table. Reads and writes both count from the same
+cells use other rows of the memory and other slots of the flow's table row. Reads and writes both count from the same
 pointer, so by reasoning nothing at the pins changes, but the two designs differ in state and only
 the two-copy miter fits. Its bounded search found no difference within 5 steps, which is fewer
 than the shortest sequence that could show it. It stays undecided.
