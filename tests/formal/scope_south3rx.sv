@@ -174,7 +174,9 @@ module formal_south3rx
   logic egress_gate_share;
   logic fetch_valid;
   logic [PLANES-1:0] fetch_plane;
-  logic skid_pop;
+  logic skid_pop_load;
+  logic skid_pop_hold;
+  logic egress_load;
   logic response_wait;
 
   mru_clocks u_clocks (
@@ -297,7 +299,9 @@ module formal_south3rx
     .rx_count_gap       (rx_count_gap),
     .fetch_valid        (fetch_valid),
     .fetch_plane        (fetch_plane),
-    .skid_pop           (skid_pop),
+    .skid_pop_load      (skid_pop_load),
+    .skid_pop_hold      (skid_pop_hold),
+    .egress_load        (egress_load),
     .response_wait      (response_wait),
     .win_out_valid      (win_out_valid),
     .win_out_flow       (win_out_flow),
@@ -323,7 +327,9 @@ module formal_south3rx
     .plane_read_data  (plane_read_data),
     .fetch_valid      (fetch_valid),
     .fetch_plane      (fetch_plane),
-    .skid_pop         (skid_pop),
+    .skid_pop_load    (skid_pop_load),
+    .skid_pop_hold    (skid_pop_hold),
+    .egress_load      (egress_load),
     .response_wait    (response_wait),
     .egr_ready        (egr_ready),
     .egr_valid        (egr_valid),
