@@ -545,28 +545,38 @@ the macros to their M4 supply stripes, M6, and M7 straps, which are the block's 
 Timing budgets
 --------------
 
+The outside budgets are the same in picoseconds at both grades, so the fast grade takes its
+141 ps from the paths inside the block.
+
 .. list-table::
    :header-rows: 1
 
    * - path
-     - budget (ps)
+     - mission grade (ps)
+     - fast grade (ps)
      - derivation
    * - register to register, ``core_clk``
      - about 865
-     - 941 less 30 uncertainty, less 5% derate on the path
+     - about 732
+     - period less 30 uncertainty, less 5% derate on the path
    * - SRAM read to register
      - about 570
-     - 865 less a read of 218 ps typical, 240 ps with the 10% derate, and the setup
+     - about 440
+     - the above less a read of 218 ps typical, 240 ps with the 10% derate, and the setup
    * - ingress or egress pin to register
      - 536
-     - 941 less 375 outside, less 30 uncertainty
+     - 395
+     - period less 375 outside, less 30 uncertainty
    * - plane pin to register
      - 441
-     - 941 less 470, less 30, so the capture register sits under its pin
+     - 300
+     - period less 470, less 30, so the capture register sits under its pin
    * - pass-through pin to stage, stage to pin
+     - 415
      - 415
      - 800 less 360, less 25
    * - pass-through stage to stage
+     - 775
      - 775
      - 800 less 25
 
