@@ -57,6 +57,11 @@ proc hold_endpoints {limit} {
 
 # margins: kind to margin in ps, with "default" for kinds not named
 proc repair_hold_by_kind {margins setup_margin} {
+    # Hold delay from the kit's delay cells: one HB cell stands for two to
+    # four BUFx2 on a receive pin's path, for less power. Only hold repair
+    # may take them.
+    set delay_cells [get_lib_cells */HB*_ASAP7_75t_R]
+    unset_dont_use $delay_cells
     set highest [tcl::mathfunc::max {*}[dict values $margins]]
     set kinds [hold_endpoints $highest]
     dict for {kind pins} $kinds {
@@ -77,4 +82,5 @@ proc repair_hold_by_kind {margins setup_margin} {
             unset_path_exceptions -hold -to $others
         }
     }
+    set_dont_use $delay_cells
 }

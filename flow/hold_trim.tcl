@@ -79,7 +79,7 @@ proc from_port {inst} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
             return 0
         }
         set net [[$driver findITerm A] getNet]

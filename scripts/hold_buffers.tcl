@@ -38,7 +38,7 @@ if {$block eq "NULL" || ![llength [$block getInsts]]} {
 }
 
 proc is_buffer {inst} {
-    regexp {^BUF} [[$inst getMaster] getName]
+    regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
 proc is_hold {inst} {
     expr {[info exists ::hold([$inst getName])]}
@@ -254,6 +254,7 @@ set titles {
 foreach key [concat $kinds total] {
     set count($key) 0
     set small($key) 0
+    set delay($key) 0
     set area($key) 0.0
 }
 set unit [$block getDbUnitsPerMicron]
@@ -264,17 +265,19 @@ foreach name [array names hold] {
         incr count($key)
         if {[regexp {^BUFx2_} [$master getName]]} {
             incr small($key)
+        } elseif {[regexp {^HB} [$master getName]]} {
+            incr delay($key)
         }
         set area($key) [expr {$area($key) + $size}]
     }
 }
 
 puts "Hold buffers of [$block getName] from $db_file"
-puts [format "%-28s %8s %8s %8s %10s" kind count BUFx2 "BUFx4+" "area um2"]
+puts [format "%-28s %8s %8s %8s %8s %10s" kind count BUFx2 "HB" "BUFx3+" "area um2"]
 foreach key [concat $kinds total] {
     set title [expr {$key eq "total" ? "total" : [dict get $titles $key]}]
-    puts [format "%-28s %8d %8d %8d %10.2f" $title $count($key) $small($key) \
-        [expr {$count($key) - $small($key)}] $area($key)]
+    puts [format "%-28s %8d %8d %8d %8d %10.2f" $title $count($key) $small($key) $delay($key) \
+        [expr {$count($key) - $small($key) - $delay($key)}] $area($key)]
 }
 if {[llength $firsts]} {
     puts "Strings: [llength $firsts], the longest $longest buffers (from $longest_first)"

@@ -26,6 +26,7 @@ KINDS = (
     ("DLL", "register"),
     ("ICG", "gate"),
     ("BUF", "buffer"),
+    ("HB", "buffer"),
     ("INV", "inverter"),
     ("CKINVDC", "inverter"),
     ("A2O1A1", "logic"),

@@ -48,7 +48,7 @@ proc loads_below {net} {
             lappend entries [$inst getName]
         } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
             lassign [loads_below [$output getNet]] more_entries more_others
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] || ([llength $more_entries] && !$more_others)} {
+            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || ([llength $more_entries] && !$more_others)} {
                 lappend entries {*}$more_entries
                 incr others $more_others
             } else {
@@ -67,7 +67,7 @@ proc count_buffers {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
         set output [[$inst findITerm Y] getNet]
         lassign [loads_below $output] entries others
         set place [expr {$others ? "before" : "after"}]
