@@ -38,13 +38,22 @@ proc hold_branch_update {} {
     }
 }
 
-# Hold buffers on setup paths within the limit, worst first
+# Hold buffers on setup paths within the limit, worst first. Paths from an
+# input pin are left out: at 0.800 ns the plane data pins' paths to
+# entry_data lie in the window, and a hold buffer there pads the pin's only
+# path to its flop, so there is no branch to move it to.
 proc hold_branch_candidates {limit} {
     set corner [sta::find_corner slow]
     set options [expr {$corner eq "NULL" ? {} : [list -corner $corner]}]
     set found {}
+    set ::hold_branch_port_paths 0
     foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
             -unique_paths_to_endpoint -slack_max $limit -sort_by_slack {*}$options] {
+        set start [get_property $path startpoint]
+        if {[$start is_top_level_port]} {
+            incr ::hold_branch_port_paths
+            continue
+        }
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
@@ -281,7 +290,8 @@ proc move_hold_buffers_off_setup {margins stage} {
                 lappend buffers $name
             }
         }
-        set line "pass $pass: worst setup [hold_branch_ps $worst] ps, [llength $buffers] hold buffers within [hold_branch_ps $limit] ps"
+        set line "pass $pass: worst setup [hold_branch_ps $worst] ps, [llength $buffers] hold buffers within [hold_branch_ps $limit] ps,\
+            $::hold_branch_port_paths paths from input pins left out"
         puts "Hold branches: $line"
         puts $record $line
         if {![llength $buffers]} break
