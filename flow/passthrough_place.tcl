@@ -180,3 +180,68 @@ foreach {stage port side} {2 pt_in west 3 pt_out east} {
     puts [format "Pass-through: stage %d in %d column(s) from %.3f to %.3f um, following %s" \
         $stage $columns [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] $port]
 }
+
+# Reset gates of stages 2 and 3 beside their flops, on the side their data
+# comes from where the window leaves room. Left to global placement, a
+# stage-2 gate settled on the wire from its stage-1 driver, a median 13 um
+# and up to 80 um from its flop, and a hundred of them piled up east of the
+# column's south end, so those bits crossed the column three times. They
+# are fixed for global placement only; link_reset.tcl builds their buffers.
+proc d_driver {inst} {
+    set net [[$inst findITerm D] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return [$iterm getInst]
+            }
+        }
+    }
+    error "pass-through: no driver on the D pin of [$inst getName]"
+}
+
+set reach [expr {round(3.0 * $dbu)}]
+set ::mru_reset_gates {}
+foreach {stage side} {2 east 3 west} {
+    dict for {bit flop} $stage_flops($stage) {
+        set gate [d_driver $flop]
+        set inputs 0
+        foreach iterm [$gate getITerms] {
+            incr inputs [$iterm isInputSignal]
+        }
+        if {$inputs != 2 || [$gate isFixed]} {
+            error "pass-through: [$gate getName] before [$flop getName] is not a two-input reset gate"
+        }
+        set box [$flop getBBox]
+        set width [[$gate getMaster] getWidth]
+        if {$side eq "east"} {
+            set x0 [$box xMax]
+            set x1 [expr {[$box xMax] + $reach}]
+            set nearest west
+        } else {
+            set x0 [expr {[$box xMin] - $reach}]
+            set x1 [$box xMin]
+            set nearest east
+        }
+        set placed 0
+        foreach offset {0 1 -1 2 -2 3 -3} {
+            set y [expr {[$box yMin] + $offset * $row_height}]
+            set index [lsearch -integer -index 0 $rows $y]
+            if {$index < 0} continue
+            set row [lindex $rows $index 1]
+            set spans [expr {[info exists taken($y)] ? $taken($y) : {}}]
+            set x [free_site $spans [[$row getBBox] xMin] [$row getSpacing] $x0 $x1 $width $nearest]
+            if {$x < 0} continue
+            $gate setOrient [$row getOrient]
+            $gate setLocation $x $y
+            $gate setPlacementStatus FIRM
+            lappend taken($y) [list $x [expr {$x + $width}]]
+            lappend ::mru_reset_gates [$gate getName]
+            set placed 1
+            break
+        }
+        if {!$placed} {
+            error "pass-through: no room for [$gate getName] within 3 um of [$flop getName]"
+        }
+    }
+}
+puts "Pass-through: [llength $::mru_reset_gates] reset gates of stages 2 and 3 fixed beside their flops"

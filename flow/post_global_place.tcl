@@ -1,10 +1,16 @@
-# After global placement: local clock gates, scan chains, then the stop checks
+# After global placement: link reset buffers, local clock gates, scan chains, then the stop checks
 set flow_dir [file dirname [info script]]
 
 # Port registers may move again in legalization and repair
 foreach name $::mru_port_registers {
     [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
 }
+
+# So may the pass-through reset gates, whose buffers are built anew here
+foreach name $::mru_reset_gates {
+    [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+}
+source $flow_dir/link_reset.tcl
 
 # The density cap over the channel's middle has done its work
 foreach blockage [[ord::get_db_block] getBlockages] {
