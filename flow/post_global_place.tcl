@@ -1,4 +1,5 @@
-# After global placement: link reset buffers, local clock gates, scan chains, then the stop checks
+# After global placement: link reset buffers, egress outputs, local clock gates, scan chains, then the
+# stop checks
 set flow_dir [file dirname [info script]]
 
 # Port registers may move again in legalization and repair
@@ -6,11 +7,13 @@ foreach name $::mru_port_registers {
     [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
 }
 
-# So may the pass-through reset gates, whose buffers are built anew here
-foreach name $::mru_reset_gates {
+# So may the egress register and the pass-through reset gates, whose
+# buffers are built anew here
+foreach name [concat $::mru_egress_registers $::mru_reset_gates] {
     [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
 }
 source $flow_dir/link_reset.tcl
+source $flow_dir/egress_outputs.tcl
 
 # The density cap over the channel's middle has done its work
 foreach blockage [[ord::get_db_block] getBlockages] {
