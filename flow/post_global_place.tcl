@@ -7,9 +7,9 @@ foreach name $::mru_port_registers {
     [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
 }
 
-# So may the egress register and the pass-through reset gates, whose
-# buffers are built anew here
-foreach name [concat $::mru_egress_registers $::mru_reset_gates] {
+# So may the egress register, the ingress first beat and the pass-through
+# reset gates, whose buffers are built anew here
+foreach name [concat $::mru_bus_registers $::mru_reset_gates] {
     [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
 }
 source $flow_dir/link_reset.tcl
