@@ -4,19 +4,20 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Share of each layer held back for detailed routing: one less the peak
-# demand of the layer, less 5% for the repairs after the first route,
-# rounded down to 5% and at most the platform's quarter (plan, Floorplan).
-# The peak is the busiest 5 um window against its free tracks in a full
-# route with nothing held back: M2, M3, M5 and M7 stay under 60%, M4 peaks
-# at 71% in the middle of the channel, and M6 at 89% where the ingress data
-# and the configuration unit's nets cross the east memory column beside its
-# gap. With M6 at 15% that place overflowed by 8 tracks.
-foreach layer {M2 M3 M5 M7} {
+# Share of each layer held back for detailed routing, from the demand of a
+# full route with nothing held back (plan, Floorplan). In the busiest 5 um
+# window of a layer, the tracks that the demand leaves free, spread over
+# the window's gcells and rounded down to whole tracks, may be held back,
+# up to the platform's quarter. M6 carries 495 wires on 603 free tracks
+# over 81 gcells where the ingress data and the configuration unit's nets
+# cross the east memory column beside its gap: one track of its nine per
+# gcell, which the router takes for any share from 1% to 11%. With two
+# tracks (15%) the route overflowed by 3 tracks. Every other layer leaves
+# more than a quarter of its tracks free in its busiest window.
+foreach layer {M2 M3 M4 M5 M7} {
     set_global_routing_layer_adjustment $layer 0.25
 }
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M6 0.10
 
 # The gap between two stacked memories is the only place where M2 and M4
 # cross a memory column, and the gcells at both of its mouths overflowed
