@@ -1,10 +1,19 @@
-# After global placement: local clock gates, scan chains, then the stop checks
+# After global placement: link reset buffers, egress outputs, local clock gates, scan chains, then the
+# stop checks
 set flow_dir [file dirname [info script]]
 
 # Port registers may move again in legalization and repair
 foreach name $::mru_port_registers {
     [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
 }
+
+# So may the egress register, the ingress first beat and the pass-through
+# reset gates, whose buffers are built anew here
+foreach name [concat $::mru_bus_registers $::mru_reset_gates] {
+    [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+}
+source $flow_dir/link_reset.tcl
+source $flow_dir/egress_outputs.tcl
 
 # The density cap over the channel's middle has done its work
 foreach blockage [[ord::get_db_block] getBlockages] {
