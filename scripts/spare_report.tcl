@@ -1,6 +1,6 @@
 # Spare cells of a layout by type, area and clock branch, with their keep-outs
 #
-#   MRU_DB=layout.odb laypnr -exit spare_report.tcl
+#   MRU_DB=layout.odb $OPENROAD_EXE -exit spare_report.tcl
 
 read_db $::env(MRU_DB)
 set block [ord::get_db_block]

@@ -1,6 +1,6 @@
 # A spare cell moved into a pass-through column, or a spare flop hung below a local gate
 #
-#   MRU_DB=in.odb MRU_OUT=out.odb MRU_SPARE_FAULT=column|local laypnr -exit spare_move.tcl
+#   MRU_DB=in.odb MRU_OUT=out.odb MRU_SPARE_FAULT=column|local $OPENROAD_EXE -exit spare_move.tcl
 
 read_db $::env(MRU_DB)
 set block [ord::get_db_block]
