@@ -1004,6 +1004,202 @@ base_layers, pins, pin_order and outline; for a real change the netlist is left 
 are the layers that must not change, written as in the technology LEF (``V6``, ``M7`` and up), not
 the layers that the ECO uses: each of those fails on the changed nets.
 
+Release 2.0: the 1.25 GHz speed grade
+-------------------------------------
+
+Release 2.0 closes the block at ``core_clk`` 1.25 GHz (0.800 ns) in the same slot: the same outline,
+pins, edges, memories, layers, clock structure and scan regions as release 1.5, whose function it
+keeps with the ``plane_disable`` register now in the RTL. One routed layout is signed off twice,
+at the fast grade (``signoff/mru_fast.toml``) and at the mission grade of 1.0625 GHz
+(``signoff/mru.toml``), so the chip keeps one MRU database for both parts.
+
+Grade and budgets
+~~~~~~~~~~~~~~~~~
+
+Only the ``core_clk`` period and the SRAM powers differ between the grades. The port budgets stay
+in picoseconds (375 ps at ingress and egress, 470 ps at plane ports, early-valid and both resets,
+360 ps at the pass-through), because they stand for the neighbours' clock-to-output and wires,
+which do not shrink with our period, and the link layer already works to them at 800 ps on
+``lnk_clk`` (review S1 of the speed grade). Uncertainty is jitter and stays at 30 ps setup and 10
+ps hold. The SRAM powers scale with their access rate to 7.06 mW per 256x256 memory, 3.53 mW for
+the group table and 1.18 mW per 32x46. The clock targets are the mission's, and the plan's rule
+for port registers becomes 5% of 800 ps, 40 ps from the mean arrival.
+
+Each grade's period stands once, in ``constraints/parts/grade_mission.sdc`` and
+``grade_fast.sdc``. ``scripts/constraints.py`` writes the mode files of both grades from the parts,
+which are arranged by clock and interface and are the same at both grades, and the fast grade's
+design description from ``design.json``, so the bench, the workload activity, the power and the
+timing of each configuration run at its own period. ``make check-constraints`` fails when a
+generated file no longer matches its parts.
+
+Short paths at the first placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis and the flow were pointed at 0.800 ns with release 1.5's RTL before anything was changed.
+The first placement (slow corner, ideal clocks, placement parasitics, ``scripts/setup_endpoints.tcl``
+on ``3_place.odb``) had 92 endpoints within 30 ps of failing and 50 failing, in these classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints below 0
+     - worst (ps)
+   * - ``u_rxP.release_free`` to the reorder memory address, write and chip enables
+     - 22
+     - -35.3
+   * - configuration counters, ``add_full_drop`` and ``add_flow_drop`` to ``counter``
+     - 4
+     - -12.8
+   * - group table read through SECDED to ``egr_mask``
+     - 10
+     - -10.3
+   * - ``u_rxP.entry_data`` to the reorder memory write enable
+     - 1
+     - -8.1
+   * - ``u_rxP.release_free`` to ``entry_head`` and itself
+     - 12
+     - -5.3
+   * - ``u_egress.egr_resp`` to its pin
+     - 1
+     - -1.3
+   * - plane pins to the framing flops (``plP_rx_last`` to ``write_pointer``, ``entry_beat1``)
+     - 0
+     - +21.6
+   * - ``egr_ready`` to the release credits and the egress register
+     - 0
+     - +4.2
+   * - ``fetch_valid`` to ``returns_pending``
+     - 0
+     - +15.4
+
+After the tree, before any repair, the worst path was an output (``pl2_tx_data[210]``, -158.5 ps)
+with 638 endpoints short. The placement estimate thus had the plan's classes in a different order
+from release 1.4's retimed report: the port classes were within reach, and the worst was the path
+from the receive ports' release flag to the reorder memory address.
+
+Fixes at the cause
+~~~~~~~~~~~~~~~~~~
+
+Each RTL change names the report path that asked for it, keeps every register and every cycle of
+the interface specification, and is proved equivalent to release 1.5's RTL (commit 1ba1971) by
+``make equivalence-rtl``. No register was added, so no retiming stage and no skid growth were
+needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cause
+     - change
+   * - plane pins to the framing flops (review S1)
+     - ``plP_rx_valid`` and ``plP_rx_last`` entered the next-state logic of each flop
+     - the pins are decoded into three classes, and each flop picks last among one next value per
+       class, made from registers the cycle before
+   * - ``egr_ready`` to the egress register (review S1)
+     - the pin reached 302 flops through their load logic
+     - the flops pick between a load and a hold value made from registers, under
+       ``u_egress.out_free`` (``~egr_valid | egr_ready``), which the flow buffers as one net
+   * - ``release_free`` to the reorder memory address
+     - the release flag gates every flow's request ahead of the round robin, and the grant comes
+       back through the match, a 16-way OR and the row encode
+     - in the reorder unit everything that does not wait for the grant is computed ahead of it
+   * - ``read_pointer`` and ``entry_data`` to ``slot_stale``
+     - a full subtraction ahead of the compare
+     - the top bits of the difference are compared, and the borrow of the low bits picks
+   * - group table through SECDED to ``egr_mask``
+     - correction on every mask bit behind the syndrome decode
+     - each bit picks between the stored bit and its inverse on its syndrome match
+   * - counters
+     - a 16-bit add behind each event
+     - the event adds into the low four bits, and the carry meets one AND and one XOR
+   * - ``fetch_valid`` and the reorder read to ``returns_pending``
+     - the gap compare behind the fetch
+     - a two-bit compare on the gap, with the fetch at the last select
+
+Placement comes first in the order of fixes. The receive release path crosses the die twice (about
+110 ps of wire to the release stage in the middle and 150 ps from there to the memory's pins at
+the corner), and the memories stay where they are, so its fix was logic. Vt and sizing are left to
+the flow's repair, which after the tree swapped 11,086 cells' Vt, and SLVT ended at 7.3% on the
+first layout (limit 28%).
+
+Clock and hold
+~~~~~~~~~~~~~~
+
+The clock structure is unchanged, with the mission's limits: insertion at most 350 ps and skew at
+most 80 ps across ``core_clk`` with the SRAM clock pins at both corners, regional gate pins within
+20 ps, at least 75% gated, and ``lnk_clk`` at most 350 and 80 ps.
+
+Faster setup paths shorten hold paths too, so the hold margins by kind were measured again on the
+first routed layout at 800 ps (``scripts/hold_slack.tcl`` and ``hold_correlation.py``). The final
+hold slack is set by the trim after routing, not by the repair margins. The trim keeps 5 ps, and
+sign-off ended within 0.2 ps of it on register and SRAM pins. On strings fed from an input port it
+kept 10 ps, and sign-off read the port paths down to +0.2 ps at FF, so those strings keep 12 ps.
+The S1 changes put each plane pin one select from its flops, so the receive pins' hold padding
+grew by about 2,000 buffers. Hold repair may now use the kit's HB delay cells, one of which stands
+for two to four BUFx2. On the 800 ps layout that took the hold buffers from 7,855 to 4,822 and the
+workload's power at 1.0625 GHz from 95.92 to 93.57 mW.
+
+Hold branches (see Hold repair and chain order) leave out paths that start at an input pin. At
+800 ps the plane data pins' paths to ``entry_data`` lie within 40 ps of the worst setup slack, and
+a hold buffer there pads the pin's only path to its flop, so there is no branch to move it to. At
+global route each such trial took an incremental route, and the first run had tried 781 of 3,379
+after 40 minutes, keeping every one.
+
+Routing
+~~~~~~~
+
+Release 1.4 left two causes of congestion. The link reset's buffer chain ended at the south end of
+the stage-2 column beside about 220 reset gates east of it, 12.8 um from their flops at the
+median, through a tree of 269 cells 17 levels deep. ``flow/passthrough_place.tcl`` now holds the
+stage-2 and stage-3 reset gates within 3 um of their flops, and ``flow/link_reset.tcl`` builds one
+driver per stage and half with a leaf buffer for every 24 gates beside them. Demand in the box at
+the column's south end fell from 33.9% to 18.2% of the free tracks on M3 and from 30.6% to 15.8% on
+M5. Over the west memory column the load on M6 was not the ingress band itself (54% on average)
+but 195 of the 256 ``egr_data`` flops bunched in the port strip at y 64 to 90 um, whose next-state
+wires and 70 ingress capture wires crossed the column at 73 to 89% of its tracks.
+``flow/bus_registers.tcl`` holds the egress register and the ingress first beat level with their
+pins during global placement, and ``flow/egress_outputs.tcl`` puts each output's inverter by its
+flop and its buffer by its pin. The worst 5 um band across the west column fell from 88.7% to
+66.2%.
+
+Each routing layer keeps back the share of its tracks that its busiest place can spare. The
+repaired netlist is routed in full with nothing kept back, and for every window of 9 x 9 gcells
+the wires that cross its edges are counted against the tracks left free by straps, rails and macro
+obstructions (``scripts/route_demand.tcl``). In a layer's busiest window, the free tracks that the
+demand leaves can be kept back, spread over the window's 81 gcells and rounded down to whole
+tracks, up to the platform's quarter. M6 peaks where the ingress data and the configuration unit's
+nets cross the east memory column beside its gap, 495 wires on 603 free tracks, which leaves 1.3
+of the nine tracks in a gcell, so M6 keeps back one track (10%). M4 peaks at 671 wires on 924
+tracks in the middle of the channel, which leaves 3.1 of 12, and M2, M3, M5 and M7 stay under 60%,
+so they keep 25%. A full route of the same netlist overflows by one track with M6 at 15% and by
+three with 25% on every layer, so M6 has no spare track beyond the one kept back.
+
+Power and area
+~~~~~~~~~~~~~~
+
+The grade may cost 3% more power and 6% more cell area than release 1.5 at the mission's clock:
+at most 95.4 mW in the workload at TT at 1.0625 GHz (92.6 mW in release 1.5) and 11,440 um2 of
+cells (10,794). The cost comes from the flow's repair at 800 ps (lower Vt, larger cells and more
+buffers on the paths it speeds up) and from the receive pins' hold padding. Leakage stays small at
+TT (1.27 mW in all, 1.16 of it in the SRAM views), so the share of LVT and SLVT costs little
+power there. At 1.25 GHz the power is recorded and tabled with its split between ``core_clk``,
+``lnk_clk`` and leakage, not bounded (review S2): a layout within 95.4 mW at the mission clock
+stays below release 1.5's figure scaled to 1.25 GHz plus 3%, 112.2 mW.
+
+Metal-only changes after release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's patch left with it: ``eco/plane_disable.patch``, the netlist change
+``eco/plane_disable.tcl``, ``eco/eco.mk`` with its patched copy and ``eco/design_json.py``, and
+the ECO's sign-off configuration ``signoff/mru_eco.toml``. Release 1.5 still builds from commit
+0a818f1. ``eco/`` keeps the generic steps for a later change on release 2.0: the M6 capacity check
+(``m6_capacity.tcl``), the separate route of the changed nets (``scratch_route.tcl``), the splice
+(``splice_nets.py`` with ``strip_nets.py`` and ``def_nets.py``), the GDS vias (``gds_vias.py``),
+and the stand-in change that exercises them (``standin_nets.tcl``, ``make eco-standin``). Spare
+cells go into the base as in release 1.4, and the transmit room nets and the register read terms
+stay as patch points, marked before global placement.
+
 RTL freeze
 ----------
 
