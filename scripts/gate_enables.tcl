@@ -183,3 +183,47 @@ foreach kind [lsort [dict keys $kinds]] {
 }
 puts "(worst slack per kind; early: the most that a gate of the kind is clocked ahead of the mean of its flops)"
 puts [format "Worst local gate enable slack: setup %.1f ps slow, hold %.1f ps fast" $worst_setup $worst_hold]
+
+# Regional gates at the tap: enable slack, and how far each gate's clock pin
+# runs ahead of the mean core_clk arrival at the flops
+set core_flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net ne "NULL"} {
+            lappend core_flops $inst
+        }
+    }
+}
+set regional {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_clocks?u_gate_* [$inst getName]]} {
+        lappend regional $inst
+    }
+}
+if {[llength $regional] != 4} {
+    give_up "[llength $regional] regional clock gates, 4 expected"
+}
+foreach corner $corners {
+    set arrivals {}
+    foreach flop $core_flops {
+        set text ""
+        catch {with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins [$flop getName]/CLK]]}
+        set at [string first "(core_clk ^) r " $text]
+        if {$at >= 0 && [scan [string range $text [expr {$at + 15}] end] %f:%f soon late] == 2} {
+            lappend arrivals [expr {($soon + $late) / 2.0}]
+        }
+    }
+    set core_mean($corner) [mean $arrivals]
+}
+puts "Regional gate enables"
+puts [format "%-34s %9s %9s %10s %10s" gate "setup ps" "hold ps" "early slow" "early fast"]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $regional] {
+    set name [$inst getName]
+    set enable [get_pins $name/ENA]
+    puts [format "%-34s %9.1f %9.1f %10.1f %10.1f" [string map {\\ {}} $name] \
+        [slack_at $enable slow max] [slack_at $enable fast min] \
+        [expr {$core_mean(slow) - [arrival [get_pins $name/CLK] slow]}] \
+        [expr {$core_mean(fast) - [arrival [get_pins $name/CLK] fast]}]]
+}
+puts "(early: the gate's clock pin ahead of the mean core_clk arrival at every core_clk flop)"
