@@ -59,9 +59,9 @@ proc hold_endpoints {limit} {
 proc repair_hold_by_kind {margins setup_margin} {
     # Hold delay from the kit's delay cells: one HB cell stands for two to
     # four BUFx2 on a receive pin's path, for less power. Only hold repair
-    # may take them.
+    # may take them, and not in front of an SRAM pin, whose load gave an HB
+    # cell up to 0.19 ns of slew at SS against the 0.15 ns limit.
     set delay_cells [get_lib_cells */HB*_ASAP7_75t_R]
-    unset_dont_use $delay_cells
     set highest [tcl::mathfunc::max {*}[dict values $margins]]
     set kinds [hold_endpoints $highest]
     dict for {kind pins} $kinds {
@@ -76,6 +76,11 @@ proc repair_hold_by_kind {margins setup_margin} {
             [llength [dict get $kinds $kind]] $kind $highest $margin]
         if {[llength $others]} {
             set_false_path -hold -to $others
+        }
+        if {$kind eq "sram"} {
+            set_dont_use $delay_cells
+        } else {
+            unset_dont_use $delay_cells
         }
         repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
         if {[llength $others]} {
