@@ -171,6 +171,60 @@ for {set round 1} {$round <= $rounds} {incr round} {
     incr removed_total [llength $chosen]
 }
 
+# An HB delay cell must not drive an SRAM pin: its drive gave up to 0.22 ns
+# of slew there at SS against the 0.15 ns limit. Such a cell gets a BUFx2
+# between it and the pin, which only adds delay, so hold stays met. Setup
+# repair can take HB cells as well once hold repair has listed them, and a
+# trimmed string can leave one in front of the pin.
+set weak {}
+foreach inst [$block getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]]} continue
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] isBlock]} {
+            lappend weak $inst
+            break
+        }
+    }
+}
+puts $record "HB cells in front of an SRAM pin: [llength $weak]"
+puts "Hold trim: [llength $weak] HB cells in front of an SRAM pin get a BUFx2 after them"
+if {[llength $weak]} {
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend fixed $inst
+        }
+    }
+    global_route -start_incremental
+    foreach inst $weak {
+        set output [[$inst findITerm Y] getNet]
+        set pins {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] isBlock]} {
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {[$output getWire] ne "NULL"} {
+            odb::dbWire_destroy [$output getWire]
+        }
+        set box [$inst getBBox]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -buffer_name sram_drive -net_name sram_drive \
+            -location [list [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}] \
+                [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]]
+    }
+    detailed_placement
+    foreach inst $fixed {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    set drc $::env(REPORTS_DIR)/5_trim_drc_sram.rpt
+    detailed_route -output_drc $drc -verbose 0
+    if {[file exists $drc] && [file size $drc] > 0} {
+        error "hold trim: detailed routing after the SRAM pin buffers left violations ($drc)"
+    }
+}
+
 # The layout as it leaves: every hold buffer that stays still meets hold
 set timing [time_views final]
 set worst {}

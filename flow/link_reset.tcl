@@ -136,7 +136,7 @@ proc build_link_reset {} {
         set xs [lmap iterm $pins { expr {double([[[$iterm getInst] getBBox] xCenter]) / $dbu} }]
         set ys [lmap iterm $pins { expr {double([[[$iterm getInst] getBBox] yCenter]) / $dbu} }]
 
-        set driver [odb::dbInst_create $block [$db findMaster $driver_cell($parity)] $name]
+        set driver [odb::dbInst_create $block [$db findMaster $driver_cell($parity)] ${name}_driver]
         set net [odb::dbNet_create $block $name]
         [$driver findITerm A] connect $root_net
         [$driver findITerm Y] connect $net
@@ -162,7 +162,7 @@ proc build_link_reset {} {
         }
 
         # Repair would merge the parts into one tree again
-        set_dont_touch [get_cells [concat $name $leaves]]
+        set_dont_touch [get_cells [concat ${name}_driver $leaves]]
         set_dont_touch [get_nets [concat $name [lmap leaf $leaves { get_full_name [get_nets -of_objects [get_pins $leaf/Y]] }]]]
         puts [format "Link reset: stage %d %s, %d gates behind %d leaf buffers, %s at %.1f %.1f um" $stage $half \
             [llength $pins] [llength $leaves] $driver_cell($parity) [link_reset_median $xs] [link_reset_median $ys]]
