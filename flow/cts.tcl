@@ -79,6 +79,15 @@ set free_root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$clock_vt -load_pins
     -buffer_name clock_free_root -net_name clock_free]
 puts "Clock tree: [llength $ungated] ungated sinks behind [get_full_name $free_root]"
 
+# A second stage on the ungated branch. With no gate on it, the branch ran
+# about 45 ps ahead of the mean arrival at the slow corner, and its port
+# registers (the sprayer's credits and window returns) broke the fast
+# grade's 40 ps from the mean (5% of 800 ps) by up to 4.6 ps.
+set free_delay [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$clock_vt -load_pins $ungated \
+    -location [list [expr {double($tap_x1) / $dbu + 2.0}] [expr {double($tap_y0) / $dbu}]] \
+    -buffer_name clock_free_delay -net_name clock_free_delay]
+set_dont_touch $free_delay
+
 # One tap buffer drives the four gates and the ungated root and nothing else.
 # Left to itself, the tree builder pads some gates' clock pins to balance the
 # branches, which spreads them by 20 ps; with the tap net fixed, the padding
