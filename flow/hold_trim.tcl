@@ -225,6 +225,65 @@ if {[llength $weak]} {
     }
 }
 
+# Last hold fix on the paths from input pins: an endpoint that any view
+# reads below the bound gets a BUFx2 in front of its pin, a round at a time.
+# The repair's estimates saw the credit pins' paths to the sprayer 30 ps
+# better than extraction did (pl1_tx_credit at -4 ps at sign-off, with no
+# hold buffer), and such a path has a whole cycle less its port budget for
+# setup.
+for {set round 1} {$round <= 3} {incr round} {
+    time_views fix$round
+    set short {}
+    foreach view $views {
+        set handle [open $trim_dir/roundfix${round}_$view.tsv.ports]
+        gets $handle
+        while {[gets $handle line] >= 0} {
+            lassign [split $line \t] name mterm slack
+            set endpoint $name/$mterm
+            if {![dict exists $short $endpoint] || $slack < [dict get $short $endpoint]} {
+                dict set short $endpoint $slack
+            }
+        }
+        close $handle
+    }
+    puts $record "hold fix round $round: [dict size $short] port path endpoints below $::env(MRU_HOLD_FIX_BOUND) ps"
+    puts "Hold fix: round $round, [dict size $short] port path endpoints below $::env(MRU_HOLD_FIX_BOUND) ps"
+    if {![dict size $short]} break
+    dict for {endpoint slack} $short {
+        puts $record "  $endpoint $slack ps"
+    }
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend fixed $inst
+        }
+    }
+    global_route -start_incremental
+    foreach endpoint [dict keys $short] {
+        set name [file dirname $endpoint]
+        set inst [$block findInst $name]
+        set net [[$inst findITerm [file tail $endpoint]] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set box [$inst getBBox]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $endpoint] -buffer_name hold_fix -net_name hold_fix \
+            -location [list [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}] \
+                [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]]
+    }
+    detailed_placement
+    foreach inst $fixed {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    set drc $::env(REPORTS_DIR)/5_hold_fix_drc_$round.rpt
+    detailed_route -output_drc $drc -verbose 0
+    if {[file exists $drc] && [file size $drc] > 0} {
+        error "hold fix: detailed routing of round $round left violations ($drc)"
+    }
+}
+
 # The layout as it leaves: every hold buffer that stays still meets hold
 set timing [time_views final]
 set worst {}

@@ -18,8 +18,12 @@ foreach macro {fakeram7_256x256 fakeram_32x46 fakeram7_2048x39} {
 read_db $::env(MRU_DB)
 set ::clock_tree_built 1
 set ::env(MRU_CONSTRAINTS) $root/constraints
-read_sdc $root/constraints/mru_$::env(MRU_MODE).sdc
+# Parasitics before the constraints, as sign-off reads them: the port
+# budgets count from the register nearest the mean clock arrival, and read
+# first the constraints picked it on arrivals without wires, which put the
+# port paths up to 30 ps away from sign-off's view.
 read_spef $::env(MRU_SPEF)
+read_sdc $root/constraints/mru_$::env(MRU_MODE).sdc
 
 # Worst hold slack through each buffer's output, and the buffer's own early
 # delay, the least over both edges
@@ -52,6 +56,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     puts $out "[$inst getName]\t$slack\t$delay"
     incr buffers
+}
+close $out
+
+# Endpoints of paths from an input pin below the bound, for the last hold fix
+set out [open $::env(MRU_OUT).ports w]
+puts $out "instance\tpin\tslack_ps"
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -unique_paths_to_endpoint -slack_max $::env(MRU_HOLD_FIX_BOUND)] {
+    if {![[get_property $path startpoint] is_top_level_port]} continue
+    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$iterm eq "NULL"} continue
+    puts $out "[[$iterm getInst] getName]\t[[$iterm getMTerm] getName]\t[format %.2f [get_property $path slack]]"
 }
 close $out
 puts "Hold trim view $::env(MRU_MODE) $::env(MRU_CORNER): $buffers hold buffers"
