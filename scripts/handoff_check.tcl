@@ -25,6 +25,7 @@ proc finish {} {
     exit [expr {$::failures ? 1 : 0}]
 }
 
+source $root/scripts/handoff_sdc_clocks.tcl
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set check [setting MRU_CHECK]
 set output_dir [setting MRU_CHECK_DIR]
@@ -74,10 +75,17 @@ if {$check eq "liberty"} {
     set corner [setting MRU_CORNER]
     set lef_file [setting MRU_LEF]
     set lib_file [setting MRU_LIB]
-    set clock_periods [dict get {func {core_clk 941 lnk_clk 800} shift {scan_clk 10000}} $mode]
+    set sdc_file [setting MRU_SDC]
+    if {[catch {sdc_clocks $sdc_file} clocks] || ![llength $clocks]} {
+        report 0 "$mode $corner clocks" "no clock read from $sdc_file: $clocks"
+        finish
+    }
+    set clock_periods [concat {*}[lmap {name period port} $clocks { list $name $period }]]
     # Ports that carry no arc in this mode: held by case analysis, or the
-    # other mode's clocks
-    set static_ports [dict get {func {test_mode scan_en scan_clk} shift {test_mode scan_en core_clk lnk_clk}} $mode]
+    # other mode's clocks. A set of the fast grade is named fast_func or
+    # fast_shift.
+    set static_ports [dict get {func {test_mode scan_en scan_clk} shift {test_mode scan_en core_clk lnk_clk}} \
+        [regsub {^fast_} $mode {}]]
 
     foreach file [list $lef_file $lib_file] {
         if {![file exists $file]} {
@@ -170,8 +178,8 @@ if {$check eq "liberty"} {
         create_clock -name $clock -period $period [get_ports $clock]
     }
     set_propagated_clock [all_clocks]
-    if {$mode eq "func"} {
-        set_clock_groups -asynchronous -group core_clk -group lnk_clk
+    if {[dict size $clock_periods] > 1} {
+        set_clock_groups -asynchronous {*}[concat {*}[lmap clock [dict keys $clock_periods] { list -group $clock }]]
     }
     set_load 4 [all_outputs]
 
@@ -314,7 +322,8 @@ if {$check eq "sdc"} {
     report [expr {!$failed && ![llength $messages]}] "sdc $mode" \
         "[file tail $sdc_file] read with [llength $messages] warnings or errors[expr {$failed ? ", stopped: $error" : ""}]\
          [lrange $messages 0 4]"
-    report [expr {[llength [all_clocks]] > 0}] "sdc $mode clocks" [join [lmap clock [all_clocks] { get_name $clock }] ", "]
+    report [expr {[llength [all_clocks]] > 0}] "sdc $mode clocks" \
+        [join [lmap clock [all_clocks] { format "%s %g ps" [get_name $clock] [get_property $clock period] }] ", "]
     finish
 }
 

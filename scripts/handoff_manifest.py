@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""MANIFEST.txt of the mru hand-off: the commit, the sign-off run and the source of every view."""
+"""MANIFEST.txt of the mru hand-off: the commit, the sign-off run of each grade and the source of every view."""
 
 import argparse
+import functools
 import hashlib
 import json
 import os
@@ -9,27 +10,38 @@ import subprocess
 import sys
 import time
 
-VIEWS = [
-    ("mru.gds", "copy of {gds}"),
-    ("mru.def", "copy of {def}"),
-    ("mru.odb", "{odb}"),
-    ("mru.v", "{netlist}"),
-    ("mru_func.sdc", "copy of constraints/mru_func.sdc"),
-    ("mru_shift.sdc", "copy of constraints/mru_shift.sdc"),
-    ("mru_func_resolved.sdc", "scripts/handoff_views.tcl, func SDC as the timer holds it, mru_slow.spef, SS"),
-    ("mru_shift_resolved.sdc", "scripts/handoff_views.tcl, shift SDC as the timer holds it, mru_slow.spef, SS"),
-    ("mru_slow.spef", None),
-    ("mru_fast.spef", None),
-    ("mru.lef", "scripts/handoff_views.tcl, from mru.odb"),
-    ("mru_func_slow.lib", "scripts/handoff_views.tcl, func SDC without driving cell, mru_slow.spef, SS"),
-    ("mru_func_fast.lib", "scripts/handoff_views.tcl, func SDC without driving cell, mru_fast.spef, FF"),
-    ("mru_shift_slow.lib", "scripts/handoff_views.tcl, shift SDC without driving cell, mru_slow.spef, SS"),
-    ("mru_shift_fast.lib", "scripts/handoff_views.tcl, shift SDC without driving cell, mru_fast.spef, FF"),
-    ("passthrough_timing.txt", "scripts/passthrough_timing.tcl with mru_slow.spef and mru_fast.spef"),
-    ("clock_tree.txt", "scripts/clock_report.tcl with mru_slow.spef and mru_fast.spef"),
-    ("scan_chains.txt", "scripts/handoff_scan_chains.tcl, traced in mru.odb"),
-    ("model_vs_flat.txt", "scripts/handoff_model_flat.py, the four models against flat timing of mru.v"),
-]
+# Sign-off configurations by name, one for each grade of the one layout
+GRADES = {"mru_fast": "fast grade (signoff/mru_fast.toml, core_clk 0.800 ns)",
+          "mru": "mission grade (signoff/mru.toml, core_clk 0.941 ns)"}
+
+
+def views(sets):
+    """Each view with what wrote it; the SPEF's writer is read from its .source file."""
+    sdc = [(f"mru_{name}.sdc", f"copy of constraints/mru_{name}.sdc") for name in sets]
+    resolved = [(f"mru_{name}_resolved.sdc",
+                 f"scripts/handoff_views.tcl, {name} SDC as the timer holds it, mru_slow.spef, SS") for name in sets]
+    liberty = [(f"mru_{name}_{corner}.lib",
+                f"scripts/handoff_views.tcl, {name} SDC without driving cell, mru_{corner}.spef, {tag}")
+               for name in sets for corner, tag in (("slow", "SS"), ("fast", "FF"))]
+    return [
+        ("mru.gds", "copy of {gds}"),
+        ("mru.def", "copy of {def}"),
+        ("mru.odb", "{odb}"),
+        ("mru.v", "{netlist}"),
+        *sdc,
+        *resolved,
+        ("mru_slow.spef", None),
+        ("mru_fast.spef", None),
+        ("mru.lef", "scripts/handoff_views.tcl, from mru.odb"),
+        *liberty,
+        ("passthrough_timing.txt", "scripts/passthrough_timing.tcl with mru_slow.spef and mru_fast.spef"),
+        ("clock_tree.txt", "scripts/clock_report.tcl with mru_slow.spef and mru_fast.spef"),
+        ("scan_chains.txt", "scripts/handoff_scan_chains.tcl, traced in mru.odb"),
+        ("model_vs_flat.txt",
+         f"scripts/handoff_model_flat.py, the {2 * len(sets)} models against flat timing of mru.v"),
+    ]
+
+
 BASELINE_VIEW = ("baseline_diff.txt", "scripts/handoff_diff.py, LEF and SDC against {baseline}")
 
 
@@ -37,6 +49,7 @@ def git(root, *args):
     return subprocess.run(["git", "-C", root, *args], check=True, capture_output=True, text=True).stdout
 
 
+@functools.lru_cache(maxsize=None)
 def sha256_file(path):
     digest = hashlib.sha256()
     with open(path, "rb") as file:
@@ -67,7 +80,7 @@ def working_tree(root, allow_dirty):
     return commit, changes
 
 
-def signoff_run(root, signoff_dir, layout_def, commit):
+def signoff_run(root, name, signoff_dir, layout_def, commit):
     """The run's identity, or None when the folder holds no report."""
     report_path = os.path.join(signoff_dir, "report.json")
     if not os.path.exists(report_path):
@@ -80,6 +93,8 @@ def signoff_run(root, signoff_dir, layout_def, commit):
         inputs = report["inputs"]
     except (OSError, ValueError, KeyError) as error:
         refuse(f"{report_path} cannot be read as a sign-off report ({error})")
+    if report.get("name") != name:
+        refuse(f"{report_path} is a report of {report.get('name')}, not of {name}")
 
     # A report older than the layout judged an earlier one
     report_time = os.path.getmtime(report_path)
@@ -87,7 +102,8 @@ def signoff_run(root, signoff_dir, layout_def, commit):
     if report_time < layout_time:
         refuse(f"the sign-off report {report_path} ({utc(report_time)}) is older than "
                f"the layout {layout_def} ({utc(layout_time)}); run sign-off on this layout, "
-               "or point HANDOFF_SIGNOFF at an empty folder for views without a sign-off run")
+               "or point HANDOFF_SIGNOFF (mission grade) or HANDOFF_SIGNOFF_FAST at an empty folder "
+               "for views without that grade's run")
 
     # Its inputs must be the files of this commit and of the build that the
     # run belongs to (the folder two above its own, build/ for
@@ -116,7 +132,8 @@ def signoff_run(root, signoff_dir, layout_def, commit):
     judged = [path for path in inputs if path.endswith(".def")]
     if not any(inputs[path] == layout_digest for path in judged):
         refuse(f"the sign-off run in {signoff_dir} judged {', '.join(judged) or 'no DEF'}, not the layout "
-               f"{layout_def}; point HANDOFF_SIGNOFF at the run that judged it, or at an empty folder")
+               f"{layout_def}; point HANDOFF_SIGNOFF or HANDOFF_SIGNOFF_FAST at the run that judged "
+               "it, or at an empty folder")
 
     # The report holds no commit: name the commits whose tracked inputs are
     # the ones it read, back from this one
@@ -147,6 +164,20 @@ def signoff_run(root, signoff_dir, layout_def, commit):
     }
 
 
+def parasitics_against(signoff_dir, handoff):
+    """Whether the run's SS and FF parasitics are the files handed over."""
+    found = []
+    for tag, view in (("SS", "mru_slow.spef"), ("FF", "mru_fast.spef")):
+        spef = os.path.join(signoff_dir, "parasitics", f"{tag}.spef")
+        if not os.path.exists(spef):
+            found.append(f"no {tag}.spef")
+        elif sha256_file(spef) == sha256_file(os.path.join(handoff, view)):
+            found.append(f"{tag}.spef is {view}")
+        else:
+            found.append(f"{tag}.spef differs from {view}")
+    return ", ".join(found)
+
+
 def shown(path, root):
     """A path inside the project relative to it, any other in full."""
     path = os.path.abspath(path)
@@ -154,7 +185,7 @@ def shown(path, root):
     return path if inside.startswith("..") else inside
 
 
-def write_manifest(args, commit, changes, run):
+def write_manifest(args, commit, changes, runs):
     root = args.root
     work = os.path.join(os.path.abspath(args.handoff), "work")
     written_here = {
@@ -179,12 +210,14 @@ def write_manifest(args, commit, changes, run):
     else:
         lines.append(f"commit       {commit}, working tree clean")
     lines.append(f"layout       {shown(args.layout_def, root)}, {utc(os.path.getmtime(args.layout_def))}")
-    if run is None:
-        lines.append(f"sign-off run none: {shown(os.path.join(args.signoff, 'report.json'), root)} "
-                     "does not exist, so no sign-off run covers these views")
-    else:
-        lines.append(f"sign-off run {shown(run['report'], root)}, {run['time']}, "
-                     f"sha256 {run['sha256'][:16]}")
+    lines.append("")
+    for grade, signoff_dir, run in runs:
+        lines.append(f"sign-off run {grade}, {GRADES.get(grade, 'a grade of its own')}")
+        if run is None:
+            lines.append(f"             none: {shown(os.path.join(signoff_dir, 'report.json'), root)} "
+                         "does not exist, so no sign-off run at this grade covers these views")
+            continue
+        lines.append(f"             {shown(run['report'], root)}, {run['time']}, sha256 {run['sha256'][:16]}")
         lines.append(f"             verdict {run['verdict']}")
         lines.append(f"             checks run: {run['checks']}")
         if run["tracked"]:
@@ -194,10 +227,15 @@ def write_manifest(args, commit, changes, run):
                          "inputs are the same in each")
         else:
             lines.append("             its inputs hold no committed file, so its commit is not known")
-    lines += ["", f"{'view':<24}{'bytes':>11}  {'sha256':<18}{'sign-off run':<22}written by"]
+        lines.append(f"             parasitics: {parasitics_against(signoff_dir, args.handoff)}")
+    lines += ["", f"{'view':<28}{'bytes':>11}  {'sha256':<18}{'sign-off run':<24}written by"]
 
-    judged = set(run["inputs"].values()) if run else set()
-    for name, written_by in VIEWS + ([BASELINE_VIEW] if args.baseline else []):
+    judged = {}
+    for grade, _signoff_dir, run in runs:
+        for digest in (run["inputs"].values() if run else []):
+            judged.setdefault(digest, []).append(grade)
+    listed = views(args.sets.split()) + ([BASELINE_VIEW] if args.baseline else [])
+    for name, written_by in listed:
         path = os.path.join(args.handoff, name)
         if not os.path.exists(path):
             refuse(f"{path} is missing")
@@ -206,16 +244,16 @@ def write_manifest(args, commit, changes, run):
                 written_by = file.read().split(": ", 1)[1].strip()
         written_by = written_by.format(**sources)
         digest = sha256_file(path)
-        if run is None:
+        if not any(run for _grade, _dir, run in runs):
             relation = "no run"
         elif digest in judged:
-            relation = "judged this file"
+            relation = "judged: " + ", ".join(judged[digest])
         elif "sign-off run" in written_by:
             relation = "its parasitics"
         else:
             relation = "not an input"
-        lines.append(f"{name:<24}{os.path.getsize(path):>11}  {digest[:16]:<18}"
-                     f"{relation:<22}{written_by}")
+        lines.append(f"{name:<28}{os.path.getsize(path):>11}  {digest[:16]:<18}"
+                     f"{relation:<24}{written_by}")
 
     with open(os.path.join(args.handoff, "MANIFEST.txt"), "w") as file:
         file.write("\n".join(lines) + "\n")
@@ -230,7 +268,9 @@ def main():
     parser.add_argument("--layout-odb", required=True)
     parser.add_argument("--layout-gds", required=True)
     parser.add_argument("--layout-netlist", required=True)
-    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--signoff", action="append", required=True,
+                        help="NAME=FOLDER of a sign-off run, NAME its configuration's, once for each grade")
+    parser.add_argument("--sets", default="func shift", help="constraint sets handed over, as in constraints/")
     parser.add_argument("--baseline")
     parser.add_argument("--allow-dirty", action="store_true")
     args = parser.parse_args()
@@ -241,9 +281,14 @@ def main():
         if args.action == "write":
             refuse(f"no layout DEF at {args.layout_def}")
         return
-    run = signoff_run(args.root, args.signoff, args.layout_def, commit)
+    runs = []
+    for entry in args.signoff:
+        grade, separator, signoff_dir = entry.partition("=")
+        if not separator or not signoff_dir:
+            refuse(f"--signoff {entry} is not NAME=FOLDER")
+        runs.append((grade, signoff_dir, signoff_run(args.root, grade, signoff_dir, args.layout_def, commit)))
     if args.action == "write":
-        write_manifest(args, commit, changes, run)
+        write_manifest(args, commit, changes, runs)
 
 
 if __name__ == "__main__":

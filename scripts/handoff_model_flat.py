@@ -228,7 +228,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--recorded", help="an earlier report whose flat figures are taken")
     parser.add_argument("views", nargs="+",
-                        help="MODE:CORNER:LIB:STEM, with the port timing in STEM_model.txt, STEM_flat.txt and "
+                        help="SET:CORNER:LIB:STEM, SET a constraint set as in constraints/ (func, fast_func), with the port timing in STEM_model.txt, STEM_flat.txt and "
                         "STEM_signoff.txt (the model's alone with --recorded)")
     args = parser.parse_args()
 
@@ -239,7 +239,7 @@ def main():
     for text in args.views:
         fields = text.split(":")
         if len(fields) != 4:
-            sys.exit(f"view '{text}' is not MODE:CORNER:LIB:STEM")
+            sys.exit(f"view '{text}' is not SET:CORNER:LIB:STEM")
         view = dict(zip(["mode", "corner", "lib"], fields))
         for side in ("model", "flat", "signoff"):
             view[side] = f"{fields[3]}_{side}.txt"
@@ -258,7 +258,7 @@ def main():
         if not failures:
             print(f"PASS model {view['mode']} {view['corner']}: {row['arcs']} arcs within {args.bound} ps of flat")
 
-    header = (f"  | {'mode':<6}{'corner':<8}{'arcs':>6}  {'largest':>8}  {'at':<44}{'mean':>7}{'mean |d|':>10}"
+    header = (f"  | {'set':<12}{'corner':<8}{'arcs':>6}  {'largest':>8}  {'at':<44}{'mean':>7}{'mean |d|':>10}"
               f"  {'sign-off timer: most optimistic, most pessimistic':<50}")
     table = [header]
     for row in rows:
@@ -269,7 +269,7 @@ def main():
                       f"{row['pessimism'][0]:+.2f} at {describe(row['pessimism'][2])}")
         if row["untimed"]:
             second += f"; {row['untimed']} arcs untimed there"
-        table.append(f"  | {row['mode']:<6}{row['corner']:<8}{row['arcs']:>6}  {difference:>+8.2f}  "
+        table.append(f"  | {row['mode']:<12}{row['corner']:<8}{row['arcs']:>6}  {difference:>+8.2f}  "
                      f"{describe(key):<44}{row['mean']:>+7.2f}{row['mean_abs']:>10.2f}  {second}")
     print("\n".join(table))
 
@@ -285,7 +285,7 @@ def main():
         file.write("\n".join(line[4:] for line in table) + "\n\n")
         file.write("Not compared: " + (", ".join(f"{count} {kind}" for kind, count in sorted(others.items())) or "none")
                    + "\n\n")
-        file.write("# arc mode corner pin clock kind transition model flat sign-off-flat\n")
+        file.write("# arc set corner pin clock kind transition model flat sign-off-flat\n")
         file.write("\n".join(arc_lines) + "\n")
     sys.exit(1 if failed else 0)
 

@@ -15,6 +15,7 @@ proc give_up {message} {
     exit 1
 }
 
+source [file join [file dirname [file normalize [info script]]] handoff_sdc_clocks.tcl]
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set side [setting MRU_SIDE]
 set mode [setting MRU_MODE]
@@ -115,14 +116,13 @@ if {$side eq "model"} {
     read_verilog $top_file
     link_design mru_top
 
-    set file [open $sdc_file]
-    set text [read $file]
-    close $file
-    set clocks [regexp -all -inline {create_clock -name (\S+) -period (\S+) \[get_ports (\S+)\]} $text]
+    if {[catch {sdc_clocks $sdc_file} clocks]} {
+        give_up $clocks
+    }
     if {![llength $clocks]} {
         give_up "no create_clock line in $sdc_file"
     }
-    foreach {- name period port} $clocks {
+    foreach {name period port} $clocks {
         create_clock -name $name -period $period [get_ports $port]
     }
     set_propagated_clock [all_clocks]

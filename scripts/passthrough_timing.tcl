@@ -84,7 +84,8 @@ if {$spef_file ne ""} {
 # Functional constraints with propagated clocks, read after the parasitics so
 # that the port budgets count from the mean arrival of the extracted tree
 set ::clock_tree_built 1
-read_sdc $root/constraints/mru_fast_func.sdc
+set sdc_file [setting MRU_SDC $root/constraints/mru_fast_func.sdc]
+read_sdc $sdc_file
 
 # Stage flops by name, with their clock and data pins and centres
 foreach stage {1 2 3} {
@@ -132,6 +133,7 @@ proc worst_slack {from to corner delay} {
 
 puts ""
 puts "Pass-through of [$block getName] from $db_file, parasitics: $parasitics"
+puts "Constraints: [file tail $sdc_file]; the lnk_clk domain is constrained alike at both grades"
 puts ""
 
 # Stage locations and clock arrivals

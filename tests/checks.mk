@@ -195,7 +195,9 @@ flow-grt-edited:
 # makes for them (HANDOFF_CASE_INPUTS).
 HANDOFF_VIEWS_DIR ?= $(CHECK_BUILD)/handoff
 HANDOFF_CHECK_DIR = $(CHECK_BUILD)/checks/handoff
-HANDOFF_MODES ?= func shift
+# Constraint sets as in constraints/: each mode at the mission grade and at
+# the fast grade
+HANDOFF_MODES ?= func shift fast_func fast_shift
 HANDOFF_CORNERS ?= slow fast
 HANDOFF_LEF ?= $(HANDOFF_VIEWS_DIR)/mru.lef
 HANDOFF_NETLIST ?= $(HANDOFF_VIEWS_DIR)/mru.v
@@ -203,10 +205,11 @@ HANDOFF_DEF ?= $(HANDOFF_VIEWS_DIR)/mru.def
 HANDOFF_GDS ?= $(HANDOFF_VIEWS_DIR)/mru.gds
 HANDOFF_ODB ?= $(HANDOFF_VIEWS_DIR)/mru.odb
 HANDOFF_CASE_INPUTS ?=
-$(foreach mode,func shift,$(foreach corner,slow fast,\
+$(foreach mode,func shift fast_func fast_shift,$(foreach corner,slow fast,\
 	$(eval HANDOFF_LIBERTY_$(mode)_$(corner) ?= $(HANDOFF_VIEWS_DIR)/mru_$(mode)_$(corner).lib)))
-$(foreach mode,func shift,$(eval HANDOFF_SDC_$(mode) ?= $(HANDOFF_VIEWS_DIR)/mru_$(mode).sdc))
-$(foreach mode,func shift,$(eval HANDOFF_SDC_$(mode)_resolved ?= $(HANDOFF_VIEWS_DIR)/mru_$(mode)_resolved.sdc))
+$(foreach mode,func shift fast_func fast_shift,$(eval HANDOFF_SDC_$(mode) ?= $(HANDOFF_VIEWS_DIR)/mru_$(mode).sdc))
+$(foreach mode,func shift fast_func fast_shift,\
+	$(eval HANDOFF_SDC_$(mode)_resolved ?= $(HANDOFF_VIEWS_DIR)/mru_$(mode)_resolved.sdc))
 $(foreach corner,slow fast,$(eval HANDOFF_SPEF_$(corner) ?= $(HANDOFF_VIEWS_DIR)/mru_$(corner).spef))
 HANDOFF_SCAN_DEF ?= $(HANDOFF_DEF)
 HANDOFF_SCAN_CHAINS ?= $(HANDOFF_VIEWS_DIR)/scan_chains.txt
@@ -222,25 +225,32 @@ HANDOFF_SCRIPT = -threads $(CHECK_THREADS) -exit $(CHECK_ROOT)/scripts/handoff_c
 # A session's own lines, and the end of its log if it stopped without a FAIL line
 handoff_result = grep -E '^(PASS|FAIL|NOTE)|^  \|' $(1); [ $(2) -eq 0 ] || grep -q '^FAIL' $(1) || tail -3 $(1)
 
+# The comparison with a baseline hand-off runs where HANDOFF_BASELINE names
+# one, and is counted as not run otherwise
 HANDOFF_CHECKS = handoff-check-liberty handoff-check-sdc handoff-check-spef handoff-check-gds handoff-check-odb \
-	handoff-check-scan handoff-check-model
-.PHONY: handoff-check $(HANDOFF_CHECKS)
+	handoff-check-scan handoff-check-model handoff-check-grades $(if $(HANDOFF_BASELINE),handoff-check-explained)
+HANDOFF_CHECKS_NOT_RUN = $(if $(HANDOFF_BASELINE),,handoff-check-explained)
+.PHONY: handoff-check $(HANDOFF_CHECKS) handoff-check-explained
 
 handoff-check:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; not_run=0; \
 	for check in $(HANDOFF_CHECKS); do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory -f $(CHECK_ROOT)/tests/checks.mk $$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$check FAILED"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	for check in $(HANDOFF_CHECKS_NOT_RUN); do \
+	  echo "== $$check not run: HANDOFF_BASELINE names no baseline hand-off"; not_run=$$((not_run + 1)); \
+	done; \
+	echo "$$passed passed, $$failed failed$$([ $$not_run -eq 0 ] || echo ", $$not_run not run")"; \
 	test $$failed -eq 0
 
 handoff-check-liberty: $(HANDOFF_CASE_INPUTS)
 	@mkdir -p $(HANDOFF_CHECK_DIR); rm -f $(HANDOFF_CHECK_DIR)/ports_*.txt; status=0; \
-	for view in $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner):$(HANDOFF_LIBERTY_$(mode)_$(corner)))); do \
-	  IFS=: read mode corner lib <<< "$$view"; log=$(HANDOFF_CHECK_DIR)/liberty_$${mode}_$$corner.log; \
+	for view in $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner):$(HANDOFF_LIBERTY_$(mode)_$(corner)):$(HANDOFF_SDC_$(mode)))); do \
+	  IFS=: read mode corner lib sdc <<< "$$view"; log=$(HANDOFF_CHECK_DIR)/liberty_$${mode}_$$corner.log; \
 	  $(HANDOFF_SESSION) MRU_CHECK=liberty MRU_MODE=$$mode MRU_CORNER=$$corner MRU_LEF=$(HANDOFF_LEF) MRU_LIB=$$lib \
+	    MRU_SDC=$$sdc \
 	    $(HANDOFF_STA) $(HANDOFF_SCRIPT) > $$log 2>&1; code=$$?; [ $$code -eq 0 ] || status=1; \
 	  $(call handoff_result,$$log,$$code); \
 	done; exit $$status
@@ -307,20 +317,38 @@ handoff-check-model: $(HANDOFF_CASE_INPUTS)
 	  --out $(HANDOFF_CHECK_DIR)/model_vs_flat.txt $$views > $$log 2>&1; status=$$?; \
 	$(call handoff_result,$$log,$$status); exit $$status
 
-# LEF and SDC of the hand-off against a baseline hand-off, for views that
+# The fast grade's constraints against the mission grade's in the same
+# hand-off: only comments and core_clk's period may differ
+HANDOFF_GRADES_VIEWS ?= $(HANDOFF_VIEWS_DIR)
+
+handoff-check-grades: $(HANDOFF_CASE_INPUTS)
+	@mkdir -p $(HANDOFF_CHECK_DIR); log=$(HANDOFF_CHECK_DIR)/grades.log; \
+	python3 $(CHECK_ROOT)/scripts/handoff_diff.py --fail-on-unexplained --views $(HANDOFF_GRADES_VIEWS) \
+	  --out $(HANDOFF_CHECK_DIR)/grades_diff.txt > $$log 2>&1; status=$$?; \
+	$(call handoff_result,$$log,$$status); exit $$status
+
+# LEF and SDC of the hand-off against a baseline hand-off: every difference
+# of a known kind (handoff-check-explained), or none at all for views that
 # must not have changed (make handoff-check-baseline HANDOFF_BASELINE=FOLDER)
 HANDOFF_BASELINE ?=
 HANDOFF_BASELINE_VIEWS ?= $(HANDOFF_VIEWS_DIR)
 
+define handoff_baseline
+@mkdir -p $(HANDOFF_CHECK_DIR); log=$(HANDOFF_CHECK_DIR)/$(1).log; \
+if [ -z "$(HANDOFF_BASELINE)" ]; then \
+  echo "FAIL baseline: HANDOFF_BASELINE names no folder" > $$log; status=1; \
+else \
+  python3 $(CHECK_ROOT)/scripts/handoff_diff.py $(2) --baseline $(HANDOFF_BASELINE) --views $(HANDOFF_BASELINE_VIEWS) \
+    --out $(HANDOFF_CHECK_DIR)/$(1)_diff.txt > $$log 2>&1; status=$$?; \
+fi; $(call handoff_result,$$log,$$status); exit $$status
+endef
+
 .PHONY: handoff-check-baseline
 handoff-check-baseline: $(HANDOFF_CASE_INPUTS)
-	@mkdir -p $(HANDOFF_CHECK_DIR); log=$(HANDOFF_CHECK_DIR)/baseline.log; \
-	if [ -z "$(HANDOFF_BASELINE)" ]; then \
-	  echo "FAIL baseline: HANDOFF_BASELINE names no folder" > $$log; status=1; \
-	else \
-	  python3 $(CHECK_ROOT)/scripts/handoff_diff.py --fail-on-difference $(HANDOFF_BASELINE) $(HANDOFF_BASELINE_VIEWS) \
-	    $(HANDOFF_CHECK_DIR)/baseline_diff.txt > $$log 2>&1; status=$$?; \
-	fi; $(call handoff_result,$$log,$$status); exit $$status
+	$(call handoff_baseline,baseline,--fail-on-difference)
+
+handoff-check-explained: $(HANDOFF_CASE_INPUTS)
+	$(call handoff_baseline,explained,--fail-on-unexplained)
 
 # Generated constraints and design description agree with their parts
 CONSTRAINTS_ROOT ?= $(CHECK_ROOT)
@@ -333,7 +361,8 @@ constraints-check: $(CONSTRAINTS_SETUP)
 HANDOFF_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,handoff_liberty_no_pin.mk handoff_liberty_no_arcs.mk \
 	handoff_liberty_fast_is_slow.mk handoff_sdc_unknown_port.mk handoff_spef_unknown_net.mk handoff_gds_small.mk \
 	handoff_odb_cut.mk handoff_scan_nand.mk handoff_scan_fork.mk handoff_scan_break.mk handoff_model_arc_moved.mk \
-	handoff_baseline_pin_moved.mk)
+	handoff_baseline_pin_moved.mk handoff_liberty_period_unset.mk handoff_grades_uncertainty.mk \
+	handoff_baseline_unexplained.mk)
 CHECK_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,clock_report_no_tree.mk clock_report_tight.mk \
 	clock_report_local_chain.mk clock_report_sram_local_gate.mk clock_report_sram_counted.mk vt_mix_slvt.mk \
 	xcheck_no_reset.mk floorplan_stage_moved.mk power_split_unknown_instance.mk hold_buffers_over_limit.mk \
