@@ -19,7 +19,8 @@ arrivals, the port timing of the models and the scan chain order, so the netlist
 and models must all be taken again.
 
 Every figure below comes from the release 1.3 layout and names the run that made it (A to M,
-listed under Runs). The layout was built by ``make final`` at commit 48d7c1f (run A). The later
+listed under Runs), apart from those of release 2.0's hand-off, which runs N to R made on a
+development layout of release 2.0. The layout was built by ``make final`` at commit 48d7c1f (run A). The later
 commits change checks, documents and the sign-off goals only, so the layout is still that of
 48d7c1f. Run B signed off that layout with ``--record`` and ended SIGNOFF PASS with 28 checks
 passed and six not applicable. Run C wrote draft hand-off views from it, which are not of record
@@ -118,6 +119,149 @@ parasitics of its sign-off run; ``make handoff`` still writes release 1.4's. Thr
   budgets count from the flop at the tree's mean arrival, which is another flop in the new layout
   (for core_clk in func, ``u_egress.entry_data1[292]`` in place of ``[105]``). The delays and
   ports are the same.
+
+Release 2.0
+-----------
+
+Release 2.0 closes the same block at a faster grade, ``core_clk`` at 1.25 GHz (800 ps) in place of
+1.0625 GHz (941 ps), with the same outline, pins, memories and layers. One routed layout is signed
+off at both grades, by ``signoff/mru_fast.toml`` at the fast grade and by ``signoff/mru.toml`` at
+the mission grade. The port budgets stay in picoseconds, so at the fast grade a plane input keeps
+800 - 470 - 30 = 300 ps inside the block and an ingress or egress input 395 ps.
+
+A top that clocks the block at 1.25 GHz takes the fast grade's constraints and models, and a top at
+1.0625 GHz takes the mission grade's. The layout, netlist, abstract, parasitics and reports are one
+set for both.
+
+.. list-table:: Views of release 2.0 by grade
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - view
+     - fast grade, ``core_clk`` 800 ps
+     - mission grade, ``core_clk`` 941 ps
+   * - constraints as signed off
+     - ``mru_fast_func.sdc``, ``mru_fast_shift.sdc``
+     - ``mru_func.sdc``, ``mru_shift.sdc``
+   * - constraints with the reference pins resolved
+     - ``mru_fast_func_resolved.sdc``, ``mru_fast_shift_resolved.sdc``
+     - ``mru_func_resolved.sdc``, ``mru_shift_resolved.sdc``
+   * - timing models at SS and FF
+     - ``mru_fast_func_slow.lib``, ``mru_fast_func_fast.lib``, ``mru_fast_shift_slow.lib``,
+       ``mru_fast_shift_fast.lib``
+     - ``mru_func_slow.lib``, ``mru_func_fast.lib``, ``mru_shift_slow.lib``, ``mru_shift_fast.lib``
+   * - sign-off run named in the manifest
+     - ``build/signoff/mru_fast``
+     - ``build/signoff/mru``
+   * - layout, netlist, abstract, parasitics
+     - ``mru.gds``, ``mru.def``, ``mru.odb``, ``mru.v``, ``mru.lef``, ``mru_slow.spef``,
+       ``mru_fast.spef``
+     - the same files
+   * - reports
+     - ``passthrough_timing.txt``, ``clock_tree.txt``, ``scan_chains.txt``, ``model_vs_flat.txt``,
+       ``baseline_diff.txt``
+     - the same files
+
+The constraints of the two grades come from the same parts (``scripts/constraints.py``). The
+functional files differ in their comments and in the value of ``core_clk_period``, and the shift
+files in their first line alone. Of the resolved files, the functional ones differ only in the
+``create_clock`` line of ``core_clk``, because the reference pins follow the clock tree and not the
+period, and the shift ones are the same file (run N). ``make
+handoff-check`` compares each fast grade file with its mission grade twin and fails on any other
+difference (Baseline comparison, below).
+
+Each grade's models are written from that grade's SDC, one mode and corner per session, as before.
+A model arc counts from the clock pin, so it does not depend on the period. On the development
+layout (run N) the fast grade's four models were the mission grade's line for line apart from the
+library name, and both grades' models lay within the same 0.75 ps of flat timing. We keep both sets
+so that a top reads the models of the grade that it signs off, with the period that its own SDC
+gives.
+
+The pass-through report and the clock tree report read the fast grade's functional SDC. The
+``lnk_clk`` domain is constrained alike at both grades, and the clock tree figures do not depend on
+the ``core_clk`` period, so one report serves both grades.
+
+Hand-off of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes both grades' views from the one layout. The manifest names the sign-off run
+of each grade (``HANDOFF_SIGNOFF_FAST``, default ``build/signoff/mru_fast``, and
+``HANDOFF_SIGNOFF``, default ``build/signoff/mru``) with its verdict and checks, and says for each
+run whether its SS and FF parasitics are the files handed over. The parasitics are copied from the
+fast grade's run, or from the mission grade's where the first has none. Both runs extract the same
+layout with the same rules.
+
+With ``HANDOFF_BASELINE`` set to release 1.5's views of record (from its clean hand-off at commit
+840f132), ``baseline_diff.txt`` lists every difference of the LEF and SDC files, each with its
+kind. The kinds, and what run N found against release 1.5 on the development layout, are:
+
+.. list-table:: Differences against release 1.5's hand-off (run N)
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - kind
+     - count
+     - what it is
+   * - new file
+     - 4
+     - the four SDC files of the fast grade, which release 1.5 did not have. Their lines are
+       compared with the mission grade's files of the same hand-off instead.
+   * - grade period
+     - 2
+     - the ``core_clk`` period of the fast grade, 800 in ``mru_fast_func.sdc`` and
+       ``mru_fast_func_resolved.sdc`` against 941 in the mission grade's files
+   * - comment
+     - 22
+     - comment and blank lines. The mission SDC is now generated from ``constraints/parts``, with a
+       header that names the grade and the generator, and section comments that name the clock.
+   * - period variable
+     - 2
+     - the new ``set core_clk_period 941`` line and the ``create_clock`` line that uses it, which
+       gives the same 941 ps as release 1.5's literal period
+   * - reference pin
+     - 15,460
+     - the reference pin of each port budget in the two resolved mission files, 7,730 in each. It
+       is the register nearest the mean clock arrival, which is another register on a new layout
+       (for ``core_clk`` in the functional mode ``u_sprayer.plane_sequence[9][3][0]`` in place of
+       ``u_egress.entry_data1[292]``). The delays and ports are the same.
+   * - unexplained
+     - 0
+     - none
+
+The LEF shows no difference in pins, shapes, obstructions, size or header. As a file it differs
+from release 1.5's, because release 1.5's abstract lists the two supply pins ahead of the signal
+pins and this one after them. ``make handoff-check`` with ``HANDOFF_BASELINE`` set fails on any
+difference of the unexplained kind.
+
+These figures come from a development layout of release 2.0 (final DEF with SHA-256
+c2f3105c6c049685), with partial sign-off runs of the slack check at the fast grade and the power
+check at the mission grade, so its manifest says ``SIGNOFF PARTIAL`` for both. The release layout's
+views, figures and verdicts come from its own ``make handoff``, which is not part of these runs.
+
+.. list-table:: Models against flat timing on the development layout (run N, ps, model less flat)
+   :header-rows: 1
+
+   * - set, corner
+     - largest difference
+     - against OpenROAD: most optimistic, most pessimistic
+   * - ``func`` and ``fast_func``, slow
+     - +0.71, ``scan_out[5]`` clock-to-output max, falling
+     - +0.37 (``pl0_tx_valid`` max, rising), -8.70 (``pl0_rx_valid`` hold, falling)
+   * - ``func`` and ``fast_func``, fast
+     - +0.55, ``egr_mask[18]`` clock-to-output max, rising
+     - +0.19 (``pt_out[216]`` min, falling), -4.44 (``egr_ready`` setup, rising)
+   * - ``shift`` and ``fast_shift``, slow
+     - -0.75, ``pl2_tx_data[88]`` clock-to-output min, falling
+     - +0.48 (``pt_out[112]`` max, falling), -0.52 (``pt_out[238]`` min, rising)
+   * - ``shift`` and ``fast_shift``, fast
+     - +0.50, ``egr_mask[18]`` clock-to-output max, rising
+     - +0.15 (``core_rst_n`` hold, falling), -0.43 (``pt_out[265]`` max, rising)
+
+Every model has 15,460 arcs, and each grade's row equals the other's. The bound stays at 2 ps at
+both grades. It judges how well a model reproduces flat timing, which has nothing to do with the
+period, and it is a fifth of the 10 ps hold uncertainty that the top adds at either grade. In the
+shift models OpenROAD leaves 9,636 arcs untimed, which are compared with the layout tool alone (see
+Models against flat timing).
 
 Outline and pins
 ----------------
@@ -238,7 +382,9 @@ Constraints
 
 Both modes are handed over as they are signed off, and again as the timer holds them, with the
 port budgets' reference pins resolved (``mru_func_resolved.sdc`` and ``mru_shift_resolved.sdc``).
-The layout flow reads a third file of its own, which is not part of the hand-off.
+Release 2.0 adds the same four files at the fast grade (``mru_fast_func.sdc`` and so on), in which
+only ``core_clk`` runs at 800 ps. The layout flow reads a file of its own, which is not part of the
+hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -255,8 +401,16 @@ The layout flow reads a third file of its own, which is not part of the hand-off
      - scan shift
      - ``scan_clk`` 10 ns, through both clock muxes
      - ``test_mode`` = 1, ``scan_en`` = 1
+   * - ``mru_fast_func.sdc``
+     - functional, fast grade
+     - ``core_clk`` 800 ps, ``lnk_clk`` 800 ps, no path between them
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``mru_fast_shift.sdc``
+     - scan shift, fast grade
+     - ``scan_clk`` 10 ns, through both clock muxes
+     - ``test_mode`` = 1, ``scan_en`` = 1
 
-Both files are in ps and fF. Setup uncertainty is 30 ps on ``core_clk`` and ``scan_clk`` and 25 ps
+All four files are in ps and fF. Setup uncertainty is 30 ps on ``core_clk`` and ``scan_clk`` and 25 ps
 on ``lnk_clk``, and hold uncertainty is 10 ps. Every input is driven by ``BUFx2_ASAP7_75t_L`` and
 every port carries 4 fF. Transitions are limited to 150 ps and fanout to 32. Cell and wire delays
 are derated by 5% early and late, and SRAM cell delays by 10%.
@@ -1027,8 +1181,9 @@ Hand-off views
 
 ``make handoff`` writes the views of the final layout into ``build/handoff/`` and lists them in
 ``MANIFEST.txt``. It depends on the final DEF, so make first brings the layout up to date if its
-inputs have changed. The parasitics are the SS and FF files of the sign-off run in
-``HANDOFF_SIGNOFF`` (default ``build/signoff/mru``) when they are newer than the final DEF, and
+inputs have changed. The parasitics are the SS and FF files of the fast grade's sign-off run in
+``HANDOFF_SIGNOFF_FAST`` (default ``build/signoff/mru_fast``), or else of the mission grade's run in
+``HANDOFF_SIGNOFF`` (default ``build/signoff/mru``), when they are newer than the final DEF, and
 otherwise they are extracted from the final database with the platform's rules. The platform has one
 set of rules, so the slow and the fast SPEF are the same file either way.
 
@@ -1061,7 +1216,7 @@ For example, the views of an ECO database and its sign-off run are written by
 .. code-block:: sh
 
    make handoff HANDOFF_LAYOUT=build/eco/flow HANDOFF_SIGNOFF=build/eco/signoff/mru \
-       HANDOFF_BASELINE=$REL13_VIEWS
+       HANDOFF_SIGNOFF_FAST=build/eco/signoff/mru_fast HANDOFF_BASELINE=$REL13_VIEWS
 
 where ``REL13_VIEWS`` holds a copy of release 1.3's views. The sign-off run must be the one that
 judged that layout's DEF (see Manifest). Run M wrote release 1.3's views from its DEF alone, with
@@ -1075,7 +1230,7 @@ Each timing model is written in a session of its own with one corner loaded. Wit
 loaded the fast model would take the slow clock-to-output delays and hide hold at the top. The
 models are written from each mode's SDC without its ``set_driving_cell`` line, because the driver's
 delay would otherwise be added to every arc from an input. The library is named after its file
-(``mru_func_slow`` and so on), and the cell is ``mru`` in all four.
+(``mru_func_slow``, ``mru_fast_func_slow`` and so on), and the cell is ``mru`` in all eight.
 
 .. list-table:: Hand-off views (runs G and I) and their checks (runs H and J)
    :header-rows: 1
@@ -1113,6 +1268,12 @@ delay would otherwise be added to every arc from an input. The library is named 
      - copies of ``constraints/``
      - func, shift
      - read against ``mru.v`` with the SS cell and SRAM models, no warning or error: pass
+   * - ``mru_fast_func.sdc``, ``mru_fast_shift.sdc`` and both resolved files
+     - the same at the fast grade (release 2.0)
+     - as the mission grade's
+     - func, shift
+     - as the mission grade's, and against them: only comments and the ``core_clk`` period differ
+       (run O)
    * - ``mru_func_resolved.sdc``, ``mru_shift_resolved.sdc``
      - the same constraints as the timer holds them, reference pins resolved
      - ``scripts/handoff_views.tcl``, slow corner
@@ -1138,9 +1299,15 @@ delay would otherwise be added to every arc from an input. The library is named 
      - ``scripts/handoff_views.tcl``
      - shift at SS, FF
      - in a top of their own, see below: pass
+   * - ``mru_fast_func_*.lib``, ``mru_fast_shift_*.lib``
+     - the same at the fast grade (release 2.0)
+     - ``scripts/handoff_views.tcl``, from the fast grade's SDC
+     - func, shift at SS, FF
+     - in a top of their own with the fast grade's clocks: pass (run O)
    * - ``passthrough_timing.txt``, ``clock_tree.txt``
      - the pass-through and clock figures of this note
-     - ``scripts/passthrough_timing.tcl``, ``scripts/clock_report.tcl``
+     - ``scripts/passthrough_timing.tcl``, ``scripts/clock_report.tcl``, with the fast grade's
+       functional SDC
      - slow, fast
      - not checked
    * - ``scan_chains.txt``
@@ -1151,19 +1318,22 @@ delay would otherwise be added to every arc from an input. The library is named 
    * - ``model_vs_flat.txt``
      - each model's arcs against flat timing of the layout, arc by arc
      - ``scripts/handoff_model_flat.py``
-     - func, shift at SS, FF
-     - each model timed again and held to the flat figures of the file: pass (run J)
+     - func, shift at SS, FF, at both grades since release 2.0
+     - each model timed again and held to the flat figures of the file: pass (runs J and O)
    * - ``baseline_diff.txt``
-     - LEF and SDC differences against a baseline hand-off, written only with ``HANDOFF_BASELINE``
+     - LEF and SDC differences against a baseline hand-off, each with its kind, written only with
+       ``HANDOFF_BASELINE``
      - ``scripts/handoff_diff.py``
      -
-     - not checked; ``make handoff-check-baseline`` fails on any difference
+     - compared again with ``HANDOFF_BASELINE`` set, failing on an unexplained difference (run O);
+       ``make handoff-check-baseline`` fails on any difference
 
 The LEF and Liberty check (``scripts/handoff_check.tcl``) reads the platform's technology and cell
 LEF, ``mru.lef``, the cell models of one corner and one ``mru`` model into a fresh OpenROAD session.
-It writes a top with ``mru`` as a macro on ports of the same names, links it, and creates the mode's
-clocks (``core_clk`` 941 ps and ``lnk_clk`` 800 ps as unrelated clocks, or ``scan_clk`` 10 ns),
-propagated as after the top's own tree. Every output carries 4 fF. It fails if a pin is missing from
+It writes a top with ``mru`` as a macro on ports of the same names, links it, and creates the
+clocks of the set's SDC (``core_clk`` at the grade's period and ``lnk_clk`` 800 ps as unrelated
+clocks, or ``scan_clk`` 10 ns), propagated as after the top's own tree. A period given by the
+grade's variable is read from the file, and a clock whose period cannot be read fails the check. Every output carries 4 fF. It fails if a pin is missing from
 either view, if a clock pin is not a clock in the model, or if an input lacks a setup or a hold check
 or an output lacks a clock-to-output arc at max or min. The fast session also fails unless every
 output's clock-to-output delay lies below the slow model's. Only ``test_mode``, ``scan_en`` and the
@@ -1239,8 +1409,8 @@ without the block's clock tree.
 Models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``model_vs_flat.txt`` compares every arc of the four models with the same figure from flat timing of
-the layout (``scripts/handoff_port_timing.tcl`` and ``scripts/handoff_model_flat.py``). The flat
+``model_vs_flat.txt`` compares every arc of the models, four at each grade since release 2.0, with
+the same figure from flat timing of the layout (``scripts/handoff_port_timing.tcl`` and ``scripts/handoff_model_flat.py``). The flat
 side reads ``mru.v``, the corner's SPEF and the mode's SDC without ``set_driving_cell``, as the
 models were written, and also without the port delays and the clock uncertainty. It then puts an
 input delay of 0 on every input and an output delay of 0 on every output against each clock in
@@ -1346,7 +1516,9 @@ fails.
 ``make handoff-check-cases`` runs each check on a bad input from ``tests/cases/``, and each must
 fail with the expected line. The first seven were seen to fail when their checks were written, on an
 earlier layout, and again on the views of run G. In run K all twelve failed on the views of run I,
-each with the line below (3 minutes, 4 threads).
+each with the line below (3 minutes, 4 threads). The last three came with release 2.0's checks, and
+in run Q all fifteen failed on the views of run N, the baseline case with its kind added to the
+line.
 
 .. list-table:: Bad inputs
    :header-rows: 1
@@ -1390,12 +1562,23 @@ each with the line below (3 minutes, 4 threads).
    * - ``handoff_baseline_pin_moved.mk``
      - the hand-off against itself with the ``core_clk`` pin of the LEF 8 nm further north
      - ``FAIL baseline: 2 differences (mru.lef 2)``, the old and the new shape
+   * - ``handoff_liberty_period_unset.mk``
+     - the fast grade's functional SDC without its ``set core_clk_period`` line, for the LEF and
+       Liberty check
+     - ``FAIL fast_func slow clocks``, the period of ``core_clk`` not set in the file
+   * - ``handoff_grades_uncertainty.mk``
+     - the fast grade's functional SDC with 20 ps of setup uncertainty on ``core_clk`` in place of 30
+     - ``FAIL grades:`` with ``unexplained 2``, the old and the new line
+   * - ``handoff_baseline_unexplained.mk``
+     - the hand-off against itself with the first comment of ``mru_func.sdc`` reworded and its
+       transition limit at 200 ps
+     - ``FAIL baseline: 4 differences (mru_func.sdc 4); by kind: comment 2, unexplained 2``
 
 Baseline comparison
 ~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-diff HANDOFF_BASELINE=FOLDER`` lists every difference of the hand-off's LEF and SDC
-files against those of a baseline hand-off, such as a kept copy of release 1.3's views
+files against those of a baseline hand-off, such as release 1.5's views of record
 (``scripts/handoff_diff.py``). ``HANDOFF_DIFF_VIEWS`` names another folder to compare in place of
 ``build/handoff``, and ``HANDOFF_DIFF_OUT`` the list. With ``HANDOFF_BASELINE`` set, ``make
 handoff`` also writes the list as ``baseline_diff.txt`` among the views. The comparison covers:
@@ -1404,14 +1587,44 @@ handoff`` also writes the list as ``baseline_diff.txt`` among the views. The com
 * every pin, supply pins apart, with its direction, use, antenna figures and each of its shapes by
   layer
 * the obstructions, shape by shape and layer by layer
-* ``mru_func.sdc``, ``mru_shift.sdc`` and both resolved files, line by line, with runs of spaces
-  taken as one
+* the SDC files of both grades and their resolved files, line by line, with runs of spaces taken as
+  one
 
 Each difference is one line with the file, the item (a pin, a supply, an obstruction layer or an
-SDC line number), what differs, and the baseline's and the hand-off's value. The list is written
-whatever it holds, and the script fails only on a file that it cannot read.
-``make handoff-check-baseline`` runs the same comparison and fails on any difference, for views
-that must not have changed.
+SDC line number), what differs, the baseline's and the hand-off's value, and its kind. The kinds
+are listed with their counts at the end of the file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - kind
+     - rule
+   * - comment
+     - a comment or blank line of an SDC file
+   * - period variable
+     - an SDC line that equals the baseline's once the file's own variables are put in, and the new
+       ``set core_clk_period`` line itself. The value is judged through the line that uses it, so a
+       changed period is not of this kind.
+   * - reference pin
+     - an SDC line that equals the baseline's but for the register named by ``-reference_pin``
+   * - new file
+     - a fast grade file that the baseline lacks. Its lines are compared with the mission grade's
+       file of the same hand-off, where ``grade period`` is allowed as well.
+   * - grade period
+     - in that comparison only, a line that differs in the ``core_clk`` period alone
+   * - unexplained
+     - any other difference, every difference of the LEF among them, and a file on one side only
+       that is not a new fast grade file
+
+Removed and added lines of one changed block are paired by the first rule that makes them equal,
+in the order of the table, and each pair counts once. The list is written whatever it holds, and
+the script fails only on a file that it cannot read. ``make handoff-check`` runs the comparison of
+the grades every time (``handoff-check-grades``), and the comparison with the baseline when
+``HANDOFF_BASELINE`` names one (``handoff-check-explained``), and fails on any unexplained
+difference. Without a baseline its last line counts that check as not run. ``make
+handoff-check-baseline`` runs the comparison with the baseline and fails on any difference at all,
+for views that must not have changed.
 
 In run L, release 1.3's views of run G compared with themselves gave no difference, and so did the
 views of run I against those of run G. The LEF, both SDC files and both resolved SDC files of run I
@@ -1420,8 +1633,8 @@ are also byte for byte those of run G.
 Manifest
 ~~~~~~~~
 
-``MANIFEST.txt`` gives the commit, the final database, and the sign-off run with its report, verdict
-and checks. For every view it gives the size, the SHA-256, what wrote it, and whether the sign-off
+``MANIFEST.txt`` gives the commit, the final database, and the sign-off run of each grade with its
+report, verdict and checks, and whether its SS and FF parasitics are the SPEF files handed over. For every view it gives the size, the SHA-256, what wrote it, and whether the sign-off
 run judged that same file. The report holds no commit, so the manifest names the commits whose files
 equal the report's committed inputs. If the folder holds no report, the manifest says that no
 sign-off run covers the views.
@@ -1437,13 +1650,16 @@ any view and again when it writes the manifest, after make has brought the layou
   build. That is the folder two above the run's folder (``build/`` for ``build/signoff/mru``) where
   it holds the file, and otherwise the project's ``build/``.
 * The DEF that the report judged is not the layout's DEF.
-* The report cannot be read.
+* The report cannot be read, or it is the report of another configuration than the grade's
+  (``mru_fast`` for ``HANDOFF_SIGNOFF_FAST``, ``mru`` for ``HANDOFF_SIGNOFF``).
 
 Each refusal was seen once when the manifest was written, on an earlier layout: ``make handoff``
 refused a dirty working tree, and ``scripts/handoff_manifest.py check``, run by hand, refused a
 database newer than the report, a copy of the report with one input's hash changed and a cut copy.
 Run by hand with release 1.3's clock tree DEF (``4_cts.def``) as the layout and run E's report, it
-refused the report as one that judged ``build/flow/6_final.def``.
+refused the report as one that judged ``build/flow/6_final.def``. With the mission grade's
+report of the development layout given for both grades, ``scripts/handoff_manifest.py check``
+refused it as ``a report of mru, not of mru_fast`` (run R).
 The manifest of run G, written in the clean checkout of 7c4731f after run E, says
 ``working tree clean`` and names that commit and run E's report (``SIGNOFF PASS mru: 5 n/a, 29
 pass``, with the record check among the checks run). It states that the report's 31 committed
@@ -1548,3 +1764,27 @@ Runs
      - ``make handoff`` as run I but from run E's DEF alone (``HANDOFF_LAYOUT_ODB`` and
        ``HANDOFF_LAYOUT_NETLIST`` empty), into a folder of its own, 6 minutes
      - e4af645
+   * - N
+     - ``make handoff HANDOFF_LAYOUT=... HANDOFF_SIGNOFF=... HANDOFF_SIGNOFF_FAST=...
+       HANDOFF_BASELINE=...`` on a development layout of release 2.0 (final DEF c2f3105c6c049685),
+       with a sign-off run of the slack check at the fast grade and of the power check at the
+       mission grade, and release 1.5's views of record as the baseline, 12 minutes on 4 threads.
+       Its manifest says ``working tree clean`` and ``SIGNOFF PARTIAL`` for both runs, and
+       ``baseline_diff.txt`` holds 15,490 differences, none unexplained.
+     - 428ffaf
+   * - O
+     - ``make handoff-check HANDOFF_BASELINE=...`` on the views of run N: ``9 passed, 0 failed``
+       (9 minutes)
+     - 428ffaf
+   * - P
+     - ``make handoff-check`` on the views of run N without a baseline: ``8 passed, 0 failed, 1 not
+       run``
+     - 428ffaf
+   * - Q
+     - ``make handoff-check-cases`` on the views of run N: each of the fifteen bad inputs failed with
+       its line (2 minutes)
+     - 428ffaf
+   * - R
+     - ``scripts/handoff_manifest.py check`` with the mission grade's report of the development
+       layout given for both grades: refused
+     - 428ffaf
