@@ -25,6 +25,7 @@ THREADS ?= 8
 -include tests/checks.mk
 -include flow/handoff.mk
 -include tests/formal/formal.mk
+-include tests/mutants/mutants.mk
 
 .PHONY: all ci signoff handoff clean constraints check-constraints ci-signoff ci-constraints ci-place ci-equivalence \
 	ci-early ci-floorplan
