@@ -1,72 +1,104 @@
-Mutant survivors of the fast grade
-==================================
+Mutant survivors of release 2.0
+===============================
 
-The sign-off command's mutant check at the fast grade (``signoff run signoff/mru_fast.toml --only
-lock,design,bench,coverage,mutants`` on commit fe5ef50) caught 26 of 30, with survivors 11, 13, 20
-and 29. Release 1.3's draw had 27 of 30 with survivors 11, 20 and 29. Survivor 13 was set aside by
-the command's own rule then, and now it is not; why was not looked into. Neither the RTL nor the
-testbench changed here, and the mutant check was not run again.
+Release 2.0 restructured the receive port and the egress, release and configuration units for
+0.800 ns. On its netlist the sign-off command's mutant check at the fast grade (``signoff run
+signoff/mru_fast.toml --only lock,design,bench,coverage,mutants``) caught 24 of 30 in the whole
+draw and 20 of 20 in the control draw, against a bar of 85%. The survivors were 11, 13, 21, 25, 31
+and 34. Numbers 11, 13 and 21 are the changes that the release 1.5 record called 11, 13 and 20, and
+34 is its survivor 29. Numbers 25 and 31 are new and lie in the restructured receive port. The mutant
+check was not run again here, so the figures above are those of the lead's run.
 
-Each survivor was taken to the sequential miter proofs of ``tests/formal`` (README there). The
-plane disable register of release 2.0 changed the sprayer's ports, so ``make scopes`` wrote the
-``spray`` scope again, with ``plane_disable`` as one more free input. The other scopes came out
-unchanged, and every change that an entry names still matched one cell of the current RTL.
+We took each new survivor to the interface specification and the RTL first, to see whether any
+pin sequence can show it. Both can, so both got a test rather than a proof. The tests are runs
+added to a copy of the held testbench (``tests/mutants/cut_ring.patch`` and
+``tests/mutants/cut_slot.patch``), because ``tb/`` is locked. ``make mutant-tests`` applies each
+patch to a copy, builds it in Verilator on the RTL and on a copy of ``rtl/`` with the survivor's
+change (``tests/cases/mutant_25.patch``, ``tests/cases/mutant_31.patch``), and requires a pass on
+the RTL and a ``BENCH FAIL`` on the changed copy at both core_clk periods. The held testbench does
+not run these tests, so the sign-off command's mutant check still counts 25 and 31 as survivors.
 
-Survivor 13
+Survivor 25
 -----------
 
-The change holds reorder memory 3's chip enable high, so the memory reads at every edge of the
-south clock and its read register holds another word in idle cycles. That register reaches only
-two units. The release unit adds the gap bits to a window return when ``fetch_valid`` and
-``fetch_plane[3]`` are set, one cycle after the pick. The egress unit uses the word as beat 0 in
-that same cycle (group table address, ``entry_data0``) and as beat 1 one cycle later, when
-``beat1_due`` and ``beat1_plane[3]`` are set (``entry_data1``). Both cycles follow an edge at which
-the original reads too, at the same address: the pick raises ``read_start``, and ``reading`` holds
-the enable for the beat 1 read. A head that can be picked has a queued cell, so the south gate is
-open at both edges. Writes are the same in both designs, because the write enable only rises
-together with the chip enable. No pin sequence can therefore show the change, and no test was
-written for it. The one counterexample found before (release 1.2, proofs record) raised
-``scan_en``, which the interface specification keeps low in functional and capture mode. With it
-high the flops shift their chains, which the RTL does not hold, so the proofs hold it low.
+The change keeps bit 0 of ``head_wait`` set in receive port 3 when the ring head is discarded,
+so a cut cell discarded from entry 0 leaves its head flag behind. That flag is cleared only when
+entry 0 is loaded again. A cut cell normally takes a write slot in the cycle after its beat 0,
+before the cut is known, and is then never discarded. It is discarded only when it waits at the
+head, which needs release reads on the same plane, because the ring keeps up with back-to-back
+cells on its own. The held testbench sends its cut cells while the block is idle, so the discard
+never happens there.
 
-The proof in the ``south3`` scope (clocks, resets, reorder unit 3, release, egress) stopped at its
-time limit again, both with a read register in each copy and with a new stale-read model, in which
-the changed copy sees any word while its last read differs from the original's. That scope leaves
-receive port 3 out, so its write commit is a free input and a queue count can pass 4 and wrap to
-0 with its head flag still set. By reasoning, not by a search, that lets the release unit start a
-read while the south gate is closed, after which an idle edge gives beat 1 from read registers
-that differ. The new ``south3rx`` scope adds receive port 3, which commits only to a queue that
-is not full and frees no release slot while another is in its second cycle. There the stale-read
-model is proved by PDR:
+If the write pointer then comes back to entry 0 without loading it (a second cut cell on entry 3,
+then a drained ring), the read pointer meets the stale flag and discards entry 0 again. The read
+pointer then runs one entry ahead of the write pointer. The next cell is written on entries 0 and
+1 while the read pointer waits on entry 1, which holds a beat 1, so the port never writes it and
+every later cell on plane 3 stays in the ring.
+
+The ``cut_ring`` run does exactly this in sixteen cases, each from a core reset. Four cells of flow
+3 take the ring once round and wait in memory 3 behind sequence 0, which then comes on plane 0, so
+the release unit reads them back to back. The cut cell, a whole cell of flow 4 and a second cut cell
+follow on plane 3, with the cut cell's arrival moved by one cycle per case. One more cell of flow 4
+must then leave. On the changed copy, cases 4 to 11 fail before the run stops at its error limit.
 
 .. code-block:: text
 
-   PROVEN survivor-13-rx: miter output never rises; inductive invariant of 6832 clauses (398 s;
-   expected PROVEN; scope south3rx; change rtl/mru_ram_256x256.sv:11: u_reorder3.u_mem.chip_enable
-   stuck at 1 at pin ce_in of u_reorder3.u_mem.u_ram)
+   ERROR cycle 843: run does not drain within 400 cycles: 1 cells and 1 window returns open
+   ERROR cycle 843: offset 4: the cell after the cut cells on plane 3 never left
 
-The stale flag has its own check in both scopes. It is a change outside the draw that leaves
-``reading`` out of the memory's chip enable, so the original reads beat 1 alone. Both checks end
-in a counterexample at ``u_egress.entry_data1``. On a copy of the RTL with the same change, built
-in Verilator as ``make bench`` builds it, the ``latency`` and ``workload`` runs fail at 0.800 ns
-(``ERROR cycle 117: egress flow 0 sequence 0 beat 1 differs``, ``BENCH FAIL: 21 errors in
-latency``).
-
-Survivor 29
+Survivor 31
 -----------
 
-The change leaves flow 6's head pointer in reorder unit 3 as it was at a core reset, so its later
-cells use other rows of the memory and other slots of the flow's table row. Reads and writes both count from the same
-pointer, so by reasoning nothing at the pins changes, but the two designs differ in state and only
-the two-copy miter fits. Its bounded search found no difference within 5 steps, which is fewer
-than the shortest sequence that could show it. It stays undecided.
+The change inverts ``at_write[2]`` in ``cut_if_beat1`` of receive port 0. Where a beat 1 arrives
+into entry 2, entry 2 keeps a cut flag that the design would clear. That entry holds a beat 1 with
+no head flag, and a beat 1 entry's cut flag is never read, so that half of the change is invisible.
+In the other half, a cut cell waiting on entry 2 loses its cut flag when the beat 1 of the next
+cell arrives elsewhere. It then takes a two-cycle write slot instead of being discarded in one
+cycle. Its second cycle finds the next cell's beat 0, so nothing is committed, no counter moves and
+no window return changes. What remains at the pins is timing. The cells behind the cut cell, and
+the release reads that wait for the slot, come one cycle later.
+
+The ``cut_slot`` run sets this up like ``cut_ring`` on plane 0, with sequence 0 on plane 1. Flow 4's
+sequence 0, a cut cell and flow 4's sequence 1 follow back to back on plane 0, swept over the
+reads. In cases 6 to 12 the reads hold the first cell long enough, and both cells of flow 4 leave
+one cycle later on the changed copy. The run checks those release cycles. They are the design's
+own, and the specification fixes latency only without contention (6 cycles, limit 8), so this
+catch rests on the RTL's timing and not on a rule of the specification. A future change to slot
+timing in the receive port will have to update the run's expected cycles.
+
+.. code-block:: text
+
+   ERROR cycle 536: offset 6: flow 4 leaves 10 and 17 cycles after its beats 0, expected 9 and 16
+   ERROR cycle 603: offset 7: flow 4 leaves 11 and 16 cycles after its beats 0, expected 10 and 15
+
+The changed copies
+------------------
+
+The sign-off command changes one cell of the elaborated design, in one instance and one loop
+index. A source edit of ``mru_rx_port.sv`` would change all four ports and all four entries, so each
+changed copy adds a parameter ``MUTATE`` to the receive port and sets it on the one instance
+(``u_rx3`` for 25, ``u_rx0`` for 31). The edited term applies only where ``MUTATE`` is set and the
+loop index is the mutant's (0 for 25, 2 for 31). The changes were read from the mutated netlist of
+the lead's run (the cell's inputs and the select bit), not taken from a copy of it.
+
+Survivors 11, 13, 21 and 34
+---------------------------
+
+``survivor-11`` and ``survivor-20`` were proved again on the current RTL. Mutant 21 is the same
+cell as the entry ``survivor-20`` (``rtl/mru_tx_port.sv:37``, ``u_tx2.beat1_next`` inverted in
+``beat1_next & waiting_valid``), and the entry matched it unchanged. Survivor 13's entry
+``survivor-13-rx`` was proved on this RTL in the lead's run (87 s) and was not run here. The reasoning
+of the release 1.5 record still holds for 13. Its changed copy reads memory 3 at every edge, but
+every cycle that uses the read register follows an edge at which the design reads the same address.
+Survivor 34 is the old survivor 29, the reset address of flow 6's head pointer in reorder unit 3.
+It was not looked at again and stays undecided after its bounded search of 5 steps.
 
 Results
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 38 14 40
+   :widths: 8 36 16 40
 
    * - survivor
      - change
@@ -74,54 +106,72 @@ Results
      - evidence
    * - 11
      - ``rtl/mru_clocks.sv:45``: ``u_clocks.enable_spray`` stuck at 1
-     - equivalent
-     - ``survivor-11`` PROVEN, invariant of 33 clauses (286 s)
+     - proved equivalent
+     - ``survivor-11`` PROVEN, invariant of 33 clauses (153 s)
    * - 13
      - ``rtl/mru_ram_256x256.sv:11``: reorder memory 3's chip enable stuck at 1
-     - equivalent
-     - ``survivor-13-rx`` PROVEN, invariant of 6832 clauses (398 s, and 417 s on the commit);
-       ``survivor-13`` and
-       ``survivor-13-stale`` in ``south3`` UNDECIDED at 1800 s (frame 8)
-   * - 20
-     - ``rtl/mru_tx_port.sv:37``: ``u_tx2.beat1_next`` inverted in ``beat1_next &
-       waiting_valid``
-     - equivalent
-     - ``survivor-20`` PROVEN, invariant of 28 clauses (98 s)
-   * - 29
+     - proved equivalent
+     - ``survivor-13-rx`` PROVEN in the lead's run (87 s), not run here
+   * - 21
+     - ``rtl/mru_tx_port.sv:37``: ``u_tx2.beat1_next`` inverted in ``beat1_next & waiting_valid``
+     - proved equivalent
+     - ``survivor-20`` PROVEN, invariant of 28 clauses (64 s)
+   * - 25
+     - ``rtl/mru_rx_port.sv:229``: ``~(at_read[i] & discard)`` stuck at 1 for entry 0 of ``u_rx3``
+     - caught by the new test
+     - ``cut_ring`` passes on the RTL and fails on the changed copy at 0.941 and 0.800 ns
+   * - 31
+     - ``rtl/mru_rx_port.sv:246``: ``at_write[2]`` of ``u_rx0`` inverted in ``cut_if_beat1``
+     - caught by the new test, by timing only
+     - ``cut_slot`` passes on the RTL and fails on the changed copy at 0.941 and 0.800 ns
+   * - 34
      - bit 1 of the constant address of a reset write to ``u_reorder3.head_pointer``
      - undecided
-     - ``survivor-29-unit`` bounded, no difference within 5 steps (444 s)
+     - the release 1.5 record's bounded search, no difference within 5 steps; not run again
 
-Every proof ran as ``make proof P=NAME``, three at a time on one machine, with the default time
-limit of 1800 s. The files were those of commit f76c5f6 in every part that an entry uses; the
-first runs came before the commit, and ``survivor-13-rx``, ``check-stale-rx`` and ``check-stale``
-were run again on the commit itself with the same verdicts. The verdict lines, shortened:
+Commands
+--------
+
+Everything ran on commit b509036 with at most three threads. The verdict lines, shortened:
 
 .. code-block:: text
 
-   PROVEN survivor-20: miter output never rises; inductive invariant of 28 clauses (98 s)
-   PROVEN survivor-11: miter output never rises; inductive invariant of 33 clauses (286 s)
-   COUNTEREXAMPLE check-8: a difference in step 2 (...) u_ingress.cell_select, u_ingress.cell_valid (100 s)
-   COUNTEREXAMPLE survivor-13-unit: a difference in step 2 (...) output.out_plane_read_data (116 s)
-   COUNTEREXAMPLE check-95: a difference in step 0 (...) u_reorder3.u_mem.u_ram.mem.write0.enable (98 s)
-   COUNTEREXAMPLE check-28: a difference in step 8 (...) u_egress.entry_valid, read_pointer, u_release.credits (72 s)
-   UNDECIDED survivor-13: PDR stopped at its time limit of 1800 s in frame 8 (1883 s)
-   UNDECIDED survivor-13-stale: PDR stopped at its time limit of 1800 s in frame 8 (1886 s)
-   COUNTEREXAMPLE check-stale: a difference in step 8 (...) u_egress.entry_data1[0] (96 s)
-   PROVEN survivor-13-rx: miter output never rises; inductive invariant of 6832 clauses (398 s)
-   COUNTEREXAMPLE check-stale-rx: a difference in step 9 (...) u_egress.entry_data1[1] (72 s)
-   UNDECIDED survivor-29-unit: bounded: no difference within 5 steps (BMC, not a proof) (444 s)
+   make proof P=survivor-11
+   PROVEN survivor-11: miter output never rises; inductive invariant of 33 clauses (153 s; expected
+   PROVEN; scope spray; change rtl/mru_clocks.sv:45: u_clocks.enable_spray stuck at 1)
 
-Every verdict is the one its entry expects, except the three UNDECIDED ones, which expect PROVEN.
+   make proof P=survivor-20
+   PROVEN survivor-20: miter output never rises; inductive invariant of 28 clauses (64 s; expected
+   PROVEN; scope spray; change rtl/mru_tx_port.sv:37: u_tx2.beat1_next inverted in 'beat1_next &
+   waiting_valid')
+
+   make mutant-tests THREADS=3
+   cut_ring   clean    0.941 ns  pass   ok
+   cut_ring   mutant   0.941 ns  fail   ok
+   cut_ring   clean    0.8 ns  pass   ok
+   cut_ring   mutant   0.8 ns  fail   ok
+   cut_slot   clean    0.941 ns  pass   ok
+   cut_slot   mutant   0.941 ns  fail   ok
+   cut_slot   clean    0.8 ns  pass   ok
+   cut_slot   mutant   0.8 ns  fail   ok
+   mutant tests: 0 wrong
+
+The target's own check was seen to fail on a bad pairing. ``cut_ring`` against mutant 31, which it
+does not catch, ends with the mutant side marked wrong:
+
+.. code-block:: text
+
+   make mutant-tests MUTANT_PAIRS=cut_ring:31 THREADS=3
+   cut_ring   mutant   0.941 ns  pass   WRONG
+   cut_ring   mutant   0.8 ns  pass   WRONG
+   mutant tests: 2 wrong
+   make: *** [tests/mutants/mutants.mk:23: mutant-tests] Error 1
 
 Not done
 --------
 
-The mutant check was not run again, and the survivors above are those of the lead's run. The
-``north`` scope's entries (``north-gate-open``, ``check-1``, ``check-9``) were not run, since no
-survivor of this draw lies there, and ``make proofs`` was not run as a whole. Outside the
-entries, PDR after signal correspondence on the ``south3`` stale-read model stopped by hand after
-about 570 s (frame 8), PDR on the flag's property alone was stopped after about a minute, and
-a search of up to 20 steps on the same model was stopped after 16 steps without a difference. None
-of these decides anything. The path by which the ``south3`` scope might show survivor
-13 was reasoned out and not searched for. Survivor 29 has no proof and no test.
+The sign-off command's mutant check was not run again, and ``make bench`` was not run, since
+neither the RTL nor ``tb/`` changed. The new runs were not run in the four-state simulator. The
+``cut_slot`` catch holds only as long as the receive port's slot timing stays as it is. Survivors 13
+and 34 were not rerun, and 34 has no proof and no test. The ``north`` scope and ``make proofs`` as a
+whole were not run.

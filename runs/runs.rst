@@ -258,9 +258,9 @@ Commits are those of the RTL and scripts that the run used.
      - 0 (router), drc pass
      - 10,794 (no cell changed)
      - `spares and the change <16_spares_eco.rst>`_
-   * - mutant survivors of the fast grade, proofs
-     - f76c5f6
-     - proofs only
+   * - mutant survivors of release 2.0, tests and proofs
+     - b509036
+     - tests and proofs only
      -
      -
      -
