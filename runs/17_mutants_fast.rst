@@ -132,7 +132,9 @@ Results
 Commands
 --------
 
-Everything ran on commit b509036 with at most three threads. The verdict lines, shortened:
+Everything ran on the RTL and testbench of commit b509036 with at most three threads. The mutant
+tests ran on the files of commit 5710d36, before it was made; the first run still echoed the
+Verilator command lines, which the committed target no longer does. The verdict lines, shortened:
 
 .. code-block:: text
 
