@@ -28,7 +28,8 @@ read_db $db_file
 
 # After the tree the clocks are propagated, before it they are ideal
 set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical cts*]] > 0 || [string match *cts* $db_file] || [string match *route* $db_file] || [string match *final* $db_file] || [string match *grt* $db_file]}]
-read_sdc $sdc_file
+# Parasitics before the constraints, as sign-off reads them, so that the
+# port budgets count from the register nearest the extracted mean arrival
 source $platform/setRC.tcl
 if {$spef_file ne ""} {
     read_spef $spef_file
@@ -37,6 +38,7 @@ if {$spef_file ne ""} {
 } else {
     estimate_parasitics -placement
 }
+read_sdc $sdc_file
 
 set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max [expr {$slack_bound}] -unique_paths_to_endpoint]
