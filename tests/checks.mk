@@ -3,6 +3,7 @@
 #   make clock-report   clock tree figures of the database after the tree
 #   make vt-mix         SLVT share of the cells in a DEF
 #   make power-split    workload power by category, from the power table of sign-off
+#   make power-domains  the same power split between core_clk, lnk_clk and leakage
 #   make gate-enables   enable slack and clock advance of the local clock gates
 #   make receive-buffers  buffers before and after the framing branch of the receive pins
 #   make hold-buffers   hold buffers of the final layout by kind, against their limit
@@ -118,6 +119,14 @@ POWER_SPLIT_CASE_INPUTS ?=
 .PHONY: power-split
 power-split: $(POWER_SPLIT_CASE_INPUTS)
 	python3 $(CHECK_ROOT)/scripts/power_split.py $(POWER_SPLIT_TABLE) $(POWER_SPLIT_DEF)
+
+# The fast grade's power by clock; POWER_TOTAL_MW is sign-off's power_mw
+POWER_DOMAINS_TABLE ?= $(CHECK_BUILD)/signoff/mru_fast/power/instances.tsv
+POWER_TOTAL_MW ?=
+.PHONY: power-domains
+power-domains: $(POWER_SPLIT_CASE_INPUTS)
+	python3 $(CHECK_ROOT)/scripts/power_domains.py $(POWER_DOMAINS_TABLE) $(POWER_SPLIT_DEF) \
+		$(if $(POWER_TOTAL_MW),--total-mw $(POWER_TOTAL_MW))
 
 # Scan shift on the placed netlist, with the chain list that stitching wrote.
 # The kit's cell models are RVT only; LVT and SLVT copies are made from them
@@ -368,7 +377,7 @@ CHECK_CASES = $(addprefix $(CHECK_ROOT)/tests/cases/,clock_report_no_tree.mk clo
 	xcheck_no_reset.mk floorplan_stage_moved.mk power_split_unknown_instance.mk hold_buffers_over_limit.mk \
 	grt_overflow.mk spare_report_in_column.mk spare_report_local_gate.mk setup_path_hold.mk \
 	eco_capacity_filled.mk eco_splice_unrouted.mk eco_splice_m7.mk eco_gds_flow_lyt.mk eco_route_short.mk \
-	constraints_part_edited.mk) $(HANDOFF_CASES)
+	constraints_part_edited.mk power_domains_unknown_instance.mk) $(HANDOFF_CASES)
 
 define run_cases
 mkdir -p $(CHECK_BUILD)/checks; \
