@@ -11,9 +11,11 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M7}
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -followpins
-# M5 every 5.4 um and M7 every 10.8 um: at twice these pitches the static
-# drop reached 3.1% in the dense rows at the channel's north and south ends.
-add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {2.7}
+# M5 every 2.7 um and M7 every 10.8 um. At twice these pitches the static
+# drop reached 3.1% in the dense rows at the channel's north and south ends;
+# with M5 at 5.4 um the fast grade's currents gave 2.1% against 2%, under a
+# clock buffer of the ungated branch.
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {2.7}
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.352} -pitch {10.8} -offset {5.4}
 add_pdn_connect -grid {core} -layers {M1 M2}
