@@ -1771,20 +1771,20 @@ Runs
        mission grade, and release 1.5's views of record as the baseline, 12 minutes on 4 threads.
        Its manifest says ``working tree clean`` and ``SIGNOFF PARTIAL`` for both runs, and
        ``baseline_diff.txt`` holds 15,490 differences, none unexplained.
-     - 428ffaf
+     - 4c0da90
    * - O
      - ``make handoff-check HANDOFF_BASELINE=...`` on the views of run N: ``9 passed, 0 failed``
        (9 minutes)
-     - 428ffaf
+     - 4c0da90
    * - P
      - ``make handoff-check`` on the views of run N without a baseline: ``8 passed, 0 failed, 1 not
        run``
-     - 428ffaf
+     - 4c0da90
    * - Q
      - ``make handoff-check-cases`` on the views of run N: each of the fifteen bad inputs failed with
        its line (2 minutes)
-     - 428ffaf
+     - 4c0da90
    * - R
      - ``scripts/handoff_manifest.py check`` with the mission grade's report of the development
        layout given for both grades: refused
-     - 428ffaf
+     - 4c0da90

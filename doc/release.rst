@@ -1,3 +1,117 @@
+Release 2.0
+===========
+
+Release 2.0 is the 1.25 GHz speed grade: the same block in the same slot, closed at ``core_clk``
+0.800 ns and signed off on one layout at both grades, ``mru_fast`` at 1.25 GHz and ``mru`` at the
+mission's 1.0625 GHz (plan, Release 2.0: the 1.25 GHz speed grade). The ``plane_disable`` register
+of release 1.5 is now part of the RTL, the reference model and the testbench, which the lock holds.
+The receive framing, the reorder request, the release stage's ``returns_pending``, the egress
+register's load from ``egr_ready``, the group table's correction and the configuration counters
+were restructured for the shorter cycle, each change proved equivalent to release 1.5's RTL. The
+flow targets 0.800 ns throughout, hold repair may use the kit's delay cells, a last hold fix pads
+port paths after the trim, the ungated clock branch has a second root stage, the link reset tree is
+built within the pass-through columns, the egress and ingress bus registers are held by their
+pins, the global route's holdback is derived from measured demand, and the supply grid's M5
+straps are twice as dense.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - verdict, as printed
+   * - ``signoff run signoff/mru_fast.toml --record``, clean checkout of 7ee2b79
+     - ``SIGNOFF OPEN mru_fast (not signed off): 27 passed; open: mutants; not applicable: frozen,
+       antenna, rebuilt, levels, faults, record``
+   * - ``signoff run signoff/mru.toml --record``, another clean checkout of 7ee2b79
+     - ``SIGNOFF OPEN mru (not signed off): 27 passed; open: mutants; not applicable: frozen,
+       antenna, rebuilt, levels, faults, record``
+
+Both configurations read the same synthesized netlist, DEF and GDS. The one item open at each
+grade is the mutant bar (24 of 30 against 26), listed in ``tb/pending``: survivors 25 and 31 of the
+restructured receive framing are caught by two tests on a copy of the held testbench (``make
+mutant-tests``), which the held testbench lacks; 11, 13 and 21 are proved equivalent and 34 is
+undecided (run record, mutants of the fast grade). A release run admits no open item, so the
+release runs end on that item too.
+
+Each run applies its own grade's period, shown once in its logs: the bench and the workload run
+``core_clk`` at 0.8 ns in ``mru_fast`` and at 0.941 ns in ``mru`` (``pass clock/core_clk: period_ns
+is 0.8; the runs applied 0.8 ns`` and ``period_ns is 0.941; the runs applied 0.941 ns``), and the
+power check's workload likewise (``the workload test=workload runs core_clk at 0.8 ns, and the mode
+func signs it off at 0.8 ns``).
+
+Targets of the release
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.5
+     - release 2.0
+   * - SIGNOFF PASS of ``mru_fast`` and ``mru`` on one layout
+     - ``mru`` and ``mru_eco`` passed
+     - open on the mutant bar at both grades, every other check passed
+   * - workload power at TT at 1.0625 GHz, at most 95.4 mW
+     - 92.60 mW
+     - 92.12 mW
+   * - workload power at TT at 1.25 GHz, recorded
+     -
+     - 105.8 mW: ``core_clk`` 91.03, ``lnk_clk`` 13.51, leakage 1.26
+   * - cell area, at most 11,440 um2
+     - 10,794 um2
+     - 10,902 um2
+   * - cells after synthesis, at most 52,500
+     - 45,929
+     - 47,639
+   * - hold buffers, at most 11,000
+     - 3,356
+     - 4,810
+   * - worst setup path at SS passes no hold buffer
+     - none
+     - none
+   * - global route overflow
+     - none (15% held back on M2 and M4, none on M6)
+     - none (10% held back on M6, 25% on the other layers, derived)
+   * - SLVT share, at most 28%
+     - 3.9%
+     - 6.1%
+   * - longest scan chain
+     - 961
+     - 960
+   * - throughput and release latency
+     - 2.00 / 2.00 cycles per cell, 6 cycles
+     - the same at both grades
+
+Known limits
+------------
+
+* The mutant bar is open at both grades (above). Survivor 31 is caught only through the release
+  cycles that the design sets, which the specification does not fix under contention, and 34 has
+  no proof and no test.
+* Hold at FF is thin: +2.5 ps in func (``pt_in[291]`` to pass-through stage 1) and +5.8 ps in
+  shift. The flow's hold estimates read some port paths 30 ps better than extraction (the credit
+  pins' paths to the sprayer); the last hold fix pads the port paths that the trim's own extracted
+  views read below 4 ps, and those views still read up to 2.7 ps above sign-off. Why the estimates
+  are that far off was not found.
+* Hold branches leave paths from input pins out, since a hold buffer there pads the pin's only
+  path; on a port path that sets the worst setup slack, a hold buffer could then sit on it.
+  ``make setup-path-holds`` found none on the worst path of this layout.
+* M6 holds back one track of nine in global route and has no spare track beyond it: a full route
+  with two overflowed. A later change that adds wires across the east memory column has little
+  room there.
+* The reorder request path from the receive ports' release flag to the memory address stayed
+  short at placement (-31.5 ps) after its restructuring; only the flow's repair after the tree
+  closed it. It crosses the die twice, and moving the memories was out of the release's scope.
+* The power at 1.25 GHz is recorded, not bounded, and the SRAMs' figures rest on the
+  specification's powers scaled with the access rate.
+* Those of release 1.5 that concern the layout no longer hold (its change is not made on this
+  layout); release 1.5's patch and its scripts left main with it.
+
+
 Release 1.5
 ===========
 

@@ -132,8 +132,8 @@ Results
 Commands
 --------
 
-Everything ran on the RTL and testbench of commit b509036 with at most three threads. The mutant
-tests ran on the files of commit 5710d36, before it was made; the first run still echoed the
+Everything ran on the RTL and testbench of commit 051bb5f with at most three threads. The mutant
+tests ran on the files of commit 13e3860, before it was made; the first run still echoed the
 Verilator command lines, which the committed target no longer does. The verdict lines, shortened:
 
 .. code-block:: text

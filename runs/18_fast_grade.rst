@@ -79,7 +79,7 @@ the trim's margin for every kind and the "over" columns measure the trim more th
 repair margins therefore stayed as they were. What the table does show is the trim's error: on
 register and SRAM pins, trimmed at 5 ps, sign-off ended within 0.2 ps of the margin, and on the
 port paths, trimmed at 10 ps, it read down to +0.2 ps, 9.8 ps below. Strings fed from an input port
-now keep 12 ps (commit 3b823e5).
+now keep 12 ps (commit d54abc1).
 
 RTL changes
 -----------
@@ -136,14 +136,14 @@ twice, and the flow's repair after the tree closes it. Cells after synthesis wen
 Hold buffers and power
 ----------------------
 
-With both RTL changes the layout of commit f4bd4ba held 7,855 hold buffers, against 4,441 before:
+With both RTL changes the layout of commit 0b7fb36 held 7,855 hold buffers, against 4,441 before:
 each plane pin now stands one select in front of its flops, so its short paths need padding that
 the logic in front of them used to give. The workload at 1.0625 GHz drew 95.92 mW against the goal
 of 95.4 mW, 3.52 mW of it in hold buffers. With the kit's HB delay cells free for hold repair
-(commit d2de9a4) the same RTL ended at 4,822 hold buffers and 93.57 mW, and setup at SS at
+(commit ff610c7) the same RTL ended at 4,822 hold buffers and 93.57 mW, and setup at SS at
 +30.3 ps. HB cells in front of SRAM pins broke the slew limit (up to 0.22 ns against 0.15 ns at SS,
 ten pins), so hold repair leaves them out for SRAM endpoints, and after the trim any HB cell left
-in front of an SRAM pin gets a BUFx2 (commits b509036 and 7db4e1e).
+in front of an SRAM pin gets a BUFx2 (commits 051bb5f and 9776213).
 
 Routing
 -------
@@ -192,15 +192,88 @@ route (plan, Routing). Demand against free tracks, from a full route with nothin
      - 28
      - 3
 
-Two faults of the new link reset tree showed at sign-off on the layout of 8eebedb: its drivers had
+Two faults of the new link reset tree showed at sign-off on the layout of 21a7b81: its drivers had
 the names of their nets, which stopped the gate-level simulation's netlist reader, and extraction
 left those six nets partial. The drivers are now named apart from their nets, after which both
-checks passed on the layout of 7db4e1e.
+checks passed on the layout of 9776213.
 
 Port registers
 --------------
 
-Sign-off's clock check on the layout of f4bd4ba found 49 port registers more than 40 ps ahead of
+Sign-off's clock check on the layout of 0b7fb36 found 49 port registers more than 40 ps ahead of
 the mean arrival at SS (5% of 800 ps), the worst ``u_sprayer.credit_pulse[0]`` at 44.6 ps: the
 ungated branch has no gate and ran ahead of the gated flops. The branch root got a second stage
-(commit 55917de).
+(commit 9f0549d).
+
+Supply grid
+-----------
+
+The first run at both grades with ``--record`` (on the layout of 9f0549d) read a static drop of
+2.1% of VDD at the fast grade, against 2%, under a clock buffer of the ungated branch
+(``clkbuf_3_5__f_clock_free_delay``, 14.7 mV), and 1.79% at the mission grade. The core's M5 straps
+now stand every 2.7 um instead of 5.4 um (commit 7ee2b79); the worst drop fell to 1.49% at the
+fast grade, now at a queue table's supply pins, and global route still ended without overflow.
+
+Runs of record
+--------------
+
+The layout of record is that of commit 7ee2b79, built by ``make final`` in two clean checkouts (the
+same files under a commit whose ancestors' messages were reworded afterwards); both final DEFs have
+the same MD5 as each other and as a worktree build. Each grade's run with ``--record`` ran in one
+of them, one at a time where memory allowed, since two at once ran out of memory on this machine
+twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict, as printed
+   * - ``signoff run signoff/mru_fast.toml --record``
+     - ``SIGNOFF OPEN mru_fast (not signed off): 27 passed; open: mutants; not applicable: frozen,
+       antenna, rebuilt, levels, faults, record``
+   * - ``signoff run signoff/mru.toml --record``
+     - ``SIGNOFF OPEN mru (not signed off): 27 passed; open: mutants; not applicable: frozen,
+       antenna, rebuilt, levels, faults, record``
+
+Figures of the layout of record, fast grade (sign-off ``slack``, ``power``, ``goals``, ``ir``,
+``clocks``):
+
+::
+
+   pass setup/func/SS: 0.022494 ns, pl2_rx_last to u_rx2.write_pointer[0]$_DFF_P_/D
+   pass hold/func/FF: 0.002528 ns, pt_in[291] to u_passthrough.stage1[291]$_SDFF_PP0_/D
+   pass hold/shift/FF: 0.005829 ns, pl2_tx_credit to u_sprayer.credit_pulse[2]$_DFF_P_/D
+   pass total: 105.8 mW on the run test=workload, mode func, corner TT
+   pass drop/VDD: 1.4856 % (at most 2), 10.4 mV at u_reorder2.u_table.u_ram
+   pass port_skew/func/SS/core_clk: 0.026636 ns (at most 0.04), 0 of 5834 port registers over
+   pass cell_area_um2: 10902 (at most 11440)
+   pass synth_cells: 47639 (at most 52500)
+
+Short paths at the release, fast grade, slow corner, with the run's extraction
+(``scripts/setup_endpoints.tcl`` with its SPEF, which reads the worst path 2.9 ps below sign-off):
+83 endpoints below +30 ps and one below +20 ps, and by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - first placement (worst ps)
+     - release (worst ps)
+   * - plane pins to the framing flops (S1)
+     - +21.6 (+19.4 at sign-off on the first routed layout)
+     - +19.6 (``pl2_rx_last`` to ``u_rx2.entry_cut[2]``, 72 endpoints below +120)
+   * - ``egr_ready`` to the egress register (S1)
+     - +7.7
+     - +68.0 (295 endpoints below +120)
+   * - plane data pins to ``entry_data``
+     - above +30
+     - +27.7
+   * - group table to ``egr_mask``
+     - -10.3
+     - +81.1
+   * - ``release_free`` to the reorder memory address
+     - -35.3
+     - +102.8
+   * - ``returns_pending``
+     - +15.4
+     - +52.2

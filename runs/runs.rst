@@ -259,7 +259,7 @@ Commits are those of the RTL and scripts that the run used.
      - 10,794 (no cell changed)
      - `spares and the change <16_spares_eco.rst>`_
    * - mutant survivors of release 2.0, tests and proofs
-     - b509036
+     - 051bb5f
      - tests and proofs only
      -
      -
@@ -268,3 +268,43 @@ Commits are those of the RTL and scripts that the run used.
      -
      -
      - `mutants of the fast grade <17_mutants_fast.rst>`_
+   * - release 2.0: first placement at 0.800 ns, release 1.5's RTL
+     - 1ba1971
+     - placement
+     - -35.3 / 50 endpoints below 0
+     -
+     -
+     -
+     -
+     -
+     - `the 1.25 GHz speed grade <18_fast_grade.rst>`_
+   * - release 2.0: first routed layout at 0.800 ns
+     - 8e209a1
+     - GDS, sign-off ``--only slack,electrical``
+     - +19.4 / 0 (sign-off, SS)
+     - see sign-off
+     - +0.2 (FF, shift)
+     - none (full reroute)
+     - 0 (router)
+     -
+     - `the 1.25 GHz speed grade <18_fast_grade.rst>`_
+   * - release 2.0: both RTL changes
+     - 0b7fb36
+     - GDS, sign-off ``--only slack,electrical,clocks`` and power
+     - +28.1 / 0 (sign-off, SS)
+     - see sign-off
+     - +3.7 (FF)
+     - none
+     - 0 (router)
+     -
+     - `the 1.25 GHz speed grade <18_fast_grade.rst>`_
+   * - release 2.0: layout of record, sign-off with ``--record`` at both grades
+     - 7ee2b79
+     - GDS, full sign-off at both grades
+     - +22.5 / 0 (sign-off, SS, fast grade)
+     - see sign-off
+     - +2.5 (FF, func)
+     - none
+     - 0 (router), drc pass
+     - 10,902
+     - `the 1.25 GHz speed grade <18_fast_grade.rst>`_

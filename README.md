@@ -5,91 +5,108 @@ cell from the west link layer with a per-flow sequence number, sprays it over fo
 holds the cells that come back in four reorder memories, and releases them in order on the west
 egress bus with a 32-link mask from the group table. A 576-bit link-layer path crosses the block in
 three `lnk_clk` stages. The block is one flat level, `mru`, in ASAP7 at the slow corner (SS,
-0.63 V, 100 C), with nine SRAMs, `core_clk` at 1.0625 GHz behind four regional clock gates,
-`lnk_clk` at 1.25 GHz, and `scan_clk` for shift.
+0.63 V, 100 C), with nine SRAMs, `core_clk` behind four regional clock gates, `lnk_clk` at
+1.25 GHz, and `scan_clk` for shift. It comes in two speed grades on one layout: `core_clk` at
+1.0625 GHz (the mission grade, `signoff/mru.toml`) and at 1.25 GHz (the fast grade,
+`signoff/mru_fast.toml`).
 
 ![layout](runs/layout.png)
 
-Routed layout of release 1.5, cells coloured by unit: receive and reorder red, release and egress
+Routed layout of release 2.0, cells coloured by unit: receive and reorder red, release and egress
 orange, sprayer, ingress and configuration light blue, transmit dark blue, pass-through green (the
-two columns are stages 2 and 3); SRAMs hatched; spare cells white, and the 61 spares that release
-1.5 uses magenta. From the final DEF of `make eco` at commit 840f132 (`runs/16_spares_eco.rst`).
+two columns are stages 2 and 3); SRAMs hatched; spare cells white. From the final DEF of `make
+final` at commit 7ee2b79 (`runs/18_fast_grade.rst`).
 
-**Status: signed off, releases 1.4 and 1.5.** `make signoff` from a clean checkout of commit
-840f132 rebuilt release 1.4 and ended `SIGNOFF PASS mru: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`, made release 1.5's change on that layout and ended `SIGNOFF PASS
-mru_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, and the project's own checks
-on both layouts passed (`12 passed, 0 failed`). The release runs (`--release`, each in its own
-`--out`) ended `SIGNOFF PASS mru: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults` and `SIGNOFF PASS mru_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, on
-the figures of the runs with `--record` (commit 840f132). Release 1.5's layout freeze passed: no
-cell added, removed, moved or resized, 101 nets rerouted, nothing changed from V6 up. Open, though
-no check fails on them: the worst hold slack at the fast corner is +2.8 ps (release 1.4) and +3.1 ps
-(release 1.5), one hold buffer pads a spare flop's scan input, the spares are 1.5% of the logic
-cells rather than 1%, and mutant survivor 29 stays undecided. See `doc/release.rst`, Known limits.
+**Status: release 2.0, open on the mutant bar at both grades, every other check passed.** The
+sign-off runs with `--record` on the layout of commit 7ee2b79 ended `SIGNOFF OPEN mru_fast (not
+signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults,
+record` at 1.25 GHz and `SIGNOFF OPEN mru (not signed off): 27 passed; open: mutants; not
+applicable: frozen, antenna, rebuilt, levels, faults, record` at 1.0625 GHz, on the same database.
+The one open item is the mutant bar (24 of 30 caught against 26), below. Timing,
+clocks, constraints, power, IR drop, DRC, LVS, equivalence, the gate-level simulation and the goals
+passed at both grades. Open besides: hold at the fast corner is thin (+2.5 ps in func, +5.8 ps in
+shift), survivor 34 stays undecided, and M6 keeps no spare track in global route. See
+`doc/release.rst`, Known limits.
 
-Release 1.4 adds 702 spare cells to release 1.3's layout (inverters, buffers, two-input gates,
-AND-OR and OR-AND, XOR, ties and 78 scan flops on the clock tree), so that a later fix can be made
-in metal alone. Release 1.5 is the first such fix: the `plane_disable` register at 0x006, which
-keeps a failed fabric plane out of the spray (`doc/interface.rst`, Configuration), made on release
-1.4's routed layout by reconnecting 61 spares and routing 101 nets again on M1 to M6, with no cell
-added, removed, moved or resized. Its sources are a patch (`eco/plane_disable.patch`) that `make`
-applies to a copy, so `rtl/` and `tb/` stay release 1.4's (`doc/plan.rst`, Spare cells and
-metal-only changes).
+Release 2.0 is the 1.25 GHz speed grade: the block of release 1.5, with its `plane_disable`
+register now in the RTL, closed at `core_clk` 0.800 ns in the same slot and signed off on one layout
+at both grades. The port budgets stay in picoseconds (375, 470 and 360 ps), so only the period and
+the SRAM powers differ between the grades. The receive framing, the reorder request, the release
+stage, the egress register's load from `egr_ready`, the group table's correction and the
+configuration counters were restructured for the shorter cycle, each proved equivalent to release
+1.5's RTL (`doc/plan.rst`, Release 2.0: the 1.25 GHz speed grade).
+
 
 ## Targets and results
 
-Figures of release 1.4 from the sign-off run with `--record` on the layout of commit 02e64c1 (in a
-clean checkout, `runs/16_spares_eco.rst`) and of release 1.5 from the run with `--record` on the
-change made from it at commit 4374c11 (on the layout of 02e64c1), and from the project's own checks on those layouts, unless
-the last column says otherwise. Release 1.3's figure (commit 48d7c1f) stands in brackets where it
-moved. The SRAM views are typical only, so every figure that involves an SRAM is an estimate.
+Figures of release 2.0 from the sign-off runs with `--record` on the layout of commit 7ee2b79 (in
+clean checkouts, `runs/18_fast_grade.rst`), one run at each grade on the same database, and from the
+project's own checks on that layout, unless the last column says otherwise. Release 1.5's figure
+(commit 0a818f1, the run with `--record` on its change) stands in the last figure column. The SRAM
+views are typical only, so every figure that involves an SRAM is an estimate.
 
-| target | limit | release 1.4 | release 1.5 | source |
-|---|---|---|---|---|
-| setup slack, func, SS / FF | >= 0 | +64.4 / +212.1 ps (+45.6 / +206.0) | +63.6 / +212.3 ps | sign-off `slack` |
-| hold slack, func / shift, FF | >= 0 | +2.8 / +4.3 ps (+3.6 / +6.3) | +3.1 / +4.1 ps | sign-off `slack` |
-| shift mode setup, SS | >= 0 | +6.55 ns (+6.52) | +6.54 ns | sign-off `slack` |
-| hold buffers on the worst setup path at SS | none | none (one, `hold34308`) | none | `make setup-path-holds` |
-| uncertainty, port budgets, derates | as specified | met | met | sign-off `sdc` |
-| core_clk insertion with the SRAM clock pins, slow / fast | <= 350 ps | 333.7 / 222.3 ps (334.5 / 224.8) | 336.7 / 224.5 ps, the same tree with the change's parasitics | clock report with the run's parasitics |
-| core_clk skew with the SRAM clock pins, slow / fast | <= 80 ps | 46.9 / 26.5 ps (56.8 / 37.0) | 49.9 / 28.7 ps | same |
-| SRAM clock paths | regional gate only | all nine | all nine | same |
-| lnk_clk insertion / skew, slow | <= 350 / 80 ps | 236.6 / 9.5 ps (221.9 / 8.5) | 236.6 / 9.5 ps | same |
-| core flops behind a regional gate | >= 75% | 91.4% | 91.4% | same |
-| hold buffers | <= 11,000 | 3,356 (3,182) | 3,356 | `make hold-buffers` |
-| global route overflow | none | none (none) | no global route | the flow stops on any |
-| spare cells | about 1% of the logic cells | 702, 1.5%, 87.0 um2 | 61 in use | `make spare-report` |
-| cells added, removed, moved or resized by the change | none | | none (0, 0, 0, 0), 101 nets rerouted | sign-off `frozen`, `goals` |
-| layers of the change | M1 to M6 and V1 to V5 | | M1 to M6 and V1 to V5; V6 to M9 unchanged | sign-off `frozen` |
-| longest scan chain | may grow by its spare flops | 961 flops (957) | 961 | `make scan-shift` |
-| SLVT share of cells | <= 28% | 3.9% (3.8%) | 3.9% | `make vt-mix` |
-| outline | 1.6:1 from 52% | die 274.32 x 171.45 um, netlist 48.6% of the core | the same | `make check-floorplan`, sign-off `goals` |
-| signal layers | M1-M7 | M2-M7, nothing above M7 | the same | sign-off `routing` |
-| static IR drop per rail | <= 2% | 1.27% | 1.27% | sign-off `ir` |
-| ingress / egress cycles per cell | <= 2.0 | 2.00 / 2.00 | 2.00 / 2.00, also with one plane disabled | bench `workload`, `plane_disable` |
-| release latency | <= 8 cycles | 6 | 6 | bench `latency` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (27 / 20) | 26 of 30 / 20 of 20 | sign-off `mutants` |
-| coverage, lines and branches | >= 90% | 99.8% / 99.7% | 99.8% / 99.7% | sign-off `coverage` |
-| cells after synthesis | <= 52,500 (goal); bar 96,000 | 46,010 (45,973) | 45,929 | sign-off `size`, `goals` |
-| power, workload at TT | <= 93.0 mW (goal) | 92.65 mW (92.8), an estimate (SRAMs at the specification's figures) | 92.60 mW | sign-off `power`, `goals` |
-| cell area | <= 11,300 um2 (goal) | 10,794 um2 (10,599) | 10,794 um2 | sign-off `goals` |
-| DRC, LVS | clean | pass | pass | sign-off `drc`, `lvs` |
+| target | limit | fast grade, 1.25 GHz | mission grade, 1.0625 GHz | release 1.5 | source |
+|---|---|---|---|---|---|
+| setup slack, func, SS / FF | >= 0 | +22.5 / +141.2 ps | +81.2 / +194.7 ps (the `lnk_rst_n` path on `lnk_clk`; `core_clk`'s own paths gain 141 ps) | +63.6 / +212.3 ps | sign-off `slack` |
+| hold slack, func / shift, FF | >= 0 | +2.5 / +5.8 ps | +2.5 / +5.8 ps | +3.1 / +4.1 ps | sign-off `slack` |
+| shift mode setup, SS | >= 0 | +6.59 ns | +6.59 ns | +6.54 ns | sign-off `slack` |
+| hold buffers on the worst setup path at SS | none | none | | none | `make setup-path-holds` |
+| uncertainty, port budgets, derates | as specified, budgets in ps at both grades | met | met | met | sign-off `sdc` |
+| core_clk insertion with the SRAM clock pins, slow / fast | <= 350 ps | 320.3 / 212.5 ps | the same tree | 336.7 / 224.5 ps | clock report with the fast run's parasitics |
+| core_clk skew with the SRAM clock pins, slow / fast | <= 80 ps | 41.7 / 25.4 ps | the same tree | 49.9 / 28.7 ps | same |
+| port registers from the mean arrival | <= 5% of the period | 26.6 ps early at most (limit 40 ps) | 26.6 ps (limit 47 ps) | met (47 ps) | sign-off `clocks` |
+| regional gate clock pins | within 20 ps | 0.2 ps | the same tree | met | clock report |
+| SRAM clock paths | regional gate only | all nine | all nine | all nine | same |
+| lnk_clk insertion / skew, slow | <= 350 / 80 ps | 227.9 / 8.3 ps | the same tree | 236.6 / 9.5 ps | same |
+| core flops behind a regional gate | >= 75% | 91.4% | 91.4% | 91.4% | same |
+| gate enables, worst setup / hold | >= 0 | regional +100.2 / +191.6 ps, local +213.5 / +92.3 ps | | | `make gate-enables` (placement estimates) |
+| hold buffers | <= 11,000 | 4,810 | 4,810 | 3,356 | `make hold-buffers` |
+| global route overflow | none | none, with M6 holding back 10% and M2 to M5 and M7 25% | | none, 15% on M2 and M4, 0% on M6 | the flow stops on any |
+| spare cells | as in release 1.4 | 670, 84.0 um2 | 670 | 702, 87.0 um2 | `make spare-report` |
+| longest scan chain | may grow by its spare flops | 960 flops | 960 | 961 | `make scan-shift` |
+| SLVT share of cells | <= 28% | 6.1% | 6.1% | 3.9% | `make vt-mix` |
+| outline | 274.32 x 171.45 um | the same | the same | the same | `make check-floorplan`, sign-off `goals` |
+| signal layers | M1-M7 | M2-M7, nothing above M7 | the same | the same | sign-off `routing` |
+| static IR drop per rail | <= 2% | 1.49% | 1.27% | 1.27% | sign-off `ir` |
+| ingress / egress cycles per cell | <= 2.0 | 2.00 / 2.00 | 2.00 / 2.00 | 2.00 / 2.00 | bench `workload`, `plane_disable` |
+| release latency | <= 8 cycles | 6 | 6 | 6 | bench `latency` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 24 of 30 / 20 of 20, open | 24 of 30 / 20 of 20, open | 26 of 30 / 20 of 20 | sign-off `mutants` |
+| coverage, lines and branches | >= 90% | 100% / 99.1% | 100% / 99.1% | 99.8% / 99.7% | sign-off `coverage` |
+| cells after synthesis | <= 52,500 (goal); bar 96,000 | 47,639 | 47,639 | 45,929 | sign-off `size`, `goals` |
+| power, workload at TT | <= 95.4 mW at the mission grade (goal) | 105.8 mW, recorded, not bounded | 92.12 mW | 92.60 mW | sign-off `power`, `goals` |
+| cell area | <= 11,440 um2 (goal) | 10,902 um2 | 10,902 um2 | 10,794 um2 | sign-off `goals` |
+| DRC, LVS | clean | pass | pass | pass | sign-off `drc`, `lvs` |
 
-The power split by category (sign-off's power table of the record run, `make power-split`): macros
-24.03 mW, clock network 6.12, registers 13.30 (the spare flops among them), combinational logic
-16.36, hold buffers 1.85, of a table total of 61.65 mW (release 1.3: 24.08, 6.03, 13.21, 16.81,
-1.64, 61.78). The block is one flat level, so no hierarchy is timed across.
+The power at 1.25 GHz by clock (`make power-domains` on the fast run's power table): `core_clk`
+91.03 mW (54.51 of cells and SRAM views, 36.52 of SRAM power that the specification adds), `lnk_clk`
+13.51 mW, leakage 1.26 mW, 105.80 mW in all. By category (`make power-split`): macros 28.07 mW,
+clock network 7.06, registers 14.87, combinational logic 17.93, hold buffers 1.36, of a table total
+of 69.29 mW.
 
-The outline of 274.32 x 171.45 um is frozen and is also a goal of the locked limits. The RTL was
-frozen at 61946f5 for releases 1.0 and 1.1; release 1.2 changed it at 80e38ec and bb16f19 and froze
-it again at 56ba5d5, where releases 1.3 and 1.4 keep it. Release 1.5 changes it by its patch only.
+The mutant bar is open at both grades: the draw on release 2.0's netlist catches 24 of 30, against
+26. Survivors 25 and 31 lie in the receive framing that release 2.0 restructured for 0.800 ns, and
+the held testbench does not reach them. Two tests that catch them (`make mutant-tests`) stand as
+patches on a copy of the testbench, for the held testbench; the pending list (`tb/pending`) names
+the two rows. Survivors 11, 13 and 21 are proved equivalent, and 34 stays undecided
+(`runs/17_mutants_fast.rst`).
+
+The outline of 274.32 x 171.45 um is frozen and is also a goal of the locked limits. Release 2.0
+changes the RTL for the first time since release 1.2: the plane disable register of release 1.5's
+patch, and the restructured receive, release, egress and configuration logic, each change proved
+equivalent to release 1.5's RTL (plan, Release 2.0: the 1.25 GHz speed grade).
+
+### Rebuilding release 1.5
+
+Release 1.5 is commit 0a818f1. In a clean checkout of it, with the sign-off command installed,
+`make signoff` rebuilds release 1.4's layout, makes release 1.5's change on it and runs both
+sign-offs, and `make handoff-eco` writes its views. Its testbench is older than the lock's, which
+now holds the plane disable cases in `tb/`, so `signoff lock` fails there.
 
 ### Rebuilding release 1.3
 
 Release 1.3 is commit 7c4731f. In a clean checkout of it, with the sign-off command installed,
 `make signoff` rebuilds its layout and runs its sign-off, and `make handoff` writes its views. Its
-layout has no spare cells, and its lock is the one of today.
+layout has no spare cells, and its testbench is older than the lock's.
 
 ### Rebuilding release 1.2
 
@@ -108,30 +125,30 @@ Its configuration has no release 1.2 or 1.3 goals, and its testbench is older th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: the sign-off command on the lock, design, bench, coverage and mutants; release 1.5's design and bench checks on the patched copy; the flow through placement with its stop checks; equivalence of the placed netlist; the early sign-off on the placed layout; the floorplan check |
-| `make bench` | the twelve testbench runs on the RTL in Verilator (`make bench-sim` in the four-state simulator) |
-| `make place` | synthesis, floorplan, scan swap, global placement with scan stitching, detailed placement |
-| `make final` | clock tree, global and detailed routing, the final database and the GDS |
-| `make signoff` | a clean rebuild of release 1.4 to GDS, the sign-off command and the project's own checks on it, then release 1.5's change on that layout, its sign-off (`signoff/mru_eco.toml`) and the same checks on the change |
-| `make eco-src`, `make eco-synth`, `make eco-bench` | release 1.5's sources (the patch applied to a copy in `build/eco/src`), their synthesis, and the testbench on them |
-| `make eco` | release 1.5's change on release 1.4's routed layout: the netlist change on the spares, the M6 capacity over the east memory column, the changed nets routed alone and spliced into the patched DEF, the GDS and its vias (plan, Spare cells and metal-only changes) |
-| `make eco-checks`, `make handoff-eco` | the project's own checks on the change's layout, and release 1.5's hand-off views |
+| `make ci` | the test command that CI runs: the generated constraints checked against their parts; the sign-off command on the lock, design, bench, coverage and mutants of the fast grade; the flow through placement with its stop checks; equivalence of the placed netlist; the early sign-off on the placed layout; the floorplan check |
+| `make constraints`, `make check-constraints` | the mode constraints of both grades and the fast grade's design description, written from `constraints/parts` and checked against them |
+| `make bench` | the twelve testbench runs on the RTL in Verilator at both grades' periods (`make bench-sim` in the four-state simulator) |
+| `make place` | synthesis, floorplan, scan swap, global placement with scan stitching, detailed placement, all at 0.800 ns |
+| `make final` | clock tree, global and detailed routing, the hold trim and the last hold fix, the final database and the GDS |
+| `make signoff` | a clean rebuild of release 2.0 to GDS, the sign-off command at the fast grade and at the mission grade on that one layout, and the project's own checks on it |
+| `make equivalence-rtl` | the synthesized netlist of today's RTL proved against the RTL of an earlier commit (release 1.5's, 1ba1971, by default) |
+| `make mutant-tests` | the tests for the mutant survivors on a copy of the held testbench, each run on the RTL and on the RTL with its survivor |
 | `make spare-report` | the spare cells by type, area and clock branch and those in use, failing on a spare in a keep-out or below a local gate |
-| `make handoff` | the hand-off views in `build/handoff/` and their manifest, refused for a dirty working tree or a sign-off report older than the layout; `HANDOFF_LAYOUT=FOLDER` hands off another layout, such as an ECO's (integration notes, Hand-off views) |
-| `make handoff-check` | each hand-off view read as its user would, the scan chains traced again and the models held to flat timing (`make handoff-check-cases` shows each check failing on a bad input) |
-| `make handoff-diff HANDOFF_BASELINE=FOLDER` | every difference of the hand-off's LEF and SDC files against an earlier hand-off |
+| `make eco-standin`, `make eco-capacity` | the metal-only change's routing steps on a stand-in change of a layout, and the free M6 tracks over the east memory column (plan, Spare cells and metal-only changes) |
+| `make handoff` | the hand-off views of both grades in `build/handoff/` and their manifest, refused for a dirty working tree or a sign-off report older than the layout; `HANDOFF_LAYOUT=FOLDER` hands off another layout (integration notes, Hand-off views) |
+| `make handoff-check` | each hand-off view read as its user would, the scan chains traced again, the models held to flat timing at each grade and the grades' constraints compared (`make handoff-check-cases` shows each check failing on a bad input) |
+| `make handoff-diff HANDOFF_BASELINE=FOLDER` | every difference of the hand-off's LEF and SDC files against an earlier hand-off, each given its kind |
 | `make model` | the protocol models (outside CI) |
-| `make proofs` | the sequential miter proofs of single RTL changes in `tests/formal` (outside CI, about 35 minutes with four at a time; it ends non-zero while survivors 13 and 29 stay undecided) |
+| `make proofs` | the sequential miter proofs of single RTL changes in `tests/formal` (outside CI, about 45 minutes with four at a time; it ends non-zero while survivors 13 in its first scope and 29 stay undecided) |
 | `make clock-report` | the clock tree figures of a database, two levels of gating and the SRAM clock pins included |
-| `make power-split` | the sign-off power check's per-instance table by category, hold buffers on a line of their own |
-| `make gate-enables`, `make receive-buffers`, `make register-groups` | the local gates' enable slack and clock advance, the buffers on each side of the receive pins' framing branch, the register groups of the synthesized netlist |
+| `make power-split`, `make power-domains` | the sign-off power check's per-instance table by category, hold buffers on a line of their own, and split between `core_clk`, `lnk_clk` and leakage |
+| `make gate-enables`, `make receive-buffers`, `make register-groups` | the enable slack and clock advance of the local and regional gates, the buffers on each side of the receive pins' framing branch, the register groups of the synthesized netlist |
 | `make hold-buffers` | the hold buffers of the final layout by the paths they pad, failing above their limit |
-| `make setup-path-holds` | the worst setup path at SS in sign-off's timing reports, failing if it passes a hold buffer |
-| `make eco-standin` | the routing half of `make eco` on a stand-in change of a layout: the configuration unit's nets across the east memory column, stripped and routed again |
+| `make setup-path-holds` | the worst setup path at SS in the fast grade's sign-off timing reports, failing if it passes a hold buffer |
 
 Results go to `build/`. A stage of the flow is redone when the content of its inputs changes, not
-their dates. The whole flow from RTL to GDS takes about four minutes on 8 threads; a full sign-off
-run takes about 50 minutes, most of it in the port audit of the `clocks` and `sdc` checks.
+their dates. The whole flow from RTL to GDS takes about seven minutes on 8 threads; a full sign-off
+run takes about 30 minutes at each grade, and two at once may run out of memory on a 48 GB machine.
 
 ## Tools
 
@@ -145,10 +162,10 @@ ABC (`yosys-abc`) and `yosys-witness`.
 
 - `doc/interface.rst`: ports, cell formats, registers, reset behaviour and ordering rules; the
   specification the testbench is written from
-- `doc/plan.rst`: units, clocks, floorplan, pins and timing budgets
+- `doc/plan.rst`: units, clocks, floorplan, pins, timing budgets at both grades, and each release's plan
 - `doc/integration.rst`: what chip integration needs: outline, constraints, trunk plan, pass-through
   stage timing, reset rules, hand-off views
-- `doc/release.rst`: releases 1.5 to 1.0, their sign-off verdicts, hand-off views and known limits
+- `doc/release.rst`: releases 2.0 to 1.0, their sign-off verdicts, hand-off views and known limits
 - `tests/formal/README.rst`: the mutant proofs, their model and methods
 - `doc/design_review.rst`: the review findings and the test or run for each
 - `doc/models.rst`: the protocol models
