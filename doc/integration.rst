@@ -235,8 +235,16 @@ difference of the unexplained kind.
 
 These figures come from a development layout of release 2.0 (final DEF with SHA-256
 c2f3105c6c049685), with partial sign-off runs of the slack check at the fast grade and the power
-check at the mission grade, so its manifest says ``SIGNOFF PARTIAL`` for both. The release layout's
-views, figures and verdicts come from its own ``make handoff``, which is not part of these runs.
+check at the mission grade, so its manifest says ``SIGNOFF PARTIAL`` for both.
+
+On the layout of record (commit 38b4faf, final DEF MD5 87166aaf...), ``make handoff`` with release
+1.5's views as the baseline found 17,402 differences: 15,460 reference pins, 22 comment lines, 2
+period-variable lines, 2 fast-grade period lines, 4 new files, and 1,912 unexplained LEF lines.
+Those are 956 pins on M5 at the north and south edges that moved along their edges by 0.16 um on
+average and 0.67 um at most, since the supply grid's denser M5 straps left other free tracks near
+the edges (release notes, Known limits). Edges, layers and order are release 1.5's, and the M7,
+west and east pins did not move. A top that placed release 1.5's abstract must take the new LEF's
+M5 pin positions. The models of both grades lie within 2 ps of flat timing (largest -1.04 ps).
 
 .. list-table:: Models against flat timing on the development layout (run N, ps, model less flat)
    :header-rows: 1

@@ -29,6 +29,23 @@ Sign-off
    * - ``signoff run signoff/mru.toml --record``, another clean checkout of 7ee2b79
      - ``SIGNOFF OPEN mru (not signed off): 27 passed; open: mutants; not applicable: frozen,
        antenna, rebuilt, levels, faults, record``
+   * - ``make signoff``, clean checkout of 38b4faf (the record committed) with the lock beside it,
+       empty build: the fast grade
+     - ``SIGNOFF OPEN mru_fast (not signed off): 28 passed; open: mutants; not applicable: frozen,
+       antenna, rebuilt, levels, faults``
+   * - the same ``make signoff``: the mission grade, then the own checks
+     - ``SIGNOFF OPEN mru (not signed off): 28 passed; open: mutants; not applicable: frozen,
+       antenna, rebuilt, levels, faults``; the own checks (clock report, hold buffers, setup-path
+       holds, Vt mix, scan shift through all 20 chains, four-state reset, floorplan, spare report)
+       all passed, and the target printed ``8 passed, 2 failed``, the two being the verdicts that are
+       not SIGNOFF PASS (76 minutes)
+   * - ``signoff run signoff/mru_fast.toml --release``, own ``--out``, another clean checkout of
+       38b4faf
+     - ``SIGNOFF FAIL mru_fast (not signed off): 28 passed; failed: mutants; not applicable: frozen,
+       antenna, rebuilt, levels, faults``
+   * - ``signoff run signoff/mru.toml --release``, own ``--out``, the same checkout
+     - ``SIGNOFF FAIL mru (not signed off): 28 passed; failed: mutants; not applicable: frozen,
+       antenna, rebuilt, levels, faults``
 
 Both configurations read the same synthesized netlist, DEF and GDS. The one item open at each
 grade is the mutant bar (24 of 30 against 26), listed in ``tb/pending``: survivors 25 and 31 of the
@@ -36,6 +53,27 @@ restructured receive framing are caught by two tests on a copy of the held testb
 mutant-tests``), which the held testbench lacks; 11, 13 and 21 are proved equivalent and 34 is
 undecided (run record, mutants of the fast grade). A release run admits no open item, so the
 release runs end on that item too.
+
+Hand-off
+--------
+
+In the checkout of the release runs, ``make handoff`` wrote both grades' views from the layout of
+record (13 minutes), naming the fast grade's release run and the mission grade's run with
+``--record`` (the mission grade's release run had not ended yet); the manifest says ``working tree
+clean`` and commit 38b4faf. Every model of both grades lies within 2 ps of flat timing (largest
+-1.04 ps, ``scan_out[12]`` clock-to-output min at the slow corner in shift). ``make handoff-check``
+with release 1.5's views as the baseline printed ``7 passed, 2 failed``:
+
+* ``handoff-check-explained`` failed on 1,912 LEF lines, the 956 M5 pins that moved (Known limits).
+  The other 17,402 less 1,912 differences are of their kinds: 15,460 reference pins in the
+  resolved SDC, 22 comment lines of the generated SDC, 2 lines of the period variable, 2 of the
+  fast grade's period and 4 new files.
+* The database check failed on its count of nets: the DEF's NETS section holds 73,320 nets and the
+  database 73,318, with the same names. The two are VDD and VSS, which the DEF now lists among the
+  regular nets as well, with the supply pins of the six link reset drivers: ``flow/link_reset.tcl``
+  connects those pins itself, not through the global supply connection. Sign-off's LVS, IR and
+  power checks passed on the same files; the script was not changed, since that needs another
+  layout.
 
 Each run applies its own grade's period, shown once in its logs: the bench and the workload run
 ``core_clk`` at 0.8 ns in ``mru_fast`` and at 0.941 ns in ``mru`` (``pass clock/core_clk: period_ns
@@ -108,6 +146,15 @@ Known limits
   closed it. It crosses the die twice, and moving the memories was out of the release's scope.
 * The power at 1.25 GHz is recorded, not bounded, and the SRAMs' figures rest on the
   specification's powers scaled with the access rate.
+* The pins on M5 at the north and south edges moved along their edges: the supply grid's M5
+  straps every 2.7 um (for the fast grade's IR drop) left other free tracks near the edges, and
+  the pin script places each edge's pins on the tracks that the straps leave free. 956 pins moved,
+  by 0.16 um on average and 0.67 um at most; edges, layers and order are those of release 1.5, and
+  the M7 pins and the west and east edges did not move. Release 2.0 therefore misses "the same
+  pins" of the plan on those 956 pins, and the hand-off's comparison with release 1.5 lists them as
+  unexplained, so ``make handoff-check`` with the baseline fails. The fix is to give the pin script
+  release 1.5's positions, or to keep M5 at 5.4 um and add the straps on a layer that carries no
+  pins; it needs another layout and sign-off, which this release did not have the time for.
 * Those of release 1.5 that concern the layout no longer hold (its change is not made on this
   layout); release 1.5's patch and its scripts left main with it.
 

@@ -277,3 +277,16 @@ Short paths at the release, fast grade, slow corner, with the run's extraction
    * - ``returns_pending``
      - +15.4
      - +52.2
+
+Release checks
+--------------
+
+In a clean checkout of 38b4faf (the record committed), ``make signoff`` rebuilt the layout (same
+final DEF) and printed ``SIGNOFF OPEN mru_fast (not signed off): 28 passed; open: mutants`` and
+``SIGNOFF OPEN mru (not signed off): 28 passed; open: mutants``, then ``8 passed, 2 failed`` with all
+eight own checks passed (76 minutes). In another clean checkout of 38b4faf the release runs printed
+``SIGNOFF FAIL mru_fast (not signed off): 28 passed; failed: mutants`` and ``SIGNOFF FAIL mru (not
+signed off): 28 passed; failed: mutants``. ``make handoff`` there with release 1.5's views as the
+baseline, then ``make handoff-check``: ``7 passed, 2 failed``, on 956 moved M5 pins and on the count
+of nets (release notes, Hand-off). Not run: ``make proofs`` as a whole on the final RTL (the
+survivors' own proofs were run), and the four-state simulator on the two mutant tests.

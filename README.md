@@ -22,10 +22,21 @@ sign-off runs with `--record` on the layout of commit 7ee2b79 ended `SIGNOFF OPE
 signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults,
 record` at 1.25 GHz and `SIGNOFF OPEN mru (not signed off): 27 passed; open: mutants; not
 applicable: frozen, antenna, rebuilt, levels, faults, record` at 1.0625 GHz, on the same database.
-The one open item is the mutant bar (24 of 30 caught against 26), below. Timing,
+`make signoff` in a clean checkout of 38b4faf (the record committed) rebuilt the same layout and
+ended `SIGNOFF OPEN mru_fast (not signed off): 28 passed; open: mutants; not applicable: frozen,
+antenna, rebuilt, levels, faults` and `SIGNOFF OPEN mru (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna,
+rebuilt, levels, faults`; its eight own checks passed, and it printed `8 passed, 2 failed`, the two
+being those verdicts. The release runs (`--release`, each in its
+own `--out`) ended `SIGNOFF FAIL mru_fast (not signed off): 28 passed; failed: mutants; ...` and
+`SIGNOFF FAIL mru (not signed off): 28 passed; failed: mutants; ...`, since a release admits no
+open item. The one open item is the mutant bar (24 of 30 caught against 26), below. Timing,
 clocks, constraints, power, IR drop, DRC, LVS, equivalence, the gate-level simulation and the goals
-passed at both grades. Open besides: hold at the fast corner is thin (+2.5 ps in func, +5.8 ps in
-shift), survivor 34 stays undecided, and M6 keeps no spare track in global route. See
+passed at both grades. Missed besides: the denser M5 supply straps moved 956 pins on M5 at
+the north and south edges along their edges (0.16 um on average, 0.67 um at most), so "the same
+pins" holds for edges, layers and order but not for those positions, and `make handoff-check`
+against release 1.5's views fails on them and on a count of nets (`7 passed, 2 failed`). Open
+besides: hold at the fast corner is thin (+2.5 ps in func, +5.8 ps in shift), survivor 34 stays
+undecided, and M6 keeps no spare track in global route. See
 `doc/release.rst`, Known limits.
 
 Release 2.0 is the 1.25 GHz speed grade: the block of release 1.5, with its `plane_disable`
