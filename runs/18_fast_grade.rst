@@ -208,10 +208,10 @@ ungated branch has no gate and ran ahead of the gated flops. The branch root got
 Supply grid
 -----------
 
-The first run at both grades with ``--record`` (on the layout of 9f0549d) read a static drop of
-2.1% of VDD at the fast grade, against 2%, under a clock buffer of the ungated branch
-(``clkbuf_3_5__f_clock_free_delay``, 14.7 mV), and 1.79% at the mission grade. The core's M5 straps
-now stand every 2.7 um instead of 5.4 um (commit 7ee2b79); the worst drop fell to 1.49% at the
+The runs with ``--record`` on the layout of ba2fb54 (stopped after the fast grade's ``ir`` check)
+read a static drop of 2.1% of VDD at the fast grade, against 2%, under a clock buffer of the
+ungated branch (``clkbuf_3_5__f_clock_free_delay``, 14.7 mV); the mission grade read 1.79% on the
+layout of 9f0549d. The core's M5 straps now stand every 2.7 um instead of 5.4 um (commit 7ee2b79); the worst drop fell to 1.49% at the
 fast grade, now at a queue table's supply pins, and global route still ended without overflow.
 
 Runs of record
