@@ -75,6 +75,9 @@ with release 1.5's views as the baseline printed ``7 passed, 2 failed``:
   power checks passed on the same files; the script was not changed, since that needs another
   layout.
 
+CI (``make ci`` through ``.ci/run`` in a fresh clone of 3622884 with an empty HOME) printed ``6
+passed, 0 failed`` in 355 seconds; its mutant check is open on the listed rows, as at sign-off.
+
 Each run applies its own grade's period, shown once in its logs: the bench and the workload run
 ``core_clk`` at 0.8 ns in ``mru_fast`` and at 0.941 ns in ``mru`` (``pass clock/core_clk: period_ns
 is 0.8; the runs applied 0.8 ns`` and ``period_ns is 0.941; the runs applied 0.941 ns``), and the
