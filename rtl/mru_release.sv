@@ -268,7 +268,10 @@ module mru_release
   // flow timers
   // A timer runs while its flow has queued cells and no head equal to E. It starts again from
   // zero whenever E moves, and it stands still while a cell of the flow is on its way into a
-  // queue. One expired flow skips per cycle, so the lost count takes one increment.
+  // queue. The first tick can come in any cycle of the prescale period, so a timer expires at
+  // the tick that finds its count already at the limit, its limit + 1st: a skip then comes
+  // between limit and limit + 1 prescale periods after the timer starts. One expired flow skips
+  // per cycle, so the lost count takes one increment.
   assign waiting = any_queued_flow & ~any_match & ~expected_changed;
   assign running = waiting & ~any_hold;
   assign skip = first_set(expired & running);
@@ -285,8 +288,11 @@ module mru_release
           ticks[f] <= 4'd0;
           expired[f] <= 1'b0;
         end else if (tick & running[f] & ~expired[f]) begin
-          ticks[f] <= ticks[f] + 4'd1;
-          expired[f] <= (ticks[f] + 4'd1) >= limit;
+          if (ticks[f] >= limit) begin
+            expired[f] <= 1'b1;
+          end else begin
+            ticks[f] <= ticks[f] + 4'd1;
+          end
         end
       end
     end

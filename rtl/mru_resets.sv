@@ -3,8 +3,9 @@
 // Let edge k be the first clock edge that samples the reset pin low and edge m the first
 // that samples it high again. The unit copies are high from edge k+1 to edge m+1, so unit
 // flops take their reset values at edges k+2 through m+1 and run normally from edge m+2.
-// ingress_hold follows the captured pin one cycle earlier, so ing_ready is low from edge
-// k+1 and the first ingress transfer after a reset can happen at edge m+2.
+// ingress_hold is the pin itself or its capture, so the ing_ready register, which samples it,
+// is low after edge k and rises after edge m+1 at the earliest: no ingress beat moves at an
+// edge that acts in reset, and the first transfer after a reset can happen at edge m+2.
 module mru_resets (
   input  logic       clk_free,
   input  logic       clk_link,
@@ -35,7 +36,7 @@ module mru_resets (
     link_reset_pin <= ~lnk_rst_n;
   end
 
-  assign ingress_hold = core_reset_pin;
+  assign ingress_hold = core_reset_pin | ~core_rst_n;
 
   // core fan-out
   always_ff @(posedge clk_free) begin
