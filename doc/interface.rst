@@ -409,11 +409,12 @@ expire in the cycle after its flow was picked, while the summary still shows the
 run the timer, so an arrived cell is never skipped. Timers share one prescaler that ticks every
 ``timeout_prescale`` + 1 cycles. Each flow counts ticks while its timer runs. The count is
 cleared when ``E`` moves or the flow has nothing queued, and it is held, not cleared, while a cell of
-the flow waits in a receive port or is being written. When the count reaches ``timeout_limit`` (0 acts as 1), ``E``
-advances by one, the skipped sequence is counted in ``cnt_lost``, and the count restarts from zero.
-The first tick can fall anywhere in the prescale period, so a skip comes between ``timeout_limit``
-and ``timeout_limit`` + 1 prescale periods after the timer starts. At most one flow skips in a cycle,
-the lowest first.
+the flow waits in a receive port or is being written. The first tick can fall anywhere in the
+prescale period, so the timer expires at the tick that finds the count already at ``timeout_limit``
+(0 acts as 1): ``E`` advances by one, the skipped sequence is counted in ``cnt_lost``, and the count
+restarts from zero. A skip therefore comes between ``timeout_limit`` and ``timeout_limit`` + 1
+prescale periods after its timer starts or restarts, not counting the cycles in which the count is
+held. At most one flow skips in a cycle, the lowest first.
 
 Latency: with no contention, an in-order cell whose beat 0 is at the plane pins in cycle 0 has its
 beat 0 on ``egr_data`` with ``egr_valid`` high in cycle 6. The limit is 8.
@@ -477,7 +478,7 @@ for an unlisted register address is answered with status 3 and changes nothing.
      - ``timeout_limit``
      - rw, 3:0
      - 0xF
-     - ticks before a skip
+     - prescale periods before a skip (0 acts as 1)
    * - 0x002
      - ``ingress_limit``
      - rw, 9:0
