@@ -1000,8 +1000,11 @@ plane comes back looking live. The top must therefore keep these rules:
 * No cell stays in a plane while its flow advances by 768 sequences or more. At the full rate of
   one flow that is 1,536 ``core_clk`` cycles (1.445 us).
 
-Software must likewise restart a flow only after it has been idle for longer than anything can
-stay in the planes. These rules come from the interface specification (Resets, Receive and reorder,
+Software must likewise restart a flow only when nothing of it is left in the planes or queued at
+the remote receiver: after the flow has been idle for longer than a cell, credit or window return
+can stay in the planes, and the remote receiver has released or skipped every cell sent before. Its
+skips alone can take 16 x (``timeout_limit`` + 1) prescale periods at its settings, a limit of 0
+counted as 1. These rules come from the interface specification (Resets, Receive and reorder,
 Configuration).
 
 Scan chains

@@ -262,6 +262,8 @@ queued.
    * - 63:32
      - write data
 
+Other bits of beat 0 are ignored.
+
 .. list-table:: Configuration response, beat 0 (all other bits and beat 1 are zero)
    :header-rows: 1
 
@@ -304,8 +306,9 @@ cycle and counted in ``cnt_ingress_drop``, so that a flow whose windows stay clo
 configuration cells behind it. A plane choice in that last cycle wins. Lowering the register drops a
 cell that has already waited longer at once. Configuration requests have no limit.
 
-The ingress port holds up to two cells. With no contention, a beat 0 transferred at edge ``n`` is on
-``plP_tx_data`` after edge ``n`` + 4. The round-robin pointer starts at plane 3 after reset, so the
+The ingress port holds up to two cells, configuration requests included; a request that the
+configuration unit has taken no longer counts. With no contention, a beat 0 transferred at edge
+``n`` is on ``plP_tx_data`` after edge ``n`` + 4. The round-robin pointer starts at plane 3 after reset, so the
 first cell goes to plane 0.
 
 The choice is fixed to the cycle, where cycle ``k`` is the clock period that starts at edge ``k``.
@@ -322,8 +325,10 @@ A cell counts from the cycle after it is taken through the cycle in which its be
 ``k`` + 1. A credit or window-return pulse at the pins in cycle ``k`` is captured at edge ``k`` + 1
 and changes the count from cycle ``k`` + 2.
 
-Configuration requests take the same path and are handled one at a time: the next request waits
-on the ingress bus until the response to the previous one has been taken by the egress port.
+Configuration requests take the same path and are handled one at a time. The next request waits at
+the head of the ingress queue until the egress port has taken the response to the previous one,
+which it does in the cycle in which that response's beat 0 is first offered on ``egr_data``, whether
+or not it moves; the request can be taken from the next cycle.
 
 Transmit
 --------
@@ -333,7 +338,8 @@ with ``plP_tx_valid`` high in both and ``plP_tx_last`` high in the second. There
 signal. ``plP_tx_last`` is high only with ``plP_tx_valid``. Outside core reset, ``plP_tx_data``
 changes only at an edge after which ``plP_tx_valid`` is high, so while ``plP_tx_valid`` is low it
 holds the last beat sent. A core reset that cuts a cell may leave that cell's beat 1 on it. Credits are per plane: 4 after reset, one more for each cycle in which ``plP_tx_credit`` is
-high, one less for each cell sent to the plane. Window counts are per (flow, plane), from 0 to 4.
+high, one less for each cell sent to the plane. The count stops at 7, and a pulse that finds it at 7
+is lost. Window counts are per (flow, plane), from 0 to 4.
 Each cycle with ``plP_win_in_valid`` high lowers the count of (``plP_win_in_flow``, ``P``) by one. A
 return that finds the count at zero is ignored, also when a send to the same (flow, plane) happens
 in that cycle (the count becomes 1). Returns for a flow at or above ``FLOWS`` are ignored. Credit and
@@ -395,7 +401,9 @@ Release
 Each flow has an expected sequence ``E``, zero after reset. A flow is ready when one of its plane
 queues has a head whose sequence equals ``E`` and that plane may start a release slot in this cycle.
 The arbiter picks a ready flow round robin and issues the read of beat 0 in the same cycle, and of
-beat 1 in the next. ``E`` then advances, the queue pops, and one window return plus the stored
+beat 1 in the next. The round robin starts after the flow picked last and passes over a flow that is
+not ready in that cycle, so under contention the order between flows is free and the wait of a flow
+is not bounded. ``E`` then advances, the queue pops, and one window return plus the stored
 number of missing cells go out on ``plP_win_out`` of the plane that held the cell, one per cycle.
 The arbiter picks only when the egress buffer has room for the cell. It may pick in consecutive
 cycles on different planes; the egress buffer then holds the second cell while the first leaves. A flow cannot be picked in the cycle after its ``E`` changed. Window returns are kept as a count
@@ -409,8 +417,9 @@ expire in the cycle after its flow was picked, while the summary still shows the
 run the timer, so an arrived cell is never skipped. Timers share one prescaler that ticks every
 ``timeout_prescale`` + 1 cycles. Each flow counts ticks while its timer runs. The count is
 cleared when ``E`` moves or the flow has nothing queued, and it is held, not cleared, while a cell of
-the flow waits in a receive port or is being written. The first tick can fall anywhere in the
-prescale period, so the timer expires at the tick that finds the count already at ``timeout_limit``
+the flow waits in a receive port or is being written. A cell waits in a receive port from the edge
+that captures its beat 0 through the second cycle of its write slot. The first tick can fall
+anywhere in the prescale period, so the timer expires at the tick that finds the count already at ``timeout_limit``
 (0 acts as 1): ``E`` advances by one, the skipped sequence is counted in ``cnt_lost``, and the count
 restarts from zero. A skip therefore comes between ``timeout_limit`` and ``timeout_limit`` + 1
 prescale periods after its timer starts or restarts, not counting the cycles in which the count is
@@ -436,7 +445,8 @@ The group table word is 39 bits: the mask in bits 31:0 and a SECDED code in bits
 a Hamming code over positions 1 to 38, with the check bits at positions 1, 2, 4, 8, 16 and 32 and
 data bits 0 to 31 at the other positions in rising order (bit 0 at position 3, bit 1 at 5, bit 2 at
 6, bit 3 at 7, bit 4 at 9 and so on). Check bit ``i`` (0 to 5) is the XOR of the data bits whose
-position has bit ``i`` set. Check bit 6 is the XOR of all 32 data bits and check bits 0 to 5. On a
+position has bit ``i`` set. Check bit 6 is the XOR of all 32 data bits and check bits 0 to 5. Check
+bit ``i`` is stored in bit 32 + ``i``, and bit ``i`` of ``table_flip_check`` flips it. On a
 read, the syndrome ``s`` is the recomputed check bits 0 to 5 XOR the stored ones, and ``p`` is the XOR
 of all 39 stored bits:
 
@@ -488,7 +498,7 @@ for an unlisted register address is answered with status 3 and changes nothing.
      - ``flow_restart``
      - w, 4:0
      -
-     - restarts the flow written, reads as zero
+     - restarts the flow written, reads as zero; a flow at or above ``FLOWS`` is ignored
    * - 0x004
      - ``table_flip_data``
      - rw, 31:0
@@ -563,8 +573,9 @@ for an unlisted register address is answered with status 3 and changes nothing.
 Counters wrap at 16 bits and are cleared only by a core reset. A counter shows an event two cycles
 after it happens. A write to a counter is ignored and answered with status 0, and a write is always
 answered with zero data. A register request is answered one cycle after it is taken from the
-ingress queue. A group table write is answered one cycle after its table access, and a read two
-cycles after it.
+ingress queue. A register read taken from the ingress queue in cycle ``t`` returns the register's
+value in cycle ``t`` + 1. A group table write is answered one cycle after its table access, and a
+read two cycles after it.
 
 A group table request uses the group number as its address. A write stores the mask XOR
 ``table_flip_data`` and the SECDED code of the written data XOR ``table_flip_check``, so errors can
@@ -575,9 +586,12 @@ free. Every cell picked after the response has left the egress port uses the new
 
 Writing ``flow_restart`` sets to zero the window counts of the flow that stand at 4 (the closed
 planes) and keeps every sequence and plane sequence, so the next cell on a reopened plane carries a
-plane sequence four on, which the receiver reads as no gap. Software must restart a flow only after
-it has been idle for longer than a cell, credit or window return can stay in the planes. A restart
-changes nothing on the receive side.
+plane sequence four on, which the receiver reads as no gap. Software must restart a flow only when
+nothing of it is left in the planes or queued at the remote receiver: after the flow has been idle
+for longer than a cell, credit or window return can stay in the planes, and the remote receiver has
+released or skipped every cell sent before. Its skips alone can take 16 x (``timeout_limit`` + 1)
+prescale periods at its settings, a limit of 0 counted as 1. A restart changes nothing on the
+receive side.
 
 Setting bit ``P`` of ``plane_disable`` keeps plane ``P`` out of the spray without stopping the
 block, for example after the plane has failed. While the bit is set, plane ``P`` is not eligible for
@@ -598,7 +612,9 @@ that the write disables. With the configuration unit idle, a request whose beat 
 ``m`` and that has nothing ahead of it in the queue is taken in cycle ``m`` + 1, and the new value
 is used from cycle ``m`` + 3. The response comes later, with its beat 0 on ``egr_data`` in cycle
 ``t`` + 4 at the earliest, so every choice made while the response is offered or after it uses the
-new value.
+new value. Every other register written by a request taken in cycle ``t`` holds its new value from
+edge ``t`` + 2, as ``plane_disable`` does, and a ``flow_restart`` reopens windows for the plane
+choices from cycle ``t`` + 3.
 
 With all four bits set, no plane is eligible. A data cell at the head of the ingress queue then
 waits, is dropped after ``ingress_limit`` + 1 cycles and is counted in ``cnt_ingress_drop``, as a
@@ -651,7 +667,9 @@ Both resets are synchronous and active low. Each is captured by a flop at the we
 through one more register stage. If edge ``n`` is the first rising edge of the domain's clock that
 samples the reset low, the reset acts at edge ``n`` + 2. If edge ``m`` is the first that samples it
 high again, edge ``m`` + 2 is the first at which the domain runs. A beat captured at edge ``m`` + 2 is
-accepted (a plane beat 0 needs its early-valid at edge ``m`` + 1). ``ing_ready`` is low after edge
+accepted (a plane beat 0 needs its early-valid at edge ``m`` + 1). Credit and window-return pulses
+count from the capture at edge ``m`` + 2; the early-valid captured at edge ``m`` + 1 is the only
+plane input that counts before it. ``ing_ready`` is low after edge
 ``n`` and rises after edge ``m`` + 1 at the earliest, so no ingress beat is transferred at an edge
 that acts in reset and the first transfer after it can be at edge ``m`` + 2.
 
