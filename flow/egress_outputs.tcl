@@ -20,8 +20,9 @@ for {set bit 0} {$bit < 256} {incr bit} {
     set pin_box [$bterm getBBox]
     set net [$bterm getNet]
     set repeaters {}
+    set chain {}
     set flop NULL
-    for {set depth 0} {$depth < 8} {incr depth} {
+    for {set depth 0} {$depth < 16} {incr depth} {
         set driver NULL
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -29,6 +30,7 @@ for {set bit 0} {$bit < 256} {incr bit} {
             }
         }
         if {$driver eq "NULL"} break
+        lappend chain "[$driver getName] ([[$driver getMaster] getName])"
         if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
             set flop $driver
             break
@@ -37,7 +39,7 @@ for {set bit 0} {$bit < 256} {incr bit} {
         set net [[$driver findITerm A] getNet]
     }
     if {$flop eq "NULL" || ![string match {u_egress.egr_data*} [$flop getName]] || ![llength $repeaters]} {
-        error "egress outputs: egr_data\[$bit\] is not driven from its register through buffers or inverters"
+        error "egress outputs: egr_data\[$bit\] is not driven from its register through buffers or inverters (drivers from the pin: [join $chain {, }])"
     }
 
     # The port buffer first, then from the pin side back to the flop
