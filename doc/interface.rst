@@ -422,8 +422,8 @@ that captures its beat 0 through the second cycle of its write slot. The first t
 anywhere in the prescale period, so the timer expires at the tick that finds the count already at ``timeout_limit``
 (0 acts as 1): ``E`` advances by one, the skipped sequence is counted in ``cnt_lost``, and the count
 restarts from zero. A skip therefore comes between ``timeout_limit`` and ``timeout_limit`` + 1
-prescale periods after its timer starts or restarts, not counting the cycles in which the count is
-held. At most one flow skips in a cycle, the lowest first.
+prescale periods after its timer starts or restarts. A tick that comes while the count is held is
+not counted, so each hold can delay the skip by its own cycles and one more period. At most one flow skips in a cycle, the lowest first.
 
 Latency: with no contention, an in-order cell whose beat 0 is at the plane pins in cycle 0 has its
 beat 0 on ``egr_data`` with ``egr_valid`` high in cycle 6. The limit is 8.
