@@ -98,7 +98,11 @@ export MRU_HOLD_TRIM_MARGIN = 5
 # down to +0.2 ps at FF (pl0_rx_valid to u_rx0.frame_state[1] in shift),
 # 9.8 ps below the trim's margin; 9.8 ps and 2 ps of allowance give 12 ps.
 export MRU_HOLD_TRIM_MARGIN_PORT = 12
-# The last hold fix pads port paths that the trim's views read below 4 ps.
+# The last hold fix pads paths that the trim's views read below 4 ps.
 # Those views read pl1_tx_credit's path 2.7 ps above sign-off (-1.4 against
-# -4.1 ps at FF, with the reference register picked per corner).
+# -4.1 ps at FF, with the reference register picked per corner). A path
+# between registers is padded only where every view leaves its endpoint
+# 50 ps of setup: a BUFx2 takes 24 to 35 ps at SS up to 2.9 fF and 20 ps of
+# input slew (the kit's timing tables), and 15 ps allow for its wires.
 export MRU_HOLD_FIX_BOUND = 4
+export MRU_HOLD_FIX_SETUP_MARGIN = 50

@@ -225,32 +225,66 @@ if {[llength $weak]} {
     }
 }
 
-# Last hold fix on the paths from input pins: an endpoint that any view
-# reads below the bound gets a BUFx2 in front of its pin, a round at a time.
-# The repair's estimates saw the credit pins' paths to the sprayer 30 ps
-# better than extraction did (pl1_tx_credit at -4 ps at sign-off, with no
-# hold buffer), and such a path has a whole cycle less its port budget for
-# setup.
+# Last hold fix: an endpoint that any view reads below the bound gets a
+# BUFx2 in front of its pin, a round at a time. Paths from input pins are
+# taken as they come: the repair's estimates saw the credit pins' paths to
+# the sprayer 30 ps better than extraction did (pl1_tx_credit at -4 ps at
+# sign-off, with no hold buffer), and such a path has a whole cycle less its
+# port budget for setup. A path between registers is taken only where every
+# view leaves the endpoint the setup margin, which a BUFx2 and its detour
+# cannot use up. Such paths miss too where the capture clock comes late:
+# u_egress.cfg_table_rdata[26] to u_config.cfg_resp_word[58], launched behind
+# the release gate and captured behind the ungated branch and the response
+# gate, read -1.6 ps at FF at sign-off with no hold buffer on it.
+set setup_margin $::env(MRU_HOLD_FIX_SETUP_MARGIN)
 for {set round 1} {$round <= 3} {incr round} {
     time_views fix$round
     set short {}
+    set ports {}
+    set setups {}
     foreach view $views {
-        set handle [open $trim_dir/roundfix${round}_$view.tsv.ports]
+        set file $trim_dir/roundfix${round}_$view.tsv.short
+        set handle [open $file]
         gets $handle
         while {[gets $handle line] >= 0} {
-            lassign [split $line \t] name mterm slack
+            set fields [split $line \t]
+            if {[llength $fields] != 5} {
+                error "hold fix: unparsed line in $file: $line"
+            }
+            lassign $fields name mterm slack port setup
             set endpoint $name/$mterm
             if {![dict exists $short $endpoint] || $slack < [dict get $short $endpoint]} {
                 dict set short $endpoint $slack
             }
+            if {$port} {
+                dict set ports $endpoint 1
+            }
+            if {![string is double -strict $setup]} {
+                set setup -1e9
+            }
+            if {![dict exists $setups $endpoint] || $setup < [dict get $setups $endpoint]} {
+                dict set setups $endpoint $setup
+            }
         }
         close $handle
     }
-    puts $record "hold fix round $round: [dict size $short] port path endpoints below $::env(MRU_HOLD_FIX_BOUND) ps"
-    puts "Hold fix: round $round, [dict size $short] port path endpoints below $::env(MRU_HOLD_FIX_BOUND) ps"
+    set left {}
+    dict for {endpoint slack} $short {
+        if {![dict exists $ports $endpoint] && [dict get $setups $endpoint] < $setup_margin} {
+            dict set left $endpoint $slack
+            dict unset short $endpoint
+        }
+    }
+    puts $record "hold fix round $round: [dict size $short] endpoints below $::env(MRU_HOLD_FIX_BOUND) ps taken\
+        ([dict size $ports] from input pins), [dict size $left] between registers left with less than $setup_margin ps of setup"
+    puts "Hold fix: round $round, [dict size $short] endpoints below $::env(MRU_HOLD_FIX_BOUND) ps taken,\
+        [dict size $left] left for setup"
+    dict for {endpoint slack} $left {
+        puts $record "  left $endpoint $slack ps, setup [dict get $setups $endpoint] ps"
+    }
     if {![dict size $short]} break
     dict for {endpoint slack} $short {
-        puts $record "  $endpoint $slack ps"
+        puts $record "  $endpoint $slack ps, setup [dict get $setups $endpoint] ps"
     }
     set fixed {}
     foreach inst [$block getInsts] {

@@ -59,15 +59,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 close $out
 
-# Endpoints of paths from an input pin below the bound, for the last hold fix
-set out [open $::env(MRU_OUT).ports w]
-puts $out "instance\tpin\tslack_ps"
+# Endpoints below the bound, for the last hold fix: whether the path starts
+# at an input pin, and the endpoint's setup slack in this view
+set out [open $::env(MRU_OUT).short w]
+puts $out "instance\tpin\tslack_ps\tport\tsetup_ps"
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
         -unique_paths_to_endpoint -slack_max $::env(MRU_HOLD_FIX_BOUND)] {
-    if {![[get_property $path startpoint] is_top_level_port]} continue
     set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
     if {$iterm eq "NULL"} continue
-    puts $out "[[$iterm getInst] getName]\t[[$iterm getMTerm] getName]\t[format %.2f [get_property $path slack]]"
+    set port [expr {[[get_property $path startpoint] is_top_level_port] ? 1 : 0}]
+    set setup [get_property [get_property $path endpoint] slack_max]
+    set setup [expr {[string is double -strict $setup] ? [format %.2f $setup] : "NA"}]
+    puts $out "[[$iterm getInst] getName]\t[[$iterm getMTerm] getName]\t[format %.2f [get_property $path slack]]\t$port\t$setup"
 }
 close $out
 puts "Hold trim view $::env(MRU_MODE) $::env(MRU_CORNER): $buffers hold buffers"
