@@ -69,7 +69,7 @@ ci-early: $(BUILD)/flow/3_3_place_gp.def
 
 ci-floorplan: check-floorplan
 
-# Sign-off: a clean rebuild of release 2.0 to GDS, the sign-off command at
+# Sign-off: a clean rebuild of release 2.1 to GDS, the sign-off command at
 # the fast grade and at the mission grade on that one layout, and the
 # project's own checks on it; every step runs and the last line counts them.
 # The sign-off command counts as passed only with SIGNOFF PASS, since it

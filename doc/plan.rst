@@ -1200,6 +1200,31 @@ and the stand-in change that exercises them (``standin_nets.tcl``, ``make eco-st
 cells go into the base as in release 1.4, and the transmit room nets and the register read terms
 stay as patch points, marked before global placement.
 
+Release 2.1: ing_ready at a core reset, and the timers' first period
+--------------------------------------------------------------------
+
+Release 2.1 repairs two rules of the interface specification that release 2.0's RTL broke, and
+nothing else. ``ing_ready`` must be low after the edge that first samples ``core_rst_n`` low, so
+its register now samples the pin itself as well as the pin's capture flop. A flow's skip must come
+no sooner than ``timeout_limit`` prescale periods after its timer starts, since the first tick
+can fall anywhere in the period, so a timer now expires at the tick that finds its count already
+at the limit. The register set, the outline, the pins, the memories, the clock structure and the
+scan regions are release 2.0's.
+
+The change alters the next-state logic of the 16 timers (64 count and 16 expiry flops) across the
+release unit and puts ``core_rst_n`` on the ``ing_ready`` register's input. As a metal-only change
+that would take spare gates for every timer, where the spares are planned for a few nets, and the
+flow builds the block from RTL in minutes, so the release takes a new layout from the same flow.
+
+``core_rst_n`` keeps its budget of 470 ps outside, which leaves 300 ps inside at the fast grade,
+as for a plane pin. The pin is on the west edge, and the ``ing_ready`` register sits beside the
+reset's capture flop in the ingress logic, 185 um east of the pin, so the path is a wire across the
+west memory column, the receive area and the middle memory column, with repeaters and one gate.
+
+The last hold fix also takes paths between registers that the trim's views read below its bound
+of 4 ps, where every view leaves the endpoint 50 ps of setup for the BUFx2. Paths from input pins
+are taken as before.
+
 RTL freeze
 ----------
 

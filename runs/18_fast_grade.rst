@@ -85,11 +85,11 @@ RTL changes
 -----------
 
 Two units were restructured in worktrees of their own, each change naming its path and proved
-equivalent to release 1.5's RTL (``make equivalence-rtl``, golden 1ba1971):
+equivalent to release 1.5's RTL (``make equivalence-rtl``, golden 1ba1971), whose last line read:
 
 ::
 
-   eqcheck.sh: EQUIVALENT, 1944 outputs and 1337 box pins compared
+   EQUIVALENT, 1944 outputs and 1337 box pins compared
 
 .. list-table::
    :header-rows: 1

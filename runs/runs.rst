@@ -308,3 +308,33 @@ Commits are those of the RTL and scripts that the run used.
      - 0 (router), drc pass
      - 10,902
      - `the 1.25 GHz speed grade <18_fast_grade.rst>`_
+   * - release 2.1: first run of its RTL
+     - 063e271
+     - global placement, stopped by the egress output trace
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release 2.1 <19_release21.rst>`_
+   * - release 2.1: first routed layout
+     - 4c6bb48
+     - GDS, sign-off ``--only slack,electrical``
+     - +11.9 / 0 (sign-off, SS, fast grade)
+     - see sign-off
+     - -1.6 (FF, func and shift)
+     - none
+     - 0 (router)
+     -
+     - `release 2.1 <19_release21.rst>`_
+   * - release 2.1: layout of record, sign-off with ``--record`` at both grades
+     - 4176668
+     - GDS, full sign-off at both grades
+     - +11.9 / 0 (sign-off, SS, fast grade)
+     - see sign-off
+     - +1.8 (FF, func)
+     - none
+     - 0 (router), drc pass
+     - 10,943
+     - `release 2.1 <19_release21.rst>`_
