@@ -20,7 +20,8 @@ and models must all be taken again.
 
 Every figure below comes from the release 1.3 layout and names the run that made it (A to M,
 listed under Runs), apart from those of release 2.0's hand-off, which runs N to R made on a
-development layout of release 2.0. The layout was built by ``make final`` at commit 48d7c1f (run A). The later
+development layout of release 2.0, and those of the section Release 2.1, which runs S to U made on
+release 2.1's layout. The layout was built by ``make final`` at commit 48d7c1f (run A). The later
 commits change checks, documents and the sign-off goals only, so the layout is still that of
 48d7c1f. Run B signed off that layout with ``--record`` and ended SIGNOFF PASS with 28 checks
 passed and six not applicable. Run C wrote draft hand-off views from it, which are not of record
@@ -270,6 +271,36 @@ both grades. It judges how well a model reproduces flat timing, which has nothin
 period, and it is a fifth of the 10 ps hold uncertainty that the top adds at either grade. In the
 shift models OpenROAD leaves 9,636 arcs untimed, which are compared with the layout tool alone (see
 Models against flat timing).
+
+Release 2.1
+-----------
+
+Release 2.1 changes the RTL in two places and nothing else (release notes, Release 2.1), and its
+layout is a new run of the same flow on release 2.0's floorplan, pins and supply grid (layout of
+commit 4176668, runs S to U). For the top:
+
+* Behaviour. ``ing_ready`` falls after the edge that first samples ``core_rst_n`` low, one edge
+  earlier than in release 2.0, so no ingress beat is taken at an edge that acts in reset (Resets,
+  below). A flow's timer skips a missing sequence no sooner than ``timeout_limit`` prescale periods
+  after it starts or restarts, where release 2.0 could skip up to one period sooner; a top that set
+  ``timeout_limit`` for release 2.0's timing sees each skip up to one period later.
+* Timing. ``core_rst_n`` now also feeds the ``ing_ready`` register in the same cycle. It keeps its
+  470 ps budget outside the block, and the models carry the new setup and hold arcs of that path.
+  In the fast grade's sign-off it has +76.7 ps of setup at SS and +26.1 ps of hold at FF.
+* Views. Every view of the layout is new: netlist, DEF, GDS, abstract database, parasitics, both
+  grades' models, the scan chain list and the reports; take them all again. The LEF, the four SDC
+  sources and the pins are release 2.0's: against release 2.0's views (rebuilt at its commit
+  1899122, run T), the hand-off's comparison found only the 30,920 reference pins of the port
+  budgets in the four resolved SDC files, 7,730 in each, and no other difference (run S).
+* The models of both grades lie within 1.01 ps of flat timing (largest +1.01 ps, ``scan_out[11]``
+  clock-to-output max at the slow corner in ``func``); the bound is 2 ps (run S).
+
+``make handoff-check`` with release 2.0's views as the baseline printed ``8 passed, 1 failed``
+(run U). The comparison with release 2.0, the scan chains traced again, the models against flat
+timing and the grades' constraints passed. The database check failed on its count of nets, as in
+release 2.0: the DEF's NETS section holds 73,579 nets and the database 73,577, the two being VDD
+and VSS, which the link reset script's drivers connect themselves (release notes, Release 2.0,
+Hand-off).
 
 Outline and pins
 ----------------
@@ -1799,3 +1830,20 @@ Runs
      - ``scripts/handoff_manifest.py check`` with the mission grade's report of the development
        layout given for both grades: refused
      - 4c0da90
+   * - S
+     - ``make handoff HANDOFF_SIGNOFF=... HANDOFF_BASELINE=...`` in the clean checkout of the fast
+       grade's record run of release 2.1 (layout of 4176668, final DEF MD5 0a2677dd...), with that
+       run's parasitics, the mission grade's record run and run T's views as the baseline, 20
+       minutes beside another sign-off run; its manifest says ``working tree clean``, names both
+       record runs (``SIGNOFF OPEN``, 27 passed, 1 open) and says that their 31 committed inputs are
+       the same at every commit from 063e271 to faff0ae
+     - faff0ae
+   * - T
+     - ``make final`` then ``make handoff`` with no sign-off run (parasitics extracted by the
+       hand-off itself) in a worktree of release 2.0's commit, for the baseline of run S; its final
+       DEF is that of release 2.0's record (MD5 87166aaf...)
+     - 1899122
+   * - U
+     - ``make handoff-check HANDOFF_BASELINE=...`` on the views of run S with run T's as the
+       baseline: ``8 passed, 1 failed``, the database check on its count of nets
+     - faff0ae

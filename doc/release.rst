@@ -40,6 +40,18 @@ by the held testbench at both periods, by sign-off's gate-level simulation of th
 at both grades, and by the equivalence of that netlist with the new RTL (sign-off ``equiv`` at
 both grades, ``make equivalence`` on the placed netlist).
 
+Hand-off
+--------
+
+In the clean checkout of the fast grade's record run, ``make handoff`` wrote both grades' views of
+the layout of record with that run's parasitics, naming both record runs; its manifest says
+``working tree clean`` and commit faff0ae. Every model of both grades lies within 1.01 ps of flat
+timing. Against release 2.0's views, rebuilt at its commit 1899122, the LEF and the four SDC sources
+are the same, and the only differences are the 30,920 reference pins of the port budgets in the
+resolved SDC files. ``make handoff-check`` with that baseline printed ``8 passed, 1 failed``: the
+database check still fails on its count of nets (73,579 in the DEF against 73,577, VDD and VSS
+listed twice), as in release 2.0 (integration notes, Release 2.1).
+
 Targets of the release
 ----------------------
 
@@ -105,6 +117,16 @@ Known limits
 * M6 holds back one track of nine in global route and has no spare track beyond it.
 * The power at 1.25 GHz is recorded, not bounded, and the SRAMs' figures rest on the
   specification's powers scaled with the access rate.
+* The core reset's capture flop and the ``ing_ready`` register are not in the west port strip
+  that the plan names for reset flops: the placer put them 184 and 185 um east of their pins, by
+  the ingress logic (in release 2.0 at 115 and 184 um). Their paths meet timing at both grades, but
+  the interface specification's "captured by a flop at the west edge" holds for the link reset
+  only. Fixing them in the strip needs another layout.
+* ``make scan-shift`` reads the chain list that the flow's tree stage writes among its results. A
+  check that runs placement again in the same build, such as ``make check-floorplan`` after the
+  flow's settings changed, writes the placement's list over it, and the shift then fails on every
+  chain of a final layout that was not rebuilt. ``make signoff`` builds from empty and runs the
+  shift before the floorplan check.
 * The metal-only change's steps in ``eco/`` are not used by this layout. They stay in the tree,
   outside the build and CI, and ran on this layout with ``make eco-standin`` at commit 4176668's
   files (run record, Release 2.1).
