@@ -26,9 +26,20 @@ Sign-off
    * - ``signoff run signoff/mru.toml --record``, another clean checkout of 4176668
      - ``SIGNOFF OPEN mru (not signed off): 27 passed; open: mutants; not applicable: frozen,
        antenna, rebuilt, levels, faults, record``
+   * - ``make signoff``, clean checkout of faff0ae (the record committed) with the lock beside it,
+       empty build: the fast grade
+     - ``SIGNOFF OPEN mru_fast (not signed off): 28 passed; open: mutants; not applicable: frozen,
+       antenna, rebuilt, levels, faults``
+   * - the same ``make signoff``: the mission grade, then the own checks
+     - ``SIGNOFF OPEN mru (not signed off): 28 passed; open: mutants; not applicable: frozen,
+       antenna, rebuilt, levels, faults``; the own checks (clock report, hold buffers, setup-path
+       holds, Vt mix, scan shift through all 20 chains, four-state reset, floorplan, spare report)
+       all passed, and the target printed ``8 passed, 2 failed``, the two being the verdicts that are
+       not SIGNOFF PASS (72 minutes; the final DEF the same as the record's)
 
-Both configurations read the same synthesized netlist, DEF and GDS. The one item open at each
-grade is the mutant bar, as in release 2.0: the draw on the new netlist is release 2.0's and
+Both configurations read the same synthesized netlist, DEF and GDS. The release runs
+(``--release``) were not run; with the mutant bar open they end SIGNOFF FAIL, as in release 2.0.
+The one item open at each grade is the mutant bar: the draw on the new netlist is release 2.0's and
 catches 24 of 30 against 26, with the same survivors, listed in ``tb/pending``. The gate-level
 simulation passes at both grades, so its pending rows are gone.
 
@@ -51,6 +62,9 @@ are the same, and the only differences are the 30,920 reference pins of the port
 resolved SDC files. ``make handoff-check`` with that baseline printed ``8 passed, 1 failed``: the
 database check still fails on its count of nets (73,579 in the DEF against 73,577, VDD and VSS
 listed twice), as in release 2.0 (integration notes, Release 2.1).
+
+CI (``make ci`` through ``.ci/run`` in a fresh clone of f6a4bba with an empty HOME) printed ``6
+passed, 0 failed`` in 495 seconds; its mutant check is open on the listed rows, as at sign-off.
 
 Targets of the release
 ----------------------
@@ -109,6 +123,9 @@ Known limits
   path between registers). The trim's extracted views read those two endpoints at +4.65 and +4.02
   ps, 2.9 and 1.8 ps above sign-off and just above the last hold fix's bound of 4 ps, so the fix
   left them. Why the flow's views and estimates read hold above sign-off was not found.
+* Hold branches leave paths from input pins out, since a hold buffer there pads the pin's only
+  path; on a port path that sets the worst setup slack, a hold buffer could then sit on it. ``make
+  setup-path-holds`` found none on the worst path of this layout.
 * The M5 pins at the north and south edges are release 2.0's, which moved 956 pins of release 1.5
   along their edges (release 2.0, Known limits); "the same pins" against release 1.5 is still
   missed on them.

@@ -185,3 +185,27 @@ eco-standin`` in the working build of 4176668's files: M6 free on 1,017 of 2,645
 east memory column (1,204 taken by signal wires, 424 by supply wires); nine stand-in nets routed on
 M1 to M6 with no router marker, spliced, compared and streamed, every via of the changed nets in
 the GDS (2 min 12 s).
+
+Hand-off
+--------
+
+In the clean checkout of the fast grade's record run, moved to faff0ae (documents only after the
+record), ``make handoff`` wrote both grades' views with the fast run's parasitics and named both
+record runs; the manifest says ``working tree clean``. Release 2.0's views for the baseline were
+written by ``make final`` and ``make handoff`` in a worktree of 1899122, with no sign-off run; that
+``make final`` gave release 2.0's record DEF again (MD5 87166aaf...). The comparison found the LEF
+and the four SDC sources the same as release 2.0's, and 30,920 differences in all, each the
+reference pin of a port budget in a resolved SDC file. Every model lies within 1.01 ps of flat
+timing. ``make handoff-check`` with that baseline printed ``8 passed, 1 failed``, the database
+check failing on its count of nets (73,579 in the DEF, 73,577 in the database), as in release 2.0.
+
+Release checks
+--------------
+
+In a clean checkout of faff0ae (the record committed), with the lock beside it and an empty build,
+``make signoff`` rebuilt the layout (final DEF MD5 0a2677dd..., the record's) and printed
+``SIGNOFF OPEN mru_fast (not signed off): 28 passed; open: mutants`` and ``SIGNOFF OPEN mru (not
+signed off): 28 passed; open: mutants``, then ``8 passed, 2 failed`` with all eight own checks
+passed (72 minutes). CI (``.ci/run``) in a fresh clone of f6a4bba with an empty HOME printed ``6
+passed, 0 failed`` and ended after 495 s beside that run. Not run: the release runs
+(``--release``), ``make proofs``, and the four-state simulator on the mutant tests.

@@ -22,6 +22,13 @@ sign-off runs with `--record` on the layout of commit 4176668 ended `SIGNOFF OPE
 signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults,
 record` at 1.25 GHz and `SIGNOFF OPEN mru (not signed off): 27 passed; open: mutants; not
 applicable: frozen, antenna, rebuilt, levels, faults, record` at 1.0625 GHz, on the same database.
+`make signoff` in a clean checkout of faff0ae (the record committed) rebuilt the same layout and
+ended `SIGNOFF OPEN mru_fast (not signed off): 28 passed; open: mutants; not applicable: frozen,
+antenna, rebuilt, levels, faults` and `SIGNOFF OPEN mru (not signed off): 28 passed; open: mutants;
+not applicable: frozen, antenna, rebuilt, levels, faults`; its eight own checks passed, and it
+printed `8 passed, 2 failed`, the two being those verdicts. The release runs (`--release`) were
+not run. The hand-off's checks against release 2.0's views printed `8 passed, 1 failed`, the
+database's count of nets failing as in release 2.0.
 The one open item is the mutant bar (24 of 30 caught against 26), below. Timing, clocks,
 constraints, power, IR drop, DRC, LVS, equivalence, the gate-level simulation and the goals passed
 at both grades. Missed besides: the M5 pins at the north and south edges are release 2.0's, which
