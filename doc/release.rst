@@ -44,9 +44,9 @@ catches 24 of 30 against 26, with the same survivors, listed in ``tb/pending``. 
 simulation passes at both grades, so its pending rows are gone.
 
 The RTL differs from release 2.0's in ``mru_resets`` and ``mru_release`` alone. Against release
-2.0's RTL the new netlist is, as it must be, not equivalent (``make equivalence-rtl
-EQCHECK_GOLDEN_REV=1899122``: first difference at ``ing_ready``, 81 points found that differ and
-the rest undecided), so that run proves nothing about the rest of the block. The change is covered
+2.0's RTL the new netlist is, as it must be, not equivalent (``make equivalence-rtl`` with the
+RTL of 1899122 as the golden side: first difference at ``ing_ready``, 81 points found that differ
+and the rest undecided), so that run proves nothing about the rest of the block. The change is covered
 by the held testbench at both periods, by sign-off's gate-level simulation of the layout's netlist
 at both grades, and by the equivalence of that netlist with the new RTL (sign-off ``equiv`` at
 both grades, ``make equivalence`` on the placed netlist).

@@ -35,8 +35,8 @@ of 24 runs failed`` (3 min 52 s).
 
 Synthesis kept 15,886 registers of the new RTL under their names and removed three unused bits
 (``u_ingress.entry_beat0[263]``, ``entry_beat0[7]`` and ``first_beat[7]``; the synthesis register
-list). ``make equivalence-rtl EQCHECK_GOLDEN_REV=1899122`` (the netlist of the new RTL against release
-2.0's RTL) ended ``NOT-EQUIVALENT, 1944 outputs and 1337 box pins compared`` in 95 s, as it must:
+list). ``make equivalence-rtl``, the netlist of the new RTL against release 2.0's RTL (commit
+1899122) as the golden side, ended ``NOT-EQUIVALENT, 1944 outputs and 1337 box pins compared`` in 95 s, as it must:
 the first difference is at ``ing_ready`` in frame 8, and the diagnosis found 81 points that differ,
 listing 16 (``u_ingress.ing_ready`` and 15 bits of ``u_release.ticks``), with 35,107 left undecided.
 It is therefore no proof that nothing else changed. What covers the change are the held runs: the
