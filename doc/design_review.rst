@@ -301,7 +301,7 @@ changed for each.
      - high
      - The changed nets routed on the routed database. The router there also moves neighbouring
        wires and clock trunks, whatever their wire type or ``dont_touch``, so the ``[frozen]``
-       layer list fails and the clock tree is no longer the one signed off.
+       layer list fails and the clock tree is no longer the start layout's.
      - The changed nets are routed in a session of their own from the DEF, every other net held as
        special wiring, and their wiring is spliced into the patched DEF. The clock tree is kept in
        the ``[frozen]`` table.

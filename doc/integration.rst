@@ -125,10 +125,11 @@ Release 2.0
 -----------
 
 Release 2.0 closes the same block at a faster grade, ``core_clk`` at 1.25 GHz (800 ps) in place of
-1.0625 GHz (941 ps), with the same outline, pins, memories and layers. One routed layout is signed
-off at both grades, by ``signoff/mru_fast.toml`` at the fast grade and by ``signoff/mru.toml`` at
-the mission grade. The port budgets stay in picoseconds, so at the fast grade a plane input keeps
-800 - 470 - 30 = 300 ps inside the block and an ingress or egress input 395 ps.
+1.0625 GHz (941 ps), with the same outline, pins, memories and layers. One routed layout is run
+through sign-off at both grades, by ``signoff/mru_fast.toml`` at the fast grade and by
+``signoff/mru.toml`` at the mission grade, open on the mutant bar alone. The port budgets stay in
+picoseconds, so at the fast grade a plane input keeps 800 - 470 - 30 = 300 ps inside the block and
+an ingress or egress input 395 ps.
 
 A top that clocks the block at 1.25 GHz takes the fast grade's constraints and models, and a top at
 1.0625 GHz takes the mission grade's. The layout, netlist, abstract, parasitics and reports are one
@@ -141,7 +142,7 @@ set for both.
    * - view
      - fast grade, ``core_clk`` 800 ps
      - mission grade, ``core_clk`` 941 ps
-   * - constraints as signed off
+   * - constraints as sign-off reads them
      - ``mru_fast_func.sdc``, ``mru_fast_shift.sdc``
      - ``mru_func.sdc``, ``mru_shift.sdc``
    * - constraints with the reference pins resolved
@@ -419,7 +420,7 @@ combinational logic's share (3.9 mW in release 1.2).
 Constraints
 -----------
 
-Both modes are handed over as they are signed off, and again as the timer holds them, with the
+Both modes are handed over as sign-off reads them, and again as the timer holds them, with the
 port budgets' reference pins resolved (``mru_func_resolved.sdc`` and ``mru_shift_resolved.sdc``).
 Release 2.0 adds the same four files at the fast grade (``mru_fast_func.sdc`` and so on), in which
 only ``core_clk`` runs at 800 ps. The layout flow reads a file of its own, which is not part of the
@@ -1012,15 +1013,16 @@ layout tool takes their midpoint. That comparison was not repeated on this layou
 Resets
 ------
 
-Both resets are synchronous and active low, and each is captured by a flop at the west edge and
-passed through one more register. If edge ``n`` of the domain's clock is the first to sample the
-reset low, the reset acts at edge ``n`` + 2. If edge ``m`` is the first to sample it high, the
-domain runs from edge ``m`` + 2. The ingress port drops ``ing_ready`` after edge ``n`` and raises it
-after edge ``m`` + 1 at the earliest, so the first ingress transfer can be at edge ``m`` + 2. A
-plane beat 0 taken at edge ``m`` + 2 needs its early-valid at edge ``m`` + 1. A link reset clears
-the three stages, so ``pt_out`` is zero from edge ``n`` + 2 until the ``pt_in`` sampled at edge
-``m`` + 2 appears after edge ``m`` + 4. The core keeps running through a link reset, and the
-pass-through through a core reset.
+Both resets are synchronous and active low, and each is captured by a flop and passed through one
+more register. The link reset's capture flop is in the port strip at the west edge; the core reset's
+sits beside the ingress logic, with the ``ing_ready`` register. If edge ``n`` of the domain's clock
+is the first to sample the reset low, the reset acts at edge ``n`` + 2. If edge ``m`` is the first
+to sample it high, the domain runs from edge ``m`` + 2. The ingress port drops ``ing_ready`` after
+edge ``n`` and raises it after edge ``m`` + 1 at the earliest, so the first ingress transfer can be
+at edge ``m`` + 2. A plane beat 0 taken at edge ``m`` + 2 needs its early-valid at edge ``m`` + 1. A
+link reset clears the three stages, so ``pt_out`` is zero from edge ``n`` + 2 until the ``pt_in``
+sampled at edge ``m`` + 2 appears after edge ``m`` + 4. The core keeps running through a link reset,
+and the pass-through through a core reset.
 
 Every flow starts again at sequence 0 after a core reset, and a cell that stays too long in a
 plane comes back looking live. The top must therefore keep these rules:

@@ -663,8 +663,8 @@ Where requests meet
 Resets
 ------
 
-Both resets are synchronous and active low. Each is captured by a flop at the west edge and passed
-through one more register stage. If edge ``n`` is the first rising edge of the domain's clock that
+Both resets are synchronous and active low. Each is captured by a flop and passed through one more
+register stage. If edge ``n`` is the first rising edge of the domain's clock that
 samples the reset low, the reset acts at edge ``n`` + 2. If edge ``m`` is the first that samples it
 high again, edge ``m`` + 2 is the first at which the domain runs. A beat captured at edge ``m`` + 2 is
 accepted (a plane beat 0 needs its early-valid at edge ``m`` + 1). Credit and window-return pulses

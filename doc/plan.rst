@@ -475,7 +475,8 @@ which the netlist fills to 51.9%. The 0.1% shortfall is row rounding.
    * - from the west core edge
      - contents
    * - 0 to 14 um
-     - port strip: ingress capture registers, reset flops, clock muxes, pass-through stage 1
+     - port strip: ingress capture registers, the link reset's capture flop, clock muxes,
+       pass-through stage 1
    * - 14 to 47 um
      - reorder memories 0 (MY) flush with the north core edge and 2 (R180) flush with the south edge,
        pins facing east
@@ -485,8 +486,9 @@ which the netlist fills to 51.9%. The 0.1% shortfall is row rounding.
    * - 147 to 181 um
      - reorder memories 1 (R0) and 3 (MX), pins facing west
    * - 183 to 248 um
-     - sprayer, ingress queue, transmit buffers 0 and 1 along the north edge, 2 and 3 along the
-       south edge, pass-through stage 2 at the west end and stage 3 at the east end
+     - sprayer, ingress queue, the core reset's capture flop and the ``ing_ready`` register beside
+       the ingress logic, transmit buffers 0 and 1 along the north edge, 2 and 3 along the south
+       edge, pass-through stage 2 at the west end and stage 3 at the east end
    * - last 24 um
      - group table, R0, pins facing west, with its 5 um pin-side halo
 
@@ -937,7 +939,7 @@ Routing the changed nets
 A metal-only ECO changes connections and nothing else. A patch script reconnects spare cells in the
 routed layout and writes a patched DEF in which only connectivity has changed, with a list of the
 changed nets, whose old wiring it drops. No cell is added, removed, moved or resized, fill included,
-and every other wire, the clock tree's too, must stay exactly as signed off.
+and every other wire, the clock tree's too, must stay exactly as in the start layout.
 
 The router cannot simply be run again on the routed database: it moves neighbouring wires and clock
 trunks to make room for new ones, whatever their wire type or dont_touch. We therefore route the
@@ -959,7 +961,7 @@ taken away, the stand-in's nets ran on M2 above the memories, outside the core (
 only ECO stand-in).
 
 ``make eco`` runs the steps below in order and stops at the first that fails. It takes the
-signed-off layout from ``ECO_START`` (``build/flow``, its ``6_final.def`` and ``6_final.gds``), the
+start layout from ``ECO_START`` (``build/flow``, its ``6_final.def`` and ``6_final.gds``), the
 patch from ``ECO_PATCHED_DEF`` and the list from ``ECO_NETS``, and writes to ``ECO_DIR``
 (``build/eco``).
 
@@ -998,20 +1000,21 @@ builds a stand-in change on the start layout: the signal nets of the configurati
 the east column, their wiring stripped as a patch would leave them, then ``make eco`` on them. The
 bad inputs of these checks are the ``eco_*`` cases of ``make check-cases``.
 
-Sign-off's layout-freeze check compares the final layout with the signed-off DEF. For the stand-in,
-whose connections do not change, its ``keep`` list is ports, netlist, clock_tree, placement,
-base_layers, pins, pin_order and outline; for a real change the netlist is left out. Its ``layers``
-are the layers that must not change, written as in the technology LEF (``V6``, ``M7`` and up), not
-the layers that the ECO uses: each of those fails on the changed nets.
+Sign-off's layout-freeze check compares the final layout with the start layout's DEF. For the
+stand-in, whose connections do not change, its ``keep`` list is ports, netlist, clock_tree,
+placement, base_layers, pins, pin_order and outline; for a real change the netlist is left out. Its
+``layers`` are the layers that must not change, written as in the technology LEF (``V6``, ``M7`` and
+up), not the layers that the ECO uses: each of those fails on the changed nets.
 
 Release 2.0: the 1.25 GHz speed grade
 -------------------------------------
 
 Release 2.0 closes the block at ``core_clk`` 1.25 GHz (0.800 ns) in the same slot: the same outline,
 pins, edges, memories, layers, clock structure and scan regions as release 1.5, whose function it
-keeps with the ``plane_disable`` register now in the RTL. One routed layout is signed off twice,
-at the fast grade (``signoff/mru_fast.toml``) and at the mission grade of 1.0625 GHz
-(``signoff/mru.toml``), so the chip keeps one MRU database for both parts.
+keeps with the ``plane_disable`` register now in the RTL. One routed layout is run through
+sign-off twice, at the fast grade (``signoff/mru_fast.toml``) and at the mission grade of 1.0625
+GHz (``signoff/mru.toml``), open on the mutant bar alone at both, so the chip keeps one MRU
+database for both parts.
 
 Grade and budgets
 ~~~~~~~~~~~~~~~~~

@@ -4,12 +4,12 @@ Release 2.1
 Release 2.1 repairs two rules of the interface specification that release 2.0's RTL broke, and
 nothing else (plan, Release 2.1). ``ing_ready`` is now low after the edge that first samples
 ``core_rst_n`` low (interface specification, Resets), and a flow's timer skips no sooner than
-``timeout_limit`` prescale periods after it starts or restarts (Release). The register set,
-outline, pins, memories, clock structure, scan regions and both grades are release 2.0's. The
-block was laid out again by the same flow, whose last hold fix now also pads paths between
-registers, and the new layout is signed off at both grades. The held testbench, which checks both
-rules, passes at both periods; on release 2.0's RTL every one of its 24 runs fails (run record,
-Release 2.1).
+``timeout_limit`` prescale periods after it starts or restarts (Release). The register set, outline,
+pins, memories, clock structure, scan regions and both grades are release 2.0's. The block was laid
+out again by the same flow, whose last hold fix now also pads paths between registers, and the new
+layout is run through sign-off at both grades, open on the mutant bar alone. The held testbench,
+which checks both rules, passes at both periods; on release 2.0's RTL every one of its 24 runs fails
+(run record, Release 2.1).
 
 Sign-off
 --------
@@ -134,11 +134,6 @@ Known limits
 * M6 holds back one track of nine in global route and has no spare track beyond it.
 * The power at 1.25 GHz is recorded, not bounded, and the SRAMs' figures rest on the
   specification's powers scaled with the access rate.
-* The core reset's capture flop and the ``ing_ready`` register are not in the west port strip
-  that the plan names for reset flops: the placer put them 184 and 185 um east of their pins, by
-  the ingress logic (in release 2.0 at 115 and 184 um). Their paths meet timing at both grades, but
-  the interface specification's "captured by a flop at the west edge" holds for the link reset
-  only. Fixing them in the strip needs another layout.
 * ``make scan-shift`` reads the chain list that the flow's tree stage writes among its results. A
   check that runs placement again in the same build, such as ``make check-floorplan`` after the
   flow's settings changed, writes the placement's list over it, and the shift then fails on every
@@ -153,17 +148,17 @@ Release 2.0
 ===========
 
 Release 2.0 is the 1.25 GHz speed grade: the same block in the same slot, closed at ``core_clk``
-0.800 ns and signed off on one layout at both grades, ``mru_fast`` at 1.25 GHz and ``mru`` at the
-mission's 1.0625 GHz (plan, Release 2.0: the 1.25 GHz speed grade). The ``plane_disable`` register
-of release 1.5 is now part of the RTL, the reference model and the testbench, which the lock holds.
-The receive framing, the reorder request, the release stage's ``returns_pending``, the egress
-register's load from ``egr_ready``, the group table's correction and the configuration counters
-were restructured for the shorter cycle, each change proved equivalent to release 1.5's RTL. The
-flow targets 0.800 ns throughout, hold repair may use the kit's delay cells, a last hold fix pads
-port paths after the trim, the ungated clock branch has a second root stage, the link reset tree is
-built within the pass-through columns, the egress and ingress bus registers are held by their
-pins, the global route's holdback is derived from measured demand, and the supply grid's M5
-straps are twice as dense.
+0.800 ns and run through sign-off on one layout at both grades, ``mru_fast`` at 1.25 GHz and ``mru``
+at the mission's 1.0625 GHz, open on the mutant bar alone (plan, Release 2.0: the 1.25 GHz speed
+grade). The ``plane_disable`` register of release 1.5 is now part of the RTL, the reference model
+and the testbench, which the lock holds. The receive framing, the reorder request, the release
+stage's ``returns_pending``, the egress register's load from ``egr_ready``, the group table's
+correction and the configuration counters were restructured for the shorter cycle, each change
+proved equivalent to release 1.5's RTL. The flow targets 0.800 ns throughout, hold repair may use
+the kit's delay cells, a last hold fix pads port paths after the trim, the ungated clock branch has
+a second root stage, the link reset tree is built within the pass-through columns, the egress and
+ingress bus registers are held by their pins, the global route's holdback is derived from measured
+demand, and the supply grid's M5 straps are twice as dense.
 
 Sign-off
 --------

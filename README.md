@@ -41,16 +41,18 @@ Release 2.1 repairs two rules of the interface specification that release 2.0's 
 `ing_ready` is low after the edge that first samples `core_rst_n` low (Resets), and a flow's timer
 skips no sooner than `timeout_limit` prescale periods after it starts (Release). Nothing else
 changed in the RTL, and the register set is release 2.0's. The block was laid out again by the same
-flow, whose last hold fix now also pads paths between registers, and signed off at both grades. The
-held testbench checks both rules and passes at both periods; on release 2.0's RTL every one of its
-24 runs fails (`runs/19_release21.rst`). The change is covered by those runs, by sign-off's
-gate-level simulation at both grades and by the equivalence of the layout's netlist with the new
-RTL; against release 2.0's RTL the netlist is, as it must be, not equivalent.
+flow, whose last hold fix now also pads paths between registers, and run through sign-off at both
+grades, open on the mutant bar alone. The held testbench checks both rules and passes at both
+periods; on release 2.0's RTL every one of its 24 runs fails (`runs/19_release21.rst`). The change
+is covered by those runs, by sign-off's gate-level simulation at both grades and by the equivalence
+of the layout's netlist with the new RTL; against release 2.0's RTL the netlist is, as it must be,
+not equivalent.
 
-Release 2.0 is the 1.25 GHz speed grade: the block of release 1.5, with its `plane_disable`
-register in the RTL, closed at `core_clk` 0.800 ns in the same slot and signed off on one layout
-at both grades. The port budgets stay in picoseconds (375, 470 and 360 ps), so only the period and
-the SRAM powers differ between the grades (`doc/plan.rst`, Release 2.0: the 1.25 GHz speed grade).
+Release 2.0 is the 1.25 GHz speed grade: the block of release 1.5, with its `plane_disable` register
+in the RTL, closed at `core_clk` 0.800 ns in the same slot and run through sign-off on one layout at
+both grades, open on the mutant bar alone. The port budgets stay in picoseconds (375, 470 and 360
+ps), so only the period and the SRAM powers differ between the grades (`doc/plan.rst`, Release 2.0:
+the 1.25 GHz speed grade).
 
 The metal-only change's steps in `eco/` (`make eco-standin`, `make eco-capacity`) are not used by
 release 2.1's layout and stay outside the build and CI; they ran on release 2.1's layout at commit
